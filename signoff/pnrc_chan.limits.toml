@@ -1,0 +1,31 @@
+kind = "block"
+kit = "asap7"
+cells = 52000
+
+[limits]
+ir_drop_pct = 1.0
+
+[routing]
+top_layer = "M5"
+
+[timing]
+max_delay_ns = 0.8889
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.8889
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "fclk*"
+modes = ["func"]
+period_ns = 1.7778
+uncertainty_ns = [0.008, 0.027]
+
+# scan shift: every clock pin at 200 MHz from the test controller
+[[timing.clock]]
+name = "*"
+modes = ["scan"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.027]

@@ -1,0 +1,93 @@
+kind = "block"
+kit = "asap7"
+cells = 24000
+
+[limits]
+ir_drop_pct = 2.0
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[power]
+macro_mw.fakeram7_128x64 = 3.0
+macro_mw.fakeram_256x64 = 3.0
+macro_mw.fakeram_256x128 = 6.0
+
+[timing]
+max_delay_ns = 0.8889
+
+[[timing.clock]]
+name = "core_clk"
+modes = ["func"]
+period_ns = 0.8889
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "ctl_clk"
+modes = ["func"]
+period_ns = 1.7778
+uncertainty_ns = [0.008, 0.027]
+
+[[timing.clock]]
+name = "fclk*"
+modes = ["func"]
+period_ns = 1.7778
+uncertainty_ns = [0.008, 0.027]
+
+# scan shift: every clock pin at 200 MHz from the test controller
+[[timing.clock]]
+name = "*"
+modes = ["scan"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.027]
+
+# ADC lanes: data valid from 300 ps before to 300 ps after each fclk edge at the pins
+[[timing.port]]
+name = "adc*"
+modes = ["func"]
+input_ns = [0.300, 0.5889]
+against = "pin"
+both_edges = true
+
+[[timing.port]]
+name = "pump_marker"
+modes = ["func"]
+input_ns = [0.0, 0.400]
+
+[[timing.port]]
+name = "herald_word*"
+modes = ["func"]
+output_ns = [0.0, 0.360]
+
+[[timing.port]]
+name = "s_axi_*"
+modes = ["func"]
+input_ns = [0.0, 0.890]
+output_ns = [0.0, 0.890]
+
+# test ports in functional mode
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_pct = [0.0, 50.0]
+output_pct = [0.0, 50.0]
+
+[[timing.port]]
+name = "*"
+modes = ["scan"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 10
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 22
+
+[[goal]]
+figure = "bench_classified_per_kcycle"
+min = 125
