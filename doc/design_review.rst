@@ -1,0 +1,215 @@
+Emmerich-PNRC design review
+===========================
+
+The plan was checked against the requirements in two reviews, each working
+concrete cases through it. The first covered the architecture and the second
+the specification with its floorplan, clocking and reset rules. Each finding
+below has a failing case and has been fixed in the plan. The bench runs are
+named by purpose and are described in the Emmerich-PNRC specification,
+section Verification. None of the covering runs exists yet, and each is
+marked planned.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - 1
+     - Sustained load keeps a pulse in every stage, which leaves no gap for
+       a coefficient load. A load that lands 10 cycles after a marker gives
+       one pulse the old taps with the new weights and binning. A bank flip
+       between the boundary reads of two channels gives one herald two
+       banks.
+     - high
+     - Coefficient sets and boundary banks are double-buffered and switch
+       together under a one-bit epoch. The switch is applied at the sample
+       time of a bin boundary and the epoch travels with each pulse to the
+       classifier.
+     - bench run switch phases (planned)
+   * - 2
+     - Bins are 8 cycles apart and a one-photon pulse is followed by a
+       four-photon pulse. Leading-edge walk makes the large pulse cross two
+       samples early, inside a 32-sample lockout, and it is still above the
+       threshold when the lockout ends. The pulse is lost.
+     - high
+     - The lockout is programmable from 24 to 32 samples (default 28) and
+       the rising-crossing rule is kept. The SRAM slots are sized for
+       results six cycles apart.
+     - bench run bin spacing (planned)
+   * - 3
+     - A lane whose pointer update falls within about 20 ps of a core edge
+       restarts with a latency of L or L + 1 cycles. A one-cycle acceptance
+       window then misses the pulses of that channel, and two lanes 40 ps
+       apart fail the frame check.
+     - high
+     - The read side is released on a fixed phase of a frame counter that
+       all partitions share, referenced to the frame beats, on either beat
+       of an entry and with one cycle of margin. The latency budget was
+       recounted with this stage.
+     - bench run lane phase sweep (planned)
+   * - 4
+     - fclk stops with the write pointer at entry 5. After a restart the
+       read side starts at 0, sees a fill of five and replays stale or scan
+       data, which can give a false hit.
+     - high
+     - The read side arms only after the synchronized write pointer has
+       been seen at zero under reset and then advancing, and the lane
+       reports down until then. The edge detector stays disarmed for
+       TAPS + 8 new samples after each restart.
+     - bench run stopped fclk (planned)
+   * - 5
+     - After an odd number of accesses, core_rst_n alone lets the core see
+       a new toggle and repeat a bank swap. ctl_rst_n alone starts an access
+       to address 0, and a write caught by a reset is answered OKAY without
+       taking effect.
+     - high
+     - Either reset resets the handshake as a unit. After ctl_rst_n the
+       slave returns to idle without a response, and an access whose core
+       part has started completes in the core domain. Core reset is covered
+       by row 18.
+     - bench run reset, each reset alone after odd and even access counts,
+       with an access at each ctl cycle offset (planned)
+   * - 6
+     - A reset asserted asynchronously reaches thousands of synchronous
+       reset inputs without timing. Asserted 50 ps before a herald load, it
+       can give a valid herald for the wrong channel or write a row's data
+       into row 0.
+     - medium
+     - Each reset input passes a two-stage synchronizer that asserts and
+       releases the domain's reset synchronously, so every reset path is
+       timed. The minimum reset lengths include the two synchronizer
+       cycles.
+     - timing of both modes with no unconstrained reset path, and bench run
+       reset at each cycle offset of a herald and a histogram write
+       (planned)
+   * - 7
+     - The kit's views of the 256x128 and 256x64 macros OR new data into
+       the row, and the 128x64 view is an empty stub. A count of 1 is
+       written back as 2 and stored as 3, and a cleared row keeps its data.
+     - medium
+     - The project writes a model of each macro with replace-on-write and
+       read data valid for one cycle, used for RTL and netlist runs. Read
+       data is captured only in the cycle after a read.
+     - bench run memory models on RTL and netlist (planned)
+   * - 8
+     - Software clears a histogram row by reading it and writing zeros
+       about 60 core cycles later. Pulses counted in between are erased.
+     - medium
+     - A read-and-clear is done in the core domain in two adjacent slots
+       under the update interlock. Its outcome against updates is given in
+       the Emmerich-PNRC interface, section Where requests meet.
+     - bench run histogram, read-and-clear of every row in a loop under
+       sustained load (planned)
+   * - 9
+     - In a strip about 100 um high, a 21.6 um boundary SRAM above a 78 um
+       partition leaves 0.4 um for margins, rows and pins. A boundary SRAM
+       on top of an 84 um histogram SRAM does not fit at all.
+     - high
+     - Partitions stand nearly the full core height. Each histogram SRAM
+       stands upright beside its partition, and the four boundary SRAMs are
+       stacked in one column at the centre with the classifiers and the
+       decision.
+     - floorplan run with the nine macros, their halos and the partition
+       abstracts, legal placement and the floorplan check in CI (planned)
+   * - 10
+     - Partitions sized at 58% of the first synthesis reach 66 to 79% once
+       scan registers (6 to 10%) and clock tree and repair (8 to 24%) are
+       added.
+     - high
+     - Partitions are sized from the expected placed area and resized from
+       the measured placed area of the first full pass before the outline
+       is frozen.
+     - floorplan check of utilization at the first full placement and
+       after routing (planned)
+   * - 11
+     - 66 capture registers of 1.35 um need 89 um in one row, more than a
+       partition is wide. With 20 ps of data delay, hold turns negative once
+       fclk insertion passes about 280 ps, below the 350 ps limit.
+     - medium
+     - Two capture rows, rising over falling, in each pin's slot. fclk
+       insertion is planned at about 250 ps at SS, with the data paths
+       matched to it.
+     - per-lane table of spread, setup and hold slack at SS and FF from the
+       routed partition, referenced to fclk at the pin (planned)
+   * - 12
+     - The SRAMs bring their supplies as M4 stripes under an M1 to M4
+       obstruction and no planned strap crosses them, so all nine macros
+       are unfed. Once fed they are the densest loads on the die.
+     - medium
+     - Each SRAM gets M5 straps across its stripes, joined through M6 and
+       M7 to the M8 and M9 mesh. The bump positions are denser over the
+       SRAM columns.
+     - power grid and static IR checks of the top, with the bump positions
+       as sources and 3 or 6 mW per macro (planned)
+   * - 13
+     - At TAPS = 8 the taps use 48 bits of template row 0, which leaves 16
+       bits for a threshold that needs 17. Fit sums reach 19 bits, and the
+       sample format was not stated.
+     - low
+     - Samples are offset binary with 128 subtracted at capture. The
+       17-bit threshold and the fit shifts move to row 3, and the fit sums
+       are shifted and saturated to 16 bits.
+     - bench run TAPS 8, with a threshold that needs bit 16 and a
+       full-scale fit (planned)
+   * - 14
+     - For an edge at sample 0 the fit window ends in the edge's own beat,
+       so the whole filter depth counts. The first latency table was one
+       cycle short.
+     - low
+     - The table was recounted to 19 cycles with the frame-phase release
+       included, which leaves 3 cycles of margin.
+     - sustained workload run, latency_cycles for each edge phase and lane
+       at most 22 (planned)
+   * - 15
+     - Nothing tied the lanes' release phase to the ADC frame after a core
+       reset. The shared counter restarts at an arbitrary point of the frame
+       interval, and a fixed phase can fall up to seven cycles after a
+       lane's frame arrival. The lane then waits longer than its buffer
+       holds, or its results arrive cycles beyond the latency budget and
+       miss their bins.
+     - high
+     - Frames are 8 beats apart. After each core reset and each RELOCK the
+       top derives the common release phase from the latest reported frame
+       arrival plus two, before any lane is released. Heralds stay off,
+       with HERALD_EN cleared by core reset, until the offsets have been
+       recalibrated through DELAYk.
+     - bench run release phase (planned)
+   * - 16
+     - The shadow configuration could be overwritten while a switch was
+       pending or old pulses still used it. A boundary write 4 cycles after
+       the switch reaches a pulse whose edge came 1 cycle before it, and a
+       write issued before the switch can land after it and alter the table
+       that goes live.
+     - high
+     - Boundary writes and template loads are refused with SLVERR from the
+       switch request until every channel has switched and the last
+       old-epoch result has been classified and counted (SWITCH_BUSY). A
+       switch request is refused while a load runs (LOAD_BUSY).
+     - bench run configuration hazards (planned)
+   * - 17
+     - core_rst_n alone restarted enabled channels on the wrong
+       configuration. The epoch returned to 0 while the enables were kept
+       and the buffers were half written.
+     - high
+     - Core reset clears CTRL (channel enables and HERALD_EN) and CFG_VALID
+       and sets the epoch to 0. A channel can be enabled only after a
+       completed switch has set CFG_VALID again.
+     - bench run reset, core reset alone in mid-traffic, and bench run
+       start-up (planned)
+   * - 18
+     - A read-and-clear written in cycle c with core reset in cycle c + 1
+       cleared the row and was answered with SLVERR, so the counts were lost
+       while software was told the access had no effect. The AXI slave
+       could also accept accesses for about two core cycles while the core
+       behind it was already in reset.
+     - high
+     - The AXI slave sees core_rst_n first and stops accepting. The core
+       domain is reset 16 core cycles after the synchronized core_rst_n, so
+       an accepted access completes with its true response. The minimum
+       length of core_rst_n is 40 core cycles.
+     - bench run reset and access, and bench run reset at minimum length
+       (planned)

@@ -1,0 +1,260 @@
+Emmerich-PNRC integration notes
+===============================
+
+Emmerich-PNRC is delivered as a hard block in the ASAP7 kit, 430.0 um wide and
+108.0 um high, to be placed 16 times on the controller chip. Each copy sits
+between the ADC receive strip to the south and the switch driver to the
+north, which abuts it. The block uses M1 to M7 for signals, and M8 and M9
+carry its power mesh. The derivation of the outline is given in the
+Emmerich-PNRC specification, section Floorplan. Positions below are in um
+from the lower left corner of the die and are planned until the first
+routed database exists.
+
+Pins
+----
+
+.. list-table:: Pin sides
+   :header-rows: 1
+
+   * - Edge
+     - Pins
+     - Count
+     - Placement
+   * - south
+     - fclk0 to fclk3, adc0_data[31:0] to adc3_data[31:0], adc0_frame to
+       adc3_frame
+     - 136
+     - each lane under its partition, lanes 0 to 3 from west to east in the
+       ADC's lane order
+   * - north
+     - core_clk, core_rst_n, pump_marker, herald_word[23:0]
+     - 27
+     - over the centre column, core_clk at the middle of the edge
+   * - west
+     - ctl_clk, ctl_rst_n, the AXI4-Lite slave (120 pins)
+     - 122
+     - along the edge, next to the register file
+   * - west
+     - scan_en, test_mode, scan_in[9:0], scan_out[9:0]
+     - 22
+     - at the south end of the edge
+   * - east
+     - none
+     - 0
+     -
+
+Each lane has 34 pins at a 1.8 um pitch. From west to east they are
+adc_data[0] to adc_data[15], fclk, adc_frame and adc_data[16] to
+adc_data[31]. The clock pin thus lies in the middle of its lane and feeds a
+symmetric local tree.
+
+.. list-table:: Lane pin positions (planned)
+   :header-rows: 1
+
+   * - Lane
+     - Partition
+     - adc_data[0] at x
+     - fclk at x
+     - adc_data[31] at x
+   * - 0
+     - u_chan0
+     - 27.78
+     - 56.58
+     - 87.18
+   * - 1
+     - u_chan1
+     - 119.30
+     - 148.10
+     - 178.70
+   * - 2
+     - u_chan2
+     - 248.58
+     - 277.38
+     - 307.98
+   * - 3
+     - u_chan3
+     - 340.10
+     - 368.90
+     - 399.50
+
+Because the ADC trims the clock of each lane as a whole, the routing from the
+ADC receive strip to these pins must keep the bits of one lane matched to its
+fclk. The data valid window of 300 ps either side of each fclk edge applies
+at the block's pins. The frame beats of the four lanes must reach the pins
+within the lane-to-lane skew given in the Emmerich-PNRC interface, section
+Lane format (1.5 core cycles). A larger skew is not supported.
+
+.. list-table:: Pin timing budgets
+   :header-rows: 1
+
+   * - Pins
+     - Clock
+     - Budget at the pin
+   * - adc*_data, adc*_frame
+     - fclkk, both edges
+     - valid from 300 ps before to 300 ps after each edge
+   * - pump_marker
+     - core_clk
+     - input delay 400 ps
+   * - herald_word[23:0]
+     - core_clk
+     - output delay 360 ps
+   * - s_axi_*
+     - ctl_clk
+     - input and output delay 890 ps
+
+Power feed
+----------
+
+The block is fed through an M8 and M9 mesh over the whole die, which is
+joined down to the top's M5 to M7 straps and to the partitions' M5 supply
+pins. The grid is planned for supply bumps on a 50 um pitch on each rail,
+with the VDD and VSS positions offset by 25 um. That gives 16 to 18 positions
+for each rail over the block, depending on where the chip's bump grid falls. Each of the five SRAM columns (the four
+histogram columns and the centre column) is planned to get one more
+position on each rail, because the SRAMs are the densest loads. The static
+IR analysis uses these positions as its sources, so a chip bump plan that
+differs from them needs a new analysis. The SRAMs account for 39 mW in that
+analysis. The power of the standard cells will come from the activity of the
+sustained workload run.
+
+Clocks
+------
+
+.. list-table:: Clocks at the pins
+   :header-rows: 1
+
+   * - Clock
+     - Frequency
+     - Relation
+   * - core_clk
+     - 1.125 GHz
+     - from the chip PLL
+   * - ctl_clk
+     - 562.5 MHz
+     - synchronous to core_clk, rising edges aligned at the pins
+   * - fclk0 to fclk3
+     - 562.5 MHz, both edges used
+     - forwarded with ADC lane k, half the core_clk frequency with a fixed
+       and unknown phase, asynchronous to the other clocks
+
+The ADC sampling clock and the chip PLL must come from one reference,
+because the elastic buffers absorb phase but not a difference in frequency.
+The block balances ctl_clk to core_clk at its handshake registers and
+expects aligned edges at its pins. Any offset between the two pins at chip
+level is counted in the chip's timing with the block's timing model. The
+core_clk insertion of the block is held under 595 ps so that it balances
+with its neighbours. In scan shift every clock pin, the four fclk included,
+is driven at 200 MHz by the chip's test controller.
+
+Reset sequencing
+----------------
+
+core_rst_n and ctl_rst_n are asserted asynchronously and are synchronized
+inside the block. The clocks must therefore run while a reset is asserted for
+it to take effect. Each reset must be held for at least the minimum length
+given in the Emmerich-PNRC interface, section Resets. At power-up both
+resets are asserted together with core_clk and ctl_clk running and are
+released in either order. The lanes may start before or after the release.
+A lane without fclk reports down and comes up once its clock runs.
+
+In operation, either reset can be applied alone. ctl_rst_n alone leaves the
+channels classifying and the heralds flowing. core_rst_n clears the channel
+enables, HERALD_EN and the configuration valid bits, after which the
+software start-up sequence must be run again.
+
+Software start-up
+-----------------
+
+pump_marker must be running before step 4, because the configuration switch
+takes effect at a bin boundary. After a core reset EPOCH is 0, so the
+inactive boundary bank is bank 1.
+
+.. list-table:: Start-up sequence
+   :header-rows: 1
+
+   * - Step
+     - Action
+     - Registers
+     - Done when
+   * - 1
+     - load the template store
+     - for each row, STAGE0 and STAGE1, MEM_ADDR with TARGET 8, MEM_OP = 2
+     - each MEM_OP write is answered OKAY
+   * - 2
+     - load the channels
+     - for each channel, LOAD_SEL with SET and CHANNEL, COMMAND.LOAD
+     - STATUS.LOAD_BUSY is clear
+   * - 3
+     - write the inactive boundary bank
+     - for each channel and amplitude bin, STAGE0 and STAGE1, MEM_ADDR with
+       TARGET k and ROW[6] = 1, MEM_OP = 2
+     - each MEM_OP write is answered OKAY
+   * - 4
+     - switch the configuration
+     - COMMAND.SWITCH
+     - STATUS.SWITCH_BUSY is clear and STATUS.CFG_VALID is 0xF
+   * - 5
+     - enable the channels
+     - CTRL.CHAN_EN = 0xF, HERALD_EN clear
+     - write answered OKAY
+   * - 6
+     - wait for the lanes
+     - STATUS
+     - PHASE_LOCKED is set and LANE_UP is 0xF
+   * - 7
+     - calibrate the offsets
+     - one pulse on each channel, then DELAYk and OFFSETk for each channel
+     - OFFSETk.OFFSET = DELAY, or DELAY - 1 with WIDE set
+   * - 8
+     - enable the heralds
+     - CTRL.HERALD_EN
+     - write answered OKAY
+
+Online recalibration repeats steps 1 to 4 while the heralds stay enabled,
+with the inactive bank given by the opposite of STATUS.EPOCH. The offsets
+can only be written while HERALD_EN is clear. Before a RELOCK, software
+clears HERALD_EN and afterwards repeats steps 6 to 8, because the release
+phase and with it the channel delays can change.
+
+Hand-off views
+--------------
+
+.. list-table:: Hand-off views
+   :header-rows: 1
+
+   * - View
+     - Level
+     - Corners or modes
+   * - GDS
+     - top, with the partitions and SRAMs merged
+     - one
+   * - LEF abstract
+     - pnrc_chan
+     - one
+   * - Liberty timing model
+     - pnrc_chan
+     - SS (0.63 V, 100 C) and FF
+   * - SDC
+     - top and pnrc_chan
+     - func and scan
+   * - Verilog netlist
+     - top and pnrc_chan, after routing
+     - one
+   * - SPEF
+     - top and pnrc_chan
+     - one for each extraction corner
+   * - per-lane table
+     - each of the four lanes, 33 capture paths
+     - bit spread and setup and hold slack at SS and FF
+
+The views are built from the routed databases by the repository's build.
+
+Not yet available
+-----------------
+
+No view or table exists yet. The GDS, the LEF, the Liberty models, the
+netlists, the SPEF and the per-lane table will come from later runs of the
+flow, and the SDC from the constraints of each mode once they are written.
+The pin positions, bump positions and power figures above are planned or
+estimated until those runs have been made.
