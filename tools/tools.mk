@@ -1,0 +1,94 @@
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+export PLATFORM_DIR
+
+SYNTH = gatesyn
+PNR = laypnr
+EQUIV = eqcheck
+
+CHAN = build/pnrc_chan
+CHAN_SOURCES = rtl/pnrc_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/chan/*.sv))
+LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
+empty =
+space = $(empty) $(empty)
+comma = ,
+CHAN_FLOW = flow/libraries.tcl flow/queries.tcl flow/read_constraints.tcl flow/check_supplies.tcl \
+  flow/pnrc_chan/settings.tcl constraints/pnrc_chan.sdc
+SS_LIBS = $(foreach group,SEQ_LVT INVBUF_LVT SIMPLE_LVT AO_LVT OA_LVT INVBUF_RVT SIMPLE_RVT AO_RVT OA_RVT,$(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_SS_nldm_*.lib*)))
+
+# a stage reruns only when the content of its inputs changes: each stage depends on a hash file
+# that is rewritten only when the hash differs
+define hash
+	@mkdir -p $(@D)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# stage THREADS SCRIPT LOG
+define pnr_stage
+	TEST_PINS_FREE=1 THREADS=$(1) $(PNR) -exit $(2) > $(3) 2>&1 || (tail -30 $(3); exit 1)
+endef
+
+.PHONY: chan-synth chan-floorplan chan-global chan-placed chan-check chan-equiv FORCE
+FORCE:
+
+# synthesis
+chan-synth: $(CHAN)/synth.v
+
+$(CHAN)/synth.hash: tools/synth.tcl constraints/pnrc_chan.sdc $(CHAN_SOURCES) FORCE
+	$(hash)
+
+$(CHAN)/synth.v: $(CHAN)/synth.hash
+	THREADS=4 SYNTH_MACRO_LIBS= SYNTH_BLACKBOXES= $(SYNTH) tools/synth.tcl \
+	  pnrc_chan $(CHAN) constraints/pnrc_chan.sdc $(CHAN_SOURCES) > $(CHAN)/synth.log 2>&1 || (tail -30 $(CHAN)/synth.log; exit 1)
+	grep -h "FLOW-040" $(CHAN)/synth.log
+
+# floorplan, scan swap and power grid
+chan-floorplan: $(CHAN)/floorplan.odb
+
+$(CHAN)/floorplan.hash: $(CHAN)/synth.v $(CHAN_FLOW) flow/scan_swap.tcl flow/pnrc_chan/floorplan.tcl FORCE
+	$(hash)
+
+$(CHAN)/floorplan.odb: $(CHAN)/floorplan.hash
+	$(call pnr_stage,4,flow/pnrc_chan/floorplan.tcl,$(CHAN)/floorplan.log)
+
+# global placement and scan stitching
+chan-global: $(CHAN)/global.odb
+
+$(CHAN)/global.hash: $(CHAN)/floorplan.odb $(CHAN_FLOW) flow/pnrc_chan/global.tcl flow/scan_stitch.tcl FORCE
+	$(hash)
+
+$(CHAN)/global.odb: $(CHAN)/global.hash
+	$(call pnr_stage,8,flow/pnrc_chan/global.tcl,$(CHAN)/global.log)
+
+# repair, detailed placement and placed timing
+chan-placed: $(CHAN)/placed.odb
+
+$(CHAN)/placed.hash: $(CHAN)/global.odb $(CHAN_FLOW) flow/pnrc_chan/detail.tcl flow/check_endpoints.tcl FORCE
+	$(hash)
+
+$(CHAN)/placed.odb: $(CHAN)/placed.hash
+	$(call pnr_stage,8,flow/pnrc_chan/detail.tcl,$(CHAN)/detail.log)
+
+$(CHAN)/placed.def $(CHAN)/placed.v: $(CHAN)/placed.odb ;
+
+# floorplan and scan targets
+chan-check: $(CHAN)/placed.odb
+	THREADS=4 $(PNR) -exit flow/pnrc_chan/check.tcl > $(CHAN)/check.log 2>&1 || (tail -30 $(CHAN)/check.log; exit 1)
+	grep "^check:" $(CHAN)/check.log
+
+# equivalence of the placed netlist with the RTL
+# the checker refuses paths through links and inputs in its working folder, so it runs in the real
+# build folder with its inputs one folder below. scan_en is held low, and the scan outputs are left
+# out of both sides, since the RTL ties them low
+chan-equiv: $(CHAN)/equiv/result
+
+$(CHAN)/equiv/result: $(CHAN)/placed.odb tools/equiv.yml flow/write_equiv_netlist.tcl
+	rm -rf $(CHAN)/equiv && mkdir -p $(CHAN)/equiv/in
+	$(SYNTH) ref --top pnrc_chan $(foreach lib,$(SS_LIBS),--lib $(lib)) --remove-port scan_out \
+	  -o $(CHAN)/equiv/in/ref.v $(CHAN_SOURCES) > $(CHAN)/equiv/ref.log 2>&1 || (tail -20 $(CHAN)/equiv/ref.log; exit 1)
+	DESIGN=pnrc_chan THREADS=4 $(PNR) -exit flow/write_equiv_netlist.tcl > $(CHAN)/equiv/netlist.log 2>&1 || (tail -20 $(CHAN)/equiv/netlist.log; exit 1)
+	cp -r $(CHAN)/stages $(CHAN)/equiv/in/stages
+	sed -e 's|@TOP@|pnrc_chan|g' -e 's|@LIBS@|$(subst $(space),$(comma) ,$(SS_LIBS))|' \
+	  -e 's|@CLOCKS@|core_clk, fclk|' tools/equiv.yml > $(CHAN)/equiv/job.yml
+	cd $$(realpath $(CHAN)/equiv) && $(EQUIV) --config job.yml > equiv.log 2>&1; echo "exit $$?" > result
+	tail -5 $(CHAN)/equiv/equiv.log; grep -q "exit 0" $@ || (rm -f $@; exit 1)
