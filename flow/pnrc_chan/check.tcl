@@ -1,0 +1,284 @@
+source flow/libraries.tcl
+source flow/queries.tcl
+source flow/pnrc_chan/settings.tcl
+
+set layout build/$top/placed.odb
+if {[info exists ::env(LAYOUT)]} {
+  set layout $::env(LAYOUT)
+}
+read_db $layout
+source flow/read_constraints.tcl
+set block [ord::get_db_block]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set faults {}
+
+proc fault {text} {
+  global faults
+  lappend faults $text
+  puts "check: FAIL $text"
+}
+
+# utilization
+set cell_area 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
+}
+set used [expr {double($cell_area) / ([$core dx] * [$core dy])}]
+puts [format "check: utilization %.1f%% of the core, target %.0f%% after the tree and repair" [expr {100 * $used}] [expr {100 * $utilization}]]
+if {$utilization != 0.58 || $growth < 1.15} {
+  fault "floorplan settings: utilization $utilization and growth $growth, the plan sizes for 0.58 and 1.15"
+}
+if {$used > $utilization} {
+  fault [format "placed utilization %.1f%% is already above the target" [expr {100 * $used}]]
+}
+
+# keep-out
+set capture_top [expr {[$core yMin] + round($capture_rows * 0.27 * $dbu)}]
+set keep_out_top [expr {$capture_top + round($keep_out_rows * 0.27 * $dbu)}]
+foreach row [$block getRows] {
+  set y [lindex [$row getOrigin] 1]
+  if {$y >= $capture_top && $y < $keep_out_top} {
+    fault "row [$row getName] lies in the keep-out"
+  }
+}
+foreach inst [$block getInsts] {
+  set box [$inst getBBox]
+  if {[$box yMax] > $capture_top && [$box yMin] < $keep_out_top} {
+    fault "[$inst getName] lies in the keep-out"
+  }
+}
+puts "check: keep-out of $keep_out_rows rows above the capture rows"
+
+# pin sides and layers
+proc pin_edge {term} {
+  global die
+  set box [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
+  if {[$box yMin] == [$die yMin]} { return south }
+  if {[$box yMax] == [$die yMax]} { return north }
+  if {[$box xMax] == [$die xMax]} { return east }
+  if {[$box xMin] == [$die xMin]} { return west }
+  return inside
+}
+
+set expected {}
+foreach port [get_ports {adc_data[*] adc_frame fclk}] {
+  dict set expected [get_name $port] [list south $south_layer]
+}
+foreach port [get_ports $north_ports] {
+  dict set expected [get_name $port] [list north $north_layer]
+}
+foreach port [get_ports $east_ports] {
+  dict set expected [get_name $port] [list east $east_layer]
+}
+foreach term [$block getBTerms] {
+  set name [$term getName]
+  if {[$term getSigType] in {POWER GROUND}} {
+    continue
+  }
+  if {![dict exists $expected $name]} {
+    fault "port $name has no side in the settings"
+    continue
+  }
+  lassign [dict get $expected $name] side layer
+  set pin [lindex [$term getBPins] 0]
+  set box [lindex [$pin getBoxes] 0]
+  if {[pin_edge $term] ne $side} {
+    fault "port $name is on the [pin_edge $term] edge, not $side"
+  }
+  if {[[$box getTechLayer] getName] ne $layer} {
+    fault "port $name is on [[$box getTechLayer] getName], not $layer"
+  }
+}
+puts "check: [dict size $expected] ports on their sides"
+
+# lane order and capture pairs
+set previous -1
+foreach port [sort_ports [get_ports {adc_data[*]}]] {
+  set box [lindex [[lindex [[$block findBTerm $port] getBPins] 0] getBoxes] 0]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {$x <= $previous} {
+    fault "port $port is out of bit order"
+  }
+  set previous $x
+}
+set slot [expr {[$core dx] / 34}]
+set pairs 0
+foreach port [get_ports {adc_data[*] adc_frame}] {
+  set term [$block findBTerm [get_name $port]]
+  set box [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  set rows {}
+  foreach iterm [[$term getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] ne "D" || ![is_scan_register $inst]} {
+      continue
+    }
+    set cell [$inst getBBox]
+    set row [expr {([$cell yMin] - [$core yMin]) / round(0.27 * $dbu)}]
+    lappend rows [list [is_falling $inst] $row]
+    if {abs(([$cell xMin] + [$cell xMax]) / 2 - $x) > $slot / 2} {
+      fault "capture register [$inst getName] is not under its pin"
+    }
+  }
+  if {[lsort $rows] ne {{0 1} {1 0}}} {
+    fault "port [get_name $port] has capture registers in rows $rows, not falling in row 0 and rising in row 1"
+  }
+  incr pairs
+}
+puts "check: $pairs capture pairs under their pins"
+
+# clock pins
+proc pin_x {port} {
+  set box [lindex [[lindex [[[ord::get_db_block] findBTerm $port] getBPins] 0] getBoxes] 0]
+  expr {([$box xMin] + [$box xMax]) / 2}
+}
+if {[pin_x fclk] <= [pin_x {adc_data[15]}] || [pin_x fclk] >= [pin_x {adc_data[16]}]} {
+  fault "fclk is not between lane bits 15 and 16"
+}
+if {abs([pin_x core_clk] - ([$die xMin] + [$die xMax]) / 2) > [$die dx] / 10} {
+  fault "core_clk is not in the middle of the north edge"
+}
+puts "check: fclk in the middle of the lane, core_clk in the middle of the north edge"
+
+# macros
+set macros 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    incr macros
+    if {[$inst getOrient] ne "R0"} {
+      fault "macro [$inst getName] is placed [$inst getOrient], not R0"
+    }
+  }
+}
+puts "check: $macros macros, all in R0"
+
+# scan chains
+# a link may pass buffers and inverters that repair put in
+proc chain_link {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "SI"} {
+      return [list register $inst]
+    }
+    if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal]} {
+          set found [chain_link [$out getNet]]
+          if {[lindex $found 0] ne "end"} {
+            return $found
+          }
+        }
+      }
+    }
+  }
+  return [list end $net]
+}
+
+proc chain_ports {net} {
+  set ports [lmap term [$net getBTerms] { $term getName }]
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isOutputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal]} {
+          lappend ports {*}[chain_ports [$out getNet]]
+        }
+      }
+    }
+  }
+  return $ports
+}
+
+set on_chain {}
+foreach chain $chains {
+  lassign $chain clock scan_in_port scan_out_port
+  set domain {}
+  foreach register [all_registers -clock $clock -edge_triggered] {
+    dict set domain [[$block findInst [get_full_name $register]] getName] 1
+  }
+  set net [[$block findBTerm $scan_in_port] getNet]
+  set length 0
+  set seen_rising 0
+  set last ""
+  while {1} {
+    lassign [chain_link $net] kind next
+    if {$kind eq "end"} {
+      set net $next
+      break
+    }
+    set name [$next getName]
+    if {[dict exists $on_chain $name]} {
+      fault "chain $scan_in_port loops at $name"
+      break
+    }
+    dict set on_chain $name 1
+    if {![dict exists $domain $name]} {
+      fault "chain $scan_in_port on $clock holds $name of another clock"
+    }
+    if {[is_falling $next]} {
+      if {$seen_rising} {
+        fault "chain $scan_in_port has falling-edge register $name after a rising-edge one"
+      }
+    } else {
+      set seen_rising 1
+    }
+    set last $name
+    set net [[$next findITerm QN] getNet]
+    incr length
+  }
+  set ends [chain_ports $net]
+  if {$scan_out_port ni $ends} {
+    fault "chain $scan_in_port does not end at $scan_out_port"
+  }
+  if {[string match *.stage1* $last]} {
+    fault "chain $scan_in_port ends on synchronizer stage $last"
+  }
+  puts "check: chain $scan_in_port to $scan_out_port on $clock, $length registers"
+}
+foreach inst [$block getInsts] {
+  if {[is_scan_register $inst] && ![dict exists $on_chain [$inst getName]]} {
+    fault "scan register [$inst getName] is on no chain"
+  }
+}
+
+# routing layers
+# the partition's top layer is the specification's and is read from its limits
+set limits [read [open signoff/$top.limits.toml]]
+regexp {top_layer\s*=\s*"(M[0-9])"} $limits -> top_layer
+set highest [lindex [split $signal_layers -] 1]
+if {$highest ne $top_layer} {
+  fault "signal layers end at $highest, the specification's top layer is $top_layer"
+}
+set top_level [[[ord::get_db_tech] findLayer $top_layer] getRoutingLevel]
+foreach net [$block getNets] {
+  foreach swire [$net getSWires] {
+    foreach wire [$swire getWires] {
+      if {[$wire isVia]} {
+        continue
+      }
+      set layer [$wire getTechLayer]
+      if {[$layer getType] eq "ROUTING" && [$layer getRoutingLevel] > $top_level} {
+        fault "supply wire of [$net getName] on [$layer getName], above $top_layer"
+        break
+      }
+    }
+  }
+}
+foreach net {VDD VSS} {
+  set layers [lsort -unique [lmap pin [[$block findBTerm $net] getBPins] { [[lindex [$pin getBoxes] 0] getTechLayer] getName }]]
+  if {$layers ne $supply_pin_layer} {
+    fault "supply pins of $net on $layers, not $supply_pin_layer"
+  }
+}
+puts "check: signals on $signal_layers, supply pins on $supply_pin_layer, top layer $top_layer"
+
+if {[llength $faults]} {
+  error "check: [llength $faults] faults"
+}
+puts "check: pass"

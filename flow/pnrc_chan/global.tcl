@@ -1,0 +1,16 @@
+source flow/libraries.tcl
+source flow/queries.tcl
+source flow/pnrc_chan/settings.tcl
+set_thread_count $::env(THREADS)
+
+read_db build/$top/floorplan.odb
+source flow/read_constraints.tcl
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+
+global_placement -timing_driven -density $place_density
+
+source flow/scan_stitch.tcl
+
+write_db build/$top/global.odb
+write_def build/$top/global.def

@@ -1,0 +1,48 @@
+set top pnrc_chan
+
+# floorplan
+# the core is sized for 58% of the expected placed area: synthesized cells, their scan twins and
+# 15% for the clock trees and repair
+set utilization 0.58
+set growth 1.15
+set core_rows 366
+set core_margin 1.08
+set width_step 0.432
+
+# pins
+set south_layer M5
+set north_layer M5
+set east_layer M4
+set north_ports {core_clk core_rst_n cfg_*}
+set east_ports {res_* sts_* scan_* test_mode}
+set pin_depth 0.5
+
+# capture rows and keep-out
+set capture_rows 2
+set slot_margin 0.162
+set keep_out_rows 8
+
+# power grid
+# M4 runs along the rows, so each M4 strap is of the least width and lies midway between two rails,
+# where it leaves their vias to M5 free. a strap of 0.12 um already blocked them
+set rail_width 0.018
+set m4_width 0.024
+set m4_pitch 10.8
+set m4_offset 8.223
+set m5_width 0.12
+set m5_spacing 0.072
+set m5_pitch 10.752
+
+# scan
+set chains {
+  {core_clk scan_in[0] scan_out[0]}
+  {fclk scan_in[1] scan_out[1]}
+}
+set scan_enable scan_en
+
+# routing
+set signal_layers M2-M5
+set supply_pin_layer M5
+
+# placement
+set place_density 0.65
