@@ -1,0 +1,18 @@
+source flow/libraries.tcl
+source flow/queries.tcl
+source flow/pnrc_top/settings.tcl
+source flow/pnrc_top/timing_views.tcl
+set_thread_count $::env(THREADS)
+
+read_db build/$top/floorplan.odb
+source flow/pnrc_top/read_constraints.tcl
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+set_dont_use $repair_dont_use
+
+global_placement -timing_driven -density $place_density
+
+source flow/scan_stitch.tcl
+
+write_db build/$top/global.odb
+write_def build/$top/global.def

@@ -1,0 +1,90 @@
+set top pnrc_top
+
+# partition views
+set partition_master pnrc_chan
+set views_dir build/pnrc_top/views
+
+# memories
+set histogram_master fakeram_256x128
+set boundary_master fakeram7_128x64
+set template_master fakeram_256x64
+
+# floorplan
+# The outline is a strip of four to one.
+set aspect 4.0
+set utilization 0.52
+set growth 1.15
+set core_margin 1.08
+set row_height 0.27
+set north_rows 12
+
+# least widths of the strips of rows beside the macros
+set west_rows 3.28
+set engine_rows 6.0
+set decision_rows 17.04
+
+# macros
+# Blocks sit on a grid of 0.432 um across and 0.048 um up, which is common to the sites and to
+# the M4 and M5 tracks, so that every macro and partition pin lies on a track of the top.
+set halo 2.0
+set macro_spacing 2.016
+set channel_limit 10.0
+set channel_step 0.5
+set x_grid 0.432
+set y_grid 0.048
+
+# pins
+set edge_layer_south M5
+set edge_layer_north M5
+set edge_layer_west M4
+set north_ports {core_clk core_rst_n pump_marker herald_word[*]}
+set north_pitch 0.576
+set west_ports {ctl_clk ctl_rst_n s_axi_*}
+set test_ports {scan_en test_mode scan_in[*] scan_out[*]}
+set control_clock ctl_clk
+set pin_depth 0.5
+
+# routing
+# M1 is left to the cells' own pins.
+set routing_layers M2-M7
+set partition_layers {M1 M2 M3 M4 M5}
+set partition_edge 1.0
+set supply_clearance 0.2
+set supply_pin_layer M9
+
+# power grid
+set rail_width 0.018
+set m5_width 0.12
+set m5_pitch 5.376
+set m6_width 0.288
+set m6_pitch 10.8
+set m7_width 0.544
+set m7_pitch 21.504
+set m8_width 1.6
+set m8_pitch 21.6
+set m9_width 1.6
+set m9_pitch 21.504
+set macro_m5_width 0.216
+set macro_m5_pitch 2.688
+set macro_m6_width 0.288
+set macro_m6_pitch 5.4
+set macro_m7_pitch 5.376
+
+# drop estimate
+# Bumps of the two rails alternate on a 25 um grid, so each rail has one every 50 um.
+set bump_pitch 25
+set bump_size 16
+set sram_power {fakeram7_128x64 0.003 fakeram_256x64 0.003 fakeram_256x128 0.006}
+
+# scan
+set chains {
+  {core_clk scan_in[8] scan_out[8]}
+  {ctl_clk scan_in[9] scan_out[9]}
+}
+set scan_enable scan_en
+
+# placement
+# Repair keeps to the cells that synthesis was allowed. The delay cells and the weakest sizes are
+# left for hold repair after the clock tree.
+set place_density 0.6
+set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
