@@ -14,7 +14,7 @@ module pnrc_frame_phase (
   logic signed [2:0] latest;
   logic signed [2:0] difference [4];
   logic              reported;
-  logic [3:0]        holdoff;
+  logic [4:0]        holdoff;
 
   // shared frame counter
   always_ff @(posedge core_clk) begin
@@ -48,14 +48,15 @@ module pnrc_frame_phase (
   assign reported = (channel_enable != '0) && ((frame_seen & channel_enable) == channel_enable);
 
   // the frame status of a restarted lane takes a few cycles to clear at the
-  // partition pins, so a new lock waits out the holdoff after RELOCK
+  // partition pins and one more in the top's status register, so a new lock
+  // waits out the holdoff after RELOCK
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       holdoff <= '0;
     end else if (relock) begin
-      holdoff <= 4'd15;
+      holdoff <= 5'd16;
     end else if (holdoff != '0) begin
-      holdoff <= holdoff - 4'd1;
+      holdoff <= holdoff - 5'd1;
     end
   end
 

@@ -14,6 +14,7 @@ module pnrc_histogram (
   input  logic [127:0] access_data,
   output logic         access_accept,
   output logic         access_done,
+  output logic [127:0] access_read_data,
 
   output logic         ram_enable,
   output logic         ram_write,
@@ -24,10 +25,15 @@ module pnrc_histogram (
 
   logic         input_clk;
   logic         reading;
+  logic         capturing;
   logic         updating;
   logic [7:0]   update_row;
   logic [2:0]   update_lane;
+  logic         serving;
+  logic         serving_read;
   logic         clearing;
+  logic         capture_clk;
+  logic [127:0] fetched;
   logic [127:0] incremented;
 
   // result register, which also holds the row through the write because
@@ -44,39 +50,61 @@ module pnrc_histogram (
     update_lane <= res_sbin[2:0];
   end
 
-  // update read, then write one cycle later
+  // update read, capture, then write
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
       reading <= 1'b0;
+      capturing <= 1'b0;
       updating <= 1'b0;
     end else begin
       reading <= res_valid;
-      updating <= reading;
+      capturing <= reading;
+      updating <= capturing;
     end
   end
+
+  // read data register
+  // every read is captured next to the macro before any logic, so neither the
+  // increment nor the software read path starts at the macro outputs
+  pnrc_clock_gate u_capture_gate (
+    .clk       (core_clk),
+    .enable    (capturing || serving_read),
+    .test_mode (test_mode),
+    .gated_clk (capture_clk)
+  );
+
+  always_ff @(posedge capture_clk) begin
+    fetched <= ram_read_data;
+  end
+
+  assign access_read_data = fetched;
 
   // saturating increment of the chosen lane
   always_comb begin
     for (int lane = 0; lane < 8; lane++) begin
-      if ((3'(lane) == update_lane) && (ram_read_data[16*lane +: 16] != 16'hFFFF)) begin
-        incremented[16*lane +: 16] = ram_read_data[16*lane +: 16] + 16'd1;
+      if ((3'(lane) == update_lane) && (fetched[16*lane +: 16] != 16'hFFFF)) begin
+        incremented[16*lane +: 16] = fetched[16*lane +: 16] + 16'd1;
       end else begin
-        incremented[16*lane +: 16] = ram_read_data[16*lane +: 16];
+        incremented[16*lane +: 16] = fetched[16*lane +: 16];
       end
     end
   end
 
   // software waits until no update is in flight and none arrives in the next
   // cycle, which leaves the second slot of a read-and-clear free
-  assign access_accept = access_request && !res_valid && !reading && !updating && !clearing;
+  assign access_accept = access_request && !res_valid && !reading && !capturing && !updating && !clearing;
 
-  // done in the cycle after the access, when read data is valid
+  // done two cycles after the access, when the captured read data is valid
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
+      serving <= 1'b0;
+      serving_read <= 1'b0;
       access_done <= 1'b0;
       clearing <= 1'b0;
     end else begin
-      access_done <= access_accept;
+      serving <= access_accept;
+      serving_read <= access_accept && !access_write;
+      access_done <= serving;
       clearing <= access_accept && access_clear;
     end
   end

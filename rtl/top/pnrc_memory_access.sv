@@ -103,7 +103,7 @@ module pnrc_memory_access (
     end
   end
 
-  // read data, captured in the cycle after the read
+  // read data, valid in the cycle in which the memory reports done
   always_comb begin
     selected_data = '0;
     for (int k = 0; k < 4; k++) begin

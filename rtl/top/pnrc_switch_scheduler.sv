@@ -35,10 +35,10 @@ module pnrc_switch_scheduler (
     end
   end
 
-  // the last old-epoch result is classified and counted SWITCH_LEAD - 1
-  // cycles after the last channel's switch
+  // the last old-epoch result is classified SWITCH_LEAD - 1 cycles after the
+  // last channel's switch and counted in the histogram one cycle later
   always_ff @(posedge core_clk) begin
-    finish <= last_switch_delay + 5'(SWITCH_LEAD - 1);
+    finish <= last_switch_delay + 5'(SWITCH_LEAD);
   end
 
   always_comb begin

@@ -117,6 +117,7 @@ module pnrc_top (
   logic [8:0]   access_done;
   logic [63:0]  boundary_read_data [4];
   logic [127:0] histogram_read_data [4];
+  logic [127:0] histogram_captured_data [4];
   logic [63:0]  template_read_data;
 
   // partition results and status
@@ -125,6 +126,12 @@ module pnrc_top (
   logic [15:0]  res_slope [4];
   logic [5:0]   res_abin [4];
   logic [4:0]   res_sbin [4];
+  logic [3:0]   sts_lane_up;
+  logic [3:0]   sts_overflow;
+  logic [3:0]   sts_underflow;
+  logic [3:0]   sts_frame_error;
+  logic [3:0]   sts_frame_seen;
+  logic [11:0]  sts_frame_phase;
   logic [3:0]   lane_up;
   logic [3:0]   overflow;
   logic [3:0]   underflow;
@@ -307,7 +314,7 @@ module pnrc_top (
     .access_accept       (access_accept),
     .access_done         (access_done),
     .boundary_read_data  (boundary_read_data),
-    .histogram_read_data (histogram_read_data),
+    .histogram_read_data (histogram_captured_data),
     .template_read_data  (template_read_data)
   );
 
@@ -395,24 +402,25 @@ module pnrc_top (
     );
 
     pnrc_histogram u_histogram (
-      .core_clk       (core_clk),
-      .core_reset_n   (core_reset_n),
-      .test_mode      (test_mode),
-      .res_valid      (res_valid[k]),
-      .res_abin       (res_abin[k]),
-      .res_sbin       (res_sbin[k]),
-      .access_request (access_request[4 + k]),
-      .access_write   (access_write),
-      .access_clear   (access_clear),
-      .access_row     (access_row),
-      .access_data    (access_data),
-      .access_accept  (access_accept[4 + k]),
-      .access_done    (access_done[4 + k]),
-      .ram_enable     (histogram_enable[k]),
-      .ram_write      (histogram_write[k]),
-      .ram_address    (histogram_address[k]),
-      .ram_write_data (histogram_write_data[k]),
-      .ram_read_data  (histogram_read_data[k])
+      .core_clk         (core_clk),
+      .core_reset_n     (core_reset_n),
+      .test_mode        (test_mode),
+      .res_valid        (res_valid[k]),
+      .res_abin         (res_abin[k]),
+      .res_sbin         (res_sbin[k]),
+      .access_request   (access_request[4 + k]),
+      .access_write     (access_write),
+      .access_clear     (access_clear),
+      .access_row       (access_row),
+      .access_data      (access_data),
+      .access_accept    (access_accept[4 + k]),
+      .access_done      (access_done[4 + k]),
+      .access_read_data (histogram_captured_data[k]),
+      .ram_enable       (histogram_enable[k]),
+      .ram_write        (histogram_write[k]),
+      .ram_address      (histogram_address[k]),
+      .ram_write_data   (histogram_write_data[k]),
+      .ram_read_data    (histogram_read_data[k])
     );
   end
 
@@ -488,6 +496,27 @@ module pnrc_top (
     .read_data  (histogram_read_data[3])
   );
 
+  // partition status register
+  // every status output is registered here before any use, because the
+  // register file and the phase lock lie up to 300 um from the partitions
+  always_ff @(posedge core_clk) begin
+    if (!core_reset_n) begin
+      lane_up <= '0;
+      overflow <= '0;
+      underflow <= '0;
+      frame_error <= '0;
+      frame_seen <= '0;
+      arrival <= '0;
+    end else begin
+      lane_up <= sts_lane_up;
+      overflow <= sts_overflow;
+      underflow <= sts_underflow;
+      frame_error <= sts_frame_error;
+      frame_seen <= sts_frame_seen;
+      arrival <= sts_frame_phase;
+    end
+  end
+
   // partitions, whose phase, amplitude and epoch status the top does not use
   /* verilator lint_off PINCONNECTEMPTY */
   pnrc_chan u_chan0 (
@@ -512,13 +541,13 @@ module pnrc_top (
     .res_slope       (res_slope[0]),
     .res_abin        (res_abin[0]),
     .res_sbin        (res_sbin[0]),
-    .sts_lane_up     (lane_up[0]),
+    .sts_lane_up     (sts_lane_up[0]),
     .sts_epoch       (),
-    .sts_overflow    (overflow[0]),
-    .sts_underflow   (underflow[0]),
-    .sts_frame_error (frame_error[0]),
-    .sts_frame_seen  (frame_seen[0]),
-    .sts_frame_phase (arrival[2:0]),
+    .sts_overflow    (sts_overflow[0]),
+    .sts_underflow   (sts_underflow[0]),
+    .sts_frame_error (sts_frame_error[0]),
+    .sts_frame_seen  (sts_frame_seen[0]),
+    .sts_frame_phase (sts_frame_phase[2:0]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[1:0]),
@@ -547,13 +576,13 @@ module pnrc_top (
     .res_slope       (res_slope[1]),
     .res_abin        (res_abin[1]),
     .res_sbin        (res_sbin[1]),
-    .sts_lane_up     (lane_up[1]),
+    .sts_lane_up     (sts_lane_up[1]),
     .sts_epoch       (),
-    .sts_overflow    (overflow[1]),
-    .sts_underflow   (underflow[1]),
-    .sts_frame_error (frame_error[1]),
-    .sts_frame_seen  (frame_seen[1]),
-    .sts_frame_phase (arrival[5:3]),
+    .sts_overflow    (sts_overflow[1]),
+    .sts_underflow   (sts_underflow[1]),
+    .sts_frame_error (sts_frame_error[1]),
+    .sts_frame_seen  (sts_frame_seen[1]),
+    .sts_frame_phase (sts_frame_phase[5:3]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[3:2]),
@@ -582,13 +611,13 @@ module pnrc_top (
     .res_slope       (res_slope[2]),
     .res_abin        (res_abin[2]),
     .res_sbin        (res_sbin[2]),
-    .sts_lane_up     (lane_up[2]),
+    .sts_lane_up     (sts_lane_up[2]),
     .sts_epoch       (),
-    .sts_overflow    (overflow[2]),
-    .sts_underflow   (underflow[2]),
-    .sts_frame_error (frame_error[2]),
-    .sts_frame_seen  (frame_seen[2]),
-    .sts_frame_phase (arrival[8:6]),
+    .sts_overflow    (sts_overflow[2]),
+    .sts_underflow   (sts_underflow[2]),
+    .sts_frame_error (sts_frame_error[2]),
+    .sts_frame_seen  (sts_frame_seen[2]),
+    .sts_frame_phase (sts_frame_phase[8:6]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[5:4]),
@@ -617,13 +646,13 @@ module pnrc_top (
     .res_slope       (res_slope[3]),
     .res_abin        (res_abin[3]),
     .res_sbin        (res_sbin[3]),
-    .sts_lane_up     (lane_up[3]),
+    .sts_lane_up     (sts_lane_up[3]),
     .sts_epoch       (),
-    .sts_overflow    (overflow[3]),
-    .sts_underflow   (underflow[3]),
-    .sts_frame_error (frame_error[3]),
-    .sts_frame_seen  (frame_seen[3]),
-    .sts_frame_phase (arrival[11:9]),
+    .sts_overflow    (sts_overflow[3]),
+    .sts_underflow   (sts_underflow[3]),
+    .sts_frame_error (sts_frame_error[3]),
+    .sts_frame_seen  (sts_frame_seen[3]),
+    .sts_frame_phase (sts_frame_phase[11:9]),
     .scan_en         (scan_en),
     .test_mode       (test_mode),
     .scan_in         (scan_in[7:6]),
