@@ -1,7 +1,7 @@
 package pnrc_pkg;
 
   // filter length, the only sizing parameter (4 to 8)
-  localparam int TAPS = 6;
+  localparam int TAPS = 8;
 
   // sample and feature widths
   localparam int SAMPLE_W = 8;
