@@ -189,7 +189,9 @@ Matched filter
 
 Edge
   Sample n is an edge if y[n - 1] < T and y[n] >= T, with the signed 17-bit
-  threshold T, the detector is armed and n is not inside a lockout. After an
+  threshold T, the detector is armed and n is not inside a lockout. Each
+  y[n] is computed with the coefficient set of sample n's group, and both
+  sides of the crossing are compared with the threshold of sample n's group. After an
   edge at n0, the samples n0 + 1 to n0 + L - 1 are inside the lockout, where L
   is the lockout length (24 to 32 samples, values outside that range are
   taken as 24 or 32). A crossing inside the lockout is lost, and a filter
@@ -197,7 +199,9 @@ Edge
 
 Arming
   After every lane restart the detector is disarmed until TAPS + 8 samples of
-  the new stream have entered the filter. Only samples from that point on can
+  the new stream have entered the filter. The new stream starts with the
+  frame beat that is released at the release phase; beats read before the
+  release are discarded. Only samples from that point on can
   be edges, and y[n - 1] of the first armed sample is taken from the new
   stream.
 
@@ -283,7 +287,8 @@ Registers
 Registers are 32 bits wide at word-aligned byte addresses. A write with
 s_axi_wstrb other than 4'b1111, an access with address bits 1:0 not zero and
 an access to an address not listed are answered with SLVERR and have no
-effect. Bits not listed read as zero and are ignored on write.
+effect. Bits not listed read as zero and are ignored on write. A write to a
+read-only register is answered OKAY and ignored.
 
 .. list-table::
    :header-rows: 1
@@ -553,7 +558,9 @@ once its synchronized write pointer has been seen at zero and then advancing.
 It then reads beats as they arrive and reports the counter value at which a
 frame beat reaches the head of the buffer (ARRIVALk, FRAME_SEEN bit k).
 
-When every enabled lane has reported, the top sets the release phase to the
+A lane whose fclk has stopped never reports, so it holds the lock of the
+others while it is enabled. When every enabled lane has reported, the top
+sets the release phase to the
 latest arrival plus two, modulo eight: one cycle covers the synchronizer's
 uncertainty and one is margin. Arrivals are compared as signed offsets from
 the lowest-numbered enabled channel. Every lane then holds its next frame beat
