@@ -1,0 +1,35 @@
+rtl/pnrc_pkg.sv
+rtl/chan/pnrc_binning.sv
+rtl/chan/pnrc_chan.sv
+rtl/chan/pnrc_coefficients.sv
+rtl/chan/pnrc_edge_detector.sv
+rtl/chan/pnrc_elastic_buffer.sv
+rtl/chan/pnrc_fit.sv
+rtl/chan/pnrc_lane_capture.sv
+rtl/chan/pnrc_matched_filter.sv
+rtl/chan/pnrc_window_select.sv
+rtl/common/pnrc_clock_gate.sv
+rtl/common/pnrc_reset_sync.sv
+rtl/common/pnrc_sync.sv
+rtl/top/pnrc_axi_slave.sv
+rtl/top/pnrc_bin_tracker.sv
+rtl/top/pnrc_boundary_ram.sv
+rtl/top/pnrc_classifier.sv
+rtl/top/pnrc_core_registers.sv
+rtl/top/pnrc_ctl_registers.sv
+rtl/top/pnrc_frame_phase.sv
+rtl/top/pnrc_handshake.sv
+rtl/top/pnrc_histogram.sv
+rtl/top/pnrc_histogram_ram.sv
+rtl/top/pnrc_memory_access.sv
+rtl/top/pnrc_reset_control.sv
+rtl/top/pnrc_switch_scheduler.sv
+rtl/top/pnrc_template_loader.sv
+rtl/top/pnrc_template_ram.sv
+rtl/top/pnrc_top.sv
+sim/fakeram7_128x64.sv
+sim/fakeram_256x128.sv
+sim/fakeram_256x64.sv
+sim/kit_cells.sv
+model/pnrc_model.sv
+tb/pnrc_tb.sv

@@ -1,0 +1,2087 @@
+`timescale 1ns/1ps
+
+module pnrc_tb;
+
+  import pnrc_pkg::*;
+  import pnrc_model::*;
+
+  localparam int STREAM_LENGTH = 1 << 20;
+  localparam int MAX_FAILURES = 20;
+
+  localparam logic [1:0] OKAY = 2'b00;
+  localparam logic [1:0] SLVERR = 2'b10;
+
+  localparam logic [15:0] ID = 16'h0000;
+  localparam logic [15:0] CTRL = 16'h0004;
+  localparam logic [15:0] STATUS = 16'h0008;
+  localparam logic [15:0] STICKY = 16'h000C;
+  localparam logic [15:0] COMMAND = 16'h0010;
+  localparam logic [15:0] LOAD_SEL = 16'h0014;
+  localparam logic [15:0] PHASE = 16'h0018;
+  localparam logic [15:0] BIN_SEQ = 16'h001C;
+  localparam logic [15:0] OFFSET0 = 16'h0020;
+  localparam logic [15:0] DELAY0 = 16'h0030;
+  localparam logic [15:0] STAGE0 = 16'h0040;
+  localparam logic [15:0] MEM_ADDR = 16'h0050;
+  localparam logic [15:0] MEM_OP = 16'h0054;
+
+  localparam logic [31:0] ID_VALUE = 32'h504E5243;
+
+  localparam int TARGET_HISTOGRAM = 4;
+  localparam int TARGET_TEMPLATE = 8;
+
+  localparam int SET_A = 5;
+  localparam int SET_B = 9;
+  localparam int SET_SATURATE = 17;
+  localparam int SET_NEGATIVE = 33;
+  localparam int SET_SHORT = 62;
+
+  // run settings
+  string test_name;
+  int unsigned seed;
+  real period;
+  real origin;
+  int cycle;
+  int failures;
+  int checks;
+
+  // ports
+  logic core_clk;
+  logic core_rst_n;
+  logic pump_marker;
+  logic [23:0] herald_word;
+  logic ctl_clk;
+  logic ctl_rst_n;
+  logic [15:0] s_axi_awaddr;
+  logic [2:0] s_axi_awprot;
+  logic s_axi_awvalid;
+  logic s_axi_awready;
+  logic [31:0] s_axi_wdata;
+  logic [3:0] s_axi_wstrb;
+  logic s_axi_wvalid;
+  logic s_axi_wready;
+  logic [1:0] s_axi_bresp;
+  logic s_axi_bvalid;
+  logic s_axi_bready;
+  logic [15:0] s_axi_araddr;
+  logic [2:0] s_axi_arprot;
+  logic s_axi_arvalid;
+  logic s_axi_arready;
+  logic [31:0] s_axi_rdata;
+  logic [1:0] s_axi_rresp;
+  logic s_axi_rvalid;
+  logic s_axi_rready;
+  logic scan_en;
+  logic test_mode;
+  logic [9:0] scan_in;
+  logic [9:0] scan_out;
+
+  pnrc_top dut (
+    .core_clk      (core_clk),
+    .core_rst_n    (core_rst_n),
+    .pump_marker   (pump_marker),
+    .herald_word   (herald_word),
+    .ctl_clk       (ctl_clk),
+    .ctl_rst_n     (ctl_rst_n),
+    .s_axi_awaddr  (s_axi_awaddr),
+    .s_axi_awprot  (s_axi_awprot),
+    .s_axi_awvalid (s_axi_awvalid),
+    .s_axi_awready (s_axi_awready),
+    .s_axi_wdata   (s_axi_wdata),
+    .s_axi_wstrb   (s_axi_wstrb),
+    .s_axi_wvalid  (s_axi_wvalid),
+    .s_axi_wready  (s_axi_wready),
+    .s_axi_bresp   (s_axi_bresp),
+    .s_axi_bvalid  (s_axi_bvalid),
+    .s_axi_bready  (s_axi_bready),
+    .s_axi_araddr  (s_axi_araddr),
+    .s_axi_arprot  (s_axi_arprot),
+    .s_axi_arvalid (s_axi_arvalid),
+    .s_axi_arready (s_axi_arready),
+    .s_axi_rdata   (s_axi_rdata),
+    .s_axi_rresp   (s_axi_rresp),
+    .s_axi_rvalid  (s_axi_rvalid),
+    .s_axi_rready  (s_axi_rready),
+    .fclk0         (lane[0].clock),
+    .fclk1         (lane[1].clock),
+    .fclk2         (lane[2].clock),
+    .fclk3         (lane[3].clock),
+    .adc0_data     (lane[0].data),
+    .adc1_data     (lane[1].data),
+    .adc2_data     (lane[2].data),
+    .adc3_data     (lane[3].data),
+    .adc0_frame    (lane[0].frame),
+    .adc1_frame    (lane[1].frame),
+    .adc2_frame    (lane[2].frame),
+    .adc3_frame    (lane[3].frame),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // random numbers of the bench's own, so that every simulator gives the same run
+  int unsigned random_state;
+
+  // clocks
+  bit settings_ready;
+
+  // lanes
+  real lane_delay [4];
+  bit lane_stopped [4];
+  lane_stream streams [4];
+  lane_model models [4];
+
+  // markers
+  bit marker_at [int];
+  int marker_count;
+
+  // herald checker
+  typedef struct {
+    logic [23:0] word;
+    int hypotheses;
+    bit optional;
+    int bin;
+  } herald_expect_t;
+
+  herald_expect_t herald_expect [int][$];
+  bit herald_zero_strict;
+  int hypotheses_alive;
+  int heralds_checked;
+  int heralds_valid;
+
+  // AXI4-Lite master
+  bit axi_busy;
+  int axi_accept_cycle;
+  int axi_answer_cycle;
+  int axi_count;
+  bit axi_abandon;
+
+  // one process drives the bus, so the long handshake code exists once
+  bit engine_start;
+  bit engine_done;
+  bit engine_write;
+  logic [15:0] engine_address;
+  logic [31:0] engine_data;
+  logic [3:0] engine_strobe;
+  logic [1:0] engine_response;
+  bit engine_answered;
+
+  // software's model of the registers
+  logic [31:0] ctrl_value;
+  bit epoch;
+  bit [3:0] cfg_valid;
+  int offset_value [4];
+  bit offset_wide [4];
+  int result_lead [4];
+  logic [31:0] load_sel_value;
+  logic [31:0] stage_value [4];
+  logic [31:0] mem_addr_value;
+
+  // memory contents as software wrote them
+  logic [63:0] template_row [256];
+  bit template_written [256];
+  logic [63:0] bank_row [4][128];
+  bit bank_written [4][128];
+  int set_of_buffer [4][2];
+
+  // histogram counts
+  typedef struct {
+    int cycle;
+    int lane;
+    bit certain;
+  } count_event_t;
+
+  int count_base [4][256][8];
+  bit count_known [4][256];
+  count_event_t count_events [int][$];
+
+  // time time_bins
+  typedef struct {
+    int marker;
+    int sequence_number;
+    int code [4];
+    int edge_sample [4];
+    bit settled;
+    bit expected;
+    int herald_cycle;
+  } bin_t;
+
+  bin_t time_bins [$];
+  int settled_bins;
+  int class_lead [4];
+  int calibration_start;
+  int calibration_marker;
+
+  // latency and throughput
+  int latency_worst;
+  int latency_by_phase [4][4];
+  int classified [4];
+  int measure_first_cycle;
+  int measure_last_cycle;
+  bit measuring;
+
+  bit heralds_on;
+  bit heralds_uncertain;
+
+  // traffic
+  bit lane_quiet [4];
+  int photon_pattern;
+
+  int next_marker;
+
+  // markers every eight cycles until stopped, for switches outside traffic
+  bit idle_markers;
+
+  bit [3:0] lanes_enabled;
+
+  // traffic planned ahead in the background
+  bit traffic_on;
+
+  class bench;
+
+    function int unsigned random_word();
+      random_state ^= random_state << 13;
+      random_state ^= random_state >> 17;
+      random_state ^= random_state << 5;
+      return random_state;
+    endfunction
+
+    function int random_range(int low, int high);
+      return low + int'(random_word() % (high - low + 1));
+    endfunction
+
+    function real random_real(real low, real high);
+      return low + (high - low) * real'(random_word() % 1000000) / 1000000.0;
+    endfunction
+
+    // reporting
+    task fail(string message);
+      failures++;
+      $display("BENCH FAIL cycle %0d: %s", cycle, message);
+      if (failures >= MAX_FAILURES)
+        finish_run();
+    endtask
+
+    task check(bit condition, string message);
+      checks++;
+      if (!condition)
+        fail(message);
+    endtask
+
+    task finish_run();
+      $display("checks %0d failures %0d", checks, failures);
+      if (failures == 0)
+        $display("BENCH PASS");
+      $finish;
+    endtask
+
+    task wait_until(real moment);
+      if (moment > $realtime)
+        #(moment - $realtime);
+    endtask
+
+    task wait_cycles(int count);
+      repeat (count)
+        @(posedge core_clk);
+    endtask
+
+    task wait_cycle(int target);
+      while (cycle < target)
+        @(posedge core_clk);
+    endtask
+
+    function int stream_sample(int k, int n);
+      if (n < 0 || n >= STREAM_LENGTH)
+        return 0;
+      return int'(streams[k].samples[n]);
+    endfunction
+
+    function real beat_time(int k, int beat);
+      return origin + beat * period + lane_delay[k];
+    endfunction
+
+    // a marker high at the pin in cycle m - 1 opens its bin in cycle m
+    function int add_marker(int m);
+      marker_at[m] = 1'b1;
+      return marker_count++;
+    endfunction
+
+    task observe_herald(int now, logic [23:0] word);
+      int matched;
+      bit listed;
+      herald_expect_t entries [$];
+      if ($isunknown(word)) begin
+        if (core_rst_n === 1'b1 && herald_zero_strict)
+          fail($sformatf("herald_word unknown: %h", word));
+        return;
+      end
+      if (word[23])
+        heralds_valid++;
+      listed = herald_expect.exists(now);
+      if (!listed) begin
+        if (herald_zero_strict && word != 0)
+          fail($sformatf("unexpected herald %h", word));
+        return;
+      end
+      matched = 0;
+      entries = herald_expect[now];
+      foreach (entries[i]) begin
+        herald_expect_t entry;
+        entry = entries[i];
+        if (word == entry.word || (entry.optional && word == 0))
+          matched |= entry.hypotheses;
+        if (word == entry.word && word != 0)
+          herald_observed(now, entry.bin);
+      end
+      heralds_checked++;
+      checks++;
+      if ((matched & hypotheses_alive) == 0) begin
+        string expected;
+        expected = "";
+        foreach (entries[i])
+          if (entries[i].hypotheses & hypotheses_alive)
+            expected = {expected, $sformatf(" %h%s", entries[i].word, entries[i].optional ? "(or 0)" : "")};
+        fail($sformatf("herald %h, expected%s", word, expected));
+      end
+      else
+        hypotheses_alive &= matched;
+      herald_expect.delete(now);
+    endtask
+
+    task axi_lock();
+      while (axi_busy)
+        @(posedge ctl_clk);
+      axi_busy = 1'b1;
+    endtask
+
+    task axi_unlock();
+      axi_busy = 1'b0;
+    endtask
+
+    // drive just after a ctl_clk edge, sample just before the next one
+    task ctl_drive_point();
+      @(posedge ctl_clk);
+      #(0.05);
+    endtask
+
+    task ctl_sample_point();
+      wait_until($realtime + 2 * period - 0.1);
+    endtask
+
+    task axi_idle();
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      s_axi_arvalid = 1'b0;
+      s_axi_bready = 1'b0;
+      s_axi_rready = 1'b0;
+      s_axi_awprot = 3'b000;
+      s_axi_arprot = 3'b000;
+      s_axi_awaddr = '0;
+      s_axi_araddr = '0;
+      s_axi_wdata = '0;
+      s_axi_wstrb = '0;
+    endtask
+
+    task axi_write_raw(input logic [15:0] address, input logic [31:0] value, input logic [3:0] strobe,
+                                 output logic [1:0] response, output bit answered);
+      int waited;
+      answered = 1'b0;
+      response = 2'bxx;
+      ctl_drive_point();
+      s_axi_awaddr = address;
+      s_axi_awprot = 3'(random_range(0, 7));
+      s_axi_wdata = value;
+      s_axi_wstrb = strobe;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+      waited = 0;
+      forever begin
+        ctl_sample_point();
+        if (axi_abandon)
+          break;
+        if (s_axi_awready !== s_axi_wready)
+          fail($sformatf("write to %h: awready %b and wready %b differ", address, s_axi_awready, s_axi_wready));
+        if (s_axi_awready === 1'b1 && s_axi_wready === 1'b1)
+          break;
+        if (++waited > 4000) begin
+          fail($sformatf("write to %h never accepted", address));
+          break;
+        end
+        ctl_drive_point();
+      end
+      axi_accept_cycle = cycle;
+      ctl_drive_point();
+      s_axi_awvalid = 1'b0;
+      s_axi_wvalid = 1'b0;
+      s_axi_bready = 1'b1;
+      waited = 0;
+      if (!axi_abandon) begin
+        forever begin
+          ctl_sample_point();
+          if (axi_abandon)
+            break;
+          if (s_axi_bvalid === 1'b1) begin
+            response = s_axi_bresp;
+            answered = 1'b1;
+            break;
+          end
+          if (++waited > 4000) begin
+            fail($sformatf("write to %h never answered", address));
+            break;
+          end
+          ctl_drive_point();
+        end
+      end
+      axi_answer_cycle = cycle;
+      ctl_drive_point();
+      s_axi_bready = 1'b0;
+      axi_count++;
+    endtask
+
+    task axi_read_raw(input logic [15:0] address, output logic [31:0] value,
+                                output logic [1:0] response, output bit answered);
+      int waited;
+      answered = 1'b0;
+      value = 'x;
+      response = 2'bxx;
+      ctl_drive_point();
+      s_axi_araddr = address;
+      s_axi_arprot = 3'(random_range(0, 7));
+      s_axi_arvalid = 1'b1;
+      waited = 0;
+      forever begin
+        ctl_sample_point();
+        if (axi_abandon)
+          break;
+        if (s_axi_arready === 1'b1)
+          break;
+        if (++waited > 4000) begin
+          fail($sformatf("read of %h never accepted", address));
+          break;
+        end
+        ctl_drive_point();
+      end
+      axi_accept_cycle = cycle;
+      ctl_drive_point();
+      s_axi_arvalid = 1'b0;
+      s_axi_rready = 1'b1;
+      waited = 0;
+      if (!axi_abandon) begin
+        forever begin
+          ctl_sample_point();
+          if (axi_abandon)
+            break;
+          if (s_axi_rvalid === 1'b1) begin
+            value = s_axi_rdata;
+            response = s_axi_rresp;
+            answered = 1'b1;
+            break;
+          end
+          if (++waited > 4000) begin
+            fail($sformatf("read of %h never answered", address));
+            break;
+          end
+          ctl_drive_point();
+        end
+      end
+      axi_answer_cycle = cycle;
+      ctl_drive_point();
+      s_axi_rready = 1'b0;
+      axi_count++;
+    endtask
+
+    task axi_transfer(input bit write, input logic [15:0] address, inout logic [31:0] value,
+                                input logic [3:0] strobe, output logic [1:0] response, output bit answered);
+      engine_write = write;
+      engine_address = address;
+      engine_data = value;
+      engine_strobe = strobe;
+      engine_done = 1'b0;
+      engine_start = 1'b1;
+      wait (engine_done);
+      value = engine_data;
+      response = engine_response;
+      answered = engine_answered;
+    endtask
+
+    task axi_write_word(input logic [15:0] address, input logic [31:0] value, input logic [3:0] strobe,
+                                  output logic [1:0] response, output bit answered);
+      logic [31:0] data_word;
+      data_word = value;
+      axi_transfer(1'b1, address, data_word, strobe, response, answered);
+    endtask
+
+    task write_expect(logic [15:0] address, logic [31:0] value, logic [1:0] expected, logic [3:0] strobe = 4'hF);
+      logic [1:0] response;
+      bit answered;
+      axi_lock();
+      axi_write_word(address, value, strobe, response, answered);
+      axi_unlock();
+      check(answered && response === expected,
+            $sformatf("write %h to %h: response %b, expected %b", value, address, response, expected));
+    endtask
+
+    task write_register(logic [15:0] address, logic [31:0] value);
+      write_expect(address, value, OKAY);
+    endtask
+
+    task read_register(logic [15:0] address, output logic [31:0] value);
+      logic [1:0] response;
+      bit answered;
+      axi_lock();
+      axi_transfer(1'b0, address, value, 4'h0, response, answered);
+      axi_unlock();
+      check(answered && response === OKAY, $sformatf("read of %h: response %b", address, response));
+    endtask
+
+    task read_expect(logic [15:0] address, logic [31:0] expected, logic [31:0] mask = '1);
+      logic [31:0] value;
+      read_register(address, value);
+      check((value & mask) === (expected & mask),
+            $sformatf("read of %h gave %h, expected %h under mask %h", address, value, expected, mask));
+    endtask
+
+    task read_refused(logic [15:0] address);
+      logic [31:0] value;
+      logic [1:0] response;
+      bit answered;
+      axi_lock();
+      axi_transfer(1'b0, address, value, 4'h0, response, answered);
+      axi_unlock();
+      check(answered && response === SLVERR, $sformatf("read of %h: response %b, expected SLVERR", address, response));
+    endtask
+
+    task wait_status(int bit_index, bit level, int limit = 20000);
+      logic [31:0] value;
+      int start;
+      start = cycle;
+      forever begin
+        read_register(STATUS, value);
+        if (value[bit_index] === level)
+          return;
+        if (cycle - start > limit) begin
+          fail($sformatf("STATUS bit %0d stays at %b", bit_index, value[bit_index]));
+          return;
+        end
+      end
+    endtask
+
+    task memory_access(int target, int row, int operation, logic [127:0] data, logic [1:0] expected,
+                                 output logic [127:0] contents);
+      logic [31:0] value;
+      if (operation == 2)
+        for (int i = 0; i < 4; i++) begin
+          write_register(STAGE0 + 16'(4 * i), data[32 * i +: 32]);
+          stage_value[i] = data[32 * i +: 32];
+        end
+      mem_addr_value = 32'((target << 8) | row);
+      write_register(MEM_ADDR, mem_addr_value);
+      write_expect(MEM_OP, 32'(operation), expected);
+      contents = 'x;
+      if (operation != 2 && expected == OKAY)
+        for (int i = 0; i < 4; i++) begin
+          read_register(STAGE0 + 16'(4 * i), value);
+          contents[32 * i +: 32] = value;
+          stage_value[i] = value;
+        end
+    endtask
+
+    task write_template(int row, logic [63:0] data);
+      logic [127:0] ignored;
+      memory_access(TARGET_TEMPLATE, row, 2, {64'h0, data}, OKAY, ignored);
+      template_row[row] = data;
+      template_written[row] = 1'b1;
+    endtask
+
+    task write_boundary(int channel, int row, logic [63:0] data);
+      logic [127:0] ignored;
+      memory_access(channel, row, 2, {64'h0, data}, OKAY, ignored);
+      bank_row[channel][row] = data;
+      bank_written[channel][row] = 1'b1;
+    endtask
+
+    task check_boundary(int channel, int row);
+      logic [127:0] contents;
+      memory_access(channel, row, 1, '0, OKAY, contents);
+      check(contents === {64'h0, bank_row[channel][row]},
+            $sformatf("boundary %0d row %0d read %h, expected %h", channel, row, contents, bank_row[channel][row]));
+    endtask
+
+    function void add_count(int channel, int row, int lane, int at, bit certain);
+      count_event_t entry;
+      entry.cycle = at;
+      entry.lane = lane;
+      entry.certain = certain;
+      count_events[channel * 256 + row].push_back(entry);
+    endfunction
+
+    function int saturate_count(int value);
+      return (value > 65535) ? 65535 : value;
+    endfunction
+
+    // a count read between acceptance and answer holds every result classified previous_ctrl acceptance and
+    // may hold those classified before the answer
+    task histogram_access(int channel, int row, bit clear);
+      logic [127:0] contents;
+      int key;
+      int low [8];
+      int high [8];
+      int taken [8];
+      int accept;
+      int answer;
+      count_event_t kept [$];
+      count_event_t events [$];
+      key = channel * 256 + row;
+      memory_access(TARGET_HISTOGRAM + channel, row, clear ? 3 : 1, '0, OKAY, contents);
+      accept = axi_accept_cycle;
+      answer = axi_answer_cycle;
+      if (!count_known[channel][row]) begin
+        if (clear)
+          count_known[channel][row] = 1'b1;
+        foreach (count_base[channel][row][l])
+          count_base[channel][row][l] = 0;
+        if (count_events.exists(key)) begin
+          events = count_events[key];
+          foreach (events[i])
+            if (events[i].cycle > answer + 3)
+              kept.push_back(events[i]);
+          count_events[key] = kept;
+        end
+        return;
+      end
+      for (int l = 0; l < 8; l++) begin
+        low[l] = count_base[channel][row][l];
+        high[l] = count_base[channel][row][l];
+        taken[l] = 0;
+      end
+      if (count_events.exists(key))
+        events = count_events[key];
+      foreach (events[i]) begin
+          count_event_t entry;
+          entry = events[i];
+          if (entry.cycle < accept && entry.certain)
+            low[entry.lane]++;
+          if (entry.cycle <= answer + 3)
+            high[entry.lane]++;
+        end
+      for (int l = 0; l < 8; l++) begin
+        int value;
+        value = int'(contents[16 * l +: 16]);
+        checks++;
+        if ($isunknown(contents[16 * l +: 16]) || value < saturate_count(low[l]) || value > saturate_count(high[l]))
+          fail($sformatf("histogram %0d row %0d lane %0d read %0d, expected %0d to %0d", channel, row, l, value,
+                         saturate_count(low[l]), saturate_count(high[l])));
+        taken[l] = value - count_base[channel][row][l];
+      end
+
+      // the counts read take the earliest results, later ones stay pending
+      if (count_events.exists(key)) begin
+        foreach (events[i]) begin
+          count_event_t entry;
+          entry = events[i];
+          if (taken[entry.lane] > 0 && entry.cycle <= answer + 3)
+            taken[entry.lane]--;
+          else if (entry.cycle < accept && !entry.certain)
+            ;
+          else
+            kept.push_back(entry);
+        end
+        count_events[key] = kept;
+      end
+      for (int l = 0; l < 8; l++)
+        count_base[channel][row][l] = clear ? 0 : int'(contents[16 * l +: 16]);
+    endtask
+
+    task check_histograms(bit clear);
+      for (int channel = 0; channel < 4; channel++)
+        for (int row = 0; row < 256; row++)
+          if (count_known[channel][row])
+            histogram_access(channel, row, clear);
+    endtask
+
+    // configurations
+    function chan_config_t config_of_set(int set);
+      chan_config_t cfg;
+      for (int i = 0; i < 8; i++) begin
+        cfg.taps[i] = 0;
+        cfg.slope_weight[i] = 0;
+        cfg.amplitude_weight[i] = 0;
+      end
+      for (int i = 0; i < TAPS; i++)
+        cfg.taps[i] = 8;
+      cfg.threshold = 300;
+      cfg.shift_s = 2;
+      cfg.shift_a = 2;
+      cfg.lockout = 28;
+      for (int j = 0; j < 8; j++) begin
+        cfg.slope_weight[j] = 2 * j - 7;
+        cfg.amplitude_weight[j] = (j >= 4) ? 4 : 0;
+      end
+      cfg.aoff = 0;
+      cfg.ashift = 3;
+      cfg.soff = 0;
+      cfg.sshift = 4;
+      case (set)
+        SET_B: begin
+          for (int i = 0; i < TAPS; i++)
+            cfg.taps[i] = 12 - i;
+          cfg.threshold = 420;
+          cfg.shift_s = 3;
+          cfg.shift_a = 1;
+          cfg.lockout = 26;
+          for (int j = 0; j < 8; j++) begin
+            cfg.slope_weight[j] = (j < 4) ? -6 : 6;
+            cfg.amplitude_weight[j] = j + 1;
+          end
+          cfg.aoff = -40;
+          cfg.ashift = 4;
+          cfg.soff = 12;
+          cfg.sshift = 3;
+        end
+        SET_SATURATE: begin
+          cfg.shift_s = 0;
+          cfg.shift_a = 0;
+          cfg.lockout = 63;
+          for (int j = 0; j < 8; j++) begin
+            cfg.slope_weight[j] = (j < 4) ? -128 : 127;
+            cfg.amplitude_weight[j] = 127;
+          end
+          cfg.aoff = -2048;
+          cfg.ashift = 0;
+          cfg.soff = 2047;
+          cfg.sshift = 0;
+        end
+        SET_NEGATIVE: begin
+          for (int i = 0; i < TAPS; i++)
+            cfg.taps[i] = -32;
+          cfg.threshold = -9000;
+          cfg.lockout = 10;
+          for (int j = 0; j < 8; j++) begin
+            cfg.slope_weight[j] = 127;
+            cfg.amplitude_weight[j] = -128;
+          end
+          cfg.shift_s = 0;
+          cfg.shift_a = 0;
+          cfg.aoff = 2047;
+          cfg.ashift = 15;
+          cfg.soff = -2048;
+          cfg.sshift = 15;
+        end
+        SET_SHORT: begin
+          cfg.lockout = 0;
+          cfg.threshold = 65535;
+        end
+        default: ;
+      endcase
+      return cfg;
+    endfunction
+
+    function logic [63:0] boundary_of(int set, int row);
+      int base [4];
+      logic [63:0] value;
+      base[0] = 12;
+      base[1] = 40;
+      base[2] = 65;
+      base[3] = 90;
+      if (set == SET_B)
+        for (int i = 0; i < 4; i++)
+          base[i] = 10 + 20 * i;
+      if (set == SET_SATURATE) begin
+        base[0] = -32768;
+        base[1] = 0;
+        base[2] = 32767;
+        base[3] = 32767;
+      end
+      for (int i = 0; i < 4; i++)
+        value[16 * i +: 16] = 16'(base[i] + ((row * 7 + i * 5) % 9) - 4);
+      return value;
+    endfunction
+
+    // pulses
+    function int pulse_value(real t, int photons);
+      real amplitude;
+      real value;
+      amplitude = 25.0 * photons;
+      if (t <= 0.0)
+        value = 0.0;
+      else if (t < 4.0)
+        value = amplitude * t / 4.0;
+      else if (t < 20.0)
+        value = amplitude * (20.0 - t) / 16.0;
+      else
+        value = 0.0;
+      return int'(value + 0.5);
+    endfunction
+
+    function void put_pulse(int k, real start, int photons, int full_scale = 0);
+      int first;
+      first = int'($floor(start));
+      for (int n = first; n < first + 22; n++) begin
+        int value;
+        if (n < 0 || n >= STREAM_LENGTH)
+          continue;
+        value = full_scale ? ((n > first && n < first + 12) ? full_scale : 0) : pulse_value(real'(n) - start, photons);
+        value += int'(streams[k].samples[n]);
+        if (value > 127)
+          value = 127;
+        if (value < -128)
+          value = -128;
+        streams[k].samples[n] = byte'(value);
+      end
+    endfunction
+
+    function int latency_of(int herald_cycle, int k, int edge_sample);
+      real pin_time;
+      real herald_time;
+      pin_time = beat_time(k, (edge_sample + 3) / 4);
+      herald_time = origin + herald_cycle * period;
+      return int'($ceil((herald_time - pin_time) / period - 0.001));
+    endfunction
+
+    function void herald_observed(int now, int index);
+      if (index < 0 || index >= time_bins.size() || !measuring)
+        return;
+      if (measure_first_cycle < 0)
+        measure_first_cycle = now;
+      measure_last_cycle = now;
+      for (int k = 0; k < 4; k++)
+        if (time_bins[index].code[k] != 0) begin
+          int latency;
+          int phase;
+          latency = latency_of(now, k, time_bins[index].edge_sample[k]);
+          phase = time_bins[index].edge_sample[k] % 4;
+          classified[k]++;
+          if (latency > latency_worst)
+            latency_worst = latency;
+          if (latency > latency_by_phase[phase][k])
+            latency_by_phase[phase][k] = latency;
+        end
+    endfunction
+
+    function int window_first(int k, int marker);
+      return marker + offset_value[k];
+    endfunction
+
+    function int window_last(int k, int marker);
+      return marker + offset_value[k] + (offset_wide[k] ? 1 : 0);
+    endfunction
+
+    function int herald_cycle_of(int marker);
+      int latest;
+      latest = 0;
+      for (int k = 0; k < 4; k++)
+        if (offset_value[k] + (offset_wide[k] ? 2 : 1) > latest)
+          latest = offset_value[k] + (offset_wide[k] ? 2 : 1);
+      return marker + latest;
+    endfunction
+
+    // model results of one lane up to a sample, placed in bin b and counted
+    function void take_results(int k, lane_model model, int last_sample, int b, bit commit);
+      result_t results [$];
+      model.advance(last_sample, results);
+      foreach (results[i]) begin
+        result_t result;
+        int at;
+        result = results[i];
+        at = result.edge_sample / 4 + class_lead[k];
+        result.photons = photon_number(bank_row[k][{result.epoch, 6'(result.abin)}], result.slope);
+        if (commit)
+          add_count(k, histogram_row(result.abin, result.sbin), histogram_lane(result.sbin), at, 1'b1);
+        if (at >= window_first(k, time_bins[b].marker) && at <= window_last(k, time_bins[b].marker)) begin
+          time_bins[b].code[k] = result.photons + 1;
+          time_bins[b].edge_sample[k] = result.edge_sample;
+        end
+      end
+    endfunction
+
+    function void expect_bin(int b, int hypotheses, bit optional);
+      herald_expect_t entry;
+      entry.word = herald(time_bins[b].sequence_number, time_bins[b].code);
+      entry.hypotheses = hypotheses;
+      entry.optional = optional;
+      entry.bin = b;
+      herald_expect[time_bins[b].herald_cycle].push_back(entry);
+    endfunction
+
+    // the last sample whose result can reach the window of bin b
+    function int last_sample_of_bin(int k, int b);
+      return 4 * (window_last(k, time_bins[b].marker) - class_lead[k]) + 3;
+    endfunction
+
+    function void settle_with(lane_model lanes_in_use [4], int from, int upto, int hypotheses, bit commit,
+                                         bit expect_heralds);
+      for (int b = from; b <= upto && b < time_bins.size(); b++) begin
+        for (int k = 0; k < 4; k++) begin
+          time_bins[b].code[k] = 0;
+          time_bins[b].edge_sample[k] = -1;
+        end
+        for (int k = 0; k < 4; k++)
+          take_results(k, lanes_in_use[k], last_sample_of_bin(k, b), b, commit);
+        time_bins[b].herald_cycle = herald_cycle_of(time_bins[b].marker);
+        if (heralds_on && expect_heralds)
+          expect_bin(b, hypotheses, heralds_uncertain);
+      end
+    endfunction
+
+    function void settle_bins(int upto);
+      if (upto >= time_bins.size())
+        upto = time_bins.size() - 1;
+      settle_with(models, settled_bins, upto, -1, 1'b1, 1'b1);
+      if (upto + 1 > settled_bins)
+        settled_bins = upto + 1;
+    endfunction
+
+    function int photons_for(int k, int b);
+      if (lane_quiet[k])
+        return 0;
+      case (photon_pattern)
+        1: return (b % 2 == 0) ? 1 : 4;
+        3: return (k == 1) ? 2 : 0;
+        2: return random_range(0, 4);
+        default: return random_range(1, 4);
+      endcase
+    endfunction
+
+    function int pulse_start_of(int marker);
+      return calibration_start + 4 * (marker - calibration_marker);
+    endfunction
+
+    task plan_traffic(int count, int spacing, real jitter, int lead = 40);
+      int first_marker;
+      first_marker = cycle + lead;
+      if (next_marker > first_marker)
+        first_marker = next_marker;
+      for (int b = 0; b < count; b++) begin
+        bin_t entry;
+        entry.marker = first_marker + spacing * b;
+        entry.sequence_number = add_marker(entry.marker);
+        entry.settled = 1'b0;
+        entry.expected = 1'b0;
+        for (int k = 0; k < 4; k++) begin
+          int photons;
+          entry.code[k] = 0;
+          entry.edge_sample[k] = -1;
+          photons = photons_for(k, b);
+          if (photons > 0)
+            put_pulse(k, real'(pulse_start_of(entry.marker)) + random_real(-jitter, jitter), photons);
+        end
+        time_bins.push_back(entry);
+      end
+      next_marker = first_marker + spacing * count;
+    endtask
+
+    task run_traffic(int count, int spacing = 8, real jitter = 0.5);
+      int first;
+      first = time_bins.size();
+      plan_traffic(count, spacing, jitter);
+      settle_bins(time_bins.size() - 1);
+      wait_cycle(time_bins[time_bins.size() - 1].herald_cycle + 4);
+    endtask
+
+    // start-up
+    task load_template(int channel, int set);
+      load_sel_value = 32'((channel << 8) | set);
+      write_register(LOAD_SEL, load_sel_value);
+      write_register(COMMAND, 32'h2);
+      wait_status(11, 1'b0);
+      set_of_buffer[channel][~epoch] = set;
+      models[channel].config_of_epoch[~epoch] = config_of_set(set);
+    endtask
+
+    task write_set(int set);
+      template_t rows;
+      rows = encode(config_of_set(set));
+      for (int r = 0; r < 4; r++)
+        write_template(4 * set + r, rows[r]);
+    endtask
+
+    task write_bank(int channel, int set, bit bank);
+      bit histogram [256];
+      bit boundary [64];
+      rows_of(SET_A, histogram, boundary);
+      rows_of(SET_B, histogram, boundary);
+      boundary[20] = 1'b1;
+      for (int abin = 0; abin < 64; abin++)
+        if (boundary[abin])
+          write_boundary(channel, {bank, 6'(abin)}, boundary_of(set, abin));
+    endtask
+
+    task switch_configuration();
+      write_register(COMMAND, 32'h1);
+      wait_status(10, 1'b0);
+      epoch = ~epoch;
+      cfg_valid = 4'hF;
+      for (int k = 0; k < 4; k++) begin
+        models[k].config_of_epoch[epoch] = config_of_set(set_of_buffer[k][epoch]);
+        models[k].start_epoch = epoch;
+        models[k].switch_group.delete();
+      end
+      read_expect(STATUS, {20'h0, 2'b00, epoch, 1'b0, cfg_valid, 4'h0}, 32'h0000_0EF0);
+    endtask
+
+    task quiet_switch();
+      bit heralds_were_on;
+      heralds_were_on = heralds_on;
+      if (heralds_were_on)
+        herald_enable(1'b0);
+      idle_markers = 1'b1;
+      switch_configuration();
+      idle_markers = 1'b0;
+      wait_cycles(48);
+      if (heralds_were_on)
+        herald_enable(1'b1);
+    endtask
+
+    // heralds stop and start only between bins of the bench's own
+    task herald_enable(bit enable);
+      if (!enable)
+        stop_traffic();
+      ctrl_value = enable ? (ctrl_value | 32'h10) : (ctrl_value & ~32'h10);
+      write_register(CTRL, ctrl_value);
+      heralds_on = enable;
+      wait_cycles(40);
+    endtask
+
+    // a new release phase can move the latency, so offsets are measured again
+    task recalibrate();
+      herald_enable(1'b0);
+      write_register(COMMAND, 32'h4);
+      wait_status(8, 1'b1);
+      wait_status(3, 1'b1);
+      calibrate();
+      herald_enable(1'b1);
+    endtask
+
+    task reset_core_model();
+      ctrl_value = '0;
+      epoch = 1'b0;
+      cfg_valid = '0;
+      marker_count = 0;
+      heralds_on = 1'b0;
+      for (int k = 0; k < 4; k++) begin
+        offset_value[k] = 0;
+        offset_wide[k] = 1'b0;
+      end
+    endtask
+
+    // the sample at which an n = 1 pulse starting at sample 0 crosses the threshold
+    function int edge_offset(chan_config_t cfg);
+      lane_stream scratch;
+      lane_model probe;
+      result_t results [$];
+      scratch = new(256);
+      probe = new(0, scratch);
+      probe.config_of_epoch[0] = cfg;
+      probe.config_of_epoch[1] = cfg;
+      for (int n = 0; n < 22; n++)
+        scratch.samples[64 + n] = byte'(pulse_value(real'(n), 1));
+      probe.advance(200, results);
+      if (results.size() == 0)
+        return 0;
+      return results[0].edge_sample - 64;
+    endfunction
+
+    task calibrate();
+      logic [31:0] value;
+      result_t results [$];
+      int edge_group;
+      calibration_marker = cycle + 24;
+      void'(add_marker(calibration_marker));
+      edge_group = calibration_marker + 2;
+      calibration_start = 4 * edge_group + 2 - edge_offset(models[0].config_of_epoch[epoch]);
+      for (int k = 0; k < 4; k++) begin
+        if (!lanes_enabled[k])
+          continue;
+        put_pulse(k, real'(calibration_start), 1);
+        models[k].restart(calibration_start - 24);
+        results.delete();
+        models[k].advance(calibration_start + 40, results);
+        if (results.size() != 1 || results[0].edge_sample != 4 * edge_group + 2) begin
+          fail($sformatf("calibration pulse on lane %0d misplaced in the model", k));
+          return;
+        end
+        add_count(k, histogram_row(results[0].abin, results[0].sbin), histogram_lane(results[0].sbin),
+                  calibration_marker + 40, 1'b1);
+      end
+      wait_cycle(calibration_marker + 64);
+      for (int k = 0; k < 4; k++) begin
+        if (!lanes_enabled[k])
+          value = 32'h100 | 32'(offset_value[0] + 1);
+        else
+          read_register(DELAY0 + 16'(4 * k), value);
+        check(value[8] === 1'b1, $sformatf("DELAY%0d.SEEN clear after the calibration pulse", k));
+        class_lead[k] = calibration_marker + int'(value[5:0]) - edge_group;
+        offset_value[k] = int'(value[5:0]) - 1;
+        offset_wide[k] = 1'b1;
+        write_register(OFFSET0 + 16'(4 * k), 32'(offset_value[k]) | 32'h100);
+        $display("lane %0d arrives %0.3f ns after the core edge: DELAY %0d, class cycle = beat + %0d", k,
+                 lane_delay[k], value[5:0], class_lead[k]);
+      end
+      for (int k = 1; k < 4; k++)
+        check(class_lead[k] == class_lead[0], $sformatf("lane %0d classifies a sample group %0d cycles after lane 0",
+                                                        k, class_lead[k] - class_lead[0]));
+    endtask
+
+    task start_up(bit write_memories);
+      logic [31:0] value;
+      if (write_memories) begin
+        write_set(SET_A);
+        write_set(SET_B);
+      end
+      for (int k = 0; k < 4; k++)
+        load_template(k, SET_A);
+      for (int k = 0; k < 4; k++)
+        write_bank(k, SET_A, ~epoch);
+      quiet_switch();
+      for (int k = 0; k < 4; k++)
+        load_template(k, SET_A);
+      for (int k = 0; k < 4; k++)
+        if (write_memories || !bank_written[k][{~epoch, 6'd0}])
+          write_bank(k, SET_A, ~epoch);
+      quiet_switch();
+      ctrl_value = 32'(lanes_enabled);
+      write_register(CTRL, ctrl_value);
+      wait_status(8, 1'b1);
+      read_expect(STATUS, 32'h0000_0100 | 32'(lanes_enabled), 32'h0000_010F);
+      calibrate();
+      if (write_memories)
+        clear_histograms();
+      ctrl_value = 32'h10 | 32'(lanes_enabled);
+      write_register(CTRL, ctrl_value);
+      heralds_on = 1'b1;
+    endtask
+
+    // rows that isolated pulses of a set reach, over photon numbers and eighth-sample steps
+    function void rows_of(int set, ref bit histogram [256], ref bit boundary [64]);
+      lane_stream scratch;
+      lane_model probe;
+      result_t results [$];
+      scratch = new(256);
+      probe = new(0, scratch);
+      probe.config_of_epoch[0] = config_of_set(set);
+      probe.config_of_epoch[1] = config_of_set(set);
+      for (int photons = 1; photons <= 4; photons++)
+        for (int step = -4; step <= 4; step++) begin
+          foreach (scratch.samples[n])
+            scratch.samples[n] = 0;
+          for (int n = 0; n < 22; n++)
+            scratch.samples[64 + n] = byte'(pulse_value(real'(n) - step / 8.0, photons));
+          probe.restart(0);
+          results.delete();
+          probe.advance(200, results);
+          foreach (results[i]) begin
+            histogram[histogram_row(results[i].abin, results[i].sbin)] = 1'b1;
+            for (int d = -1; d <= 1; d++)
+              if (results[i].abin + d >= 0 && results[i].abin + d < 64)
+                boundary[results[i].abin + d] = 1'b1;
+          end
+        end
+    endfunction
+
+    task clear_rows_of(int set);
+      bit histogram [256];
+      bit boundary [64];
+      rows_of(set, histogram, boundary);
+      for (int k = 0; k < 4; k++)
+        for (int row = 0; row < 256; row++)
+          if (histogram[row] && !count_known[k][row])
+            histogram_access(k, row, 1'b1);
+    endtask
+
+    task clear_histograms();
+      clear_rows_of(SET_A);
+      clear_rows_of(SET_B);
+    endtask
+
+    task apply_reset();
+      axi_idle();
+      core_rst_n = 1'b0;
+      ctl_rst_n = 1'b0;
+      wait_cycles(48);
+      ctl_rst_n = 1'b1;
+      core_rst_n = 1'b1;
+      reset_core_model();
+      wait_cycles(24);
+    endtask
+
+    // tests
+    task test_workload();
+      start_up(1'b1);
+      herald_zero_strict = 1'b1;
+      photon_pattern = 0;
+      measuring = 1'b1;
+      plan_traffic(120, 8, 0.5);
+      photon_pattern = 1;
+      plan_traffic(120, 8, 0.5);
+      settle_bins(time_bins.size() - 1);
+      wait_cycle(time_bins[time_bins.size() - 1].herald_cycle + 4);
+      measuring = 1'b0;
+      check_histograms(1'b0);
+      $display("FIGURE latency_cycles %0d", latency_worst);
+      for (int k = 0; k < 4; k++)
+        for (int phase = 0; phase < 4; phase++)
+          $display("latency lane %0d edge phase %0d: %0d cycles", k, phase, latency_by_phase[phase][k]);
+      begin
+        int least;
+        int span;
+        span = measure_last_cycle - measure_first_cycle + 8;
+        least = 1 << 30;
+        for (int k = 0; k < 4; k++) begin
+          int rate;
+          rate = (1000 * classified[k]) / span;
+          $display("lane %0d classified %0d results in %0d cycles", k, classified[k], span);
+          if (rate < least)
+            least = rate;
+        end
+        $display("FIGURE classified_per_kcycle %0d", least);
+      end
+    endtask
+
+    // configuration switch under load
+    task switch_under_load(int phase);
+      int target;
+      int accept;
+      int answer;
+      int first_open;
+      int candidates [$];
+      int chosen;
+      lane_model trial [4];
+      logic [1:0] response;
+      bit answered;
+
+      // loads and boundary rows for the next epoch, written while the traffic runs
+      traffic_on = 1'b1;
+      for (int k = 0; k < 4; k++)
+        load_template(k, (set_of_buffer[k][epoch] == SET_A) ? SET_B : SET_A);
+      for (int k = 0; k < 4; k++) begin
+        int row;
+        logic [63:0] value;
+        row = {~epoch, 6'(random_range(8, 40))};
+        for (int i = 0; i < 4; i++)
+          value[16 * i +: 16] = 16'(15 + 25 * i + random_range(-12, 12));
+        write_boundary(k, row, value);
+      end
+      begin
+        logic [127:0] ignored;
+        memory_access(0, {epoch, 6'd20}, 2, {64'h0, 64'h1234}, SLVERR, ignored);
+      end
+      traffic_on = 1'b0;
+
+      // the request lands a chosen number of cycles after a marker
+      if (phase % 2 == 1)
+        next_marker += 1;
+      plan_traffic(16, 8, 0.5);
+      target = time_bins[settled_bins].marker + phase;
+      first_open = 0;
+      foreach (time_bins[b])
+        if (time_bins[b].marker < target)
+          first_open = b + 1;
+      settle_bins(first_open - 1);
+      // heralds of every marker the request can meet are expected before it is sent
+      foreach (time_bins[b])
+        if (time_bins[b].marker >= target && candidates.size() < 4)
+          candidates.push_back(b);
+      hypotheses_alive = (1 << candidates.size()) - 1;
+      foreach (candidates[c]) begin
+        for (int k = 0; k < 4; k++) begin
+          int marker;
+          marker = time_bins[candidates[c]].marker;
+          trial[k] = models[k].copy();
+          trial[k].switch_group.push_back(((offset_value[k] > 12) ? marker + offset_value[k] : marker + 12) -
+                                          class_lead[k]);
+        end
+        settle_with(trial, settled_bins, time_bins.size() - 1, 1 << c, 1'b0, 1'b1);
+      end
+
+      wait_cycle(target);
+      axi_lock();
+      axi_write_word(COMMAND, 32'h1, 4'hF, response, answered);
+      accept = axi_accept_cycle;
+      answer = axi_answer_cycle;
+      if (phase % 4 == 0) begin
+        logic [1:0] again;
+        axi_write_word(COMMAND, 32'h1, 4'hF, again, answered);
+        check(answered && again === SLVERR, "a switch request while SWITCH_BUSY is set was not refused");
+      end
+      axi_unlock();
+      check(answered && response === OKAY, $sformatf("SWITCH answered %b", response));
+      $display("switch requested %0d cycles after marker %0d, answered after %0d", accept - (target - phase),
+               target - phase, answer - accept);
+
+      // the switch takes the first marker after the request reached the core
+      begin
+        int possible;
+        bit later_seen;
+        possible = 0;
+        later_seen = 1'b0;
+        foreach (candidates[c]) begin
+          int marker;
+          marker = time_bins[candidates[c]].marker;
+          if (marker >= accept && !later_seen)
+            possible |= 1 << c;
+          if (marker > answer)
+            later_seen = 1'b1;
+        end
+        hypotheses_alive &= possible;
+        check(hypotheses_alive != 0, "the heralds before the answer rule out every switch marker");
+      end
+      wait_cycle(time_bins[candidates[$]].herald_cycle + 2);
+      chosen = -1;
+      foreach (candidates[c])
+        if (chosen < 0 && hypotheses_alive[c])
+          chosen = c;
+      if (chosen < 0) begin
+        fail("no switch marker explains the heralds");
+        chosen = 0;
+      end
+      for (int k = 0; k < 4; k++) begin
+        int marker;
+        marker = time_bins[candidates[chosen]].marker;
+        models[k].switch_group.push_back(((offset_value[k] > 12) ? marker + offset_value[k] : marker + 12) -
+                                         class_lead[k]);
+      end
+      settle_with(models, settled_bins, time_bins.size() - 1, -1, 1'b1, 1'b0);
+      settled_bins = time_bins.size();
+      wait_status(10, 1'b0);
+      epoch = ~epoch;
+      read_expect(STATUS, {22'h0, epoch, 9'h0F0}, 32'h0000_0EF0);
+      hypotheses_alive = -1;
+    endtask
+
+    task test_switch();
+      start_up(1'b1);
+      herald_zero_strict = 1'b1;
+      photon_pattern = 0;
+      for (int phase = 0; phase < 32; phase++)
+        switch_under_load(phase);
+      settle_bins(time_bins.size() - 1);
+      wait_cycle(time_bins[time_bins.size() - 1].herald_cycle + 4);
+      check_histograms(1'b0);
+    endtask
+
+    // registers and memories
+    task test_registers();
+      logic [127:0] contents;
+      logic [31:0] value;
+      logic [1:0] response;
+      bit answered;
+
+      // reset values and access rules
+      read_expect(ID, ID_VALUE);
+      read_expect(CTRL, 32'h0);
+      read_expect(STATUS, 32'h0, 32'h0000_0EF0);
+      read_expect(STICKY, 32'h0000_1000, 32'h0000_1000);
+      read_expect(COMMAND, 32'h0);
+      read_expect(LOAD_SEL, 32'h0);
+      read_expect(BIN_SEQ, 32'h0);
+      for (int k = 0; k < 4; k++)
+        read_expect(OFFSET0 + 16'(4 * k), 32'h0);
+      read_expect(MEM_OP, 32'h0);
+      read_refused(16'h0058);
+      read_refused(16'h0100);
+      read_refused(16'hFFFC);
+      read_refused(16'h0006);
+      write_expect(STAGE0, 32'hDEADBEEF, SLVERR, 4'b0111);
+      read_expect(STAGE0, 32'h0);
+      write_expect(16'h0041, 32'h1, SLVERR);
+      write_expect(16'h0060, 32'h1, SLVERR);
+      write_register(LOAD_SEL, 32'hFFFF_FFFF);
+      read_expect(LOAD_SEL, 32'h0000_033F);
+      write_register(MEM_ADDR, 32'hFFFF_FFFF);
+      read_expect(MEM_ADDR, 32'h0000_0FFF);
+      write_expect(CTRL, 32'h1, SLVERR);
+      read_expect(CTRL, 32'h0);
+      write_expect(CTRL, 32'h10, SLVERR);
+      write_register(CTRL, 32'h0);
+      write_register(OFFSET0 + 4, 32'hFFFF_FFFF);
+      read_expect(OFFSET0 + 4, 32'h0000_011F);
+      write_register(OFFSET0 + 4, 32'h0);
+
+      // write and read offered in one cycle, the write goes first
+      axi_lock();
+      ctl_drive_point();
+      s_axi_awaddr = STAGE0 + 8;
+      s_axi_wdata = 32'hA5A5_0F0F;
+      s_axi_wstrb = 4'hF;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+      s_axi_araddr = STAGE0 + 8;
+      s_axi_arvalid = 1'b1;
+      fork
+        begin
+          int waited;
+          waited = 0;
+          do begin
+            ctl_sample_point();
+            if (s_axi_awready === 1'b1) begin
+              ctl_drive_point();
+              break;
+            end
+            ctl_drive_point();
+            waited++;
+          end while (waited < 200);
+          s_axi_awvalid = 1'b0;
+          s_axi_wvalid = 1'b0;
+        end
+        begin
+          int waited;
+          waited = 0;
+          do begin
+            ctl_sample_point();
+            if (s_axi_arready === 1'b1) begin
+              ctl_drive_point();
+              break;
+            end
+            ctl_drive_point();
+            waited++;
+          end while (waited < 200);
+          s_axi_arvalid = 1'b0;
+        end
+      join
+      s_axi_bready = 1'b1;
+      s_axi_rready = 1'b1;
+      begin
+        int waited;
+        bit got_b;
+        bit got_r;
+        waited = 0;
+        got_b = 1'b0;
+        got_r = 1'b0;
+        while (!(got_b && got_r) && waited < 400) begin
+          ctl_sample_point();
+          if (s_axi_bvalid === 1'b1 && !got_b) begin
+            got_b = 1'b1;
+            check(s_axi_bresp === OKAY, "write in a shared cycle not OKAY");
+          end
+          if (s_axi_rvalid === 1'b1 && !got_r) begin
+            got_r = 1'b1;
+            check(s_axi_rdata === 32'hA5A5_0F0F, $sformatf("read in the write's cycle gave %h", s_axi_rdata));
+          end
+          ctl_drive_point();
+          if (got_b)
+            s_axi_bready = 1'b0;
+          if (got_r)
+            s_axi_rready = 1'b0;
+          waited++;
+        end
+        check(got_b && got_r, "write and read in one cycle not both answered");
+        s_axi_bready = 1'b0;
+        s_axi_rready = 1'b0;
+      end
+      axi_unlock();
+      stage_value[2] = 32'hA5A5_0F0F;
+
+      // memories replace on write
+      write_template(4 * 40 + 1, 64'h0123_4567_89AB_CDEF);
+      write_template(4 * 40 + 1, 64'hFEDC_BA98_7654_3210);
+      memory_access(TARGET_TEMPLATE, 4 * 40 + 1, 1, '0, OKAY, contents);
+      check(contents === {64'h0, 64'hFEDC_BA98_7654_3210}, $sformatf("template row read %h", contents));
+      write_boundary(2, 64 + 3, 64'h1111_2222_3333_4444);
+      write_boundary(2, 64 + 3, 64'h0004_0003_0002_0001);
+      check_boundary(2, 64 + 3);
+      write_boundary(1, 64 + 5, 64'h7FFF_0000_8000_FFFF);
+      check_boundary(1, 64 + 5);
+      memory_access(TARGET_HISTOGRAM + 3, 17, 2, {8{16'h1357}}, OKAY, contents);
+      memory_access(TARGET_HISTOGRAM + 3, 17, 2, {8{16'h2468}}, OKAY, contents);
+      memory_access(TARGET_HISTOGRAM + 3, 17, 1, '0, OKAY, contents);
+      check(contents === {8{16'h2468}}, $sformatf("histogram row read %h", contents));
+      memory_access(TARGET_HISTOGRAM + 3, 17, 3, '0, OKAY, contents);
+      check(contents === {8{16'h2468}}, $sformatf("read-and-clear gave %h", contents));
+      memory_access(TARGET_HISTOGRAM + 3, 17, 1, '0, OKAY, contents);
+      check(contents === '0, $sformatf("cleared row reads %h", contents));
+
+      // refused memory operations
+      memory_access(TARGET_TEMPLATE, 3, 3, '0, SLVERR, contents);
+      memory_access(1, 64 + 5, 3, '0, SLVERR, contents);
+      memory_access(9, 0, 1, '0, SLVERR, contents);
+      memory_access(15, 0, 2, '0, SLVERR, contents);
+      memory_access(TARGET_TEMPLATE, 4, 0, '0, SLVERR, contents);
+      memory_access(1, 5, 2, {64'h0, 64'h9999}, SLVERR, contents);
+      check_boundary(1, 5);
+      memory_access(TARGET_TEMPLATE, 4 * 40 + 1, 1, '0, OKAY, contents);
+      check(contents[127:64] === 64'h0, "a template read leaves STAGE2 and STAGE3 set");
+      memory_access(TARGET_HISTOGRAM, 3, 1, '0, OKAY, contents);
+      memory_access(TARGET_TEMPLATE, 4 * 40 + 1, 1, '0, OKAY, contents);
+      check(contents === {64'h0, 64'hFEDC_BA98_7654_3210}, "a template read does not clear STAGE2 and STAGE3");
+      for (int i = 0; i < 4; i++)
+        read_expect(STAGE0 + 16'(4 * i), contents[32 * i +: 32]);
+      read_expect(COMMAND, 32'h0);
+
+      // a template write racing a load is either refused or done
+      write_set(SET_A);
+      write_template(4 * 41, 64'h0000_1111_2222_3333);
+      write_register(LOAD_SEL, 32'(SET_A));
+      load_sel_value = 32'(SET_A);
+      write_register(STAGE0, 32'h5555_AAAA);
+      write_register(STAGE0 + 4, 32'h0F0F_F0F0);
+      write_register(MEM_ADDR, 32'((TARGET_TEMPLATE << 8) | (4 * 41)));
+      write_register(COMMAND, 32'h2);
+      axi_lock();
+      axi_write_word(MEM_OP, 32'h2, 4'hF, response, answered);
+      axi_unlock();
+      memory_access(TARGET_TEMPLATE, 4 * 41, 1, '0, OKAY, contents);
+      if (response === OKAY)
+        check(contents[63:0] === 64'h0F0F_F0F0_5555_AAAA, "template write accepted during a load did not land");
+      else
+        check(response === SLVERR && contents[63:0] === 64'h0000_1111_2222_3333,
+              $sformatf("template write refused during a load changed the row, response %b", response));
+      wait_status(11, 1'b0);
+
+      // a command with LOAD and SWITCH loads and refuses the switch
+      write_expect(COMMAND, 32'h3, SLVERR);
+      wait_status(11, 1'b0);
+      read_expect(STATUS, 32'h0, 32'h0000_0400);
+    endtask
+
+    // bin rules at their limits
+    task limit_traffic(int set, int gap);
+      for (int k = 0; k < 4; k++)
+        load_template(k, set);
+      quiet_switch();
+      for (int k = 0; k < 4; k++)
+        models[k].restart(4 * (cycle + 8));
+      clear_rows_of(set);
+      plan_traffic(24, 8, 0.5);
+      if (gap > 0)
+        for (int b = time_bins.size() - 24; b < time_bins.size(); b++)
+          for (int k = 0; k < 4; k++)
+            put_pulse(k, real'(pulse_start_of(time_bins[b].marker) + gap), random_range(1, 4));
+      settle_bins(time_bins.size() - 1);
+      wait_cycle(time_bins[time_bins.size() - 1].herald_cycle + 4);
+    endtask
+
+    task test_bins();
+      int row;
+      int lane_of_count;
+      logic [127:0] contents;
+      result_t results [$];
+      start_up(1'b1);
+      herald_zero_strict = 1'b1;
+      write_set(SET_SATURATE);
+      write_set(SET_NEGATIVE);
+      write_set(SET_SHORT);
+
+      // a count saturates at 65535
+      begin
+        lane_stream scratch;
+        lane_model probe;
+        scratch = new(256);
+        probe = new(0, scratch);
+        probe.config_of_epoch[0] = models[0].config_of_epoch[epoch];
+        probe.config_of_epoch[1] = models[0].config_of_epoch[epoch];
+        for (int n = 0; n < 22; n++)
+          scratch.samples[64 + n] = byte'(pulse_value(real'(n), 2));
+        probe.advance(200, results);
+        row = histogram_row(results[0].abin, results[0].sbin);
+        lane_of_count = histogram_lane(results[0].sbin);
+        contents = '0;
+        contents[16 * lane_of_count +: 16] = 16'd65534;
+        memory_access(TARGET_HISTOGRAM + 1, row, 2, contents, OKAY, contents);
+        for (int l = 0; l < 8; l++)
+          count_base[1][row][l] = (l == lane_of_count) ? 65534 : 0;
+        count_known[1][row] = 1'b1;
+        photon_pattern = 3;
+        plan_traffic(3, 8, 0.0);
+        settle_bins(time_bins.size() - 1);
+        wait_cycle(time_bins[time_bins.size() - 1].herald_cycle + 4);
+        histogram_access(1, row, 1'b0);
+        photon_pattern = 0;
+      end
+
+      // one set a case: full-scale fit, negative threshold, lockout taken as 24 and 32
+      limit_traffic(SET_SATURATE, 31);
+      limit_traffic(SET_NEGATIVE, 25);
+      limit_traffic(SET_SHORT, 24);
+      check_histograms(1'b0);
+    endtask
+
+    task stop_traffic();
+      traffic_on = 1'b0;
+      if (time_bins.size() > 0)
+        wait_cycle(time_bins[time_bins.size() - 1].herald_cycle + 4);
+    endtask
+
+    // workload with software read-and-clear of the counted rows
+    task test_workload_clear();
+      int rows [$];
+      start_up(1'b1);
+      herald_zero_strict = 1'b1;
+      photon_pattern = 0;
+      traffic_on = 1'b1;
+      for (int k = 0; k < 4; k++)
+        for (int row = 0; row < 256; row++)
+          if (count_known[k][row])
+            rows.push_back(k * 256 + row);
+      for (int pass = 0; pass < 2; pass++)
+        foreach (rows[i])
+          histogram_access(rows[i] / 256, rows[i] % 256, 1'b1);
+      stop_traffic();
+      check_histograms(1'b0);
+    endtask
+
+    // an access that meets a reset
+    task access_across_reset(int kind, int offset, bit core, bit control);
+      logic [31:0] value;
+      logic [1:0] response;
+      bit answered;
+      int fall;
+      int rise;
+      int accept;
+      logic [31:0] previous_ctrl;
+      previous_ctrl = ctrl_value;
+      fork
+        begin
+          axi_lock();
+          case (kind)
+            0: axi_transfer(1'b0, CTRL, value, 4'h0, response, answered);
+            1: axi_write_word(STAGE0 + 4, 32'hC0DE_0000 | 32'(offset), 4'hF, response, answered);
+            default: axi_transfer(1'b0, BIN_SEQ, value, 4'h0, response, answered);
+          endcase
+          accept = axi_accept_cycle;
+          axi_unlock();
+        end
+        begin
+          repeat (offset)
+            @(posedge ctl_clk);
+          #(0.2);
+          fall = cycle;
+          if (control)
+            axi_abandon = 1'b1;
+          if (core)
+            core_rst_n = 1'b0;
+          if (control)
+            ctl_rst_n = 1'b0;
+          if (control && !core) begin
+            repeat (8)
+              @(posedge ctl_clk);
+          end
+          else
+            wait_cycles(40);
+          #(0.2);
+          ctl_rst_n = 1'b1;
+          core_rst_n = 1'b1;
+          rise = cycle;
+        end
+      join
+      axi_abandon = 1'b0;
+      axi_idle();
+      if (!control) begin
+        check(answered, "an access accepted before the core reset was not answered");
+        if (answered && accept > fall + 4 && accept <= rise)
+          fail($sformatf("access accepted in cycle %0d while core reset is held from %0d to %0d", accept, fall, rise));
+        if (kind == 0 && answered)
+          check(response === OKAY && value === ((accept <= fall + 4) ? previous_ctrl : 32'h0),
+                $sformatf("CTRL read across a core reset gave %h %b", value, response));
+        if (kind == 1 && answered)
+          check(response === OKAY, "STAGE1 write across a core reset refused");
+        if (kind == 1)
+          stage_value[1] = 32'hC0DE_0000 | 32'(offset);
+      end
+    endtask
+
+    // after a core reset the core registers return to their reset values and the rest stays
+    task check_after_core_reset();
+      read_expect(CTRL, 32'h0);
+      read_expect(STATUS, 32'h0, 32'h0000_0FF0);
+      read_expect(STICKY, 32'h0000_1000, 32'h0000_1000);
+      write_register(STICKY, 32'hFFFF_FFFF);
+      read_expect(BIN_SEQ, 32'h0);
+      for (int k = 0; k < 4; k++)
+        read_expect(OFFSET0 + 16'(4 * k), 32'h0);
+      read_expect(LOAD_SEL, load_sel_value);
+      read_expect(MEM_ADDR, mem_addr_value);
+      read_expect(STAGE0 + 4, stage_value[1]);
+    endtask
+
+    task forget_traffic();
+      herald_expect.delete();
+      time_bins.delete();
+      settled_bins = 0;
+      next_marker = 0;
+      foreach (count_events[key]) begin
+        count_event_t events [$];
+        events = count_events[key];
+        foreach (events[i])
+          events[i].certain = 1'b0;
+        count_events[key] = events;
+      end
+    endtask
+
+    // heralds in flight may still come or be zero
+    task soften_heralds();
+      foreach (herald_expect[h]) begin
+        herald_expect_t entries [$];
+        entries = herald_expect[h];
+        foreach (entries[i])
+          entries[i].optional = 1'b1;
+        herald_expect[h] = entries;
+      end
+      heralds_uncertain = 1'b1;
+    endtask
+
+    task drop_markers_after(int from);
+      int keys [$];
+      foreach (marker_at[m])
+        if (m >= from)
+          keys.push_back(m);
+      foreach (keys[i])
+        marker_at.delete(keys[i]);
+    endtask
+
+    task core_reset_in_traffic(int kind, int offset, bit control);
+      traffic_on = 1'b1;
+      wait_cycles(random_range(60, 120));
+      soften_heralds();
+      traffic_on = 1'b0;
+      drop_markers_after(cycle + 2);
+      foreach (count_events[key]) begin
+        count_event_t events [$];
+        events = count_events[key];
+        foreach (events[i])
+          if (events[i].cycle >= cycle - 4)
+            events[i].certain = 1'b0;
+        count_events[key] = events;
+      end
+      access_across_reset(kind, offset, 1'b1, control);
+      herald_zero_strict = 1'b0;
+      wait_cycles(40);
+      forget_traffic();
+      heralds_uncertain = 1'b0;
+      herald_zero_strict = 1'b1;
+      reset_core_model();
+      if (control) begin
+        load_sel_value = 0;
+        mem_addr_value = 0;
+        foreach (stage_value[i])
+          stage_value[i] = 0;
+      end
+      check_after_core_reset();
+      for (int k = 0; k < 4; k++)
+        models[k].restart(4 * (cycle + 8));
+      start_up(1'b0);
+    endtask
+
+    task ctl_reset_in_traffic(int kind, int offset);
+      logic [31:0] value;
+      traffic_on = 1'b1;
+      wait_cycles(random_range(40, 80));
+      access_across_reset(kind, offset, 1'b0, 1'b1);
+
+      // the first access after the release is served
+      read_expect(ID, ID_VALUE);
+      load_sel_value = 0;
+      mem_addr_value = 0;
+      foreach (stage_value[i])
+        stage_value[i] = 0;
+      read_expect(LOAD_SEL, 32'h0);
+      read_expect(MEM_ADDR, 32'h0);
+      read_expect(STAGE0 + 4, 32'h0);
+      read_expect(CTRL, ctrl_value);
+      read_expect(STATUS, {22'h0, epoch, 1'b1, cfg_valid, 4'hF}, 32'h0000_0FFF);
+      for (int k = 0; k < 4; k++)
+        read_expect(OFFSET0 + 16'(4 * k), 32'(offset_value[k]) | 32'h100);
+    endtask
+
+    task test_resets();
+      start_up(1'b1);
+      herald_zero_strict = 1'b1;
+      photon_pattern = 2;
+      for (int offset = 0; offset < 8; offset++) begin
+        // odd and even access counts before the reset
+        if (offset % 2 == 1)
+          read_expect(ID, ID_VALUE);
+        ctl_reset_in_traffic(offset % 3, offset);
+      end
+      for (int offset = 0; offset < 6; offset++)
+        core_reset_in_traffic(offset % 3, offset, offset % 2 == 1);
+      traffic_on = 1'b1;
+      wait_cycles(200);
+      stop_traffic();
+      check_histograms(1'b0);
+    endtask
+
+    // stopped lane clock
+    task test_fclk_stop();
+      logic [31:0] value;
+      start_up(1'b1);
+      herald_zero_strict = 1'b1;
+      photon_pattern = 0;
+      for (int point = 0; point < 8; point++) begin
+        traffic_on = 1'b1;
+        wait_cycles(random_range(40, 60));
+        stop_traffic();
+        lane_quiet[2] = 1'b1;
+
+        // stop on a chosen beat, so the write pointer rests at each value
+        while (int'(($realtime - origin - lane_delay[2]) / period) % 16 != 2 * point)
+          @(posedge core_clk);
+        lane_stopped[2] = 1'b1;
+        wait_cycles(20);
+        case (point % 3)
+          0: begin
+            herald_zero_strict = 1'b0;
+            access_across_reset(0, 1, 1'b1, 1'b0);
+            wait_cycles(40);
+            forget_traffic();
+            herald_zero_strict = 1'b1;
+            reset_core_model();
+            check_after_core_reset();
+            lanes_enabled = 4'b1011;
+            start_up(1'b0);
+          end
+          1: begin
+            access_across_reset(2, 1, 1'b0, 1'b1);
+            load_sel_value = 0;
+            mem_addr_value = 0;
+            foreach (stage_value[i])
+              stage_value[i] = 0;
+          end
+          default: begin
+            herald_zero_strict = 1'b0;
+            access_across_reset(0, 1, 1'b1, 1'b1);
+            wait_cycles(40);
+            forget_traffic();
+            herald_zero_strict = 1'b1;
+            reset_core_model();
+            load_sel_value = 0;
+            mem_addr_value = 0;
+            foreach (stage_value[i])
+              stage_value[i] = 0;
+            check_after_core_reset();
+            lanes_enabled = 4'b1011;
+            start_up(1'b0);
+          end
+        endcase
+
+        // lane 2 enabled with its clock stopped stays down and gives nothing
+        ctrl_value = 32'h1F;
+        write_register(CTRL, ctrl_value);
+        traffic_on = 1'b1;
+        wait_cycles(100);
+        read_expect(STATUS, 32'h0, 32'h0000_0004);
+        read_register(DELAY0 + 8, value);
+        if (point % 3 != 1)
+          check(value[8] === 1'b0, "DELAY2.SEEN set by a lane whose clock is stopped");
+        stop_traffic();
+
+        // the restarted clock brings the lane back at the same latency
+        lane_stopped[2] = 1'b0;
+        wait_status(2, 1'b1);
+        wait_cycles(20);
+        lane_quiet[2] = 1'b0;
+        lanes_enabled = 4'hF;
+        traffic_on = 1'b1;
+        wait_cycles(80);
+        stop_traffic();
+      end
+      check_histograms(1'b0);
+    endtask
+
+    // lane phases near a core edge, restarts and overflow
+    task test_lanes();
+      logic [31:0] value;
+      logic [31:0] locked_phase;
+      start_up(1'b1);
+      herald_zero_strict = 1'b1;
+      photon_pattern = 0;
+      traffic_on = 1'b1;
+      wait_cycles(100);
+      stop_traffic();
+      read_register(PHASE, locked_phase);
+      for (int point = -5; point <= 5; point++) begin
+        for (int k = 0; k < 4; k++)
+          lane_delay[k] = period + 0.01 * point + 0.001 * k;
+        recalibrate();
+        read_register(PHASE, locked_phase);
+        $display("lanes at %0.3f ns: PHASE %h", lane_delay[0], locked_phase);
+        for (int restart = 0; restart < 100; restart++) begin
+          write_register(COMMAND, 32'hF0);
+          wait_status(0, 1'b1);
+          wait_status(3, 1'b1);
+          if (restart % 25 == 24) begin
+            read_register(PHASE, value);
+            check(value[3:0] === locked_phase[3:0], $sformatf("release phase %0d after restarts, was %0d",
+                                                              value[2:0], locked_phase[2:0]));
+            traffic_on = 1'b1;
+            wait_cycles(40);
+            stop_traffic();
+          end
+        end
+      end
+      write_register(STICKY, 32'hFFFF_FFFF);
+
+      // lane 1 runs fast and then slow, so it overflows, underflows and recovers
+      lane_quiet[1] = 1'b1;
+      traffic_on = 1'b1;
+      for (int beat = 0; beat < 48; beat++) begin
+        lane_delay[1] -= 0.25 * period;
+        @(posedge core_clk);
+      end
+      for (int beat = 0; beat < 48; beat++) begin
+        lane_delay[1] += 0.25 * period;
+        @(posedge core_clk);
+      end
+      stop_traffic();
+      read_expect(STICKY, 32'h0000_0002, 32'h0000_0002);
+      wait_status(1, 1'b1);
+      lane_quiet[1] = 1'b0;
+      traffic_on = 1'b1;
+      wait_cycles(200);
+      stop_traffic();
+      check_histograms(1'b0);
+    endtask
+
+  endclass
+
+  bench tb_run = new;
+
+  initial begin : clocks
+    core_clk = 1'b0;
+    ctl_clk = 1'b0;
+    cycle = -1;
+    wait (settings_ready);
+    for (int k = 0; ; k++) begin
+      tb_run.wait_until(origin + k * period);
+      cycle = k;
+      core_clk = 1'b1;
+      ctl_clk = (k % 2 == 0);
+      tb_run.wait_until(origin + k * period + period / 2);
+      core_clk = 1'b0;
+    end
+  end
+
+  for (genvar k = 0; k < 4; k++) begin : lane
+    logic clock;
+    logic [31:0] data;
+    logic frame;
+
+    // data changes half-way between fclk edges and the frame bit rides on beats 0, 8, 16 and so on
+    initial begin
+      clock = 1'b0;
+      data = 32'h80808080;
+      frame = 1'b0;
+      wait (settings_ready);
+      for (int beat = 0; ; beat++) begin
+        tb_run.wait_until(tb_run.beat_time(k, beat) - period / 2);
+        if (!lane_stopped[k]) begin
+          for (int i = 0; i < 4; i++)
+            data[8 * i +: 8] = 8'(tb_run.stream_sample(k, 4 * beat + i) + 128);
+          frame = (beat % FRAME_BEATS == 0);
+        end
+        tb_run.wait_until(tb_run.beat_time(k, beat));
+        if (!lane_stopped[k])
+          clock = (beat % 2 == 0);
+      end
+    end
+  end
+
+  initial begin : marker_driver
+    pump_marker = 1'b0;
+    wait (settings_ready);
+    forever begin
+      @(posedge core_clk);
+      #(0.1);
+      pump_marker = marker_at.exists(cycle + 1);
+    end
+  end
+
+  initial begin : herald_checker
+    wait (settings_ready);
+    forever begin
+      @(negedge core_clk);
+      tb_run.observe_herald(cycle, herald_word);
+    end
+  end
+
+  initial begin : axi_engine
+    forever begin
+      wait (engine_start);
+      engine_start = 1'b0;
+      if (engine_write)
+        tb_run.axi_write_raw(engine_address, engine_data, engine_strobe, engine_response, engine_answered);
+      else
+        tb_run.axi_read_raw(engine_address, engine_data, engine_response, engine_answered);
+      engine_done = 1'b1;
+    end
+  end
+
+  initial begin : idle_marker_source
+    wait (settings_ready);
+    forever begin
+      @(posedge core_clk);
+      if (idle_markers && cycle % 8 == 0)
+        void'(tb_run.add_marker(cycle + 4));
+    end
+  end
+
+  initial begin : traffic_source
+    wait (settings_ready);
+    forever begin
+      @(posedge core_clk);
+      if (traffic_on && (time_bins.size() == 0 || time_bins[time_bins.size() - 1].marker < cycle + 64 ||
+                         next_marker < cycle + 40)) begin
+        tb_run.plan_traffic(4, 8, 0.5);
+        tb_run.settle_bins(time_bins.size() - 1);
+      end
+    end
+  end
+
+  // run
+  initial begin : main
+    int watchdog;
+    if (!$value$plusargs("test=%s", test_name))
+      test_name = "workload";
+    if (!$value$plusargs("seed=%d", seed))
+      seed = 1;
+    if (!$value$plusargs("period_ns=%f", period))
+      period = 0.8889;
+    random_state = 32'h9E3779B9 ^ (seed * 32'h85EBCA6B);
+    if (random_state == 0)
+      random_state = 1;
+    origin = 10.0;
+    for (int k = 0; k < 4; k++) begin
+      lane_delay[k] = tb_run.random_real(0.0, 1.3);
+      lane_stopped[k] = 1'b0;
+      streams[k] = new(STREAM_LENGTH);
+      models[k] = new(k, streams[k]);
+      lane_quiet[k] = 1'b0;
+    end
+    lanes_enabled = 4'hF;
+    $display("test %s seed %0d core period %0.4f ns", test_name, seed, period);
+    core_rst_n = 1'b0;
+    ctl_rst_n = 1'b0;
+    scan_en = 1'b0;
+    test_mode = 1'b0;
+    scan_in = '0;
+    tb_run.axi_idle();
+    latency_worst = 0;
+    measure_first_cycle = -1;
+    hypotheses_alive = -1;
+    settings_ready = 1'b1;
+    tb_run.apply_reset();
+    case (test_name)
+      "workload": tb_run.test_workload();
+      "switch": tb_run.test_switch();
+      "registers": tb_run.test_registers();
+      "bins": tb_run.test_bins();
+      "workload_clear": tb_run.test_workload_clear();
+      "resets": tb_run.test_resets();
+      "fclk_stop": tb_run.test_fclk_stop();
+      "lanes": tb_run.test_lanes();
+      default: tb_run.fail($sformatf("no test named %s", test_name));
+    endcase
+    tb_run.finish_run();
+  end
+
+  initial begin : watchdog
+    int limit;
+    if (!$value$plusargs("watchdog_cycles=%d", limit))
+      limit = 400000;
+    wait (settings_ready);
+    tb_run.wait_cycle(limit);
+    tb_run.fail("watchdog: the run did not end");
+    tb_run.finish_run();
+  end
+
+endmodule
