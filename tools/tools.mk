@@ -28,7 +28,7 @@ define pnr_stage
 	TEST_PINS_FREE=1 THREADS=$(1) $(PNR) -exit $(2) > $(3) 2>&1 || (tail -30 $(3); exit 1)
 endef
 
-.PHONY: chan-synth chan-floorplan chan-global chan-placed chan-check chan-equiv FORCE
+.PHONY: chan-synth chan-floorplan chan-global chan-placed chan-clock chan-routed chan-final chan-views chan-check chan-check-final chan-equiv FORCE
 FORCE:
 
 # synthesis
@@ -71,10 +71,62 @@ $(CHAN)/placed.odb: $(CHAN)/placed.hash
 
 $(CHAN)/placed.def $(CHAN)/placed.v: $(CHAN)/placed.odb ;
 
+# clock trees, constraints behind them, repair at the slow and fast corners
+chan-clock: $(CHAN)/clock.odb
+
+$(CHAN)/clock.hash: $(CHAN)/placed.odb $(CHAN_FLOW) flow/pnrc_chan/clock.tcl flow/check_endpoints.tcl FORCE
+	$(hash)
+
+$(CHAN)/clock.odb: $(CHAN)/clock.hash
+	$(call pnr_stage,4,flow/pnrc_chan/clock.tcl,$(CHAN)/clock.log)
+
+# global and detailed routing, antennas and fill
+chan-routed: $(CHAN)/routed.odb
+
+$(CHAN)/routed.hash: $(CHAN)/clock.odb $(CHAN_FLOW) flow/pnrc_chan/route.tcl FORCE
+	$(hash)
+
+$(CHAN)/routed.odb: $(CHAN)/routed.hash
+	$(call pnr_stage,8,flow/pnrc_chan/route.tcl,$(CHAN)/route.log)
+
+$(CHAN)/routed.def $(CHAN)/routed.spef: $(CHAN)/routed.odb ;
+
+# repair of the last violations on the routed database
+chan-final: $(CHAN)/final.odb
+
+$(CHAN)/final.hash: $(CHAN)/routed.odb $(CHAN)/routed.spef $(CHAN_FLOW) flow/pnrc_chan/eco.tcl FORCE
+	$(hash)
+
+$(CHAN)/final.odb: $(CHAN)/final.hash
+	$(call pnr_stage,8,flow/pnrc_chan/eco.tcl,$(CHAN)/eco.log)
+
+$(CHAN)/final.def $(CHAN)/final.v $(CHAN)/final.spef: $(CHAN)/final.odb ;
+
+# views for the top: the abstract, and a timing model of each corner in a session of its own, since
+# with several corners loaded every model would take the slow clock-to-output. the models keep the
+# scan arcs, so the test pins are left free
+VIEW_CORNERS = ss tt ff
+
+chan-views: $(CHAN)/views/pnrc_chan.lef $(foreach corner,$(VIEW_CORNERS),$(CHAN)/views/pnrc_chan_$(corner).lib)
+
+$(CHAN)/views/pnrc_chan.lef: $(CHAN)/final.odb flow/pnrc_chan/settings.tcl flow/pnrc_chan/abstract.tcl
+	@mkdir -p $(@D)
+	THREADS=4 $(PNR) -exit flow/pnrc_chan/abstract.tcl > $(@D)/abstract.log 2>&1 || (tail -30 $(@D)/abstract.log; exit 1)
+
+$(CHAN)/views/pnrc_chan_%.lib: $(CHAN)/final.odb $(CHAN)/final.spef constraints/pnrc_chan.sdc flow/libraries.tcl \
+  flow/pnrc_chan/settings.tcl flow/pnrc_chan/views.tcl
+	@mkdir -p $(@D)
+	CORNER=$* TEST_PINS_FREE=1 THREADS=4 $(PNR) -exit flow/pnrc_chan/views.tcl > $(@D)/model_$*.log 2>&1 \
+	  || (tail -30 $(@D)/model_$*.log; exit 1)
+
 # floorplan and scan targets
 chan-check: $(CHAN)/placed.odb
 	THREADS=4 $(PNR) -exit flow/pnrc_chan/check.tcl > $(CHAN)/check.log 2>&1 || (tail -30 $(CHAN)/check.log; exit 1)
 	grep "^check:" $(CHAN)/check.log
+
+chan-check-final: $(CHAN)/final.odb
+	LAYOUT=$< THREADS=4 $(PNR) -exit flow/pnrc_chan/check.tcl > $(CHAN)/check_final.log 2>&1 || (tail -30 $(CHAN)/check_final.log; exit 1)
+	grep "^check:" $(CHAN)/check_final.log
 
 # equivalence of the placed netlist with the RTL
 # the checker refuses paths through links and inputs in its working folder, so it runs in the real
