@@ -11,6 +11,18 @@ proc read_physical_views {} {
 }
 
 # timing views
-foreach group {SEQ_LVT INVBUF_LVT SIMPLE_LVT AO_LVT OA_LVT INVBUF_RVT SIMPLE_RVT AO_RVT OA_RVT} {
-  read_liberty [lindex [glob $lib_dir/asap7sc7p5t_${group}_${corner}_nldm_*.lib*] 0]
+# a script that sets timing_corners, as {name kit_corner ...}, before it sources this file gets one
+# timing corner for each pair. without it only the slow corner is read
+set lib_groups {SEQ_LVT INVBUF_LVT SIMPLE_LVT AO_LVT OA_LVT INVBUF_RVT SIMPLE_RVT AO_RVT OA_RVT}
+if {[info exists timing_corners]} {
+  define_corners {*}[dict keys $timing_corners]
+  dict for {name kit_corner} $timing_corners {
+    foreach group $lib_groups {
+      read_liberty -corner $name [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${kit_corner}_nldm_*.lib*]] 0]
+    }
+  }
+} else {
+  foreach group $lib_groups {
+    read_liberty [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${corner}_nldm_*.lib*]] 0]
+  }
 }

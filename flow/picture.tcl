@@ -5,7 +5,7 @@ read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 read_def build/$::env(DESIGN)/$::env(STAGE).def
 
 # cells over the straps, without the rails that would hide them
-save_image -width 1000 \
+save_image -width 400 \
   -display_option {Layers/M1 false} \
   -display_option {Layers/M2 false} \
   -display_option {Layers/V1 false} \

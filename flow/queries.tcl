@@ -28,3 +28,24 @@ proc is_scan_register {inst} {
 proc is_falling {inst} {
   regexp {^(SDFL|DFFLQN)x} [[$inst getMaster] getName]
 }
+
+# the registers whose D pins a net reaches, through any buffers that repair or the lane delays put in
+proc capture_registers {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[[$iterm getMTerm] getName] eq "D" && [is_scan_register $inst]} {
+      lappend found $inst
+    } elseif {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      foreach out [$inst getITerms] {
+        if {[$out isOutputSignal]} {
+          lappend found {*}[capture_registers [$out getNet]]
+        }
+      }
+    }
+  }
+  return $found
+}

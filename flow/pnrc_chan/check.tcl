@@ -21,18 +21,54 @@ proc fault {text} {
 }
 
 # utilization
+# fill is left out. the placed partition lies below the target, and the tree and repair take the
+# routed one up to it, or at most five points short where they grew it by less than planned
 set cell_area 0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
-  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
+  if {[$master getType] ne "CORE_SPACER"} {
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight]}]
+  }
+}
+set routed 0
+foreach net [$block getNets] {
+  if {[$net getWire] ne "NULL"} {
+    set routed 1
+    break
+  }
 }
 set used [expr {double($cell_area) / ([$core dx] * [$core dy])}]
 puts [format "check: utilization %.1f%% of the core, target %.0f%% after the tree and repair" [expr {100 * $used}] [expr {100 * $utilization}]]
 if {$utilization != 0.58 || $growth < 1.15} {
   fault "floorplan settings: utilization $utilization and growth $growth, the plan sizes for 0.58 and 1.15"
 }
-if {$used > $utilization} {
+if {!$routed && $used > $utilization} {
   fault [format "placed utilization %.1f%% is already above the target" [expr {100 * $used}]]
+}
+if {$routed && ($used > $utilization + 0.005 || $used < $utilization - 0.05)} {
+  fault [format "routed utilization %.1f%% is not within five points under the target" [expr {100 * $used}]]
+}
+
+# m4 straps
+foreach net {VDD VSS} {
+  set centers {}
+  foreach swire [[$block findNet $net] getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M4"} {
+        lappend centers [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {[$box dy] < round($m4_width * $dbu)} {
+          fault "M4 strap of $net at [expr {[$box yMin] / double($dbu)}] um is narrower than $m4_width um"
+        }
+      }
+    }
+  }
+  set centers [lsort -integer $centers]
+  foreach low [lrange $centers 0 end-1] high [lrange $centers 1 end] {
+    if {$high - $low > round($m4_pitch * $dbu)} {
+      fault "M4 straps of $net are [expr {($high - $low) / double($dbu)}] um apart, over $m4_pitch um"
+    }
+  }
+  puts "check: [llength $centers] M4 straps of $net, $m4_width um wide"
 }
 
 # keep-out
@@ -111,11 +147,7 @@ foreach port [get_ports {adc_data[*] adc_frame}] {
   set box [lindex [[lindex [$term getBPins] 0] getBoxes] 0]
   set x [expr {([$box xMin] + [$box xMax]) / 2}]
   set rows {}
-  foreach iterm [[$term getNet] getITerms] {
-    set inst [$iterm getInst]
-    if {[[$iterm getMTerm] getName] ne "D" || ![is_scan_register $inst]} {
-      continue
-    }
+  foreach inst [capture_registers [$term getNet]] {
     set cell [$inst getBBox]
     set row [expr {([$cell yMin] - [$core yMin]) / round(0.27 * $dbu)}]
     lappend rows [list [is_falling $inst] $row]

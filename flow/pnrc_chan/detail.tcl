@@ -9,6 +9,10 @@ source $platform/setRC.tcl
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
+# port buffers
+# every port that switches meets a buffer first, so that the top sees one known load and driver
+buffer_ports -inputs -outputs
+
 # repair
 estimate_parasitics -placement
 repair_design

@@ -28,24 +28,18 @@ foreach inst [$block getInsts] {
 set expected_area [expr {($cell_area + $scan_area) * $growth}]
 
 # outline
-set row_height 0.27
-set core_height [expr {$core_rows * $row_height}]
-set core_width [expr {$expected_area / $utilization / $core_height}]
-
-# the lane's 34 pin slots must each hold a capture register and a tap beside it, which can make the
-# partition wider than its area asks
+# the width gives each of the lane's 34 pins a slot that holds its capture register and a tap, and
+# the height then makes the core the expected area at the target utilization
 set capture_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L]
 set slot_least [expr {[$capture_master getWidth] / double($dbu) + $slot_margin}]
-set capture_width [expr {34 * $slot_least}]
-if {$capture_width > $core_width} {
-  puts [format "floorplan: the capture rows need %.3f um, wider than the %.3f um that the area asks" $capture_width $core_width]
-  set core_width $capture_width
-}
-set core_width [expr {ceil($core_width / $width_step) * $width_step}]
+set core_width [expr {ceil(34 * $slot_least / $width_step) * $width_step}]
+set row_height 0.27
+set core_rows [expr {int(ceil($expected_area / $utilization / $core_width / $row_height))}]
+set core_height [expr {$core_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: cells %.1f um2, scan %.1f um2, expected %.1f um2, core %.3f x %.3f um, die %.3f x %.3f um" \
-  $cell_area $scan_area $expected_area $core_width $core_height $die_width $die_height]
+puts [format "floorplan: cells %.1f um2, scan %.1f um2, expected %.1f um2, core %.3f x %.3f um (%d rows), die %.3f x %.3f um" \
+  $cell_area $scan_area $expected_area $core_width $core_height $core_rows $die_width $die_height]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \
@@ -189,12 +183,38 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 define_pdn_grid -name core -voltage_domains CORE -pins $supply_pin_layer
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
-add_pdn_stripe -grid core -layer M4 -width $m4_width -spacing [expr {$row_height - $m4_width}] -pitch $m4_pitch -offset $m4_offset
 add_pdn_stripe -grid core -layer M5 -width $m5_width -spacing $m5_spacing -pitch $m5_pitch -offset [expr {$m5_pitch / 2}]
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
-add_pdn_connect -grid core -layers {M4 M5}
 pdngen
+
+# m4 straps
+# each strap lies over a rail of its own net and its stacked vias to M5. pdngen refuses the rail vias
+# within about 0.6 um of a wide M4 strap that it draws itself, so the straps are added over the built
+# grid, two adjacent rails of every pitch
+set m4 [$tech findLayer M4]
+set strap_half [expr {round($m4_width * $dbu / 2)}]
+set strap_pitch [expr {round($m4_pitch / $row_height)}]
+set strap_first [expr {round($m4_offset / $row_height)}]
+set core_bottom [[$block getCoreArea] yMin]
+foreach net [list [$block findNet VDD] [$block findNet VSS]] {
+  set rails {}
+  foreach swire [$net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M2"} {
+        lappend rails $box
+      }
+    }
+  }
+  set straps [odb::dbSWire_create $net ROUTED]
+  foreach rail $rails {
+    set y [expr {([$rail yMin] + [$rail yMax]) / 2}]
+    set index [expr {round(($y - $core_bottom) / double($row_pitch)) - $strap_first}]
+    if {$index >= 0 && $index % $strap_pitch < 2} {
+      odb::dbSBox_create $straps $m4 [$rail xMin] [expr {$y - $strap_half}] [$rail xMax] [expr {$y + $strap_half}] STRIPE
+    }
+  }
+}
 
 source flow/check_supplies.tcl
 source flow/read_constraints.tcl

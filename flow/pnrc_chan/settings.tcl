@@ -5,7 +5,6 @@ set top pnrc_chan
 # 15% for the clock trees and repair
 set utilization 0.58
 set growth 1.15
-set core_rows 366
 set core_margin 1.08
 set width_step 0.432
 
@@ -23,12 +22,11 @@ set slot_margin 0.162
 set keep_out_rows 8
 
 # power grid
-# M4 runs along the rows, so each M4 strap is of the least width and lies midway between two rails,
-# where it leaves their vias to M5 free. a strap of 0.12 um already blocked them
+# M4 runs along the rows, so its straps lie over a pair of rails, VSS then VDD, every 40 rows
 set rail_width 0.018
-set m4_width 0.024
+set m4_width 0.12
 set m4_pitch 10.8
-set m4_offset 8.223
+set m4_offset 8.1
 set m5_width 0.12
 set m5_spacing 0.072
 set m5_pitch 10.752
@@ -40,9 +38,23 @@ set chains {
 }
 set scan_enable scan_en
 
-# routing
+# signal and supply layers
 set signal_layers M2-M5
 set supply_pin_layer M5
 
 # placement
 set place_density 0.65
+
+# clock trees and repair
+set timing_corners {slow SS fast FF}
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+set clock_wire_layer M5
+set lane_delay_cell HB4xp67_ASAP7_75t_L
+set setup_margin 15
+set hold_margin 10
+
+# routing
+# the trees keep to the two upper layers, as their wire estimate assumes. fill is of both
+# threshold voltages, whose implants a filler must continue
+set clock_layers M4-M5
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
