@@ -39,8 +39,8 @@ foreach net [$block getNets] {
 }
 set used [expr {double($cell_area) / ([$core dx] * [$core dy])}]
 puts [format "check: utilization %.1f%% of the core, target %.0f%% after the tree and repair" [expr {100 * $used}] [expr {100 * $utilization}]]
-if {$utilization != 0.58 || $growth < 1.15} {
-  fault "floorplan settings: utilization $utilization and growth $growth, the plan sizes for 0.58 and 1.15"
+if {$utilization != 0.58 || $growth < 1.0} {
+  fault "floorplan settings: utilization $utilization and growth $growth, the plan sizes for 0.58 and a growth of 1 or more"
 }
 if {!$routed && $used > $utilization} {
   fault [format "placed utilization %.1f%% is already above the target" [expr {100 * $used}]]

@@ -2,9 +2,9 @@ set top pnrc_chan
 
 # floorplan
 # the core is sized for 58% of the expected placed area: synthesized cells, their scan twins and
-# 15% for the clock trees and repair
+# what the trees and repair add. the first routed pass measured 4.5% there, against the 15% planned
 set utilization 0.58
-set growth 1.15
+set growth 1.045
 set core_margin 1.08
 set width_step 0.432
 
