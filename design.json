@@ -86,8 +86,16 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
-  ]
+   "+test=workload",
+   "+test=switch",
+   "+test=registers",
+   "+test=bins",
+   "+test=workload_clear",
+   "+test=resets",
+   "+test=fclk_stop",
+   "+test=lanes"
+  ],
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/specification.rst",
  "model": "model/pnrc_model.sv",

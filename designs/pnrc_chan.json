@@ -59,9 +59,17 @@
   "data": [],
   "seconds": 40,
   "plusargs": [
-   "+test=workload"
+   "+test=workload",
+   "+test=switch",
+   "+test=registers",
+   "+test=bins",
+   "+test=workload_clear",
+   "+test=resets",
+   "+test=fclk_stop",
+   "+test=lanes"
   ],
-  "instance": "dut.u_chan0"
+  "instance": "dut.u_chan0",
+  "timescale": "1ns/1ps"
  },
  "spec": "doc/specification.rst",
  "model": "model/pnrc_model.sv",

@@ -1,4 +1,7 @@
 rtl/pnrc_pkg.sv
+rtl/common/pnrc_clock_gate.sv
+rtl/common/pnrc_reset_sync.sv
+rtl/common/pnrc_sync.sv
 rtl/chan/pnrc_binning.sv
 rtl/chan/pnrc_chan.sv
 rtl/chan/pnrc_coefficients.sv
@@ -8,9 +11,6 @@ rtl/chan/pnrc_fit.sv
 rtl/chan/pnrc_lane_capture.sv
 rtl/chan/pnrc_matched_filter.sv
 rtl/chan/pnrc_window_select.sv
-rtl/common/pnrc_clock_gate.sv
-rtl/common/pnrc_reset_sync.sv
-rtl/common/pnrc_sync.sv
 rtl/top/pnrc_axi_slave.sv
 rtl/top/pnrc_bin_tracker.sv
 rtl/top/pnrc_boundary_ram.sv

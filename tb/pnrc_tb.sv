@@ -5,7 +5,7 @@ module pnrc_tb;
   import pnrc_pkg::*;
   import pnrc_model::*;
 
-  localparam int STREAM_LENGTH = 1 << 20;
+  localparam int STREAM_LENGTH = 1 << 22;
   localparam int MAX_FAILURES = 20;
 
   localparam logic [1:0] OKAY = 2'b00;
@@ -35,6 +35,7 @@ module pnrc_tb;
   localparam int SET_SATURATE = 17;
   localparam int SET_NEGATIVE = 33;
   localparam int SET_SHORT = 62;
+  localparam int SET_WIDE = 45;
 
   // run settings
   string test_name;
@@ -196,7 +197,7 @@ module pnrc_tb;
   bit count_known [4][256];
   count_event_t count_events [int][$];
 
-  // time time_bins
+  // time bins
   typedef struct {
     int marker;
     int sequence_number;
@@ -230,6 +231,9 @@ module pnrc_tb;
 
   int next_marker;
 
+  // start of full-scale negative pulses relative to the calibrated pulse, 0 for ordinary pulses
+  int full_scale_lead;
+
   // markers every eight cycles until stopped, for switches outside traffic
   bit idle_markers;
 
@@ -237,6 +241,10 @@ module pnrc_tb;
 
   // traffic planned ahead in the background
   bit traffic_on;
+
+  // reset sweeps
+  int reset_fall_cycle;
+  bit [7:0] herald_offsets_hit;
 
   class bench;
 
@@ -620,7 +628,7 @@ module pnrc_tb;
       return (value > 65535) ? 65535 : value;
     endfunction
 
-    // a count read between acceptance and answer holds every result classified previous_ctrl acceptance and
+    // a count read between acceptance and answer holds every result classified before acceptance and
     // may hold those classified before the answer
     task histogram_access(int channel, int row, bit clear);
       logic [127:0] contents;
@@ -771,6 +779,22 @@ module pnrc_tb;
         SET_SHORT: begin
           cfg.lockout = 0;
           cfg.threshold = 65535;
+        end
+        SET_WIDE: begin
+          for (int i = 0; i < TAPS; i++)
+            cfg.taps[i] = -32;
+          cfg.threshold = 32768;
+          cfg.lockout = 32;
+          for (int j = 0; j < 8; j++) begin
+            cfg.slope_weight[j] = 127;
+            cfg.amplitude_weight[j] = -128;
+          end
+          cfg.shift_s = 0;
+          cfg.shift_a = 0;
+          cfg.aoff = -1;
+          cfg.ashift = 15;
+          cfg.soff = 0;
+          cfg.sshift = 5;
         end
         default: ;
       endcase
@@ -963,7 +987,9 @@ module pnrc_tb;
           entry.code[k] = 0;
           entry.edge_sample[k] = -1;
           photons = photons_for(k, b);
-          if (photons > 0)
+          if (full_scale_lead != 0 && !lane_quiet[k])
+            put_pulse(k, real'(pulse_start_of(entry.marker) + full_scale_lead), 0, -128);
+          else if (photons > 0)
             put_pulse(k, real'(pulse_start_of(entry.marker)) + random_real(-jitter, jitter), photons);
         end
         time_bins.push_back(entry);
@@ -1137,7 +1163,7 @@ module pnrc_tb;
       for (int k = 0; k < 4; k++)
         load_template(k, SET_A);
       for (int k = 0; k < 4; k++)
-        if (write_memories || !bank_written[k][{~epoch, 6'd0}])
+        if (write_memories || !bank_written[k][{~epoch, 6'd20}])
           write_bank(k, SET_A, ~epoch);
       quiet_switch();
       ctrl_value = 32'(lanes_enabled);
@@ -1194,11 +1220,37 @@ module pnrc_tb;
       clear_rows_of(SET_B);
     endtask
 
+    // random lane data and bus requests with both resets released, so the first reset starts from a random state
+    task random_start(int cycles);
+      for (int k = 0; k < 4; k++)
+        for (int n = 0; n < 4 * cycles + 64; n++)
+          streams[k].samples[n] = byte'(random_range(-128, 127));
+      core_rst_n = 1'b1;
+      ctl_rst_n = 1'b1;
+      repeat (cycles / 2) begin
+        ctl_drive_point();
+        s_axi_awaddr = 16'(4 * random_range(0, 22));
+        s_axi_araddr = 16'(4 * random_range(0, 22));
+        s_axi_wdata = random_word();
+        s_axi_wstrb = 4'hF;
+        s_axi_awvalid = random_range(0, 1);
+        s_axi_wvalid = s_axi_awvalid;
+        s_axi_arvalid = random_range(0, 1);
+        s_axi_bready = random_range(0, 1);
+        s_axi_rready = random_range(0, 1);
+      end
+      axi_idle();
+      for (int k = 0; k < 4; k++)
+        for (int n = 0; n < 4 * cycles + 64; n++)
+          streams[k].samples[n] = 0;
+    endtask
+
+    // both resets together at the minimum length of the core reset
     task apply_reset();
       axi_idle();
       core_rst_n = 1'b0;
       ctl_rst_n = 1'b0;
-      wait_cycles(48);
+      wait_cycles(40);
       ctl_rst_n = 1'b1;
       core_rst_n = 1'b1;
       reset_core_model();
@@ -1360,6 +1412,66 @@ module pnrc_tb;
       check_histograms(1'b0);
     endtask
 
+    // each channel completes on its own handshake, since the slave may hold the read until the write has answered
+    task same_cycle_access(logic [15:0] address, logic [31:0] value);
+      bit write_answered;
+      bit read_answered;
+      logic [1:0] write_response;
+      logic [1:0] read_response;
+      logic [31:0] read_value;
+      axi_lock();
+      ctl_drive_point();
+      s_axi_awaddr = address;
+      s_axi_wdata = value;
+      s_axi_wstrb = 4'hF;
+      s_axi_awvalid = 1'b1;
+      s_axi_wvalid = 1'b1;
+      s_axi_araddr = address;
+      s_axi_arvalid = 1'b1;
+      write_answered = 1'b0;
+      read_answered = 1'b0;
+      for (int waited = 0; waited < 800 && !(write_answered && read_answered); waited++) begin
+        bit write_taken;
+        bit read_taken;
+        bit response_taken;
+        bit data_taken;
+        ctl_sample_point();
+        write_taken = (s_axi_awvalid && s_axi_awready === 1'b1 && s_axi_wready === 1'b1);
+        read_taken = (s_axi_arvalid && s_axi_arready === 1'b1);
+        response_taken = (s_axi_bready && s_axi_bvalid === 1'b1);
+        data_taken = (s_axi_rready && s_axi_rvalid === 1'b1);
+        if (response_taken) begin
+          write_answered = 1'b1;
+          write_response = s_axi_bresp;
+        end
+        if (data_taken) begin
+          read_answered = 1'b1;
+          read_response = s_axi_rresp;
+          read_value = s_axi_rdata;
+        end
+        ctl_drive_point();
+        if (write_taken) begin
+          s_axi_awvalid = 1'b0;
+          s_axi_wvalid = 1'b0;
+          s_axi_bready = 1'b1;
+        end
+        if (read_taken) begin
+          s_axi_arvalid = 1'b0;
+          s_axi_rready = 1'b1;
+        end
+        if (response_taken)
+          s_axi_bready = 1'b0;
+        if (data_taken)
+          s_axi_rready = 1'b0;
+      end
+      axi_idle();
+      axi_unlock();
+      check(write_answered && read_answered, "write and read in one cycle not both answered");
+      check(write_answered && write_response === OKAY, $sformatf("write in a shared cycle answered %b", write_response));
+      check(read_answered && read_response === OKAY && read_value === value,
+            $sformatf("read in the write's cycle gave %h %b", read_value, read_response));
+    endtask
+
     // registers and memories
     task test_registers();
       logic [127:0] contents;
@@ -1399,77 +1511,7 @@ module pnrc_tb;
       write_register(OFFSET0 + 4, 32'h0);
 
       // write and read offered in one cycle, the write goes first
-      axi_lock();
-      ctl_drive_point();
-      s_axi_awaddr = STAGE0 + 8;
-      s_axi_wdata = 32'hA5A5_0F0F;
-      s_axi_wstrb = 4'hF;
-      s_axi_awvalid = 1'b1;
-      s_axi_wvalid = 1'b1;
-      s_axi_araddr = STAGE0 + 8;
-      s_axi_arvalid = 1'b1;
-      fork
-        begin
-          int waited;
-          waited = 0;
-          do begin
-            ctl_sample_point();
-            if (s_axi_awready === 1'b1) begin
-              ctl_drive_point();
-              break;
-            end
-            ctl_drive_point();
-            waited++;
-          end while (waited < 200);
-          s_axi_awvalid = 1'b0;
-          s_axi_wvalid = 1'b0;
-        end
-        begin
-          int waited;
-          waited = 0;
-          do begin
-            ctl_sample_point();
-            if (s_axi_arready === 1'b1) begin
-              ctl_drive_point();
-              break;
-            end
-            ctl_drive_point();
-            waited++;
-          end while (waited < 200);
-          s_axi_arvalid = 1'b0;
-        end
-      join
-      s_axi_bready = 1'b1;
-      s_axi_rready = 1'b1;
-      begin
-        int waited;
-        bit got_b;
-        bit got_r;
-        waited = 0;
-        got_b = 1'b0;
-        got_r = 1'b0;
-        while (!(got_b && got_r) && waited < 400) begin
-          ctl_sample_point();
-          if (s_axi_bvalid === 1'b1 && !got_b) begin
-            got_b = 1'b1;
-            check(s_axi_bresp === OKAY, "write in a shared cycle not OKAY");
-          end
-          if (s_axi_rvalid === 1'b1 && !got_r) begin
-            got_r = 1'b1;
-            check(s_axi_rdata === 32'hA5A5_0F0F, $sformatf("read in the write's cycle gave %h", s_axi_rdata));
-          end
-          ctl_drive_point();
-          if (got_b)
-            s_axi_bready = 1'b0;
-          if (got_r)
-            s_axi_rready = 1'b0;
-          waited++;
-        end
-        check(got_b && got_r, "write and read in one cycle not both answered");
-        s_axi_bready = 1'b0;
-        s_axi_rready = 1'b0;
-      end
-      axi_unlock();
+      same_cycle_access(STAGE0 + 8, 32'hA5A5_0F0F);
       stage_value[2] = 32'hA5A5_0F0F;
 
       // memories replace on write
@@ -1539,8 +1581,6 @@ module pnrc_tb;
       for (int k = 0; k < 4; k++)
         load_template(k, set);
       quiet_switch();
-      for (int k = 0; k < 4; k++)
-        models[k].restart(4 * (cycle + 8));
       clear_rows_of(set);
       plan_traffic(24, 8, 0.5);
       if (gap > 0)
@@ -1549,6 +1589,32 @@ module pnrc_tb;
             put_pulse(k, real'(pulse_start_of(time_bins[b].marker) + gap), random_range(1, 4));
       settle_bins(time_bins.size() - 1);
       wait_cycle(time_bins[time_bins.size() - 1].herald_cycle + 4);
+    endtask
+
+    // a 17-bit threshold of 32768 that only eight samples of -128 reach, and fit sums past 16 bits
+    task wide_threshold_traffic();
+      for (int k = 0; k < 4; k++)
+        load_template(k, SET_WIDE);
+      for (int k = 0; k < 4; k++)
+        for (int abin = 0; abin < 2; abin++)
+          write_boundary(k, {~epoch, 6'(abin)}, boundary_of(SET_WIDE, abin));
+      quiet_switch();
+      for (int k = 0; k < 4; k++)
+        for (int row = 0; row < 8; row++)
+          if (!count_known[k][row])
+            histogram_access(k, row, 1'b1);
+      full_scale_lead = edge_offset(config_of_set(SET_A)) - 8;
+      plan_traffic(16, 8, 0.0);
+      full_scale_lead = 0;
+      settle_bins(time_bins.size() - 1);
+      wait_cycle(time_bins[time_bins.size() - 1].herald_cycle + 4);
+
+      // saturated amplitude and slope land in row 4, lane 0, and a wrapped fit would miss it
+      for (int k = 0; k < 4; k++)
+        histogram_access(k, 4, 1'b0);
+      for (int k = 0; k < 4; k++)
+        check(count_base[k][4][0] >= 16, $sformatf("histogram %0d row 4 lane 0 holds %0d full-scale results, expected 16",
+                                                  k, count_base[k][4][0]));
     endtask
 
     task test_bins();
@@ -1561,6 +1627,7 @@ module pnrc_tb;
       write_set(SET_SATURATE);
       write_set(SET_NEGATIVE);
       write_set(SET_SHORT);
+      write_set(SET_WIDE);
 
       // a count saturates at 65535
       begin
@@ -1593,6 +1660,7 @@ module pnrc_tb;
       limit_traffic(SET_SATURATE, 31);
       limit_traffic(SET_NEGATIVE, 25);
       limit_traffic(SET_SHORT, 24);
+      wide_threshold_traffic();
       check_histograms(1'b0);
     endtask
 
@@ -1643,9 +1711,10 @@ module pnrc_tb;
         end
         begin
           repeat (offset)
-            @(posedge ctl_clk);
+            @(posedge core_clk);
           #(0.2);
           fall = cycle;
+          reset_fall_cycle = cycle;
           if (control)
             axi_abandon = 1'b1;
           if (core)
@@ -1729,9 +1798,14 @@ module pnrc_tb;
         marker_at.delete(keys[i]);
     endtask
 
-    task core_reset_in_traffic(int kind, int offset, bit control);
+    task core_reset_in_traffic(int kind, int offset, bit control, int herald_offset = -1);
+      int first_herald;
       traffic_on = 1'b1;
       wait_cycles(random_range(60, 120));
+      first_herald = -1;
+      foreach (herald_expect[h])
+        if (first_herald < 0 && h >= cycle + 24)
+          first_herald = h;
       soften_heralds();
       traffic_on = 1'b0;
       drop_markers_after(cycle + 2);
@@ -1743,7 +1817,18 @@ module pnrc_tb;
             events[i].certain = 1'b0;
         count_events[key] = events;
       end
+      if (herald_offset >= 0 && first_herald >= 0)
+        wait_cycle(first_herald - 12 + herald_offset - offset);
       access_across_reset(kind, offset, 1'b1, control);
+      $display("core reset %0d cycles into an access, in cycle %0d%s", offset, reset_fall_cycle,
+               control ? ", with the ctl reset" : "");
+      if (herald_offset >= 0 && first_herald >= 0) begin
+        int distance;
+        distance = ((reset_fall_cycle - first_herald) % 8 + 8) % 8;
+        herald_offsets_hit[distance] = 1'b1;
+        $display("core reset falls in cycle %0d, %0d cycles from a herald in cycle %0d", reset_fall_cycle,
+                 reset_fall_cycle - first_herald, first_herald);
+      end
       herald_zero_strict = 1'b0;
       wait_cycles(40);
       forget_traffic();
@@ -1767,6 +1852,7 @@ module pnrc_tb;
       traffic_on = 1'b1;
       wait_cycles(random_range(40, 80));
       access_across_reset(kind, offset, 1'b0, 1'b1);
+      $display("ctl reset %0d cycles into an access, in cycle %0d", offset, reset_fall_cycle);
 
       // the first access after the release is served
       read_expect(ID, ID_VALUE);
@@ -1787,14 +1873,19 @@ module pnrc_tb;
       start_up(1'b1);
       herald_zero_strict = 1'b1;
       photon_pattern = 2;
-      for (int offset = 0; offset < 8; offset++) begin
-        // odd and even access counts before the reset
+      // ctl reset at every core cycle of an access, after odd and even access counts
+      for (int offset = 0; offset < 24; offset++) begin
         if (offset % 2 == 1)
           read_expect(ID, ID_VALUE);
         ctl_reset_in_traffic(offset % 3, offset);
       end
-      for (int offset = 0; offset < 6; offset++)
-        core_reset_in_traffic(offset % 3, offset, offset % 2 == 1);
+
+      // core reset alone and with the ctl reset at every core cycle of an access and every offset of a herald
+      photon_pattern = 0;
+      herald_offsets_hit = '0;
+      for (int offset = 0; offset < 16; offset++)
+        core_reset_in_traffic(offset % 3, offset, offset % 4 == 3, (offset + offset / 8) % 8);
+      check(herald_offsets_hit == 8'hFF, $sformatf("core reset reached herald offsets %b only", herald_offsets_hit));
       traffic_on = 1'b1;
       wait_cycles(200);
       stop_traffic();
@@ -1899,10 +1990,10 @@ module pnrc_tb;
           write_register(COMMAND, 32'hF0);
           wait_status(0, 1'b1);
           wait_status(3, 1'b1);
+          read_register(PHASE, value);
+          check(value[3:0] === locked_phase[3:0], $sformatf("release phase %0d after restart %0d, was %0d",
+                                                            value[2:0], restart, locked_phase[2:0]));
           if (restart % 25 == 24) begin
-            read_register(PHASE, value);
-            check(value[3:0] === locked_phase[3:0], $sformatf("release phase %0d after restarts, was %0d",
-                                                              value[2:0], locked_phase[2:0]));
             traffic_on = 1'b1;
             wait_cycles(40);
             stop_traffic();
@@ -1942,11 +2033,14 @@ module pnrc_tb;
     cycle = -1;
     wait (settings_ready);
     for (int k = 0; ; k++) begin
-      tb_run.wait_until(origin + k * period);
+      // the delays stay in this process: under Verilator, clock edges made after a delay taken in a
+      // class task do not wake the clock-gate latches
+      if (origin + k * period > $realtime)
+        #(origin + k * period - $realtime);
       cycle = k;
       core_clk = 1'b1;
       ctl_clk = (k % 2 == 0);
-      tb_run.wait_until(origin + k * period + period / 2);
+      #(origin + k * period + period / 2 - $realtime);
       core_clk = 1'b0;
     end
   end
@@ -2059,6 +2153,8 @@ module pnrc_tb;
     measure_first_cycle = -1;
     hypotheses_alive = -1;
     settings_ready = 1'b1;
+    if (test_name == "resets")
+      tb_run.random_start(400);
     tb_run.apply_reset();
     case (test_name)
       "workload": tb_run.test_workload();
@@ -2077,7 +2173,7 @@ module pnrc_tb;
   initial begin : watchdog
     int limit;
     if (!$value$plusargs("watchdog_cycles=%d", limit))
-      limit = 400000;
+      limit = 1500000;
     wait (settings_ready);
     tb_run.wait_cycle(limit);
     tb_run.fail("watchdog: the run did not end");
