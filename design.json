@@ -100,6 +100,7 @@
  "spec": "doc/specification.rst",
  "model": "model/pnrc_model.sv",
  "macros": [
+  "pnrc_chan",
   "fakeram7_128x64",
   "fakeram_256x128",
   "fakeram_256x64"
