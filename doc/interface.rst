@@ -578,8 +578,10 @@ result.
 Configuration switch
 --------------------
 
-After a SWITCH request the top waits for the next marker, registered in cycle
-m. It sends channel k its switch in cycle max(m + OFFSETk.OFFSET - 11, m + 1),
+A SWITCH request reaches the core domain after the COMMAND write has been
+accepted and before it is answered. The top then waits for the next marker,
+registered in cycle m after the request has arrived; a marker registered in
+the same cycle as the request's arrival does not count. It sends channel k its switch in cycle max(m + OFFSETk.OFFSET - 11, m + 1),
 which makes the first sample group whose result can reach that bin's window
 use the new epoch. When every channel has switched and the last result of the
 old epoch has been classified and counted, EPOCH toggles, CFG_VALID is set for
