@@ -77,7 +77,9 @@ module pnrc_axi_slave (
 
   assign local_write = (state == DECODE) && request_write && !refused && local_register;
   assign core_start = (state == DECODE) && !refused && !local_register;
-  assign stage_load = (state == WAIT_CORE) && core_reset_n && core_done && !core_error && core_row_valid;
+  // load the row only when answering a MEM_OP write, because row_valid stays set
+  // through every later core register access until the next memory operation
+  assign stage_load = (state == WAIT_CORE) && request_write && (request_index == 5'd21) && core_reset_n && core_done && !core_error && core_row_valid;
 
   // transaction sequence
   always_ff @(posedge ctl_clk) begin
