@@ -1,0 +1,434 @@
+import argparse
+import re
+import sys
+
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*|\d*'[sS]?[bBoOdDhH][0-9a-fA-FxXzZ_?]+|\d+|\(\*.*?\*\)|\S", re.S)
+
+
+class NetlistError(Exception):
+    pass
+
+
+def strip_comments(text):
+    text = re.sub(r"/\*.*?\*/", " ", text, flags=re.S)
+    text = re.sub(r"//[^\n]*", " ", text)
+    return re.sub(r"^\s*`[^\n]*", " ", text, flags=re.M)
+
+
+def tokens_of(text):
+    result = []
+    for token in TOKEN.findall(strip_comments(text)):
+        if token.startswith("(*"):
+            continue
+        if token.startswith("\\"):
+            token = token[1:]
+        result.append(token)
+    return result
+
+
+def statements(tokens):
+    current = []
+    for token in tokens:
+        if token == ";":
+            yield current
+            current = []
+        elif token == "endmodule":
+            if current:
+                yield current
+            yield [token]
+            current = []
+        else:
+            current.append(token)
+    if current:
+        yield current
+
+
+class Module:
+    def __init__(self, name):
+        self.name = name
+        self.ports = []
+        self.directions = {}
+        self.ranges = {}
+        self.instances = []
+        self.assigns = []
+        self.clocks = []
+
+    def bits(self, name):
+        if name not in self.ranges:
+            return [(name, None)]
+        msb, lsb = self.ranges[name]
+        step = -1 if msb >= lsb else 1
+        return [(name, index) for index in range(msb, lsb + step, step)]
+
+
+def parse_range(tokens, position):
+    if position < len(tokens) and tokens[position] == "[":
+        close = tokens.index("]", position)
+        inside = tokens[position + 1:close]
+        colon = inside.index(":")
+        msb = int("".join(inside[:colon]))
+        lsb = int("".join(inside[colon + 1:]))
+        return (msb, lsb), close + 1
+    return None, position
+
+
+def split_top_level(tokens, separator=","):
+    groups = []
+    depth = 0
+    current = []
+    for token in tokens:
+        if token in "([{":
+            depth += 1
+        elif token in ")]}":
+            depth -= 1
+        if token == separator and depth == 0:
+            groups.append(current)
+            current = []
+        else:
+            current.append(token)
+    groups.append(current)
+    return groups
+
+
+def parse_module(header, body_statements):
+    module = Module(header[1])
+    module.ports = [token for token in header[2:] if re.match(r"[A-Za-z_]", token)]
+    for statement in body_statements:
+        if not statement:
+            continue
+        keyword = statement[0]
+        if keyword in ("input", "output", "inout", "wire", "reg", "tri", "supply0", "supply1"):
+            position = 1
+            while position < len(statement) and statement[position] in ("wire", "reg", "logic", "signed"):
+                position += 1
+            width, position = parse_range(statement, position)
+            for group in split_top_level(statement[position:]):
+                if not group:
+                    continue
+                name = group[0]
+                if width:
+                    module.ranges[name] = width
+                if keyword in ("input", "output", "inout"):
+                    module.directions[name] = keyword
+        elif keyword == "assign":
+            equal = statement.index("=")
+            module.assigns.append((statement[1:equal], statement[equal + 1:]))
+        elif keyword == "always" and "@" in statement:
+            edge = statement[statement.index("@") + 2:statement.index("@") + 4]
+            module.clocks.append(tuple(edge))
+        elif re.match(r"[A-Za-z_]", keyword) and len(statement) >= 3:
+            if keyword in ("parameter", "localparam", "specify", "initial", "primitive", "table", "timeunit", "timeprecision"):
+                continue
+            position = 1
+            if statement[position] == "#":
+                depth = 0
+                position += 1
+                while True:
+                    if statement[position] == "(":
+                        depth += 1
+                    elif statement[position] == ")":
+                        depth -= 1
+                        if depth == 0:
+                            position += 1
+                            break
+                    position += 1
+            name = statement[position]
+            if position + 1 >= len(statement) or statement[position + 1] != "(":
+                continue
+            connections = {}
+            inside = statement[position + 2:len(statement) - 1]
+            for group in split_top_level(inside):
+                if len(group) >= 3 and group[0] == ".":
+                    pin = group[1]
+                    connections[pin] = group[3:len(group) - 1]
+            module.instances.append((keyword, name, connections))
+
+    # a falling-edge register is written as a rising edge of the inverted clock
+    inverted = {tuple(target): source for target, source in module.assigns}
+    module.falling = any(edge == "negedge" or inverted.get((clock,)) == ["~", "CLK"] for edge, clock in module.clocks)
+    return module
+
+
+def read_modules(paths):
+    modules = {}
+    for path in paths:
+        with open(path) as source:
+            text = source.read()
+        header = None
+        body = []
+        for statement in statements(tokens_of(text)):
+            if header is None:
+                if statement and statement[0] in ("module", "macromodule"):
+                    header = statement
+                    body = []
+                continue
+            if statement == ["endmodule"]:
+                modules[header[1]] = parse_module(header, body)
+                header = None
+                continue
+            body.append(statement)
+    return modules
+
+
+def expression_bits(tokens, module):
+    bits = []
+    if not tokens:
+        return bits
+    if tokens[0] == "{" and tokens[-1] == "}":
+        for group in split_top_level(tokens[1:-1]):
+            bits.extend(expression_bits(group, module))
+        return bits
+    constant = re.match(r"(\d*)'[sS]?([bBhHdDoO])(\S+)", tokens[0])
+    if constant:
+        width = int(constant.group(1) or 32)
+        digits = constant.group(3).replace("_", "")
+        base = constant.group(2).lower()
+        if base == "b":
+            text = digits.rjust(width, "0")[-width:]
+        else:
+            value = int(digits, {"h": 16, "d": 10, "o": 8}[base])
+            text = format(value, "b").rjust(width, "0")[-width:]
+        return [("const", character) for character in text]
+    name = tokens[0]
+    if len(tokens) == 1:
+        return module.bits(name)
+    selection = tokens[2:-1]
+    if ":" in selection:
+        colon = selection.index(":")
+        msb = int("".join(selection[:colon]))
+        lsb = int("".join(selection[colon + 1:]))
+        step = -1 if msb >= lsb else 1
+        return [(name, index) for index in range(msb, lsb + step, step)]
+    return [(name, int("".join(selection)))]
+
+
+class Design:
+    def __init__(self, modules, library, top):
+        self.modules = modules
+        self.library = library
+        self.top = modules[top]
+        self.cells = {}
+        self.drivers = {}
+        self.sinks = {}
+        self.flatten(self.top, "", {})
+
+    def cell_kind(self, cell_type):
+        model = self.modules[cell_type]
+        pins = set(model.ports)
+        if {"SI", "SE", "CLK"} <= pins and ("QN" in pins or "Q" in pins):
+            return "register"
+        if "GCLK" in pins and "CLK" in pins:
+            return "gate"
+        if cell_type.startswith(("INV", "CKINV")):
+            return "inverter"
+        if cell_type.startswith(("BUF", "HB", "CKBUF")):
+            return "buffer"
+        if cell_type.startswith(("DFF", "DHL", "DLL", "SDF")):
+            return "other register"
+        return "logic"
+
+    def connect(self, instance, pin, direction, net):
+        if direction == "output":
+            self.drivers[net] = (instance, pin)
+        else:
+            self.sinks.setdefault(net, []).append((instance, pin))
+
+    def flatten(self, module, prefix, port_map):
+        def resolve(bit):
+            if bit[0] == "const":
+                return bit
+            if bit in port_map:
+                return port_map[bit]
+            return (prefix + bit[0], bit[1])
+
+        for number, (targets, sources) in enumerate(module.assigns):
+            target_bits = expression_bits(targets, module)
+            source_bits = expression_bits(sources, module)
+            for index, (target, source) in enumerate(zip(target_bits, source_bits)):
+                instance = f"{prefix}assign{number}.{index}"
+                self.cells[instance] = ("assign", "buffer", {"A": resolve(source), "Y": resolve(target)})
+                self.connect(instance, "A", "input", resolve(source))
+                self.connect(instance, "Y", "output", resolve(target))
+
+        for cell_type, name, connections in module.instances:
+            # the memories are left out, since no chain or clock passes through them
+            child = self.modules.get(cell_type)
+            if child is None:
+                continue
+            if cell_type not in self.library:
+                child_map = {}
+                for pin, expression in connections.items():
+                    pin_bits = child.bits(pin)
+                    net_bits = expression_bits(expression, module)
+                    if len(pin_bits) != len(net_bits):
+                        raise NetlistError(f"{prefix}{name}.{pin}: {len(net_bits)} bits on a {len(pin_bits)}-bit port")
+                    for pin_bit, net_bit in zip(pin_bits, net_bits):
+                        child_map[pin_bit] = resolve(net_bit)
+                self.flatten(child, f"{prefix}{name}/", child_map)
+                continue
+            instance = prefix + name
+            pins = {}
+            for pin, expression in connections.items():
+                net_bits = expression_bits(expression, module)
+                if len(net_bits) != 1:
+                    continue
+                pins[pin] = resolve(net_bits[0])
+                self.connect(instance, pin, child.directions.get(pin, "input"), pins[pin])
+            self.cells[instance] = (cell_type, self.cell_kind(cell_type), pins)
+
+    def output_pin(self, instance):
+        cell_type, kind, pins = self.cells[instance]
+        if kind == "register":
+            return "QN" if "QN" in pins else "Q"
+        if kind == "gate":
+            return "GCLK"
+        return next(pin for pin in pins if self.direction(cell_type, pin) == "output")
+
+    def direction(self, cell_type, pin):
+        if cell_type == "assign":
+            return "output" if pin == "Y" else "input"
+        return self.modules[cell_type].directions.get(pin, "input")
+
+    def clock_root(self, net):
+        inverted = False
+        seen = set()
+        while True:
+            if net in seen:
+                raise NetlistError(f"clock loop at {net_name(net)}")
+            seen.add(net)
+            if net[0] in self.top.directions and self.top.directions[net[0]] == "input":
+                return net_name(net), inverted
+            if net not in self.drivers:
+                raise NetlistError(f"clock net {net_name(net)} has no driver")
+            instance, _ = self.drivers[net]
+            cell_type, kind, pins = self.cells[instance]
+            if kind == "inverter":
+                inverted = not inverted
+                net = pins["A"]
+            elif kind == "buffer":
+                net = pins["A"]
+            elif kind == "gate":
+                net = pins["CLK"]
+            else:
+                raise NetlistError(f"clock net {net_name(net)} is driven by {cell_type} {instance}")
+
+    def next_stops(self, net):
+        stops = []
+        pending = [(net, False)]
+        seen = set()
+        while pending:
+            current, inverted = pending.pop()
+            if current in seen:
+                continue
+            seen.add(current)
+            if current[0] == "scan_out":
+                stops.append(("port", current, inverted))
+            for instance, pin in self.sinks.get(current, []):
+                cell_type, kind, pins = self.cells[instance]
+                if kind == "register" and pin == "SI":
+                    stops.append(("register", instance, inverted))
+                elif kind in ("buffer", "inverter") and pin == "A":
+                    output = pins.get(self.output_pin(instance))
+                    if output is not None:
+                        pending.append((output, inverted != (kind == "inverter")))
+        return stops
+
+
+def net_name(net):
+    return net[0] if net[1] is None else f"{net[0]}[{net[1]}]"
+
+
+def trace_chain(design, chain):
+    net = ("scan_in", chain)
+    registers = []
+    inverted = False
+    on_chain = set()
+    while True:
+        stops = design.next_stops(net)
+        if len(stops) != 1:
+            where = registers[-1] if registers else "scan_in[%d]" % chain
+            found = ", ".join(f"{kind} {target if kind == 'register' else net_name(target)}" for kind, target, _ in stops) or "no scan input"
+            raise NetlistError(f"chain {chain}: after {where} the path reaches {found}")
+        kind, target, path_inverted = stops[0]
+        inverted = inverted != path_inverted
+        if kind == "port":
+            if target != ("scan_out", chain):
+                raise NetlistError(f"chain {chain} ends at {net_name(target)}")
+            return registers, inverted
+        if target in on_chain:
+            raise NetlistError(f"chain {chain} loops at {target}")
+        on_chain.add(target)
+        registers.append(target)
+        cell_type, _, pins = design.cells[target]
+        if "QN" in pins:
+            inverted = not inverted
+        net = pins[design.output_pin(target)]
+
+
+def shift_latency(edges):
+    # counted in half cycles from the rising edge after which scan_in changes. scan_out is
+    # sampled just before a rising edge, so falling-edge registers at the head save half a cycle
+    time = 0
+    for falling in edges:
+        time += 1
+        if (time % 2 == 1) != falling:
+            time += 1
+    return time // 2
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--top", required=True)
+    parser.add_argument("--library", action="append", default=[])
+    parser.add_argument("--netlist", action="append", default=[])
+    parser.add_argument("--plusargs", required=True)
+    options = parser.parse_args()
+
+    try:
+        library = read_modules(options.library)
+        modules = dict(library)
+        modules.update(read_modules(options.netlist))
+        if options.top not in modules:
+            raise NetlistError(f"no module {options.top} in {' '.join(options.netlist)}")
+        design = Design(modules, set(library), options.top)
+        width = design.top.ranges.get("scan_in", (0, 0))
+        chains = abs(width[0] - width[1]) + 1
+
+        plusargs = [f"+chains={chains}"]
+        all_on_chains = set()
+        for chain in range(chains):
+            registers, inverted = trace_chain(design, chain)
+            all_on_chains.update(registers)
+            edges = []
+            clocks = set()
+            for register in registers:
+                cell_type, _, pins = design.cells[register]
+                clock, clock_inverted = design.clock_root(pins["CLK"])
+                clocks.add(clock)
+                edges.append(design.modules[cell_type].falling != clock_inverted)
+            if len(clocks) != 1:
+                raise NetlistError(f"chain {chain} mixes clocks {' '.join(sorted(clocks))}")
+            falling = sum(edges)
+            latency = shift_latency(edges)
+            print(f"chain {chain}: {len(registers)} registers on {clocks.pop()}, {falling} on the falling edge, "
+                  f"{'inverting' if inverted else 'not inverting'}, shift latency {latency} cycles")
+            plusargs.append(f"+length{chain}={len(registers)}")
+            plusargs.append(f"+latency{chain}={latency}")
+            plusargs.append(f"+invert{chain}={int(inverted)}")
+
+        left_out = sorted(instance for instance, (_, kind, _) in design.cells.items()
+                          if kind in ("register", "other register") and instance not in all_on_chains)
+        for instance in left_out[:10]:
+            print(f"not on a chain: {design.cells[instance][0]} {instance}")
+        if left_out:
+            raise NetlistError(f"{len(left_out)} of {len(left_out) + len(all_on_chains)} registers are on no chain")
+    except (NetlistError, OSError, ValueError, KeyError, IndexError) as error:
+        print(f"FAIL scan chains {options.top}: {error}")
+        sys.exit(1)
+
+    with open(options.plusargs, "w") as output:
+        output.write("\n".join(plusargs) + "\n")
+
+
+if __name__ == "__main__":
+    main()
