@@ -7,6 +7,7 @@ module pnrc_tb;
 
   localparam int STREAM_LENGTH = 1 << 22;
   localparam int MAX_FAILURES = 20;
+  localparam int SWITCH_CANDIDATES = 7;
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -155,6 +156,8 @@ module pnrc_tb;
   bit axi_busy;
   int axi_accept_cycle;
   int axi_answer_cycle;
+  int memory_accept_cycle;
+  int memory_answer_cycle;
   int axi_count;
   bit axi_abandon;
 
@@ -193,9 +196,18 @@ module pnrc_tb;
     bit certain;
   } count_event_t;
 
+  typedef struct {
+    int key;
+    count_event_t entry;
+  } count_record_t;
+
   int count_base [4][256][8];
   bit count_known [4][256];
   count_event_t count_events [int][$];
+
+  // counts of a trial model go here instead, until the trial is chosen
+  bit recording;
+  count_record_t recorded_counts [$];
 
   // time bins
   typedef struct {
@@ -392,7 +404,7 @@ module pnrc_tb;
     endtask
 
     task axi_write_raw(input logic [15:0] address, input logic [31:0] value, input logic [3:0] strobe,
-                                 output logic [1:0] response, output bit answered);
+                       output logic [1:0] response, output bit answered);
       int waited;
       answered = 1'b0;
       response = 2'bxx;
@@ -448,7 +460,7 @@ module pnrc_tb;
     endtask
 
     task axi_read_raw(input logic [15:0] address, output logic [31:0] value,
-                                output logic [1:0] response, output bit answered);
+                      output logic [1:0] response, output bit answered);
       int waited;
       answered = 1'b0;
       value = 'x;
@@ -500,7 +512,7 @@ module pnrc_tb;
     endtask
 
     task axi_transfer(input bit write, input logic [15:0] address, inout logic [31:0] value,
-                                input logic [3:0] strobe, output logic [1:0] response, output bit answered);
+                      input logic [3:0] strobe, output logic [1:0] response, output bit answered);
       engine_write = write;
       engine_address = address;
       engine_data = value;
@@ -514,7 +526,7 @@ module pnrc_tb;
     endtask
 
     task axi_write_word(input logic [15:0] address, input logic [31:0] value, input logic [3:0] strobe,
-                                  output logic [1:0] response, output bit answered);
+                        output logic [1:0] response, output bit answered);
       logic [31:0] data_word;
       data_word = value;
       axi_transfer(1'b1, address, data_word, strobe, response, answered);
@@ -576,7 +588,7 @@ module pnrc_tb;
     endtask
 
     task memory_access(int target, int row, int operation, logic [127:0] data, logic [1:0] expected,
-                                 output logic [127:0] contents);
+                       output logic [127:0] contents);
       logic [31:0] value;
       if (operation == 2)
         for (int i = 0; i < 4; i++) begin
@@ -586,6 +598,8 @@ module pnrc_tb;
       mem_addr_value = 32'((target << 8) | row);
       write_register(MEM_ADDR, mem_addr_value);
       write_expect(MEM_OP, 32'(operation), expected);
+      memory_accept_cycle = axi_accept_cycle;
+      memory_answer_cycle = axi_answer_cycle;
       contents = 'x;
       if (operation != 2 && expected == OKAY)
         for (int i = 0; i < 4; i++) begin
@@ -621,84 +635,126 @@ module pnrc_tb;
       entry.cycle = at;
       entry.lane = lane;
       entry.certain = certain;
-      count_events[channel * 256 + row].push_back(entry);
+      if (recording) begin
+        count_record_t record;
+        record.key = channel * 256 + row;
+        record.entry = entry;
+        recorded_counts.push_back(record);
+      end
+      else
+        count_events[channel * 256 + row].push_back(entry);
     endfunction
 
     function int saturate_count(int value);
       return (value > 65535) ? 65535 : value;
     endfunction
 
+    task histogram_read(int channel, int row, bit clear, output logic [127:0] contents, output int accept,
+                        output int answer);
+      memory_access(TARGET_HISTOGRAM + channel, row, clear ? 3 : 1, '0, OKAY, contents);
+      accept = memory_accept_cycle;
+      answer = memory_answer_cycle;
+    endtask
+
     // a count read between acceptance and answer holds every result classified before acceptance and
     // may hold those classified before the answer
-    task histogram_access(int channel, int row, bit clear);
-      logic [127:0] contents;
+    function void count_range(int channel, int row, int accept, int answer, count_event_t events [$],
+                              ref int low [8], ref int high [8]);
+      for (int l = 0; l < 8; l++) begin
+        low[l] = count_base[channel][row][l];
+        high[l] = count_base[channel][row][l];
+      end
+      foreach (events[i]) begin
+        if (events[i].cycle < accept && events[i].certain)
+          low[events[i].lane]++;
+        if (events[i].cycle <= answer + 3)
+          high[events[i].lane]++;
+      end
+      for (int l = 0; l < 8; l++) begin
+        low[l] = saturate_count(low[l]);
+        high[l] = saturate_count(high[l]);
+      end
+    endfunction
+
+    function bit counts_fit(int channel, int row, logic [127:0] contents, int accept, int answer,
+                            count_event_t events [$]);
+      int low [8];
+      int high [8];
+      count_range(channel, row, accept, answer, events, low, high);
+      for (int l = 0; l < 8; l++) begin
+        int value;
+        value = int'(contents[16 * l +: 16]);
+        if ($isunknown(contents[16 * l +: 16]) || value < low[l] || value > high[l])
+          return 1'b0;
+      end
+      return 1'b1;
+    endfunction
+
+    task histogram_account(int channel, int row, bit clear, logic [127:0] contents, int accept, int answer);
       int key;
       int low [8];
       int high [8];
       int taken [8];
-      int accept;
-      int answer;
       count_event_t kept [$];
       count_event_t events [$];
       key = channel * 256 + row;
-      memory_access(TARGET_HISTOGRAM + channel, row, clear ? 3 : 1, '0, OKAY, contents);
-      accept = axi_accept_cycle;
-      answer = axi_answer_cycle;
+      if (count_events.exists(key))
+        events = count_events[key];
+
+      // a row of unknown base is only cleared, and a result that may have come after the read stays uncertain
       if (!count_known[channel][row]) begin
         if (clear)
           count_known[channel][row] = 1'b1;
-        foreach (count_base[channel][row][l])
+        for (int l = 0; l < 8; l++)
           count_base[channel][row][l] = 0;
-        if (count_events.exists(key)) begin
-          events = count_events[key];
-          foreach (events[i])
-            if (events[i].cycle > answer + 3)
-              kept.push_back(events[i]);
-          count_events[key] = kept;
-        end
-        return;
-      end
-      for (int l = 0; l < 8; l++) begin
-        low[l] = count_base[channel][row][l];
-        high[l] = count_base[channel][row][l];
-        taken[l] = 0;
-      end
-      if (count_events.exists(key))
-        events = count_events[key];
-      foreach (events[i]) begin
+        foreach (events[i]) begin
           count_event_t entry;
           entry = events[i];
-          if (entry.cycle < accept && entry.certain)
-            low[entry.lane]++;
-          if (entry.cycle <= answer + 3)
-            high[entry.lane]++;
+          if (clear && entry.cycle >= accept && entry.cycle <= answer + 3)
+            entry.certain = 1'b0;
+          if (entry.cycle > answer + 3 || (clear && entry.cycle >= accept))
+            kept.push_back(entry);
         end
+        if (count_events.exists(key))
+          count_events[key] = kept;
+        return;
+      end
+
+      // every count within its range
+      count_range(channel, row, accept, answer, events, low, high);
       for (int l = 0; l < 8; l++) begin
         int value;
         value = int'(contents[16 * l +: 16]);
         checks++;
-        if ($isunknown(contents[16 * l +: 16]) || value < saturate_count(low[l]) || value > saturate_count(high[l]))
+        if ($isunknown(contents[16 * l +: 16]) || value < low[l] || value > high[l])
           fail($sformatf("histogram %0d row %0d lane %0d read %0d, expected %0d to %0d", channel, row, l, value,
-                         saturate_count(low[l]), saturate_count(high[l])));
+                         low[l], high[l]));
         taken[l] = value - count_base[channel][row][l];
       end
 
       // the counts read take the earliest results, later ones stay pending
-      if (count_events.exists(key)) begin
-        foreach (events[i]) begin
-          count_event_t entry;
-          entry = events[i];
-          if (taken[entry.lane] > 0 && entry.cycle <= answer + 3)
-            taken[entry.lane]--;
-          else if (entry.cycle < accept && !entry.certain)
-            ;
-          else
-            kept.push_back(entry);
-        end
-        count_events[key] = kept;
+      foreach (events[i]) begin
+        count_event_t entry;
+        entry = events[i];
+        if (taken[entry.lane] > 0 && entry.cycle <= answer + 3)
+          taken[entry.lane]--;
+        else if (entry.cycle < accept && !entry.certain)
+          ;
+        else
+          kept.push_back(entry);
       end
+      if (count_events.exists(key))
+        count_events[key] = kept;
       for (int l = 0; l < 8; l++)
         count_base[channel][row][l] = clear ? 0 : int'(contents[16 * l +: 16]);
+    endtask
+
+    task histogram_access(int channel, int row, bit clear);
+      logic [127:0] contents;
+      int accept;
+      int answer;
+      histogram_read(channel, row, clear, contents, accept, answer);
+      histogram_account(channel, row, clear, contents, accept, answer);
     endtask
 
     task check_histograms(bit clear);
@@ -900,7 +956,7 @@ module pnrc_tb;
       return marker + latest;
     endfunction
 
-    // model results of one lane up to a sample, placed in bin b and counted
+    // model results of one lane up to a sample, placed in bin b if b is not negative, and counted
     function void take_results(int k, lane_model model, int last_sample, int b, bit commit);
       result_t results [$];
       model.advance(last_sample, results);
@@ -912,7 +968,7 @@ module pnrc_tb;
         result.photons = photon_number(bank_row[k][{result.epoch, 6'(result.abin)}], result.slope);
         if (commit)
           add_count(k, histogram_row(result.abin, result.sbin), histogram_lane(result.sbin), at, 1'b1);
-        if (at >= window_first(k, time_bins[b].marker) && at <= window_last(k, time_bins[b].marker)) begin
+        if (b >= 0 && at >= window_first(k, time_bins[b].marker) && at <= window_last(k, time_bins[b].marker)) begin
           time_bins[b].code[k] = result.photons + 1;
           time_bins[b].edge_sample[k] = result.edge_sample;
         end
@@ -934,7 +990,7 @@ module pnrc_tb;
     endfunction
 
     function void settle_with(lane_model lanes_in_use [4], int from, int upto, int hypotheses, bit commit,
-                                         bit expect_heralds);
+                              bit expect_heralds);
       for (int b = from; b <= upto && b < time_bins.size(); b++) begin
         for (int k = 0; k < 4; k++) begin
           time_bins[b].code[k] = 0;
@@ -1034,6 +1090,12 @@ module pnrc_tb;
     endtask
 
     task switch_configuration();
+      // the switch group follows the request, so the model takes its results up to this cycle with the old
+      // configuration before it switches
+      for (int k = 0; k < 4; k++)
+        if (ctrl_value[k])
+          take_results(k, models[k], 4 * cycle + 3, -1, 1'b1);
+
       write_register(COMMAND, 32'h1);
       wait_status(10, 1'b0);
       epoch = ~epoch;
@@ -1290,6 +1352,24 @@ module pnrc_tb;
       end
     endtask
 
+    // the group at which channel k switches when the switch takes the marker registered in cycle m
+    function int switch_group_of(int k, int marker);
+      return marker + ((offset_value[k] > 12) ? offset_value[k] : 12) - class_lead[k];
+    endfunction
+
+    function int lowest_choice(int choices);
+      for (int c = 0; c < 32; c++)
+        if (choices[c])
+          return c;
+      return 0;
+    endfunction
+
+    function void tally_counts(count_record_t records [$], ref int tally [int]);
+      tally.delete();
+      foreach (records[i])
+        tally[8 * records[i].key + records[i].entry.lane]++;
+    endfunction
+
     // configuration switch under load
     task switch_under_load(int phase);
       int target;
@@ -1298,7 +1378,15 @@ module pnrc_tb;
       int first_open;
       int candidates [$];
       int chosen;
+      int herald_choices;
+      int differing [int];
+      int read_keys [$];
+      logic [127:0] read_contents [$];
+      int read_accepts [$];
+      int read_answers [$];
       lane_model trial [4];
+      lane_model trial_models [SWITCH_CANDIDATES][4];
+      count_record_t trial_counts [SWITCH_CANDIDATES][$];
       logic [1:0] response;
       bit answered;
 
@@ -1330,20 +1418,23 @@ module pnrc_tb;
         if (time_bins[b].marker < target)
           first_open = b + 1;
       settle_bins(first_open - 1);
-      // heralds of every marker the request can meet are expected before it is sent
+
+      // heralds and counts of every marker the request can meet are modelled before it is sent
       foreach (time_bins[b])
-        if (time_bins[b].marker >= target && candidates.size() < 4)
+        if (time_bins[b].marker >= target && candidates.size() < SWITCH_CANDIDATES)
           candidates.push_back(b);
       hypotheses_alive = (1 << candidates.size()) - 1;
       foreach (candidates[c]) begin
         for (int k = 0; k < 4; k++) begin
-          int marker;
-          marker = time_bins[candidates[c]].marker;
           trial[k] = models[k].copy();
-          trial[k].switch_group.push_back(((offset_value[k] > 12) ? marker + offset_value[k] : marker + 12) -
-                                          class_lead[k]);
+          trial[k].switch_group.push_back(switch_group_of(k, time_bins[candidates[c]].marker));
         end
-        settle_with(trial, settled_bins, time_bins.size() - 1, 1 << c, 1'b0, 1'b1);
+        recorded_counts.delete();
+        recording = 1'b1;
+        settle_with(trial, settled_bins, time_bins.size() - 1, 1 << c, 1'b1, 1'b1);
+        recording = 1'b0;
+        trial_models[c] = trial;
+        trial_counts[c] = recorded_counts;
       end
 
       wait_cycle(target);
@@ -1361,7 +1452,8 @@ module pnrc_tb;
       $display("switch requested %0d cycles after marker %0d, answered after %0d", accept - (target - phase),
                target - phase, answer - accept);
 
-      // the switch takes the first marker after the request reached the core
+      // the write is accepted at the edge after cycle accept, so the request arrives in cycle accept + 2 at the
+      // earliest and by cycle answer, and the switch takes the first marker registered after its arrival
       begin
         int possible;
         bit later_seen;
@@ -1370,35 +1462,90 @@ module pnrc_tb;
         foreach (candidates[c]) begin
           int marker;
           marker = time_bins[candidates[c]].marker;
-          if (marker >= accept && !later_seen)
+          if (marker > accept + 2 && !later_seen)
             possible |= 1 << c;
           if (marker > answer)
             later_seen = 1'b1;
         end
+        check(later_seen, "the modelled switch markers end before the request was answered");
         hypotheses_alive &= possible;
         check(hypotheses_alive != 0, "the heralds before the answer rule out every switch marker");
       end
-      wait_cycle(time_bins[candidates[$]].herald_cycle + 2);
-      chosen = -1;
-      foreach (candidates[c])
-        if (chosen < 0 && hypotheses_alive[c])
-          chosen = c;
-      if (chosen < 0) begin
+
+      // the heralds rule out the markers whose class codes differ, and the histogram rows decide between the rest
+      wait_cycle(time_bins[time_bins.size() - 1].herald_cycle + 4);
+      herald_choices = hypotheses_alive;
+      if (herald_choices == 0) begin
         fail("no switch marker explains the heralds");
-        chosen = 0;
+        herald_choices = 1;
+        hypotheses_alive = 1;
       end
-      for (int k = 0; k < 4; k++) begin
-        int marker;
-        marker = time_bins[candidates[chosen]].marker;
-        models[k].switch_group.push_back(((offset_value[k] > 12) ? marker + offset_value[k] : marker + 12) -
-                                         class_lead[k]);
+      chosen = lowest_choice(herald_choices);
+
+      // counts that differ between the open markers
+      begin
+        int reference [int];
+        tally_counts(trial_counts[chosen], reference);
+        foreach (candidates[c])
+          if (c != chosen && herald_choices[c]) begin
+            int tally [int];
+            tally_counts(trial_counts[c], tally);
+            foreach (tally[index])
+              if (!reference.exists(index) || reference[index] != tally[index])
+                differing[index / 8] = 1;
+            foreach (reference[index])
+              if (!tally.exists(index))
+                differing[index / 8] = 1;
+          end
       end
-      settle_with(models, settled_bins, time_bins.size() - 1, -1, 1'b1, 1'b0);
+
+      // rows that tell the open markers apart
+      foreach (differing[key])
+        if (count_known[key / 256][key % 256]) begin
+          logic [127:0] contents;
+          int read_accept;
+          int read_answer;
+          histogram_read(key / 256, key % 256, 1'b0, contents, read_accept, read_answer);
+          read_keys.push_back(key);
+          read_contents.push_back(contents);
+          read_accepts.push_back(read_accept);
+          read_answers.push_back(read_answer);
+          foreach (candidates[c])
+            if (hypotheses_alive[c]) begin
+              count_event_t events [$];
+              count_record_t records [$];
+              if (count_events.exists(key))
+                events = count_events[key];
+              records = trial_counts[c];
+              foreach (records[i])
+                if (records[i].key == key)
+                  events.push_back(records[i].entry);
+              if (!counts_fit(key / 256, key % 256, contents, read_accept, read_answer, events))
+                hypotheses_alive[c] = 1'b0;
+            end
+        end
+      if (hypotheses_alive == 0)
+        fail("no switch marker explains both the heralds and the histogram");
+      else
+        chosen = lowest_choice(hypotheses_alive);
+      $display("switch takes the marker of cycle %0d, heralds leave %0d markers open and %0d row reads leave %0d",
+               time_bins[candidates[chosen]].marker, $countones(herald_choices), read_keys.size(),
+               $countones(hypotheses_alive));
+
+      // the chosen marker's models and counts go on
+      models = trial_models[chosen];
+      recorded_counts = trial_counts[chosen];
+      foreach (recorded_counts[i])
+        add_count(recorded_counts[i].key / 256, recorded_counts[i].key % 256, recorded_counts[i].entry.lane,
+                  recorded_counts[i].entry.cycle, recorded_counts[i].entry.certain);
+      foreach (read_keys[i])
+        histogram_account(read_keys[i] / 256, read_keys[i] % 256, 1'b0, read_contents[i], read_accepts[i],
+                          read_answers[i]);
       settled_bins = time_bins.size();
+      hypotheses_alive = -1;
       wait_status(10, 1'b0);
       epoch = ~epoch;
       read_expect(STATUS, {22'h0, epoch, 9'h0F0}, 32'h0000_0EF0);
-      hypotheses_alive = -1;
     endtask
 
     task test_switch();
@@ -1467,7 +1614,8 @@ module pnrc_tb;
       axi_idle();
       axi_unlock();
       check(write_answered && read_answered, "write and read in one cycle not both answered");
-      check(write_answered && write_response === OKAY, $sformatf("write in a shared cycle answered %b", write_response));
+      check(write_answered && write_response === OKAY,
+            $sformatf("write in a shared cycle answered %b", write_response));
       check(read_answered && read_response === OKAY && read_value === value,
             $sformatf("read in the write's cycle gave %h %b", read_value, read_response));
     endtask
@@ -1613,8 +1761,8 @@ module pnrc_tb;
       for (int k = 0; k < 4; k++)
         histogram_access(k, 4, 1'b0);
       for (int k = 0; k < 4; k++)
-        check(count_base[k][4][0] >= 16, $sformatf("histogram %0d row 4 lane 0 holds %0d full-scale results, expected 16",
-                                                  k, count_base[k][4][0]));
+        check(count_base[k][4][0] >= 16,
+              $sformatf("histogram %0d row 4 lane 0 holds %0d full-scale results, expected 16", k, count_base[k][4][0]));
     endtask
 
     task test_bins();
@@ -2025,7 +2173,7 @@ module pnrc_tb;
 
   endclass
 
-  bench tb_run = new;
+  bench testbench = new;
 
   initial begin : clocks
     core_clk = 1'b0;
@@ -2057,13 +2205,13 @@ module pnrc_tb;
       frame = 1'b0;
       wait (settings_ready);
       for (int beat = 0; ; beat++) begin
-        tb_run.wait_until(tb_run.beat_time(k, beat) - period / 2);
+        testbench.wait_until(testbench.beat_time(k, beat) - period / 2);
         if (!lane_stopped[k]) begin
           for (int i = 0; i < 4; i++)
-            data[8 * i +: 8] = 8'(tb_run.stream_sample(k, 4 * beat + i) + 128);
+            data[8 * i +: 8] = 8'(testbench.stream_sample(k, 4 * beat + i) + 128);
           frame = (beat % FRAME_BEATS == 0);
         end
-        tb_run.wait_until(tb_run.beat_time(k, beat));
+        testbench.wait_until(testbench.beat_time(k, beat));
         if (!lane_stopped[k])
           clock = (beat % 2 == 0);
       end
@@ -2084,7 +2232,7 @@ module pnrc_tb;
     wait (settings_ready);
     forever begin
       @(negedge core_clk);
-      tb_run.observe_herald(cycle, herald_word);
+      testbench.observe_herald(cycle, herald_word);
     end
   end
 
@@ -2093,9 +2241,9 @@ module pnrc_tb;
       wait (engine_start);
       engine_start = 1'b0;
       if (engine_write)
-        tb_run.axi_write_raw(engine_address, engine_data, engine_strobe, engine_response, engine_answered);
+        testbench.axi_write_raw(engine_address, engine_data, engine_strobe, engine_response, engine_answered);
       else
-        tb_run.axi_read_raw(engine_address, engine_data, engine_response, engine_answered);
+        testbench.axi_read_raw(engine_address, engine_data, engine_response, engine_answered);
       engine_done = 1'b1;
     end
   end
@@ -2105,7 +2253,7 @@ module pnrc_tb;
     forever begin
       @(posedge core_clk);
       if (idle_markers && cycle % 8 == 0)
-        void'(tb_run.add_marker(cycle + 4));
+        void'(testbench.add_marker(cycle + 4));
     end
   end
 
@@ -2115,8 +2263,8 @@ module pnrc_tb;
       @(posedge core_clk);
       if (traffic_on && (time_bins.size() == 0 || time_bins[time_bins.size() - 1].marker < cycle + 64 ||
                          next_marker < cycle + 40)) begin
-        tb_run.plan_traffic(4, 8, 0.5);
-        tb_run.settle_bins(time_bins.size() - 1);
+        testbench.plan_traffic(4, 8, 0.5);
+        testbench.settle_bins(time_bins.size() - 1);
       end
     end
   end
@@ -2135,7 +2283,7 @@ module pnrc_tb;
       random_state = 1;
     origin = 10.0;
     for (int k = 0; k < 4; k++) begin
-      lane_delay[k] = tb_run.random_real(0.0, 1.3);
+      lane_delay[k] = testbench.random_real(0.0, 1.3);
       lane_stopped[k] = 1'b0;
       streams[k] = new(STREAM_LENGTH);
       models[k] = new(k, streams[k]);
@@ -2148,26 +2296,26 @@ module pnrc_tb;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
-    tb_run.axi_idle();
+    testbench.axi_idle();
     latency_worst = 0;
     measure_first_cycle = -1;
     hypotheses_alive = -1;
     settings_ready = 1'b1;
     if (test_name == "resets")
-      tb_run.random_start(400);
-    tb_run.apply_reset();
+      testbench.random_start(400);
+    testbench.apply_reset();
     case (test_name)
-      "workload": tb_run.test_workload();
-      "switch": tb_run.test_switch();
-      "registers": tb_run.test_registers();
-      "bins": tb_run.test_bins();
-      "workload_clear": tb_run.test_workload_clear();
-      "resets": tb_run.test_resets();
-      "fclk_stop": tb_run.test_fclk_stop();
-      "lanes": tb_run.test_lanes();
-      default: tb_run.fail($sformatf("no test named %s", test_name));
+      "workload": testbench.test_workload();
+      "switch": testbench.test_switch();
+      "registers": testbench.test_registers();
+      "bins": testbench.test_bins();
+      "workload_clear": testbench.test_workload_clear();
+      "resets": testbench.test_resets();
+      "fclk_stop": testbench.test_fclk_stop();
+      "lanes": testbench.test_lanes();
+      default: testbench.fail($sformatf("no test named %s", test_name));
     endcase
-    tb_run.finish_run();
+    testbench.finish_run();
   end
 
   initial begin : watchdog
@@ -2175,9 +2323,9 @@ module pnrc_tb;
     if (!$value$plusargs("watchdog_cycles=%d", limit))
       limit = 1500000;
     wait (settings_ready);
-    tb_run.wait_cycle(limit);
-    tb_run.fail("watchdog: the run did not end");
-    tb_run.finish_run();
+    testbench.wait_cycle(limit);
+    testbench.fail("watchdog: the run did not end");
+    testbench.finish_run();
   end
 
 endmodule
