@@ -4,10 +4,9 @@ Emmerich-PNRC design review
 The plan was checked against the requirements in two reviews, each working
 concrete cases through it. The first covered the architecture and the second
 the specification with its floorplan, clocking and reset rules. Each finding
-below has a failing case and has been fixed in the plan. The bench runs are
-named by purpose and are described in the Emmerich-PNRC specification,
-section Verification. None of the covering runs exists yet, and each is
-marked planned.
+below has a failing case and has been fixed in the plan. Testbench runs are
+named by their plusargs. Each covering run names what it showed and whether
+it passes, as run at commit f365a6c.
 
 .. list-table::
    :header-rows: 1
@@ -29,7 +28,9 @@ marked planned.
        together under a one-bit epoch. The switch is applied at the sample
        time of a bin boundary and the epoch travels with each pulse to the
        classifier.
-     - bench run switch phases (planned)
+     - testbench run test=switch: one switch under sustained load at each of 32
+       phases after a marker, every result matched against the model
+       with one configuration (passes)
    * - 2
      - Bins are 8 cycles apart and a one-photon pulse is followed by a
        four-photon pulse. Leading-edge walk makes the large pulse cross two
@@ -39,7 +40,9 @@ marked planned.
      - The lockout is programmable from 24 to 32 samples (default 28) and
        the rising-crossing rule is kept. The SRAM slots are sized for
        results six cycles apart.
-     - bench run bin spacing (planned)
+     - testbench run test=workload: 120 bins exactly 8 cycles apart with photon
+       numbers alternating 1 and 4 and half a sample of jitter,
+       classified_per_kcycle 125 on every channel (passes)
    * - 3
      - A lane whose pointer update falls within about 20 ps of a core edge
        restarts with a latency of L or L + 1 cycles. A one-cycle acceptance
@@ -50,7 +53,9 @@ marked planned.
        all partitions share, referenced to the frame beats, on either beat
        of an entry and with one cycle of margin. The latency budget was
        recounted with this stage.
-     - bench run lane phase sweep (planned)
+     - testbench run test=lanes: lane phases swept across a core edge, the
+       release phase checked after each of 1,100 restarts, class codes
+       and latency after every 25th (passes)
    * - 4
      - fclk stops with the write pointer at entry 5. After a restart the
        read side starts at 0, sees a fill of five and replays stale or scan
@@ -60,7 +65,9 @@ marked planned.
        been seen at zero under reset and then advancing, and the lane
        reports down until then. The edge detector stays disarmed for
        TAPS + 8 new samples after each restart.
-     - bench run stopped fclk (planned)
+     - testbench run test=fclk_stop: fclk2 stopped at each write-pointer value,
+       then each reset, channel 2 gives no result and reports down
+       (passes)
    * - 5
      - After an odd number of accesses, core_rst_n alone lets the core see
        a new toggle and repeat a bank swap. ctl_rst_n alone starts an access
@@ -71,8 +78,9 @@ marked planned.
        slave returns to idle without a response, and an access whose core
        part has started completes in the core domain. Core reset is covered
        by row 18.
-     - bench run reset, each reset alone after odd and even access counts,
-       with an access at each ctl cycle offset (planned)
+     - testbench run test=resets: ctl_rst_n alone at 24 core-cycle offsets of
+       an access after odd and even access counts, an access in the
+       first cycle after each reset (passes)
    * - 6
      - A reset asserted asynchronously reaches thousands of synchronous
        reset inputs without timing. Asserted 50 ps before a herald load, it
@@ -83,9 +91,10 @@ marked planned.
        releases the domain's reset synchronously, so every reset path is
        timed. The minimum reset lengths include the two synchronizer
        cycles.
-     - timing of both modes with no unconstrained reset path, and bench run
-       reset at each cycle offset of a herald and a histogram write
-       (planned)
+     - testbench run test=resets: core_rst_n at each of 16 offsets of an access
+       and each of 8 offsets of a herald, with a pulse in every bin so
+       that every histogram write offset is met (passes); the early
+       sign-off run finds no unconstrained reset path (passes)
    * - 7
      - The kit's views of the 256x128 and 256x64 macros OR new data into
        the row, and the 128x64 view is an empty stub. A count of 1 is
@@ -94,7 +103,9 @@ marked planned.
      - The project writes a model of each macro with replace-on-write and
        read data valid for one cycle, used for RTL and netlist runs. Read
        data is captured only in the cycle after a read.
-     - bench run memory models on RTL and netlist (planned)
+     - testbench run test=registers: a row written twice reads back the second;
+       test=bins: counts of one bin hit many times (passes on RTL; the
+       netlist runs are sign-off's gatesim)
    * - 8
      - Software clears a histogram row by reading it and writing zeros
        about 60 core cycles later. Pulses counted in between are erased.
@@ -102,8 +113,9 @@ marked planned.
      - A read-and-clear is done in the core domain in two adjacent slots
        under the update interlock. Its outcome against updates is given in
        the Emmerich-PNRC interface, section Where requests meet.
-     - bench run histogram, read-and-clear of every row in a loop under
-       sustained load (planned)
+     - testbench run test=workload_clear: read-and-clear of rows in a loop
+       under sustained load, counts read plus final contents equal the
+       model's (passes)
    * - 9
      - In a strip about 100 um high, a 21.6 um boundary SRAM above a 78 um
        partition leaves 0.4 um for margins, rows and pins. A boundary SRAM
@@ -113,8 +125,8 @@ marked planned.
        stands upright beside its partition, and the four boundary SRAMs are
        stacked in one column at the centre with the classifiers and the
        decision.
-     - floorplan run with the nine macros, their halos and the partition
-       abstracts, legal placement and the floorplan check in CI (planned)
+     - top floorplan and placement runs (runs/pnrc_top_placement.rst) with
+       check_placement clean
    * - 10
      - Partitions sized at 58% of the first synthesis reach 66 to 79% once
        scan registers (6 to 10%) and clock tree and repair (8 to 24%) are
@@ -123,8 +135,8 @@ marked planned.
      - Partitions are sized from the expected placed area and resized from
        the measured placed area of the first full pass before the outline
        is frozen.
-     - floorplan check of utilization at the first full placement and
-       after routing (planned)
+     - partition floorplan check (make chan-check, chan-check-final): 55.8%
+       placed and 58.4% routed against 58%
    * - 11
      - 66 capture registers of 1.35 um need 89 um in one row, more than a
        partition is wide. With 20 ps of data delay, hold turns negative once
@@ -133,8 +145,10 @@ marked planned.
      - Two capture rows, rising over falling, in each pin's slot. fclk
        insertion is planned at about 250 ps at SS, with the data paths
        matched to it.
-     - per-lane table of spread, setup and hold slack at SS and FF from the
-       routed partition, referenced to fclk at the pin (planned)
+     - lane table of the routed partition (make chan-lanes,
+       runs/pnrc_chan_routing.rst): spread 6.4 ps at SS and 1.9 ps at
+       FF, positive setup and hold; fclk insertion 86 ps at SS, well
+       under 350 ps
    * - 12
      - The SRAMs bring their supplies as M4 stripes under an M1 to M4
        obstruction and no planned strap crosses them, so all nine macros
@@ -143,8 +157,9 @@ marked planned.
      - Each SRAM gets M5 straps across its stripes, joined through M6 and
        M7 to the M8 and M9 mesh. The bump positions are denser over the
        SRAM columns.
-     - power grid and static IR checks of the top, with the bump positions
-       as sources and 3 or 6 mW per macro (planned)
+     - top power grid and static drop estimate (runs/pnrc_top_placement.rst,
+       1.52% on VDD from 50 um bumps without the partitions' current);
+       sign-off's ir check of the top is still open
    * - 13
      - At TAPS = 8 the taps use 48 bits of template row 0, which leaves 16
        bits for a threshold that needs 17. Fit sums reach 19 bits, and the
@@ -153,8 +168,8 @@ marked planned.
      - Samples are offset binary with 128 subtracted at capture. The
        17-bit threshold and the fit shifts move to row 3, and the fit sums
        are shifted and saturated to 16 bits.
-     - bench run TAPS 8, with a threshold that needs bit 16 and a
-       full-scale fit (planned)
+     - testbench run test=bins at TAPS = 8: a threshold of 32768 that needs bit
+       16 and a full-scale fit that must saturate (passes)
    * - 14
      - For an edge at sample 0 the fit window ends in the edge's own beat,
        so the whole filter depth counts. The first latency table was one
@@ -162,8 +177,8 @@ marked planned.
      - low
      - The table was recounted to 19 cycles with the frame-phase release
        included, which leaves 3 cycles of margin.
-     - sustained workload run, latency_cycles for each edge phase and lane
-       at most 22 (planned)
+     - testbench run test=workload: latency_cycles 19 for the worst edge phase
+       and lane, with every lane and phase printed (passes)
    * - 15
      - Nothing tied the lanes' release phase to the ADC frame after a core
        reset. The shared counter restarts at an arbitrary point of the frame
@@ -177,7 +192,9 @@ marked planned.
        arrival plus two, before any lane is released. Heralds stay off,
        with HERALD_EN cleared by core reset, until the offsets have been
        recalibrated through DELAYk.
-     - bench run release phase (planned)
+     - testbench runs test=resets and test=lanes: the release phase derived
+       after every core reset and RELOCK, heralds held off until
+       recalibration (passes)
    * - 16
      - The shadow configuration could be overwritten while a switch was
        pending or old pulses still used it. A boundary write 4 cycles after
@@ -189,7 +206,9 @@ marked planned.
        switch request until every channel has switched and the last
        old-epoch result has been classified and counted (SWITCH_BUSY). A
        switch request is refused while a load runs (LOAD_BUSY).
-     - bench run configuration hazards (planned)
+     - testbench runs test=switch and test=registers: boundary writes and loads
+       refused while SWITCH_BUSY, a switch refused while LOAD_BUSY, a
+       command with LOAD and SWITCH (passes)
    * - 17
      - core_rst_n alone restarted enabled channels on the wrong
        configuration. The epoch returned to 0 while the enables were kept
@@ -198,8 +217,8 @@ marked planned.
      - Core reset clears CTRL (channel enables and HERALD_EN) and CFG_VALID
        and sets the epoch to 0. A channel can be enabled only after a
        completed switch has set CFG_VALID again.
-     - bench run reset, core reset alone in mid-traffic, and bench run
-       start-up (planned)
+     - testbench run test=resets: core reset alone in mid-traffic, enables and
+       CFG_VALID cleared, start-up repeated before heralds (passes)
    * - 18
      - A read-and-clear written in cycle c with core reset in cycle c + 1
        cleared the row and was answered with SLVERR, so the counts were lost
@@ -211,5 +230,6 @@ marked planned.
        domain is reset 16 core cycles after the synchronized core_rst_n, so
        an accepted access completes with its true response. The minimum
        length of core_rst_n is 40 core cycles.
-     - bench run reset and access, and bench run reset at minimum length
-       (planned)
+     - testbench run test=resets: core_rst_n of 40 cycles at each cycle offset
+       of an access, each access answered with its true response
+       (passes)
