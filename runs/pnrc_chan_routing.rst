@@ -88,7 +88,7 @@ In shift the lane pins count from the mean fclk arrival with no hold margin,
 and the capture rows are clocked about 20 ps after that mean. Each lane pin
 now drives its two capture registers through one HB4xp67 delay cell in its own
 slot above the keep-out, kept from repair. The same run also failed
-port_buffers on 38 ports (the lane pins, four cfg_ pins that met an AND gate,
+port_buffers on 38 ports (the lane pins, four cfg pins that met an AND gate,
 and scan_out[1]), which buffer_ports in the placement stage mended.
 
 .. list-table:: Lane table (make chan-lanes, extracted, 66 registers)
