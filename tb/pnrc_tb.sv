@@ -37,6 +37,8 @@ module pnrc_tb;
   localparam int SET_NEGATIVE = 33;
   localparam int SET_SHORT = 62;
   localparam int SET_WIDE = 45;
+  localparam int SET_FINE = 50;
+  localparam int SET_PEAK = 51;
 
   // run settings
   string test_name;
@@ -147,6 +149,7 @@ module pnrc_tb;
   } herald_expect_t;
 
   herald_expect_t herald_expect [int][$];
+  logic [23:0] herald_seen [int];
   bit herald_zero_strict;
   int hypotheses_alive;
   int heralds_checked;
@@ -256,6 +259,7 @@ module pnrc_tb;
 
   // reset sweeps
   int reset_fall_cycle;
+  int core_resets_checked;
   bit [7:0] herald_offsets_hit;
 
   class bench;
@@ -346,6 +350,7 @@ module pnrc_tb;
       end
       matched = 0;
       entries = herald_expect[now];
+      herald_seen[entries[0].bin] = word;
       foreach (entries[i]) begin
         herald_expect_t entry;
         entry = entries[i];
@@ -852,6 +857,21 @@ module pnrc_tb;
           cfg.soff = 0;
           cfg.sshift = 5;
         end
+        SET_FINE: begin
+          cfg.shift_a = 0;
+          cfg.lockout = 27;
+          for (int j = 0; j < 8; j++)
+            cfg.amplitude_weight[j] = (j >= 4) ? 1 : 0;
+          cfg.aoff = 60;
+          cfg.ashift = 0;
+        end
+        SET_PEAK: begin
+          cfg.threshold = 2400;
+          cfg.shift_a = 0;
+          for (int j = 0; j < 8; j++)
+            cfg.amplitude_weight[j] = (j == 2) ? 112 : 0;
+          cfg.ashift = 8;
+        end
         default: ;
       endcase
       return cfg;
@@ -964,6 +984,8 @@ module pnrc_tb;
         result_t result;
         int at;
         result = results[i];
+        if (!lanes_enabled[k])
+          continue;
         at = result.edge_sample / 4 + class_lead[k];
         result.photons = photon_number(bank_row[k][{result.epoch, 6'(result.abin)}], result.slope);
         if (commit)
@@ -1018,6 +1040,7 @@ module pnrc_tb;
       case (photon_pattern)
         1: return (b % 2 == 0) ? 1 : 4;
         3: return (k == 1) ? 2 : 0;
+        4: return 1;
         2: return random_range(0, 4);
         default: return random_range(1, 4);
       endcase
@@ -1170,13 +1193,13 @@ module pnrc_tb;
       return results[0].edge_sample - 64;
     endfunction
 
-    task calibrate();
+    task calibrate(int lead = 2);
       logic [31:0] value;
       result_t results [$];
       int edge_group;
       calibration_marker = cycle + 24;
       void'(add_marker(calibration_marker));
-      edge_group = calibration_marker + 2;
+      edge_group = calibration_marker + lead;
       calibration_start = 4 * edge_group + 2 - edge_offset(models[0].config_of_epoch[epoch]);
       for (int k = 0; k < 4; k++) begin
         if (!lanes_enabled[k])
@@ -1442,7 +1465,7 @@ module pnrc_tb;
       axi_write_word(COMMAND, 32'h1, 4'hF, response, answered);
       accept = axi_accept_cycle;
       answer = axi_answer_cycle;
-      if (phase % 4 == 0) begin
+      if (phase % 4 == 0 && offset_value[0] > SWITCH_LEAD + 1) begin
         logic [1:0] again;
         axi_write_word(COMMAND, 32'h1, 4'hF, again, answered);
         check(answered && again === SLVERR, "a switch request while SWITCH_BUSY is set was not refused");
@@ -1552,8 +1575,15 @@ module pnrc_tb;
       start_up(1'b1);
       herald_zero_strict = 1'b1;
       photon_pattern = 0;
-      for (int phase = 0; phase < 32; phase++)
+      for (int phase = 0; phase < 32; phase++) begin
+        // pulses ten cycles earlier against the markers bring every offset below the switch lead
+        if (phase == 24) begin
+          herald_enable(1'b0);
+          calibrate(-8);
+          herald_enable(1'b1);
+        end
         switch_under_load(phase);
+      end
       settle_bins(time_bins.size() - 1);
       wait_cycle(time_bins[time_bins.size() - 1].herald_cycle + 4);
       check_histograms(1'b0);
@@ -1687,6 +1717,9 @@ module pnrc_tb;
       memory_access(9, 0, 1, '0, SLVERR, contents);
       memory_access(15, 0, 2, '0, SLVERR, contents);
       memory_access(TARGET_TEMPLATE, 4, 0, '0, SLVERR, contents);
+      // the row was never written, so its start value is the reference for the refused write
+      memory_access(1, 5, 1, '0, OKAY, contents);
+      bank_row[1][5] = contents[63:0];
       memory_access(1, 5, 2, {64'h0, 64'h9999}, SLVERR, contents);
       check_boundary(1, 5);
       memory_access(TARGET_TEMPLATE, 4 * 40 + 1, 1, '0, OKAY, contents);
@@ -1724,13 +1757,25 @@ module pnrc_tb;
       read_expect(STATUS, 32'h0, 32'h0000_0400);
     endtask
 
+    // boundary rows that a set reaches and no earlier set has written
+    task write_rows_of(int set);
+      bit histogram [256];
+      bit boundary [64];
+      rows_of(set, histogram, boundary);
+      for (int k = 0; k < 4; k++)
+        for (int abin = 0; abin < 64; abin++)
+          if (boundary[abin] && !bank_written[k][{~epoch, 6'(abin)}])
+            write_boundary(k, {~epoch, 6'(abin)}, boundary_of(set, abin));
+    endtask
+
     // bin rules at their limits
-    task limit_traffic(int set, int gap);
+    task limit_traffic(int set, int gap, real jitter = 0.5);
       for (int k = 0; k < 4; k++)
         load_template(k, set);
+      write_rows_of(set);
       quiet_switch();
       clear_rows_of(set);
-      plan_traffic(24, 8, 0.5);
+      plan_traffic(24, 8, jitter);
       if (gap > 0)
         for (int b = time_bins.size() - 24; b < time_bins.size(); b++)
           for (int k = 0; k < 4; k++)
@@ -1776,6 +1821,8 @@ module pnrc_tb;
       write_set(SET_NEGATIVE);
       write_set(SET_SHORT);
       write_set(SET_WIDE);
+      write_set(SET_FINE);
+      write_set(SET_PEAK);
 
       // a count saturates at 65535
       begin
@@ -1804,10 +1851,32 @@ module pnrc_tb;
         photon_pattern = 0;
       end
 
-      // one set a case: full-scale fit, negative threshold, lockout taken as 24 and 32
+      // channel 0's window a bin later, so the codes of the others wait in open bins, and edges at every position
+      herald_enable(1'b0);
+      offset_value[0] += 8;
+      write_register(OFFSET0, 32'(offset_value[0]) | 32'h100);
+      herald_enable(1'b1);
+      photon_pattern = 0;
+      plan_traffic(24, 8, 2.0);
+      settle_bins(time_bins.size() - 1);
+      wait_cycle(time_bins[time_bins.size() - 1].herald_cycle + 4);
+      herald_enable(1'b0);
+      offset_value[0] -= 8;
+      write_register(OFFSET0, 32'(offset_value[0]) | 32'h100);
+      herald_enable(1'b1);
+
+      // one set a case: full-scale fit, negative threshold, lockout taken as 24 and 32, an odd lockout with the
+      // amplitude's low bits kept, and a fit term of a peak sample
       limit_traffic(SET_SATURATE, 31);
       limit_traffic(SET_NEGATIVE, 25);
       limit_traffic(SET_SHORT, 24);
+      limit_traffic(SET_FINE, 26);
+      limit_traffic(SET_PEAK, 0);
+
+      // single photons at every edge position, where the tapered filter crosses within a few counts of the threshold
+      photon_pattern = 4;
+      limit_traffic(SET_B, 0, 2.0);
+      photon_pattern = 0;
       wide_threshold_traffic();
       check_histograms(1'b0);
     endtask
@@ -1899,9 +1968,18 @@ module pnrc_tb;
 
     // after a core reset the core registers return to their reset values and the rest stays
     task check_after_core_reset();
+      logic [127:0] contents;
+      int row;
+
+      // a memory read first, since it spends several cycles in the core domain, of a row the last check did not read
+      row = 4 * SET_A + core_resets_checked % 4;
+      core_resets_checked++;
+      memory_access(TARGET_TEMPLATE, row, 1, '0, OKAY, contents);
+      check(contents === {64'h0, template_row[row]},
+            $sformatf("template row %0d read first after a core reset gave %h", row, contents));
+      read_expect(STICKY, 32'h0000_1000, 32'h0000_1000);
       read_expect(CTRL, 32'h0);
       read_expect(STATUS, 32'h0, 32'h0000_0FF0);
-      read_expect(STICKY, 32'h0000_1000, 32'h0000_1000);
       write_register(STICKY, 32'hFFFF_FFFF);
       read_expect(BIN_SEQ, 32'h0);
       for (int k = 0; k < 4; k++)
@@ -2018,6 +2096,7 @@ module pnrc_tb;
     endtask
 
     task test_resets();
+      logic [31:0] value;
       start_up(1'b1);
       herald_zero_strict = 1'b1;
       photon_pattern = 2;
@@ -2031,8 +2110,12 @@ module pnrc_tb;
       // core reset alone and with the ctl reset at every core cycle of an access and every offset of a herald
       photon_pattern = 0;
       herald_offsets_hit = '0;
-      for (int offset = 0; offset < 16; offset++)
+      for (int offset = 0; offset < 16; offset++) begin
+        // every other reset follows one more core access
+        if (offset % 2 == 1)
+          read_register(BIN_SEQ, value);
         core_reset_in_traffic(offset % 3, offset, offset % 4 == 3, (offset + offset / 8) % 8);
+      end
       check(herald_offsets_hit == 8'hFF, $sformatf("core reset reached herald offsets %b only", herald_offsets_hit));
       traffic_on = 1'b1;
       wait_cycles(200);
@@ -2117,13 +2200,131 @@ module pnrc_tb;
       check_histograms(1'b0);
     endtask
 
-    // lane phases near a core edge, restarts and overflow
+    // release phase from the reported arrivals, each within a spread of the lowest-numbered enabled lane
+    task check_phase(int spread);
+      logic [31:0] value;
+      int reference;
+      int latest;
+      read_register(PHASE, value);
+      check(value[3] === 1'b1 && value[23:20] === 4'(lanes_enabled),
+            $sformatf("PHASE %h is not locked with every enabled lane seen", value));
+      reference = -1;
+      latest = 0;
+      for (int k = 0; k < 4; k++)
+        if (lanes_enabled[k]) begin
+          int arrival;
+          int difference;
+          arrival = int'(value[4 * k + 4 +: 3]);
+          if (reference < 0)
+            reference = arrival;
+          difference = ((arrival - reference) % 8 + 8) % 8;
+          if (difference >= 4)
+            difference -= 8;
+          check(difference >= -spread && difference <= spread,
+                $sformatf("PHASE %h: lane %0d arrives %0d counts from the first enabled lane", value, k, difference));
+          if (difference > latest)
+            latest = difference;
+        end
+      check(int'(value[2:0]) == (reference + latest + 2) % 8,
+            $sformatf("PHASE %h: release phase is not the latest arrival plus two", value));
+    endtask
+
+    // pulses late in even frames and early in odd ones, so the first result after a restart of lane k shows
+    // whether the first TAPS + 8 samples of the new stream were armed
+    task restart_in_pulse_train(int k, int shift);
+      int rise;
+      int first_group;
+      int first_bin;
+      int target;
+      int first_found;
+      bit gap;
+      int region [$];
+      rise = edge_offset(models[k].config_of_epoch[epoch]);
+      first_group = 16 * ((cycle + 48) / 16 + 1);
+      first_bin = time_bins.size();
+      for (int j = 0; j < 10; j++)
+        for (int half = 0; half < 2; half++) begin
+          bin_t entry;
+          int edge_sample;
+          edge_sample = 4 * (first_group + 16 * j) + (half ? 46 : 17);
+          entry.marker = edge_sample / 4 + class_lead[0] - offset_value[0] - half;
+          entry.sequence_number = add_marker(entry.marker);
+          entry.settled = 1'b0;
+          entry.expected = 1'b0;
+          for (int lane_index = 0; lane_index < 4; lane_index++) begin
+            entry.code[lane_index] = 0;
+            entry.edge_sample[lane_index] = -1;
+            put_pulse(lane_index, real'(edge_sample - rise), 1);
+          end
+          time_bins.push_back(entry);
+        end
+      next_marker = time_bins[time_bins.size() - 1].marker + 8;
+      settle_bins(time_bins.size() - 1);
+
+      // around the restart lane k may give its result or none
+      target = first_group + 48 + shift;
+      for (int b = first_bin; b < time_bins.size(); b++)
+        if (time_bins[b].marker >= target - 32 && time_bins[b].marker <= target + 64) begin
+          herald_expect_t alternative;
+          int codes [4];
+          codes = time_bins[b].code;
+          codes[k] = 0;
+          alternative.word = herald(time_bins[b].sequence_number, codes);
+          alternative.hypotheses = -1;
+          alternative.optional = 1'b0;
+          alternative.bin = b;
+          herald_expect[time_bins[b].herald_cycle].push_back(alternative);
+          region.push_back(b);
+        end
+      foreach (count_events[key])
+        if (key / 256 == k) begin
+          count_event_t events [$];
+          events = count_events[key];
+          foreach (events[i])
+            if (events[i].cycle >= target - 32 + offset_value[k] && events[i].cycle <= target + 66 + offset_value[k])
+              events[i].certain = 1'b0;
+          count_events[key] = events;
+        end
+
+      wait_cycle(target);
+      write_register(COMMAND, 32'h10 << k);
+      wait_cycle(time_bins[time_bins.size() - 1].herald_cycle + 4);
+
+      // the first result after the lane was down has an armed edge in some new stream, and every later pulse counts
+      gap = 1'b0;
+      first_found = -1;
+      foreach (region[i]) begin
+        bit present;
+        present = herald_seen.exists(region[i]) && herald_seen[region[i]][3 + 3 * k +: 3] != 3'd0;
+        if (!present && first_found < 0)
+          gap = 1'b1;
+        if (present && gap && first_found < 0)
+          first_found = i;
+        if (first_found >= 0)
+          check(present, $sformatf("lane %0d lost the pulse of bin %0d after its first result since the restart", k,
+                                   region[i]));
+      end
+      if (first_found > 0) begin
+        int armed_from;
+        int previous;
+        int found;
+        found = time_bins[region[first_found]].edge_sample[k];
+        previous = time_bins[region[first_found - 1]].edge_sample[k];
+        armed_from = 32 * ((found - TAPS - 8) / 32) + TAPS + 8;
+        check(armed_from > previous, $sformatf("lane %0d gave the edge at sample %0d after losing the one at %0d",
+                                               k, found, previous));
+      end
+      herald_seen.delete();
+    endtask
+
+    // lane phases near a core edge, restarts, overflow and disabled channels
     task test_lanes();
       logic [31:0] value;
       logic [31:0] locked_phase;
       start_up(1'b1);
       herald_zero_strict = 1'b1;
       photon_pattern = 0;
+      check_phase(2);
       traffic_on = 1'b1;
       wait_cycles(100);
       stop_traffic();
@@ -2132,39 +2333,97 @@ module pnrc_tb;
         for (int k = 0; k < 4; k++)
           lane_delay[k] = period + 0.01 * point + 0.001 * k;
         recalibrate();
+        check_phase(1);
         read_register(PHASE, locked_phase);
         $display("lanes at %0.3f ns: PHASE %h", lane_delay[0], locked_phase);
-        for (int restart = 0; restart < 100; restart++) begin
-          write_register(COMMAND, 32'hF0);
-          wait_status(0, 1'b1);
-          wait_status(3, 1'b1);
+
+        // one lane or all restarted, the others stay up
+        for (int restart = 0; restart < 20; restart++) begin
+          int restarted;
+          restarted = restart % 5;
+          if (restarted == 4) begin
+            write_register(COMMAND, 32'hF0);
+            read_expect(STATUS, 32'h0, 32'h0000_000F);
+            for (int k = 0; k < 4; k++)
+              wait_status(k, 1'b1);
+          end
+          else begin
+            write_register(COMMAND, 32'h10 << restarted);
+            read_expect(STATUS, 32'hF & ~(32'h1 << restarted), 32'h0000_000F);
+            wait_status(restarted, 1'b1);
+          end
           read_register(PHASE, value);
           check(value[3:0] === locked_phase[3:0], $sformatf("release phase %0d after restart %0d, was %0d",
                                                             value[2:0], restart, locked_phase[2:0]));
-          if (restart % 25 == 24) begin
+          if (restart % 10 == 9) begin
             traffic_on = 1'b1;
             wait_cycles(40);
             stop_traffic();
           end
         end
       end
-      write_register(STICKY, 32'hFFFF_FFFF);
 
-      // lane 1 runs fast and then slow, so it overflows, underflows and recovers
-      lane_quiet[1] = 1'b1;
-      traffic_on = 1'b1;
-      for (int beat = 0; beat < 48; beat++) begin
-        lane_delay[1] -= 0.25 * period;
-        @(posedge core_clk);
+      // each lane in turn a cycle later than the others, the delays only growing
+      for (int late = 0; late < 4; late++) begin
+        for (int k = 0; k < 4; k++)
+          lane_delay[k] = 1.0 + (late + 1) * period + ((k == late) ? 0.9 * period : 0.0);
+        recalibrate();
+        check_phase(2);
+        read_register(PHASE, value);
+        $display("lane %0d late: PHASE %h", late, value);
+        traffic_on = 1'b1;
+        wait_cycles(40);
+        stop_traffic();
       end
-      for (int beat = 0; beat < 48; beat++) begin
-        lane_delay[1] += 0.25 * period;
-        @(posedge core_clk);
+
+      // each lane runs fast and then slow, so it overflows, underflows and recovers
+      for (int k = 0; k < 4; k++) begin
+        write_register(STICKY, 32'hFFFF_FFFF);
+        lane_quiet[k] = 1'b1;
+        traffic_on = 1'b1;
+        for (int beat = 0; beat < 48; beat++) begin
+          lane_delay[k] -= 0.25 * period;
+          @(posedge core_clk);
+        end
+        for (int beat = 0; beat < 48; beat++) begin
+          lane_delay[k] += 0.25 * period;
+          @(posedge core_clk);
+        end
+        stop_traffic();
+        read_register(STICKY, value);
+        check(value[k] === 1'b1, $sformatf("STICKY %h: lane %0d overflow not reported", value, k));
+        check((value & 32'h0000_0FFF & ~(32'h111 << k)) === 32'h0,
+              $sformatf("STICKY %h: events reported for lanes other than %0d", value, k));
+        wait_status(k, 1'b1);
+        lane_quiet[k] = 1'b0;
+        traffic_on = 1'b1;
+        wait_cycles(60);
+        stop_traffic();
       end
-      stop_traffic();
-      read_expect(STICKY, 32'h0000_0002, 32'h0000_0002);
-      wait_status(1, 1'b1);
-      lane_quiet[1] = 1'b0;
+
+      // a disabled channel stays down and classifies none of its lane's pulses while the others run
+      for (int k = 0; k < 4; k++) begin
+        lanes_enabled = 4'hF & ~(4'h1 << k);
+        ctrl_value = 32'h10 | 32'(lanes_enabled);
+        write_register(CTRL, ctrl_value);
+        read_expect(STATUS, 32'(lanes_enabled), 32'h0000_000F);
+        traffic_on = 1'b1;
+        wait_cycles(60);
+        stop_traffic();
+        read_expect(STATUS, 32'(lanes_enabled), 32'h0000_000F);
+        lane_quiet[k] = 1'b1;
+        lanes_enabled = 4'hF;
+        ctrl_value = 32'h1F;
+        write_register(CTRL, ctrl_value);
+        wait_status(k, 1'b1);
+        wait_cycles(20);
+        lane_quiet[k] = 1'b0;
+      end
+
+      // a lane restart in a pulse train, the new stream starting in either kind of frame
+      for (int k = 0; k < 4; k++)
+        for (int shift = 0; shift < 16; shift += 8)
+          restart_in_pulse_train(k, shift);
       traffic_on = 1'b1;
       wait_cycles(200);
       stop_traffic();
