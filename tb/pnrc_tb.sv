@@ -39,6 +39,7 @@ module pnrc_tb;
   localparam int SET_WIDE = 45;
   localparam int SET_FINE = 50;
   localparam int SET_PEAK = 51;
+  localparam int SET_EXACT = 53;
 
   // run settings
   string test_name;
@@ -872,6 +873,17 @@ module pnrc_tb;
             cfg.amplitude_weight[j] = (j == 2) ? 112 : 0;
           cfg.ashift = 8;
         end
+        SET_EXACT: begin
+          for (int i = 0; i < TAPS; i++)
+            cfg.taps[i] = 1;
+          cfg.threshold = 40;
+          cfg.shift_a = 0;
+          cfg.lockout = 24;
+          for (int j = 0; j < 8; j++)
+            cfg.amplitude_weight[j] = (j >= 4) ? 1 : -1;
+          cfg.aoff = 0;
+          cfg.ashift = 0;
+        end
         default: ;
       endcase
       return cfg;
@@ -929,6 +941,13 @@ module pnrc_tb;
           value = -128;
         streams[k].samples[n] = byte'(value);
       end
+    endfunction
+
+    // samples given one by one, added from sample first on
+    function void put_shape(lane_stream stream, int first, int shape [$]);
+      foreach (shape[i])
+        if (first + i >= 0 && first + i < stream.samples.size())
+          stream.samples[first + i] = byte'(int'(stream.samples[first + i]) + shape[i]);
     endfunction
 
     function int latency_of(int herald_cycle, int k, int edge_sample);
@@ -1810,6 +1829,78 @@ module pnrc_tb;
               $sformatf("histogram %0d row 4 lane 0 holds %0d full-scale results, expected 16", k, count_base[k][4][0]));
     endtask
 
+    // filter outputs that meet the threshold exactly, at group positions 0 and 2, each window a step so that an
+    // edge one sample late gives another amplitude bin, and early window samples whose partial sum is negative
+    task exact_threshold_traffic();
+      int shapes [2][$];
+      int position [2];
+      int calibrated_edge;
+      int first_bin;
+      bit histogram [256];
+      bit boundary [64];
+
+      // the step after four samples of 10 and a 5 is met at 40, with x[n - 4] = 10 under the fifth tap
+      shapes[0] = '{10, 10, 10, 5, 5, 20, 20, 20, 20};
+      position[0] = 4;
+
+      // a -1 under the seventh tap, where a sample's bit 6 counts
+      shapes[1] = '{-1, 0, 0, 10, 10, 10, 11, 15, 15, 15, 15};
+      position[1] = 6;
+
+      // rows that the two shapes reach
+      begin
+        lane_stream scratch;
+        lane_model probe;
+        result_t results [$];
+        scratch = new(256);
+        probe = new(0, scratch);
+        probe.config_of_epoch[0] = config_of_set(SET_EXACT);
+        probe.config_of_epoch[1] = config_of_set(SET_EXACT);
+        for (int s = 0; s < 2; s++)
+          put_shape(scratch, 64 * s + 64 - position[s], shapes[s]);
+        probe.advance(250, results);
+        check(results.size() == 2, $sformatf("set %0d gives %0d results for its two shapes in the model", SET_EXACT,
+                                             results.size()));
+        foreach (results[i]) begin
+          check(results[i].edge_sample == 64 * i + 64,
+                $sformatf("shape %0d crosses at sample %0d in the model", i, results[i].edge_sample - 64 * i));
+          histogram[histogram_row(results[i].abin, results[i].sbin)] = 1'b1;
+          boundary[results[i].abin] = 1'b1;
+        end
+      end
+
+      for (int k = 0; k < 4; k++)
+        load_template(k, SET_EXACT);
+      for (int k = 0; k < 4; k++)
+        for (int abin = 0; abin < 64; abin++)
+          if (boundary[abin] && !bank_written[k][{~epoch, 6'(abin)}])
+            write_boundary(k, {~epoch, 6'(abin)}, boundary_of(SET_EXACT, abin));
+      quiet_switch();
+      for (int k = 0; k < 4; k++)
+        for (int row = 0; row < 256; row++)
+          if (histogram[row] && !count_known[k][row])
+            histogram_access(k, row, 1'b1);
+
+      // each lane gets both shapes, with the crossing in the calibrated pulse's sample group
+      calibrated_edge = edge_offset(config_of_set(SET_A));
+      first_bin = time_bins.size();
+      for (int k = 0; k < 4; k++)
+        lane_quiet[k] = 1'b1;
+      plan_traffic(8, 8, 0.0);
+      for (int k = 0; k < 4; k++)
+        lane_quiet[k] = 1'b0;
+      for (int b = first_bin; b < time_bins.size(); b++)
+        for (int k = 0; k < 4; k++) begin
+          int s;
+          int edge_sample;
+          s = (b + k) % 2;
+          edge_sample = 4 * ((pulse_start_of(time_bins[b].marker) + calibrated_edge) / 4) + 2 * s;
+          put_shape(streams[k], edge_sample - position[s], shapes[s]);
+        end
+      settle_bins(time_bins.size() - 1);
+      wait_cycle(time_bins[time_bins.size() - 1].herald_cycle + 4);
+    endtask
+
     task test_bins();
       int row;
       int lane_of_count;
@@ -1823,6 +1914,7 @@ module pnrc_tb;
       write_set(SET_WIDE);
       write_set(SET_FINE);
       write_set(SET_PEAK);
+      write_set(SET_EXACT);
 
       // a count saturates at 65535
       begin
@@ -1877,6 +1969,7 @@ module pnrc_tb;
       photon_pattern = 4;
       limit_traffic(SET_B, 0, 2.0);
       photon_pattern = 0;
+      exact_threshold_traffic();
       wide_threshold_traffic();
       check_histograms(1'b0);
     endtask
