@@ -25,10 +25,10 @@ lock:
 function: function-top function-chan
 
 function-top:
-	$(SIGNOFF) run signoff/pnrc_top.toml --only lock,design,bench --out $(CI_OUT)/pnrc_top-function
+	$(SIGNOFF) run signoff/pnrc_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/pnrc_top-function
 
 function-chan:
-	$(SIGNOFF) run signoff/pnrc_chan.toml --only lock,design,bench --out $(CI_OUT)/pnrc_chan-function
+	$(SIGNOFF) run signoff/pnrc_chan.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/pnrc_chan-function
 
 # constraints and taps before routing
 early: early-chan early-top
