@@ -64,3 +64,12 @@ something is in this folder.
      - none
      - 0 router violations, drc and lvs pass
      - 53.6 x 77.5 um die, 58.4%
+   * - pnrc_chan with the extended testbench, full sign-off: SIGNOFF PASS
+     - b46e80b
+     - GDS, full sign-off
+     - +36.5
+     - 0
+     - +5.8 at FF
+     - none
+     - 0 router violations, drc and lvs pass
+     - 53.6 x 77.5 um die, 58.4%

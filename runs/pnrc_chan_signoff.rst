@@ -51,9 +51,19 @@ and lvs. Three failed:
           boundary 1 row 5 read 0000000000000000600af9a1ac267372, expected c5daa8fb4bc92246
   FAIL  record       11 of 14 items passed, 0 s
 
-The mutant score is the testbench's, which is being extended for the
-survivors. The gate-level run fails only from random start states, in the
-registers run, where the top around the partition is RTL; the cause is being
-traced. The record fails because runs/signoff.csv still holds the first
-layout's areas and lacks the bench figures; it is written again once the run
-passes.
+The mutant score was the testbench's. The gate-level run failed only from
+random start states, in the registers run: the testbench compared a refused
+write against its own record of a row that nothing had written, which starts
+random in those runs, and now reads the row first. The record failed because runs/signoff.csv still holds the first
+layout's areas and lacks the bench figures; it was written again by the next run.
+
+The testbench was then extended for the surviving mutants of both levels.
+The same layout, run again at commit b46e80b with
+``signoff run signoff/pnrc_chan.toml --record``, gave SIGNOFF PASS with 26
+checks passed: gatesim passes from every start state, and the mutant check
+catches 28 of 30 mutants (93.3%) and 19 of 20 in control logic (95%).
+
+::
+
+  PASS  gatesim      16 of 16 items passed, 797 s
+  SIGNOFF PASS pnrc_chan: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
