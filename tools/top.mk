@@ -1,10 +1,10 @@
 TOP = build/pnrc_top
 TOP_SDC ?= constraints/pnrc_top.sdc
-VIEWS = $(TOP)/views
+VIEWS = $(CHAN)/views
 TOP_SOURCES = rtl/pnrc_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)) rtl/chan/pnrc_chan.sv
 MACRO_LIBS = $(foreach macro,fakeram7_128x64 fakeram_256x128 fakeram_256x64,$(LIB_DIR)/$(macro).lib)
 TOP_FLOW = flow/libraries.tcl flow/queries.tcl flow/check_supplies.tcl flow/pnrc_top/settings.tcl \
-  flow/pnrc_top/read_constraints.tcl flow/pnrc_top/timing_views.tcl $(TOP_SDC) $(VIEWS)/pnrc_chan_ss.lib
+  flow/pnrc_top/read_constraints.tcl flow/pnrc_top/timing_views.tcl flow/pnrc_top/scan_repeaters.tcl $(TOP_SDC) $(VIEWS)/pnrc_chan_ss.lib $(VIEWS)/pnrc_chan_ff.lib
 
 # top stage THREADS SCRIPT LOG
 # The placement stages keep the test pins held, so that repair works on functional paths and not on
@@ -13,26 +13,10 @@ define top_stage
 	SDC_FILE=$(TOP_SDC) THREADS=$(1) $(PNR) -exit $(2) > $(3) 2>&1 || (tail -30 $(3); exit 1)
 endef
 
-.PHONY: top-views top-synth top-floorplan top-global top-placed
+.PHONY: top-views top-synth top-floorplan top-global top-placed top-clock top-routed top-final top-flat
 
-
-# partition views from the placed partition
-# Each corner's model is written in a session of its own. The models keep the scan arcs, so their
-# test pins are left free.
-CHAN_CORNERS = ss tt ff
-
-top-views: $(VIEWS)/pnrc_chan.lef $(foreach corner,$(CHAN_CORNERS),$(VIEWS)/pnrc_chan_$(corner).lib)
-
-$(VIEWS)/pnrc_chan.lef: $(CHAN)/placed.odb flow/pnrc_top/settings.tcl flow/pnrc_top/partition_abstract.tcl
-	@mkdir -p $(@D)
-	THREADS=4 $(PNR) -exit flow/pnrc_top/partition_abstract.tcl > $(@D)/abstract.log 2>&1 \
-	  || (tail -30 $(@D)/abstract.log; exit 1)
-
-$(VIEWS)/pnrc_chan_%.lib: $(CHAN)/placed.odb constraints/pnrc_chan.sdc flow/pnrc_top/settings.tcl \
-  flow/pnrc_top/partition_model.tcl
-	@mkdir -p $(@D)
-	CORNER=$* TEST_PINS_FREE=1 THREADS=4 $(PNR) -exit flow/pnrc_top/partition_model.tcl > $(@D)/model_$*.log 2>&1 \
-	  || (tail -30 $(@D)/model_$*.log; exit 1)
+# partition views from the routed partition
+top-views: chan-views
 
 # synthesis with the partitions as black boxes
 top-synth: $(TOP)/synth.v
@@ -74,3 +58,47 @@ $(TOP)/placed.odb: $(TOP)/placed.hash
 	$(call top_stage,8,flow/pnrc_top/detail.tcl,$(TOP)/detail.log)
 
 $(TOP)/placed.def $(TOP)/placed.v: $(TOP)/placed.odb ;
+
+# clock trees, constraints behind them, repair at the slow and fast corners
+top-clock: $(TOP)/clock.odb
+
+$(TOP)/clock.hash: $(TOP)/placed.odb $(TOP_FLOW) flow/pnrc_top/clock.tcl flow/check_endpoints.tcl FORCE
+	$(hash)
+
+$(TOP)/clock.odb: $(TOP)/clock.hash
+	$(call top_stage,4,flow/pnrc_top/clock.tcl,$(TOP)/clock.log)
+
+# global and detailed routing, antennas and fill
+top-routed: $(TOP)/routed.odb
+
+$(TOP)/routed.hash: $(TOP)/clock.odb $(TOP_FLOW) flow/pnrc_top/route.tcl FORCE
+	$(hash)
+
+$(TOP)/routed.odb: $(TOP)/routed.hash
+	$(call top_stage,8,flow/pnrc_top/route.tcl,$(TOP)/route.log)
+
+$(TOP)/routed.def $(TOP)/routed.spef: $(TOP)/routed.odb ;
+
+# repair of the last violations on the routed database
+top-final: $(TOP)/final.odb
+
+$(TOP)/final.hash: $(TOP)/routed.odb $(TOP)/routed.spef $(TOP_FLOW) flow/pnrc_top/eco.tcl FORCE
+	$(hash)
+
+$(TOP)/final.odb: $(TOP)/final.hash
+	$(call top_stage,8,flow/pnrc_top/eco.tcl,$(TOP)/eco.log)
+
+$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb ;
+
+# flat timing across the hierarchy, one mode and corner a session
+# Each level enters as its final netlist and extraction, the partitions' with their instance path.
+FLAT_RUNS = func_ss func_tt func_ff scan_ss scan_ff
+
+top-flat: $(foreach run,$(FLAT_RUNS),$(TOP)/flat/$(run).log)
+
+$(TOP)/flat/%.log: $(TOP)/final.v $(TOP)/final.spef $(CHAN)/final.v $(CHAN)/final.spef constraints/pnrc_top.sdc \
+  flow/libraries.tcl flow/pnrc_top/settings.tcl flow/pnrc_top/flat_timing.tcl
+	@mkdir -p $(@D)
+	SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) THREADS=4 \
+	  $(PNR) -exit flow/pnrc_top/flat_timing.tcl > $@.new 2>&1; status=$$?; grep "^flat:" $@.new; \
+	  mv $@.new $(@D)/$*.last; if [ $$status -eq 0 ]; then cp $(@D)/$*.last $@; else rm -f $@; exit 1; fi
