@@ -90,3 +90,69 @@ $(CHAN)/lane_table.tsv: $(CHAN)/final.def flow/libraries.tcl flow/queries.tcl fl
 # full sign-off of the partition
 chan-signoff: $(CHAN)/final.def $(CHAN)/final.gds
 	$(SIGNOFF) run signoff/pnrc_chan.toml --out build/signoff-chan-full
+
+# scan shift and reset checks on the netlists, run by tools/checks.mk
+CHECKS = build/checks
+CHAN_NETLISTS = $(CHAN)/final.v
+TOP_NETLISTS = $(TOP)/final.v $(CHAN)/final.v
+CHECK_CELLS = $(CHECKS)/cells/liberty_cells.v $(CHECKS)/cells/other_cells.v
+CHECK_LIBS = $(foreach group,SEQ INVBUF SIMPLE AO OA,$(foreach vt,LVT RVT,$(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_TT_nldm_*.lib*))))
+CHECK_LEFS = $(sort $(wildcard $(PLATFORM_DIR)/lef/asap7sc7p5t_28_[LR]_1x_*.lef))
+
+define netlists_present
+	@for netlist in $(1); do test -f $$netlist || { echo "FAIL $(2): no netlist $$netlist"; exit 1; }; done
+endef
+
+$(CHECKS)/cells/liberty_cells.v: $(CHECK_LIBS)
+	@mkdir -p $(@D)
+	@yosys -q -l $(@D)/yosys.log -p "$(foreach lib,$(CHECK_LIBS),read_liberty -ignore_miss_func -ignore_miss_dir $(lib);) write_verilog -noattr $@" \
+	  > /dev/null 2>&1 || (tail -5 $(@D)/yosys.log; exit 1)
+
+# the clock gates and the cells without pins, which the Liberty reader leaves out
+$(CHECKS)/cells/other_cells.v: checks/cell_models.py
+	@mkdir -p $(@D)
+	@python3 checks/cell_models.py $(foreach lib,$(filter $(LIB_DIR)/asap7sc7p5t_SEQ_%,$(CHECK_LIBS)),--liberty $(lib)) \
+	  $(foreach lef,$(CHECK_LEFS),--lef $(lef)) --output $@
+
+# chain lengths, inversion and shift latency traced from the netlists
+$(CHECKS)/pnrc_chan/chains.args: $(CHECK_CELLS) checks/scan_chains.py FORCE
+	$(call netlists_present,$(CHAN_NETLISTS),scan shift pnrc_chan)
+	@mkdir -p $(@D)
+	@python3 checks/scan_chains.py --top pnrc_chan $(CHECK_CELLS:%=--library %) $(CHAN_NETLISTS:%=--netlist %) --plusargs $@
+
+$(CHECKS)/pnrc_top/chains.args: $(CHECK_CELLS) checks/scan_chains.py FORCE
+	$(call netlists_present,$(TOP_NETLISTS),scan shift pnrc_top)
+	@mkdir -p $(@D)
+	@python3 checks/scan_chains.py --top pnrc_top $(CHECK_CELLS:%=--library %) $(TOP_NETLISTS:%=--netlist %) --plusargs $@
+
+include tools/checks.mk
+
+.PHONY: top-layout top-gds top-utilization top-final-image top-signoff
+
+# the routed top and its own checks
+top-layout: top-final top-gds top-final-image top-flat top-utilization
+
+# GDS of the final top, the kit's cells and the partition's own GDS merged in
+top-gds: $(TOP)/final.gds
+
+$(TOP)/final.gds: $(TOP)/final.def $(CHAN)/final.gds flow/gds_merge.py
+	klayout -zz -rd design=pnrc_top -rd def_file=$< -rd out_file=$@ -rd platform=$(PLATFORM_DIR) \
+	  -rd lefs="$(VIEWS)/pnrc_chan.lef $(foreach macro,fakeram7_128x64 fakeram_256x128 fakeram_256x64,$(PLATFORM_DIR)/lef/$(macro).lef)" \
+	  -rd blocks=$(CHAN)/final.gds -rd empty="fakeram.*" -r flow/gds_merge.py > $(TOP)/gds.log 2>&1 || (tail -20 $(TOP)/gds.log; exit 1)
+	grep "^gds:" $(TOP)/gds.log
+
+# utilization of the top outside the partitions
+top-utilization: $(TOP)/final.def flow/pnrc_top/settings.tcl flow/pnrc_top/check_utilization.tcl
+	$(OPENROAD) flow/pnrc_top/check_utilization.tcl > $(TOP)/utilization.log 2>&1; status=$$?; \
+	  grep "^utilization:" $(TOP)/utilization.log; exit $$status
+
+# picture of the final top
+top-final-image: runs/pnrc_top_final.png
+
+runs/pnrc_top_final.png: $(TOP)/final.def flow/pnrc_top/settings.tcl flow/pnrc_top/picture.tcl
+	STAGE=final IMAGE=$@ $(PICTURE) flow/pnrc_top/picture.tcl > $(TOP)/picture_final.log 2>&1 \
+	  || (tail -20 $(TOP)/picture_final.log; exit 1)
+
+# full sign-off of the top, which reads the partition's own run
+top-signoff: $(TOP)/final.def $(TOP)/final.gds
+	$(SIGNOFF) run signoff/pnrc_top.toml --out build/signoff-top-full

@@ -1,3 +1,4 @@
+import re
 import sys
 
 import pya
@@ -13,7 +14,7 @@ lefdef.lef_files = [
     f"{platform_dir}/lef/asap7_tech_1x_201209.lef",
     f"{platform_dir}/lef/asap7sc7p5t_28_L_1x_220121a.lef",
     f"{platform_dir}/lef/asap7sc7p5t_28_R_1x_220121a.lef",
-]
+] + globals().get("lefs", "").split()
 layout = pya.Layout()
 layout.read(def_file, options)
 top = layout.cell(design)
@@ -33,10 +34,29 @@ for cell in layout.each_cell():
 for gds in cell_gds:
     layout.read(gds)
 
+# hardened blocks
+# each block's own GDS replaces the outline that its abstract gave. its kit cells are the kit's own
+# drawings, so they may overwrite those already read
+block_options = pya.LoadLayoutOptions()
+block_options.cell_conflict_resolution = pya.LoadLayoutOptions.OverwriteCell
+for gds in globals().get("blocks", "").split():
+    block = pya.Layout()
+    block.read(gds)
+    name = block.top_cell().name
+    if layout.cell(name) is None:
+        print(f"gds: {gds} holds {name}, which the layout does not place")
+        sys.exit(1)
+    layout.cell(name).clear()
+    layout.read(gds, block_options)
+    print(f"gds: {name} from {gds}")
+
+# macros that sign-off takes as black boxes may stay empty
+allowed_empty = globals().get("empty", "")
+used = set(top.called_cells())
 missing = [
     cell.name
     for cell in layout.each_cell()
-    if cell.cell_index() != top.cell_index() and cell.is_empty() and top.is_parent_of(cell.cell_index())
+    if cell.cell_index() in used and cell.is_empty() and not (allowed_empty and re.fullmatch(allowed_empty, cell.name))
 ]
 if missing:
     print(f"gds: {len(missing)} cells without a layout, such as {missing[0]}")

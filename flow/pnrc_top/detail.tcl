@@ -11,6 +11,128 @@ set block [ord::get_db_block]
 set_dont_use $repair_dont_use
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
+# scan ports across the strip
+# The partitions' chains reach the west pins across up to three partitions, and repair strings a
+# score of small buffers along them. Each such net is buffered instead once in every strip of rows
+# that it crosses, at the height of the partition's pin, and kept from repair.
+proc trace_to_partition {net} {
+  global block partition_master
+  set seen {}
+  while {![dict exists $seen [$net getName]]} {
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[[$inst getMaster] getName] eq $partition_master} {
+        return [list $iterm [dict keys $seen]]
+      }
+    }
+    set next ""
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        foreach other [$inst getITerms] {
+          if {[$other getNet] ne "NULL" && [[$other getNet] getSigType] ni {POWER GROUND} && ![dict exists $seen [[$other getNet] getName]]} {
+            set next [$other getNet]
+          }
+        }
+      }
+    }
+    if {$next eq ""} {
+      return {}
+    }
+    set net $next
+  }
+  return {}
+}
+
+proc buffers_on {nets} {
+  global block
+  set found {}
+  foreach name $nets {
+    foreach iterm [[$block findNet $name] getITerms] {
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        dict set found [$inst getName] 1
+      }
+    }
+  }
+  dict keys $found
+}
+
+set blocks [lmap inst [$block getInsts] { expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]} }]
+proc strip_centres {y} {
+  global block blocks dbu strip_least
+  set core [$block getCoreArea]
+  set y [expr {round($y * $dbu)}]
+  set spans [lmap box $blocks { expr {[$box yMin] <= $y && [$box yMax] > $y ? [list [$box xMin] [$box xMax]] : [continue]} }]
+  lmap gap [gaps $spans [$core xMin] [$core xMax]] {
+    lassign $gap low high
+    expr {$high - $low > round($strip_least * $dbu) ? ($low + $high) / 2.0 / $dbu : [continue]}
+  }
+}
+
+proc gaps {spans from to} {
+  set open {}
+  set reach $from
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span low high
+    if {$low > $reach} {
+      lappend open [list $reach $low]
+    }
+    set reach [expr {max($reach, $high)}]
+  }
+  if {$to > $reach} {
+    lappend open [list $reach $to]
+  }
+  return $open
+}
+
+set repeaters 0
+foreach port [get_ports {scan_in[*] scan_out[*]}] {
+  set name [get_name $port]
+  set bterm [$block findBTerm $name]
+  set found [trace_to_partition [$bterm getNet]]
+  if {![llength $found]} {
+    continue
+  }
+  lassign $found partition_pin path_nets
+  set old [buffers_on $path_nets]
+  if {[llength $old]} {
+    remove_buffers {*}$old
+  }
+  set box [$partition_pin getBBox]
+  set pin_x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+  set pin_y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set port_box [lindex [[lindex [$bterm getBPins] 0] getBoxes] 0]
+  set port_x [expr {([$port_box xMin] + [$port_box xMax]) / 2.0 / $dbu}]
+  set centres [lmap x [strip_centres $pin_y] { expr {$x >= min($port_x, $pin_x) && $x <= max($port_x, $pin_x) + $strip_reach ? $x : [continue]} }]
+  set output [expr {[$bterm getIoType] eq "OUTPUT"}]
+  # an output is buffered from the partition towards the pin, an input from the pin towards the
+  # partition, each time on the net between the last repeater and the far end
+  set order [lsort -real -decreasing $centres]
+  if {!$output} {
+    set order [lsort -real -increasing $centres]
+  }
+  set held {}
+  set chain {}
+  foreach x $order {
+    set net [expr {$output ? [$bterm getNet] : [$partition_pin getNet]}]
+    lappend chain [insert_buffer -net [$net getName] -buffer_cell $scan_repeater_cell -location [list $x $pin_y] \
+      -buffer_name scan_repeater -net_name scan_route]
+    lappend held [$net getName]
+    incr repeaters
+  }
+  set far_end [expr {$output ? $bterm : $partition_pin}]
+  lappend held [[$far_end getNet] getName]
+  foreach repeater $chain {
+    set_dont_touch $repeater
+  }
+  foreach net_name $held {
+    set_dont_touch [get_nets $net_name]
+  }
+  puts "placed: $name through [llength $order] repeaters to [[$partition_pin getInst] getName]/[[$partition_pin getMTerm] getName]"
+}
+
 # repair
 estimate_parasitics -placement
 repair_design

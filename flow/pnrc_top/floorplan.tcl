@@ -90,7 +90,7 @@ foreach inst [$block getInsts] {
 set expected_area [expr {$cell_area * $growth + $sram_area}]
 
 # outline
-# The core is as high as the tallest column and the rows above it, and higher where the area at
+# The core is as high as the tallest column, and higher where the area at
 # the utilization or the width of the columns asks for more. The width follows from the aspect.
 set partition_cell [$db findMaster $partition_master]
 set partition_width [microns [$partition_cell getWidth]]
@@ -101,14 +101,15 @@ set boundary_width [microns [[$db findMaster $boundary_master] getWidth]]
 set boundary_height [microns [[$db findMaster $boundary_master] getHeight]]
 set template_width [microns [[$db findMaster $template_master] getWidth]]
 
-set stack_height [expr {4 * $boundary_height + 3 * $macro_spacing + 2 * $halo}]
-set tallest [expr {max($partition_height, $stack_height, $histogram_height + 2 * $halo)}]
-set least_rows [expr {int(ceil($tallest / $row_height)) + $north_rows}]
+set stack_height [expr {4 * $boundary_height + 3 * $macro_spacing + $halo}]
+set tallest [expr {max($partition_height, $stack_height, $histogram_height + $halo)}]
+set least_rows [expr {int(ceil($tallest / $row_height))}]
 
 set lane_count [llength $partitions]
-set least_width [expr {$west_rows + $template_width + 2 * $halo \
-  + $lane_count * ($partition_width + $engine_rows + $histogram_width + 2 * $halo) \
-  + $decision_rows + $boundary_width + 2 * $halo}]
+set macro_halos [expr {2 * $side_halo}]
+set least_width [expr {$west_rows + $template_width + $macro_halos \
+  + $lane_count * ($partition_width + $engine_rows + $histogram_width + $macro_halos) \
+  + $decision_rows + $boundary_width + $macro_halos}]
 set margins [expr {2 * $core_margin}]
 set column_rows [expr {int(ceil((($least_width + $margins) / $aspect - $margins) / $row_height))}]
 
@@ -143,7 +144,6 @@ set spare [expr {($core_width - $least_width) / ($lane_count + 2)}]
 puts [format "floorplan: columns need %.2f um, each strip of rows gets %.2f um more" $least_width $spare]
 
 set core_bottom [on_grid $core_margin $y_grid]
-set macro_bottom [on_grid [expr {$core_margin + $halo}] $y_grid]
 
 proc place_block {inst x y} {
   global x_grid
@@ -152,34 +152,35 @@ proc place_block {inst x y} {
   $inst setPlacementStatus FIRM
 }
 
-set x [expr {$core_margin + $west_rows + $spare + $halo}]
-place_block $template $x $macro_bottom
-set x [expr {$x + $template_width + $halo}]
+set x [expr {$core_margin + $west_rows + $spare + $side_halo}]
+place_block $template $x $core_bottom
+set x [expr {$x + $template_width + $side_halo}]
 
 foreach partition $partitions histogram $histograms {
   place_block $partition $x $core_bottom
-  set x [expr {$x + $partition_width + $engine_rows + $spare + $halo}]
-  place_block $histogram $x $macro_bottom
-  set x [expr {$x + $histogram_width + $halo}]
+  set x [expr {$x + $partition_width + $engine_rows + $spare + $side_halo}]
+  place_block $histogram $x $core_bottom
+  set x [expr {$x + $histogram_width + $side_halo}]
 
   if {$partition eq [lindex $partitions 1]} {
-    set x [expr {$x + $decision_rows + $spare + $halo}]
-    set y $macro_bottom
+    set x [expr {$x + $decision_rows + $spare + $side_halo}]
+    set y $core_bottom
     set boundary_x $x
     foreach boundary $boundaries {
       place_block $boundary $x $y
       set y [on_grid [expr {$y + $boundary_height + $macro_spacing}] $y_grid]
     }
-    set x [expr {$x + $boundary_width + $halo}]
+    set x [expr {$x + $boundary_width + $side_halo}]
   }
 }
 
 # halos and taps
 # Rows keep a halo from the SRAMs. The partitions carry their own margin inside their outline, so
 # the top's rows run up to their edges.
+set margin [expr {round($halo * $dbu)}]
+set side_margin [expr {round($side_halo * $dbu)}]
 foreach inst [concat $histograms $boundaries [list $template]] {
-  set margin [expr {round($halo * $dbu)}]
-  odb::dbBox_create $inst $margin $margin $margin $margin
+  odb::dbBox_create $inst $side_margin 0 $side_margin $margin
 }
 tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_L -endcap_master TAPCELL_ASAP7_75t_L -halo_width_x 0 -halo_width_y 0
 
@@ -351,7 +352,7 @@ set lane 0
 foreach partition $partitions histogram $histograms {
   set region [odb::dbRegion_create $block engine$lane]
   odb::dbBox_create $region [[$partition getBBox] xMax] [[$block getCoreArea] yMin] \
-    [expr {[[$histogram getBBox] xMax] + round($halo * $dbu)}] [[$block getCoreArea] yMax]
+    [expr {[[$histogram getBBox] xMax] + round($side_halo * $dbu)}] [[$block getCoreArea] yMax]
   set group [odb::dbGroup_create $region engine$lane]
   set cone [input_cone $histogram]
   foreach inst $cone {

@@ -26,7 +26,7 @@ add_pdn_connect -grid top -layers {M8 M9} -cut_pitch 0.114
 # The SRAM supplies are M4 stripes under an obstruction of M1 to M4, so each SRAM gets M5 straps
 # of its own across them. Its M6 and M7 straps are closer than the top's, since the SRAMs are the
 # densest loads and at the top's pitch a boundary SRAM got no M7 strap of VSS.
-define_pdn_grid -name srams -macro -cells {fakeram.*} -halo $halo -starts_with POWER
+define_pdn_grid -name srams -macro -cells {fakeram.*} -halo [list $side_halo 0 $side_halo $halo] -starts_with POWER
 add_pdn_stripe -grid srams -layer M5 -width $macro_m5_width -pitch $macro_m5_pitch -offset [expr {$macro_m5_pitch / 2}]
 add_pdn_stripe -grid srams -layer M6 -width $macro_m6_width -pitch $macro_m6_pitch -offset [expr {$macro_m6_pitch / 2}]
 add_pdn_stripe -grid srams -layer M7 -width $m7_width -pitch $macro_m7_pitch -offset [expr {$macro_m7_pitch / 2}]

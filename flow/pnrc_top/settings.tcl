@@ -2,7 +2,7 @@ set top pnrc_top
 
 # partition views
 set partition_master pnrc_chan
-set views_dir build/pnrc_top/views
+set views_dir build/pnrc_chan/views
 
 # memories
 set histogram_master fakeram_256x128
@@ -10,13 +10,14 @@ set boundary_master fakeram7_128x64
 set template_master fakeram_256x64
 
 # floorplan
-# The outline is a strip of four to one.
+# The outline is a strip of four to one. The growth is that of the first routed top, which took the
+# synthesized cells and their scan twins (1,175.7 um2) to 2,993.5 um2 of cells and taps, with a
+# little kept in hand.
 set aspect 4.0
 set utilization 0.52
-set growth 1.15
+set growth 2.65
 set core_margin 1.08
 set row_height 0.27
-set north_rows 12
 
 # least widths of the strips of rows beside the macros
 set west_rows 3.28
@@ -26,8 +27,12 @@ set decision_rows 17.04
 # macros
 # Blocks sit on a grid of 0.432 um across and 0.048 um up, which is common to the sites and to
 # the M4 and M5 tracks, so that every macro and partition pin lies on a track of the top.
+# The SRAMs stand on the south edge of the core, as the partitions do, with the full halo only to
+# the north. The boundary SRAMs are stacked with small gaps, since four of them are taller than a
+# histogram SRAM and its halo.
 set halo 2.0
-set macro_spacing 2.016
+set side_halo 1.0
+set macro_spacing 0.48
 set channel_limit 10.0
 set channel_step 0.5
 set x_grid 0.432
@@ -70,10 +75,12 @@ set macro_m6_width 0.288
 set macro_m6_pitch 5.4
 set macro_m7_pitch 5.376
 
-# drop estimate
+# drop estimate and bumps
 # Bumps of the two rails alternate on a 25 um grid, so each rail has one every 50 um.
 set bump_pitch 25
 set bump_size 16
+set bump_row_spacing 50
+set bump_first_x 17.5
 set sram_power {fakeram7_128x64 0.003 fakeram_256x64 0.003 fakeram_256x128 0.006}
 
 # scan
@@ -87,4 +94,31 @@ set scan_enable scan_en
 # Repair keeps to the cells that synthesis was allowed. The delay cells and the weakest sizes are
 # left for hold repair after the clock tree.
 set place_density 0.6
+set scan_repeater_cell BUFx12f_ASAP7_75t_L
+set strip_least 2.0
+set strip_reach 10.0
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
+
+# clock trees and repair
+# The trunk runs 2 um under the core's north edge, above every partition and SRAM.
+set clock_buffer_cell BUFx12f_ASAP7_75t_L
+set clock_buffers {BUFx12f_ASAP7_75t_L}
+set clock_wire_layer M5
+set trunk_depth 2.0
+set partition_feed_height 1.0
+set tree_skew 20
+# A partition's registers lie behind its clock pin by 95 to 126 ps in its slow model.
+set handshake_pins {u_handshake.*/CLK}
+set branch_step 15
+set partition_latency 110
+set sram_feed_offset 1.5
+set sram_neighbourhood 40
+set hold_dont_use {*x1p*_ASAP7*}
+set setup_margin 15
+set hold_margin 10
+
+# routing and fill
+# The trunk and trees keep to the upper layers, as their wire estimate assumes. Fill is of both
+# threshold voltages, whose implants a filler must continue.
+set clock_layers M4-M7
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}

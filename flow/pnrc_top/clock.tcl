@@ -1,0 +1,334 @@
+set timing_corners {slow SS fast FF}
+source flow/libraries.tcl
+source flow/queries.tcl
+source flow/pnrc_top/settings.tcl
+source flow/pnrc_top/timing_views.tcl
+set_thread_count $::env(THREADS)
+
+read_db build/$top/placed.odb
+source flow/pnrc_top/read_constraints.tcl
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+set core [$block getCoreArea]
+
+proc clock_buffer {name x y input} {
+  global block db dbu clock_buffer_cell
+  set inst [odb::dbInst_create $block [$db findMaster $clock_buffer_cell] $name]
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input
+  set output [odb::dbNet_create $block ${name}_output]
+  $output setSigType CLOCK
+  [$inst findITerm Y] connect $output
+  return $output
+}
+
+proc pin_x {iterm} {
+  global dbu
+  set box [$iterm getBBox]
+  expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}
+}
+
+# SRAM clock pins off the tree
+# The tree builder puts the SRAMs on a tree of their own, clocked well before the registers, so
+# their clock pins are taken off here and joined to the register tree once it is built.
+set core_net [$block findNet core_clk]
+set sram_pins {}
+foreach iterm [$core_net getITerms] {
+  if {[string match fakeram* [[[$iterm getInst] getMaster] getName]]} {
+    lappend sram_pins $iterm
+  }
+}
+foreach iterm $sram_pins {
+  $iterm disconnect
+}
+puts "clock: [llength $sram_pins] SRAM clock pins taken off core_clk"
+
+# core_clk trunk
+# The trunk halves the strip three times from a root at its middle, so that the eight taps lie at
+# the middle of eighths and every tap is reached through the same buffers and length of wire. It
+# runs in the rows above the partitions and SRAMs.
+set partition_pins {}
+set register_pins {}
+foreach iterm [$core_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    continue
+  }
+  if {[[[$iterm getInst] getMaster] getName] eq $partition_master} {
+    lappend partition_pins $iterm
+  } else {
+    lappend register_pins $iterm
+  }
+}
+
+set left [expr {[$core xMin] / double($dbu)}]
+set width [expr {[$core dx] / double($dbu)}]
+set trunk_y [expr {[$core yMax] / double($dbu) - $trunk_depth}]
+set root [clock_buffer clock_root [expr {$left + $width / 2}] $trunk_y $core_net]
+set level [list $root]
+set parts 1
+foreach name {clock_half clock_quarter clock_tap} {
+  set next {}
+  set parts [expr {2 * $parts}]
+  for {set i 0} {$i < $parts} {incr i} {
+    set x [expr {$left + $width * (2 * $i + 1) / (2 * $parts)}]
+    lappend next [clock_buffer ${name}_$i $x $trunk_y [lindex $level [expr {$i / 2}]]]
+  }
+  if {$name eq "clock_quarter"} {
+    set quarters $next
+  }
+  set level $next
+}
+set taps $level
+
+# registers by eighth, clock gates by quarter
+# A gate and the tree behind it take about as long as the tap level and its tree, so the gates hang
+# one level up.
+foreach iterm $register_pins {
+  set x [pin_x $iterm]
+  $iterm disconnect
+  if {[string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+    $iterm connect [lindex $quarters [expr {min(3, max(0, int(($x - $left) / ($width / 4))))}]]
+  } else {
+    $iterm connect [lindex $taps [expr {min($parts - 1, max(0, int(($x - $left) / ($width / $parts))))}]]
+  }
+}
+
+# partitions
+# Each partition pin hangs on its quarter of the trunk through a buffer of its own above the
+# partition. The partitions' registers lie some 110 ps behind their pin at the slow corner, which
+# the tap level and the tree below it give the top's own registers.
+foreach iterm $partition_pins {
+  set inst [$iterm getInst]
+  set x [pin_x $iterm]
+  set part [expr {min(3, max(0, int(($x - $left) / ($width / 4))))}]
+  set y [expr {[[$inst getBBox] yMax] / double($dbu) + $partition_feed_height}]
+  set feed [clock_buffer clock_[$inst getName] $x $y [lindex $quarters $part]]
+  $iterm disconnect
+  $iterm connect $feed
+}
+puts "clock: trunk of 15 buffers, [llength $register_pins] register and gate pins, [llength $partition_pins] partition feeds"
+
+# gated branches
+# A gate's own clock net gets a tree only when it is named, so every gate output is listed.
+set tree_nets [lmap tap $taps { $tap getName }]
+lappend tree_nets ctl_clk
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set gated [[$inst findITerm GCLK] getNet]
+    if {$gated ne "NULL"} {
+      lappend tree_nets [$gated getName]
+    }
+  }
+}
+
+# trees below the taps
+# The trees are routed on the upper layers, so their wires are estimated on M5 and not with the
+# platform's mean of all layers, which is over twice as resistive.
+set_wire_rc -clock -layer $clock_wire_layer
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_buffer_cell -clk_nets $tree_nets \
+  -max_skew $tree_skew -apply_ndr none
+detailed_placement
+
+# branch delays
+# A branch is lengthened by buffers put in ahead of its feed pins, one at a time, until the mean
+# arrival at its own pins is within a step of the target.
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+proc mean_arrival {pins clock} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    foreach item [get_property $pin clocks] {
+      if {[get_name $item] eq $clock} {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+        incr count
+      }
+    }
+  }
+  expr {$count ? $sum / $count : 0.0}
+}
+
+proc lengthen {name feed_pins location target own_pins clock step} {
+  global clock_buffer_cell
+  for {set round 0} {$round < 16} {incr round} {
+    set own [mean_arrival $own_pins $clock]
+    if {$target - $own < $step} {
+      break
+    }
+    insert_buffer -load_pins $feed_pins -buffer_cell $clock_buffer_cell -location $location \
+      -buffer_name ${name}_delay_$round -net_name ${name}_delayed_$round -load_pins_on_diff_nets
+    estimate_parasitics -placement
+  }
+  puts [format "clock: %s at %.1f ps against %.1f ps, %d buffers added" $name $own $target $round]
+}
+
+proc load_pins {net} {
+  lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] : [continue]} }
+}
+
+proc location_of {inst} {
+  global dbu
+  lassign [$inst getLocation] x y
+  list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
+}
+
+# balance of the branches
+# Each tap tree, each clock gate's tree and each partition is a branch. All are lengthened to the
+# latest of them, a partition counted at its pin plus the latency of its slow model.
+proc branch_of {net} {
+  for {set depth 0} {$depth < 20} {incr depth} {
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]] || [string match clock_tap_* [$driver getName]]} {
+      return $driver
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+proc on_clock {pin clock} {
+  expr {$clock in [lmap item [get_property $pin clocks] { get_name $item }]}
+}
+
+set branch_pins {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set inst [$block findInst [get_full_name [get_property $pin instance]]]
+  if {![is_scan_register $inst] || ![on_clock $pin core_clk]} {
+    continue
+  }
+  set root [branch_of [[$inst findITerm CLK] getNet]]
+  if {$root ne ""} {
+    dict lappend branch_pins [$root getName] $pin
+  }
+}
+set branches {}
+dict for {root pins} $branch_pins {
+  set driver [$block findInst $root]
+  if {[string match ICG* [[$driver getMaster] getName]]} {
+    set feed [get_pins $root/CLK]
+  } else {
+    set feed [load_pins [[$driver findITerm Y] getNet]]
+  }
+  lappend branches [list [regsub -all {[^A-Za-z0-9_]+} $root _] $feed [location_of $driver] $pins 0.0]
+}
+foreach iterm $partition_pins {
+  set inst [$iterm getInst]
+  set pin [get_pins [$inst getName]/core_clk]
+  lappend branches [list clock_[$inst getName] $pin [location_of [$block findInst clock_[$inst getName]]] $pin $partition_latency]
+}
+set target 0.0
+foreach branch $branches {
+  lassign $branch name feed location pins offset
+  set target [expr {max($target, [mean_arrival $pins core_clk] + $offset)}]
+}
+foreach branch $branches {
+  lassign $branch name feed location pins offset
+  lengthen $name $feed $location [expr {$target - $offset}] $pins core_clk $branch_step
+}
+detailed_placement
+
+# SRAM clock pins on the register tree
+# Each SRAM clock pin gets a feed of its own from the tap of its eighth, lengthened until it is
+# clocked with the registers around it. Most of those registers lie behind clock gates, whose
+# leaves the SRAM cannot share, since they stop.
+foreach iterm $sram_pins {
+  set inst [$iterm getInst]
+  set box [$iterm getBBox]
+  set x [pin_x $iterm]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set part [expr {min($parts - 1, max(0, int(($x - $left) / ($width / $parts))))}]
+  set name clock_[lindex [split [$inst getName] .] 0]
+  set location [list [expr {$x - $sram_feed_offset}] $y]
+  set feed [clock_buffer $name {*}$location [lindex $taps $part]]
+  $iterm connect $feed
+  estimate_parasitics -placement
+  set near {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    set register [$block findInst [get_full_name [get_property $pin instance]]]
+    if {![is_scan_register $register] || ![on_clock $pin core_clk]} {
+      continue
+    }
+    lassign [$register getLocation] register_x register_y
+    if {abs($register_x / double($dbu) - $x) + abs($register_y / double($dbu) - $y) < $sram_neighbourhood} {
+      lappend near $pin
+    }
+  }
+  set own [get_pins [$inst getName]/clk]
+  set around [expr {[llength $near] ? [mean_arrival $near core_clk] : $target}]
+  lengthen $name $own $location $around $own core_clk $branch_step
+}
+
+# empty taps
+foreach tap $taps {
+  if {[llength [$tap getITerms]] == 1} {
+    set driver [[lindex [$tap getITerms] 0] getInst]
+    puts "clock: [$driver getName] drives nothing and is removed"
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $tap
+  }
+}
+detailed_placement
+
+# ctl_clk against core_clk
+# ctl_clk is delayed at its root until its handshake registers are clocked with core_clk's.
+set handshake [get_pins -hierarchical $handshake_pins]
+set control_net [[$block findBTerm ctl_clk] getNet]
+set control_root [lindex [lmap iterm [$control_net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }] 0]
+lengthen control [load_pins $control_net] [location_of $control_root] [mean_arrival $handshake core_clk] \
+  $handshake ctl_clk $branch_step
+detailed_placement
+
+# constraints behind the tree
+# The port budgets count from the mean clock arrival at the registers, which the constraints read
+# once the tree is built.
+set ::clock_tree_built 1
+estimate_parasitics -placement
+source flow/pnrc_top/read_constraints.tcl
+foreach scene [dict keys $timing_corners] {
+  report_clock_latency -scenes $scene
+}
+
+source flow/pnrc_top/scan_repeaters.tcl
+
+# repair at the slow and fast corners
+# Setup is repaired with the test pins held, as sign-off's functional mode holds them. They are
+# freed for hold repair, so that the shift paths are padded in the same pass.
+set_dont_use $repair_dont_use
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+unset_case_analysis [get_ports {scan_en test_mode}]
+unset_dont_use $repair_dont_use
+set_dont_use $hold_dont_use
+repair_timing -hold -hold_margin $hold_margin
+source flow/pnrc_top/read_constraints.tcl
+detailed_placement
+check_placement -verbose
+
+# supplies and constraints
+global_connect
+source flow/check_supplies.tcl
+source flow/check_endpoints.tcl
+
+# clock tree timing
+estimate_parasitics -placement
+foreach scene [dict keys $timing_corners] {
+  report_clock_skew -scenes $scene
+  report_clock_latency -scenes $scene
+  report_checks -scenes $scene -path_delay max -digits 1
+  report_checks -scenes $scene -path_delay min -digits 1
+}
+report_checks -path_delay max -group_path_count 5 -format end
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+
+write_db build/$top/clock.odb
+write_def build/$top/clock.def

@@ -1,0 +1,103 @@
+set timing_corners {slow SS fast FF}
+source flow/libraries.tcl
+source flow/queries.tcl
+source flow/pnrc_top/settings.tcl
+source flow/pnrc_top/timing_views.tcl
+set_thread_count $::env(THREADS)
+
+read_db build/$top/routed.odb
+set ::clock_tree_built 1
+source flow/pnrc_top/read_constraints.tcl
+source $platform/setRC.tcl
+set block [ord::get_db_block]
+
+# routed timing
+foreach scene [dict keys $timing_corners] {
+  read_spef -corner $scene build/$top/routed.spef
+}
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+
+# each net as its pins and their places, to find the nets that an edit touched
+proc net_pins {} {
+  set pins {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set ends {}
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      lappend ends "[$inst getName]/[[$iterm getMTerm] getName] [$inst getLocation] [[$inst getMaster] getName]"
+    }
+    dict set pins [$net getName] [lsort $ends]
+  }
+  return $pins
+}
+
+source flow/pnrc_top/scan_repeaters.tcl
+
+# repair
+# Only the ends that miss the margin get hold cells, so that the patch stays small. Design repair
+# is left out, since on the extracted routes it buffered over a thousand nets that cross the
+# partitions and cost the histogram and memory paths 180 ps.
+remove_fillers
+set before [net_pins]
+global_route -start_incremental
+set_dont_use $repair_dont_use
+repair_timing -setup -setup_margin $setup_margin
+unset_case_analysis [get_ports {scan_en test_mode}]
+unset_dont_use $repair_dont_use
+set_dont_use $hold_dont_use
+repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+source flow/pnrc_top/read_constraints.tcl
+detailed_placement
+set after [net_pins]
+set touched 0
+dict for {name ends} $after {
+  if {![dict exists $before $name] || [dict get $before $name] ne $ends} {
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr touched
+  }
+}
+puts "eco: $touched nets touched"
+global_route -end_incremental
+
+# detailed route of the touched nets
+lassign [split $routing_layers -] bottom_layer top_layer
+detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
+  -output_drc build/$top/eco_drc.rpt
+check_wiring
+check_antennas
+
+# fill
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+source flow/check_supplies.tcl
+
+write_db build/$top/final.odb
+write_def build/$top/final.def
+write_verilog build/$top/final.v
+
+# final timing
+# extraction drops the router's patches from the database, so it follows the writes
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef build/$top/final.spef
+foreach scene [dict keys $timing_corners] {
+  read_spef -corner $scene build/$top/final.spef
+}
+foreach scene [dict keys $timing_corners] {
+  report_clock_latency -scenes $scene
+  report_checks -scenes $scene -path_delay max -digits 1
+  report_checks -scenes $scene -path_delay min -digits 1
+}
+report_checks -path_delay max -group_path_count 5 -format end
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+report_check_types -violators

@@ -1,0 +1,105 @@
+source flow/pnrc_top/settings.tcl
+
+# One mode and one corner a session, as sign-off times them. The partitions enter as their own
+# final netlist and extraction, so that paths run through them flat.
+set mode $::env(SIGNOFF_MODE)
+set kit_corner [string toupper $::env(CORNER)]
+set timing_corners [list flat $kit_corner]
+source flow/libraries.tcl
+set_thread_count $::env(THREADS)
+foreach master [list $histogram_master $boundary_master $template_master] {
+  read_liberty $lib_dir/$master.lib
+}
+
+set top_netlist build/$top/final.v
+set top_spef build/$top/final.spef
+set partition_netlist build/$partition_master/final.v
+set partition_spef build/$partition_master/final.spef
+foreach name {TOP_NETLIST TOP_SPEF PARTITION_NETLIST PARTITION_SPEF} {
+  if {[info exists ::env($name)]} {
+    set [string tolower $name] $::env($name)
+  }
+}
+read_verilog $partition_netlist
+read_verilog $top_netlist
+link_design $top
+
+read_spef $top_spef
+set partitions [lsort [lmap cell [get_cells -filter "ref_name == $partition_master"] { get_full_name $cell }]]
+foreach partition $partitions {
+  read_spef -path $partition $partition_spef
+}
+
+set ::clock_tree_built 1
+read_sdc constraints/$top.sdc
+
+# partition crossings
+# The partition's own bounds on its lane crossings are applied to each copy, with the copy's lane
+# clock. They are the partition's exceptions, and carry its reasons.
+foreach partition $partitions {
+  set lane [get_name [get_ports -of_objects [get_nets -of_objects [get_pins $partition/fclk]]]]
+  set pointer_sync [get_cells "$partition/u_buffer.u_write_pointer_sync.stage1* $partition/u_buffer.u_overflow_sync.stage1*"]
+  # Gray-coded write pointer and the overflow level into two-stage synchronizers
+  set_max_delay 888.9 -ignore_clock_latency -from [get_clocks $lane] -to $pointer_sync
+  # no hold relation between the lane clock and core_clk
+  set_false_path -hold -from [get_clocks $lane] -to $pointer_sync
+  set buffer_words [get_cells $partition/u_buffer.memory*]
+  # a buffer word is read only once the synchronized write pointer shows it written
+  set_max_delay 888.9 -ignore_clock_latency -from $buffer_words -to [get_clocks core_clk]
+  # the word is held until the read pointer has passed it
+  set_false_path -hold -from $buffer_words -to [get_clocks core_clk]
+  set lane_sync [get_cells "$partition/u_buffer.u_fclk_reset.stage1* $partition/u_buffer.u_read_pointer_sync.stage1*"]
+  # the lane reset level and the Gray-coded read pointer into synchronizers on the lane clock
+  set_max_delay 888.9 -ignore_clock_latency -from [get_clocks core_clk] -to $lane_sync
+  # no hold relation between core_clk and the lane clock
+  set_false_path -hold -from [get_clocks core_clk] -to $lane_sync
+}
+
+# slack
+report_checks -path_delay max -digits 1
+report_checks -path_delay min -digits 1
+set setup [worst_slack -max]
+set hold [worst_slack -min]
+set setup_total [total_negative_slack -max]
+
+# core_clk insertion and skew at every register of the top and the partitions
+# A run that finds fewer registers than the four partitions' core chains hold has lost a partition.
+set insertion_limit 595
+set skew_limit 100
+set least_registers [expr {4 * 2107}]
+set arrivals {}
+foreach pin [get_pins -hierarchical */* -filter "is_register_clock == 1"] {
+  foreach item [get_property $pin clocks] {
+    if {[get_name $item] eq "core_clk"} {
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+  }
+}
+set arrivals [lsort -real $arrivals]
+set earliest [lindex $arrivals 0]
+set latest [lindex $arrivals end]
+set skew [expr {$latest - $earliest}]
+
+puts [format "flat: %s %s setup %.1f ps (total %.1f ps), hold %.1f ps, core_clk at %d registers from %.1f to %.1f ps, skew %.1f ps" \
+  $mode $kit_corner $setup $setup_total $hold [llength $arrivals] $earliest $latest $skew]
+set faults {}
+if {$setup < 0} {
+  lappend faults [format "setup %.1f ps" $setup]
+}
+if {$hold < 0} {
+  lappend faults [format "hold %.1f ps" $hold]
+}
+if {$mode eq "func" && $latest > $insertion_limit} {
+  lappend faults [format "core_clk insertion %.1f ps over %.0f" $latest $insertion_limit]
+}
+if {$mode eq "func" && $skew > $skew_limit} {
+  lappend faults [format "core_clk skew %.1f ps over %.0f" $skew $skew_limit]
+}
+if {[llength $arrivals] < $least_registers} {
+  lappend faults "only [llength $arrivals] registers on core_clk"
+}
+if {[llength $faults]} {
+  puts "flat: FAIL $mode $kit_corner: [join $faults {, }]"
+  exit 1
+}
+puts "flat: pass $mode $kit_corner"
