@@ -156,3 +156,8 @@ runs/pnrc_top_final.png: $(TOP)/final.def flow/pnrc_top/settings.tcl flow/pnrc_t
 # full sign-off of the top, which reads the partition's own run
 top-signoff: $(TOP)/final.def $(TOP)/final.gds
 	$(SIGNOFF) run signoff/pnrc_top.toml --out build/signoff-top-full
+
+# every level to GDS, the full sign-off runs and the project's own checks
+.PHONY: signoff
+signoff: chan chan-signoff top-layout top-signoff
+	$(MAKE) checks
