@@ -6,7 +6,7 @@
 BENCH_TEST ?= workload
 BENCH_SEED ?= 1
 BENCH_PERIOD ?= 0.8889
-BENCH_DIR ?= /var/cache/pnrc/scratch/tb/obj
+BENCH_DIR ?= build/bench
 BENCH_ARGS = +test=$(BENCH_TEST) +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD)
 
 $(BENCH_DIR)/Vpnrc_tb: tb/bench.f $(shell cat tb/bench.f)
