@@ -3,6 +3,7 @@ SHELL := /bin/bash
 
 include tools/tools.mk
 include tools/top.mk
+include tools/sim.mk
 
 SIGNOFF = signoff
 CI_OUT = build/ci
