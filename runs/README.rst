@@ -73,3 +73,12 @@ something is in this folder.
      - none
      - 0 router violations, drc and lvs pass
      - 53.6 x 77.5 um die, 58.4%
+   * - pnrc_top first route and full sign-off (runs/pnrc_top_routing.rst)
+     - d8e0fe4
+     - merged GDS, full sign-off (FAIL, open items in signoff/pending)
+     - -175.5
+     - -596, flat at SS
+     - +10.0 func at FF; -28.7 in scan on lane pins
+     - none at global route
+     - 0 router violations in the flow; sign-off 76 markers and 12 M6.W.2
+     - 393.1 x 98.3 um die, 51.1% outside the partitions
