@@ -14,6 +14,7 @@ module pnrc_template_loader (
   input  logic [63:0] access_data,
   output logic        access_accept,
   output logic        access_done,
+  output logic [63:0] access_read_data,
 
   output logic        ram_enable,
   output logic        ram_write,
@@ -33,6 +34,7 @@ module pnrc_template_loader (
   logic       row_arriving;
   logic [1:0] arriving_row;
   logic       row_clk;
+  logic       access_reading;
 
   // template rows 4s to 4s + 3
   always_ff @(posedge core_clk) begin
@@ -70,9 +72,12 @@ module pnrc_template_loader (
   end
 
   // configuration bus, data shared by the four channels
+  // A software read is captured in the same register, one cycle after the access, since the
+  // template store stands at the west end of the strip and its read path to the memory access
+  // unit at the centre takes longer than a cycle.
   pnrc_clock_gate u_row_gate (
     .clk       (core_clk),
-    .enable    (row_arriving),
+    .enable    (row_arriving || access_reading),
     .test_mode (test_mode),
     .gated_clk (row_clk)
   );
@@ -95,14 +100,18 @@ module pnrc_template_loader (
   // software access between loads
   assign access_accept = access_request && !load_busy;
 
-  // done in the cycle after the access, when read data is valid
+  // done two cycles after the access, when the read data has been captured
   always_ff @(posedge core_clk) begin
     if (!core_reset_n) begin
+      access_reading <= 1'b0;
       access_done <= 1'b0;
     end else begin
-      access_done <= access_accept;
+      access_reading <= access_accept;
+      access_done <= access_reading;
     end
   end
+
+  assign access_read_data = cfg_row_data;
 
   // port
   assign ram_enable = reading || access_accept;

@@ -119,6 +119,7 @@ module pnrc_top (
   logic [127:0] histogram_read_data [4];
   logic [127:0] histogram_captured_data [4];
   logic [63:0]  template_read_data;
+  logic [63:0]  template_captured_data;
 
   // partition results and status
   logic [3:0]   res_valid;
@@ -315,7 +316,7 @@ module pnrc_top (
     .access_done         (access_done),
     .boundary_read_data  (boundary_read_data),
     .histogram_read_data (histogram_captured_data),
-    .template_read_data  (template_read_data)
+    .template_read_data  (template_captured_data)
   );
 
   // template store and loader
@@ -338,6 +339,7 @@ module pnrc_top (
     .access_data    (access_data[63:0]),
     .access_accept  (access_accept[8]),
     .access_done    (access_done[8]),
+    .access_read_data (template_captured_data),
     .ram_enable     (template_enable),
     .ram_write      (template_write),
     .ram_address    (template_address),
