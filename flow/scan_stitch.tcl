@@ -3,11 +3,38 @@
 # directions. the kit's scan register has only QN, so every link inverts
 set band_height [expr {4 * 270}]
 set stitched 0
+
+proc port_centre {name} {
+  global block
+  set box [[lindex [[$block findBTerm $name] getBPins] 0] getBBox]
+  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+proc nearest {entries point} {
+  lassign $point px py
+  set best -1
+  set best_distance 0
+  set index 0
+  foreach entry $entries {
+    lassign [[lindex $entry 2] getLocation] x y
+    set distance [expr {abs($x - $px) + abs($y - $py)}]
+    if {$best < 0 || $distance < $best_distance} {
+      set best $index
+      set best_distance $distance
+    }
+    incr index
+  }
+  return $best
+}
+
 foreach chain $chains {
   lassign $chain clock scan_in_port scan_out_port
+  set scan_in_at [port_centre $scan_in_port]
+  set scan_out_at [port_centre $scan_out_port]
 
   set falling {}
   set rising {}
+  set first_band ""
   foreach register [all_registers -clock $clock -edge_triggered] {
     set inst [$block findInst [get_full_name $register]]
     if {![is_scan_register $inst]} {
@@ -15,19 +42,44 @@ foreach chain $chains {
     }
     lassign [$inst getLocation] x y
     set band [expr {$y / $band_height}]
-    set key [expr {$band % 2 ? -$x : $x}]
+    if {$first_band eq "" || $band < $first_band} {
+      set first_band $band
+    }
     if {[is_falling $inst]} {
-      lappend falling [list $band $key $inst]
+      lappend falling [list $band $x $inst]
     } else {
-      lappend rising [list $band $key $inst]
+      lappend rising [list $band $x $inst]
     }
   }
+
+  # the first band runs away from the side of the scan input
+  set centre [expr {([[$block getDieArea] xMin] + [[$block getDieArea] xMax]) / 2}]
+  set eastward [expr {[lindex $scan_in_at 0] < $centre}]
   set order {}
   foreach group [list $falling $rising] {
-    foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $group]] {
-      lappend order [lindex $entry 2]
-    }
+    set keyed [lmap entry $group {
+      lassign $entry band x inst
+      set forward [expr {(($band - $first_band) % 2 == 0) == $eastward}]
+      list $band [expr {$forward ? $x : -$x}] $inst
+    }]
+    lappend order {*}[lsort -integer -index 0 [lsort -integer -index 1 $keyed]]
   }
+
+  # the register nearest each scan port moves to that end of the chain, so that the ports' paths
+  # stay short. the input end takes one of the falling-edge registers where there are any
+  set first_group [expr {[llength $falling] ? [llength $falling] : [llength $order]}]
+  set head [nearest [lrange $order 0 [expr {$first_group - 1}]] $scan_in_at]
+  set order [concat [list [lindex $order $head]] [lreplace $order $head $head]]
+  set tail_from [expr {[llength $order] - [llength $rising]}]
+  set candidates [lmap entry [lrange $order $tail_from end] {
+    expr {[string match *.stage1* [[lindex $entry 2] getName]] ? [list 0 0 NULL] : $entry}
+  }]
+  set usable [lsearch -all -inline -not -index 2 $candidates NULL]
+  if {[llength $usable] && [llength $rising] > 1} {
+    set tail [expr {$tail_from + [lsearch -exact $candidates [lindex $usable [nearest $usable $scan_out_at]]]}]
+    set order [concat [lreplace $order $tail $tail] [list [lindex $order $tail]]]
+  }
+  set order [lmap entry $order { lindex $entry 2 }]
 
   # a chain must not end on the first stage of a synchronizer, whose output may then feed only
   # the second stage
