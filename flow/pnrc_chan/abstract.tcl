@@ -2,4 +2,4 @@ source flow/pnrc_chan/settings.tcl
 set_thread_count $::env(THREADS)
 
 read_db build/$top/final.odb
-write_abstract_lef build/$top/views/$top.lef
+write_abstract_lef build/$top/views/$top.raw.lef
