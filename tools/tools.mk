@@ -109,9 +109,11 @@ VIEW_CORNERS = ss tt ff
 
 chan-views: $(CHAN)/views/pnrc_chan.lef $(foreach corner,$(VIEW_CORNERS),$(CHAN)/views/pnrc_chan_$(corner).lib)
 
-$(CHAN)/views/pnrc_chan.lef: $(CHAN)/final.odb flow/pnrc_chan/settings.tcl flow/pnrc_chan/abstract.tcl
+$(CHAN)/views/pnrc_chan.lef: $(CHAN)/final.odb flow/pnrc_chan/settings.tcl flow/pnrc_chan/abstract.tcl \
+  flow/pnrc_chan/abstract_pins.py
 	@mkdir -p $(@D)
 	THREADS=4 $(PNR) -exit flow/pnrc_chan/abstract.tcl > $(@D)/abstract.log 2>&1 || (tail -30 $(@D)/abstract.log; exit 1)
+	python3 flow/pnrc_chan/abstract_pins.py $(@D)/pnrc_chan.raw.lef $@
 
 $(CHAN)/views/pnrc_chan_%.lib: $(CHAN)/final.odb $(CHAN)/final.spef constraints/pnrc_chan.sdc flow/libraries.tcl \
   flow/pnrc_chan/settings.tcl flow/pnrc_chan/views.tcl
