@@ -11,6 +11,56 @@ set block [ord::get_db_block]
 set_dont_use $repair_dont_use
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
+# lane ports
+# Each lane port drives its partition pin through a port buffer in the first row under the
+# partition, and each data and frame pin through the delay cells in the rows above it. All are kept
+# from repair, so that every bit of a lane sees the same cells.
+proc lane_stage {net cell x y} {
+  insert_buffer -net [$net getName] -buffer_cell $cell -location [list $x $y] \
+    -buffer_name lane_stage -net_name lane_route
+}
+
+set row_y [expr {[[$block getCoreArea] yMin] / double($dbu)}]
+set lane_pins 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $partition_master} {
+    continue
+  }
+  set origin_y [lindex [$inst getLocation] 1]
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [llength [$net getBTerms]] != 1 || [[$iterm getBBox] yMin] > $origin_y} {
+      continue
+    }
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set port [lindex [$net getBTerms] 0]
+    set cells [list $lane_port_buffer]
+    if {![regexp {^fclk[0-9]+$} [$port getName]]} {
+      lappend cells {*}$lane_delay_cells
+    }
+    set held [list $net]
+    set stages {}
+    set row 0
+    foreach cell $cells {
+      lappend stages [lane_stage [$iterm getNet] $cell $x [expr {$row_y + $row * $row_height}]]
+      lappend held [$iterm getNet]
+      incr row
+    }
+    foreach stage $stages {
+      set_dont_touch $stage
+    }
+    foreach held_net $held {
+      set_dont_touch [get_nets [$held_net getName]]
+    }
+    incr lane_pins
+  }
+}
+puts "placed: $lane_pins lane pins through their port stage"
+
+# other ports
+buffer_ports -inputs -outputs
+
 # scan ports across the strip
 # The partitions' chains reach the west pins across up to three partitions, and repair strings a
 # score of small buffers along them. Each such net is buffered instead once in every strip of rows

@@ -102,7 +102,8 @@ set boundary_height [microns [[$db findMaster $boundary_master] getHeight]]
 set template_width [microns [[$db findMaster $template_master] getWidth]]
 
 set stack_height [expr {4 * $boundary_height + 3 * $macro_spacing + $halo}]
-set tallest [expr {max($partition_height, $stack_height, $histogram_height + $halo)}]
+set lane_lift [expr {$lane_rows * $row_height}]
+set tallest [expr {max($partition_height + $lane_lift, $stack_height, $histogram_height + $halo)}]
 set least_rows [expr {int(ceil($tallest / $row_height))}]
 
 set lane_count [llength $partitions]
@@ -144,6 +145,8 @@ set spare [expr {($core_width - $least_width) / ($lane_count + 2)}]
 puts [format "floorplan: columns need %.2f um, each strip of rows gets %.2f um more" $least_width $spare]
 
 set core_bottom [on_grid $core_margin $y_grid]
+# the partitions stand on rows of their own, where each lane pin gets its port buffer and delay
+set partition_bottom [on_grid [expr {$core_margin + $lane_lift}] $y_grid]
 
 proc place_block {inst x y} {
   global x_grid
@@ -157,7 +160,7 @@ place_block $template $x $core_bottom
 set x [expr {$x + $template_width + $side_halo}]
 
 foreach partition $partitions histogram $histograms {
-  place_block $partition $x $core_bottom
+  place_block $partition $x $partition_bottom
   set x [expr {$x + $partition_width + $engine_rows + $spare + $side_halo}]
   place_block $histogram $x $core_bottom
   set x [expr {$x + $histogram_width + $side_halo}]

@@ -37,8 +37,9 @@ add_pdn_connect -grid srams -layers {M7 M8}
 
 # partitions
 # The partitions' M5 supply pins join the M8 mesh through via stacks alone, which leave M6 and M7
-# over the partitions to the top's signals.
+# over the partitions to the top's signals. A stack under the full width of an M8 strap would leave
+# an M6 pad taller than the kit's maximum M6 width, so each stack has at most seven cuts.
 define_pdn_grid -name partitions -macro -cells [list $partition_master] -halo 0
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.078 -max_rows $partition_stack_cuts
 
 pdngen

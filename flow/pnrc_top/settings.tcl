@@ -19,10 +19,11 @@ set growth 2.65
 set core_margin 1.08
 set row_height 0.27
 
-# least widths of the strips of rows beside the macros
+# least widths of the strips of rows beside the macros, and the rows under the partitions
 set west_rows 3.28
 set engine_rows 6.0
 set decision_rows 17.04
+set lane_rows 10
 
 # macros
 # Blocks sit on a grid of 0.432 um across and 0.048 um up, which is common to the sites and to
@@ -66,14 +67,15 @@ set m6_pitch 10.8
 set m7_width 0.544
 set m7_pitch 21.504
 set m8_width 1.6
-set m8_pitch 21.6
+set m8_pitch 5.4
 set m9_width 1.6
-set m9_pitch 21.504
+set m9_pitch 5.376
 set macro_m5_width 0.216
 set macro_m5_pitch 2.688
 set macro_m6_width 0.288
 set macro_m6_pitch 5.4
 set macro_m7_pitch 5.376
+set partition_stack_cuts 7
 
 # drop estimate and bumps
 # Bumps of the two rails alternate on a 25 um grid, so each rail has one every 50 um.
@@ -95,6 +97,13 @@ set scan_enable scan_en
 # left for hold repair after the clock tree.
 set place_density 0.6
 set scan_repeater_cell BUFx12f_ASAP7_75t_L
+# Each lane pin gets the same port buffer, and each data and frame pin the same delay chain behind
+# it, so that data keeps its place against fclk at every corner. The chain covers the partition's
+# hold at its lane pins in scan mode, where the data may change with the clock edge. Of the chains
+# tried at placement, six LVT buffers cost the least setup at SS for the hold gained at FF (about 55
+# ps of hold for 126 ps of setup, against 3 ps of setup for each ps of hold with the delay cells).
+set lane_port_buffer BUFx2_ASAP7_75t_R
+set lane_delay_cells [lrepeat 6 BUFx2_ASAP7_75t_L]
 set strip_least 2.0
 set strip_reach 10.0
 set repair_dont_use {*x1p*_ASAP7* *xp*_ASAP7*}
