@@ -13,7 +13,7 @@ OPENROAD = openroad -no_init -no_splash -exit
 
 .PHONY: chan-image top-image top-early top all test function function-top function-chan early early-chan early-top lock
 
-all: chan-placed chan-check top
+all: chan-placed chan-check top handoff
 
 # what CI runs at every landing
 test: lock function chan-placed chan-check chan-equiv early
@@ -162,3 +162,28 @@ top-signoff: $(TOP)/final.def $(TOP)/final.gds
 .PHONY: signoff
 signoff: chan chan-signoff top-layout top-signoff
 	$(MAKE) checks
+
+# hand-off views for chip integration: GDS with the partitions merged, the top's abstract and
+# timing models, the final netlists and extractions of both levels, and the constraints
+HANDOFF = build/handoff
+HANDOFF_FILES = $(HANDOFF)/pnrc_top.gds $(HANDOFF)/pnrc_top.lef \
+  $(foreach corner,$(TOP_VIEW_CORNERS),$(HANDOFF)/pnrc_top_$(corner).lib) \
+  $(HANDOFF)/pnrc_top.v $(HANDOFF)/pnrc_chan.v $(HANDOFF)/pnrc_top.spef $(HANDOFF)/pnrc_chan.spef \
+  $(HANDOFF)/pnrc_top.sdc $(HANDOFF)/pnrc_chan_lanes.tsv
+
+.PHONY: handoff
+handoff: $(HANDOFF_FILES)
+
+$(HANDOFF)/pnrc_top.gds: $(TOP)/final.gds
+$(HANDOFF)/pnrc_top.lef: $(TOP)/views/pnrc_top.lef
+$(foreach corner,$(TOP_VIEW_CORNERS),$(HANDOFF)/pnrc_top_$(corner).lib): $(HANDOFF)/%: $(TOP)/views/%
+$(HANDOFF)/pnrc_top.v: $(TOP)/final.v
+$(HANDOFF)/pnrc_chan.v: $(CHAN)/final.v
+$(HANDOFF)/pnrc_top.spef: $(TOP)/final.spef
+$(HANDOFF)/pnrc_chan.spef: $(CHAN)/final.spef
+$(HANDOFF)/pnrc_top.sdc: constraints/pnrc_top.sdc
+$(HANDOFF)/pnrc_chan_lanes.tsv: $(CHAN)/lane_table.tsv
+
+$(HANDOFF_FILES):
+	@mkdir -p $(@D)
+	cp $< $@

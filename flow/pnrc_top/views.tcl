@@ -1,0 +1,25 @@
+source flow/pnrc_top/settings.tcl
+set kit_corner [string toupper $::env(CORNER)]
+set timing_corners [list view $kit_corner]
+source flow/libraries.tcl
+source flow/pnrc_top/timing_views.tcl
+set_thread_count $::env(THREADS)
+
+read_db build/$top/final.odb
+read_spef build/$top/final.spef
+
+# the driving cell names the slow library and would be counted into every arc of the model, so the
+# model is written from a copy of the constraints without it
+set views build/$top/views
+set name ${top}_[string tolower $kit_corner]
+set source [open constraints/$top.sdc]
+set lines [split [read $source] \n]
+close $source
+set copy [open $views/$name.sdc w]
+puts $copy [join [lsearch -all -inline -not -regexp $lines {^\s*set_driving_cell}] \n]
+close $copy
+set ::clock_tree_built 1
+read_sdc $views/$name.sdc
+
+report_clock_latency
+write_timing_model -library_name $name -cell_name $top $views/$name.lib
