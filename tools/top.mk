@@ -13,7 +13,7 @@ define top_stage
 	SDC_FILE=$(TOP_SDC) THREADS=$(1) $(PNR) -exit $(2) > $(3) 2>&1 || (tail -30 $(3); exit 1)
 endef
 
-.PHONY: top-views top-synth top-floorplan top-global top-placed top-clock top-routed top-final top-flat
+.PHONY: top-views top-synth top-floorplan top-global top-placed top-clock top-routed top-final top-flat top-handoff-views
 
 # partition views from the routed partition
 top-views: chan-views
@@ -102,3 +102,17 @@ $(TOP)/flat/%.log: $(TOP)/final.v $(TOP)/final.spef $(CHAN)/final.v $(CHAN)/fina
 	SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) THREADS=4 \
 	  $(PNR) -exit flow/pnrc_top/flat_timing.tcl > $@.new 2>&1; status=$$?; grep "^flat:" $@.new; \
 	  mv $@.new $(@D)/$*.last; if [ $$status -eq 0 ]; then cp $(@D)/$*.last $@; else rm -f $@; exit 1; fi
+
+# hand-off views of the top: the abstract, and a timing model of each corner in a session of its own
+TOP_VIEW_CORNERS = ss tt ff
+
+top-handoff-views: $(TOP)/views/pnrc_top.lef $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP)/views/pnrc_top_$(corner).lib)
+
+$(TOP)/views/pnrc_top.lef: $(TOP)/final.odb flow/pnrc_top/settings.tcl flow/pnrc_top/abstract.tcl
+	@mkdir -p $(@D)
+	THREADS=4 $(PNR) -exit flow/pnrc_top/abstract.tcl > $(@D)/abstract.log 2>&1 || (tail -30 $(@D)/abstract.log; exit 1)
+
+$(TOP)/views/pnrc_top_%.lib: $(TOP)/final.odb $(TOP)/final.spef $(TOP_FLOW) flow/pnrc_top/views.tcl
+	@mkdir -p $(@D)
+	CORNER=$* TEST_PINS_FREE=1 THREADS=4 $(PNR) -exit flow/pnrc_top/views.tcl > $(@D)/model_$*.log 2>&1 \
+	  || (tail -30 $(@D)/model_$*.log; exit 1)
