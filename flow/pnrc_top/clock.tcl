@@ -300,9 +300,12 @@ source flow/pnrc_top/scan_repeaters.tcl
 
 # repair at the slow and fast corners
 # Setup is repaired with the test pins held, as sign-off's functional mode holds them. They are
-# freed for hold repair, so that the shift paths are padded in the same pass.
+# freed for design repair, which else leaves the slew of the scan enable tree alone, and for hold
+# repair, so that the shift paths are padded in the same pass.
 set_dont_use $repair_dont_use
-repair_design
+unset_case_analysis [get_ports {scan_en test_mode}]
+repair_design -slew_margin $slew_margin
+source flow/pnrc_top/read_constraints.tcl
 repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports {scan_en test_mode}]
 unset_dont_use $repair_dont_use

@@ -385,14 +385,21 @@ source flow/pnrc_top/power_grid.tcl
 # routing over the partitions
 # The partitions own M1 to M5, and their abstracts show only what they have drawn so far, so the top
 # blocks those layers over them itself and routes across them on M6 and M7. The blockage stops short
-# of their edges, where their pins are, and leaves out their supply pins, where the mesh lands.
+# of an edge only on the layer of that edge's pins, so that the top reaches each pin on its own
+# layer and puts no via inside the partition, and it leaves out their supply pins, where the mesh
+# lands.
 set tech [ord::get_db_tech]
-set inset [expr {round($partition_edge * $dbu)}]
 set clearance [expr {round($supply_clearance * $dbu)}]
 foreach partition $partitions {
   set box [$partition getBBox]
   set origin_x [lindex [$partition getLocation] 0]
   foreach layer $partition_layers {
+    set edges [expr {[dict exists $partition_pin_edges $layer] ? [dict get $partition_pin_edges $layer] : {}}]
+    set inset {}
+    foreach side {west south east north} {
+      lappend inset [expr {$side in $edges ? round($partition_edge * $dbu) : 0}]
+    }
+    lassign $inset west_inset south_inset east_inset north_inset
     set supplies {}
     foreach mterm [[$partition getMaster] getMTerms] {
       if {[$mterm getSigType] ni {POWER GROUND}} {
@@ -406,9 +413,9 @@ foreach partition $partitions {
         }
       }
     }
-    foreach piece [gaps $supplies [expr {[$box xMin] + $inset}] [expr {[$box xMax] - $inset}]] {
+    foreach piece [gaps $supplies [expr {[$box xMin] + $west_inset}] [expr {[$box xMax] - $east_inset}]] {
       lassign $piece low high
-      odb::dbObstruction_create $block [$tech findLayer $layer] $low [expr {[$box yMin] + $inset}] $high [expr {[$box yMax] - $inset}]
+      odb::dbObstruction_create $block [$tech findLayer $layer] $low [expr {[$box yMin] + $south_inset}] $high [expr {[$box yMax] - $north_inset}]
     }
   }
 }

@@ -55,6 +55,7 @@ set pin_depth 0.5
 set routing_layers M2-M7
 set partition_layers {M1 M2 M3 M4 M5}
 set partition_edge 1.0
+set partition_pin_edges {M4 {east} M5 {south north}}
 set supply_clearance 0.2
 set supply_pin_layer M9
 
@@ -125,6 +126,7 @@ set sram_neighbourhood 40
 set hold_dont_use {*x1p*_ASAP7*}
 set setup_margin 15
 set hold_margin 10
+set slew_margin 10
 
 # routing and fill
 # The trunk and trees keep to the upper layers, as their wire estimate assumes. Fill is of both
