@@ -1,15 +1,18 @@
 """Clear the abstract's obstructions off its signal pins.
 
 The abstract writes every routed shape as an obstruction, the wire that joins each pin too. That
-copy lies on the pin, so the top's router sees its own net meet the partition's obstruction at
-the pin's end and reports end-of-line keep-out markers there. Each pin's rectangle, lengthened
-inwards by the keep-out distance, is cut out of the obstructions on its layer.
+copy lies on the pin, or meets it at its inner corners, so the top's router sees its own net meet
+the partition's obstruction at the pin's end and reports end-of-line keep-out markers there. Each
+pin's rectangle, lengthened inwards by the keep-out distance and widened by the side keep-out, is
+cut out of the obstructions on its layer. The top reaches the pin only along its own track, since
+it blocks the other layers at the partition's edges.
 """
 
 import re
 import sys
 
 KEEP_OUT = 0.1
+SIDE_KEEP_OUT = 0.05
 
 
 def cut(rect, hole):
@@ -55,8 +58,10 @@ def main(source, target):
             width, height = size
             if x0 <= 0 or x1 >= width:
                 x0, x1 = x0 - KEEP_OUT, x1 + KEEP_OUT
+                y0, y1 = y0 - SIDE_KEEP_OUT, y1 + SIDE_KEEP_OUT
             if y0 <= 0 or y1 >= height:
                 y0, y1 = y0 - KEEP_OUT, y1 + KEEP_OUT
+                x0, x1 = x0 - SIDE_KEEP_OUT, x1 + SIDE_KEEP_OUT
             holes.setdefault(layer, []).append((x0, y0, x1, y1))
     if size is None or not holes:
         sys.exit(f"{source}: no SIZE or no signal pins on the edge")

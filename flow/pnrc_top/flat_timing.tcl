@@ -37,7 +37,11 @@ read_sdc constraints/$top.sdc
 # The partition's own bounds on its lane crossings are applied to each copy, with the copy's lane
 # clock. They are the partition's exceptions, and carry its reasons.
 foreach partition $partitions {
-  set lane [get_name [get_ports -of_objects [get_nets -of_objects [get_pins $partition/fclk]]]]
+  set lane_clocks [get_property [get_pins $partition/fclk] clocks]
+  if {[llength $lane_clocks] != 1} {
+    error "flat: $partition/fclk carries [llength $lane_clocks] clocks, not one"
+  }
+  set lane [get_name [lindex $lane_clocks 0]]
   set pointer_sync [get_cells "$partition/u_buffer.u_write_pointer_sync.stage1* $partition/u_buffer.u_overflow_sync.stage1*"]
   # Gray-coded write pointer and the overflow level into two-stage synchronizers
   set_max_delay 888.9 -ignore_clock_latency -from [get_clocks $lane] -to $pointer_sync
