@@ -132,4 +132,6 @@ set slew_margin 10
 # The trunk and trees keep to the upper layers, as their wire estimate assumes. Fill is of both
 # threshold voltages, whose implants a filler must continue.
 set clock_layers M4-M7
+set scan_ndr_width {M6:M7 *2}
+set scan_ndr_spacing {M6:M7 *2}
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
