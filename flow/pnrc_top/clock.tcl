@@ -31,6 +31,33 @@ proc pin_x {iterm} {
   expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}
 }
 
+# clock gates beside their registers
+# A gate stands where placement left it, between its enable logic and its registers. One histogram
+# gate stood 150 um from all of its 128 registers, so its tree was the slowest branch and set the
+# target to which every other branch was lengthened. Each gate moves to the median of its
+# registers before the trees are built.
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set xs {}
+  set ys {}
+  foreach iterm [[[$inst findITerm GCLK] getNet] getITerms] {
+    if {[$iterm getInst] ne $inst} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+  if {![llength $xs]} {
+    continue
+  }
+  set middle [expr {[llength $xs] / 2}]
+  $inst setLocation [lindex [lsort -integer $xs] $middle] [lindex [lsort -integer $ys] $middle]
+  $inst setPlacementStatus PLACED
+}
+detailed_placement
+
 # SRAM clock pins off the tree
 # The tree builder puts the SRAMs on a tree of their own, clocked well before the registers, so
 # their clock pins are taken off here and joined to the register tree once it is built.
@@ -249,6 +276,10 @@ foreach iterm $sram_pins {
   set location [list [expr {$x - $sram_feed_offset}] $y]
   set feed [clock_buffer $name {*}$location [lindex $taps $part]]
   $iterm connect $feed
+  # The delay buffers go where the feed was legalized. At the pin they would be legalized one by
+  # one into whatever rows are free, which for the template store put two of them 78 um away.
+  detailed_placement
+  set location [location_of [$block findInst $name]]
   estimate_parasitics -placement
   set near {}
   foreach pin [get_pins -hierarchical */CLK] {

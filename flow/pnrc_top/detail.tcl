@@ -163,6 +163,18 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
   if {!$output} {
     set order [lsort -real -increasing $centres]
   }
+  # On an input, a repeater's own delay outweighs the wire's between neighbouring strips, so after
+  # the first strip only those at least a spacing apart take one. Outputs keep one in every strip:
+  # spaced, they took six slew buffers and lost 50 ps at SS against 20 ps gained on the inputs.
+  if {!$output} {
+    set spaced {}
+    foreach x $order {
+      if {![llength $spaced] || abs($x - [lindex $spaced end]) >= $scan_repeater_spacing} {
+        lappend spaced $x
+      }
+    }
+    set order $spaced
+  }
   set held {}
   set chain {}
   foreach x $order {

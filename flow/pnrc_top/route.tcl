@@ -11,26 +11,6 @@ source flow/pnrc_top/read_constraints.tcl
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 
-# scan routes across the strip
-# The far partitions' chains cross up to 365 um of the strip between the west pins and their own,
-# and missed setup by 20 ps at SS on minimum wires. Their repeater nets get double width and
-# spacing on the layers over the partitions, which halves the wires' resistance there.
-create_ndr -name scan_wide -width $scan_ndr_width -spacing $scan_ndr_spacing
-set wide 0
-foreach net [$block getNets] {
-  set repeated 0
-  foreach iterm [$net getITerms] {
-    if {[string match scan_repeater* [[$iterm getInst] getName]]} {
-      set repeated 1
-    }
-  }
-  if {$repeated} {
-    assign_ndr -ndr scan_wide -net [$net getName]
-    incr wide
-  }
-}
-puts "route: $wide scan repeater nets on double-width wires"
-
 # global route
 set_routing_layers -signal $routing_layers -clock $clock_layers
 global_route -verbose -congestion_report_file build/$top/congestion.rpt

@@ -98,6 +98,7 @@ set scan_enable scan_en
 # left for hold repair after the clock tree.
 set place_density 0.6
 set scan_repeater_cell BUFx12f_ASAP7_75t_L
+set scan_repeater_spacing 120
 # Each lane pin gets the same port buffer, and each data and frame pin the same delay chain behind
 # it, so that data keeps its place against fclk at every corner. The chain covers the partition's
 # hold at its lane pins in scan mode, where the data may change with the clock edge. Of the chains
@@ -117,21 +118,24 @@ set clock_wire_layer M5
 set trunk_depth 2.0
 set partition_feed_height 1.0
 set tree_skew 20
-# A partition's registers lie behind its clock pin by 95 to 126 ps in its slow model.
 set handshake_pins {u_handshake.*/CLK}
 set branch_step 15
-set partition_latency 110
+# A partition's registers lie behind its clock pin by 95 to 126 ps in its slow model. Its pin is
+# balanced as if they lay 95 ps behind, so the partitions are clocked about 15 ps after the top's
+# registers: the scan input of the farthest partition crosses 365 um of the strip in half a cycle
+# and missed setup by 2.3 ps with the partitions balanced at 110 ps, while its scan output kept
+# 36.8 ps.
+set partition_latency 95
 set sram_feed_offset 1.5
 set sram_neighbourhood 40
 set hold_dont_use {*x1p*_ASAP7*}
 set setup_margin 15
 set hold_margin 10
-set slew_margin 10
+# The placement estimate put a scan enable net 12% under the slew that sign-off extracted.
+set slew_margin 25
 
 # routing and fill
 # The trunk and trees keep to the upper layers, as their wire estimate assumes. Fill is of both
 # threshold voltages, whose implants a filler must continue.
 set clock_layers M4-M7
-set scan_ndr_width {M6:M7 *2}
-set scan_ndr_spacing {M6:M7 *2}
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
