@@ -67,17 +67,23 @@ foreach chain $chains {
 
   # the register nearest each scan port moves to that end of the chain, so that the ports' paths
   # stay short. the input end takes one of the falling-edge registers where there are any. the
-  # output end takes a register that reset clears (a synchronous-reset flop in synthesis's names),
-  # so that the scan output is known after reset, and never the first stage of a synchronizer
+  # output end takes a register that reset clears, so that the scan output is known after reset:
+  # a synchronous-reset flop in synthesis's names, or else the second stage of a reset
+  # synchronizer, and never a first stage
   set first_group [expr {[llength $falling] ? [llength $falling] : [llength $order]}]
   set head [nearest [lrange $order 0 [expr {$first_group - 1}]] $scan_in_at]
   set order [concat [list [lindex $order $head]] [lreplace $order $head $head]]
   set tail_from [expr {[llength $order] - [llength $rising]}]
-  set candidates [lmap entry [lrange $order $tail_from end] {
-    set name [[lindex $entry 2] getName]
-    expr {[string match *.stage1* $name] || ![string match {*$_SDFF*} $name] ? [list 0 0 NULL] : $entry}
-  }]
-  set usable [lsearch -all -inline -not -index 2 $candidates NULL]
+  foreach pattern [list {*$_SDFF*} {*_sync.stage2*}] {
+    set candidates [lmap entry [lrange $order $tail_from end] {
+      set name [[lindex $entry 2] getName]
+      expr {[string match *.stage1* $name] || ![string match $pattern $name] ? [list 0 0 NULL] : $entry}
+    }]
+    set usable [lsearch -all -inline -not -index 2 $candidates NULL]
+    if {[llength $usable]} {
+      break
+    }
+  }
   if {![llength $usable]} {
     error "scan: no register on $clock that reset clears can end the chain to $scan_out_port"
   }
