@@ -337,6 +337,32 @@ set_dont_use $repair_dont_use
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $slew_margin
 source flow/pnrc_top/read_constraints.tcl
+
+# scan enable tree
+# Placement repair left small buffers on the scan enable tree, some in the lane rows under the
+# partitions, driving up to 140 um of wire. Their slew met the limit on the placement estimate but
+# not once routed, so each buffer of that tree is made at least as strong as the tree's own cell.
+set enable_drivers {}
+foreach inst [$block getInsts] {
+  if {[$inst isDoNotTouch] || ![regexp {^BUFx([0-9]+)} [[$inst getMaster] getName] -> drive] || $drive >= $scan_enable_drive} {
+    continue
+  }
+  set output [[$inst findITerm Y] getNet]
+  if {$output eq "NULL"} {
+    continue
+  }
+  foreach iterm [$output getITerms] {
+    if {[[$iterm getMTerm] getName] eq "SE"} {
+      lappend enable_drivers $inst
+      break
+    }
+  }
+}
+foreach inst $enable_drivers {
+  replace_cell [$inst getName] $scan_enable_buffer
+}
+puts "clock: [llength $enable_drivers] scan enable buffers made $scan_enable_buffer"
+detailed_placement
 repair_timing -setup -setup_margin $setup_margin
 unset_case_analysis [get_ports {scan_en test_mode}]
 unset_dont_use $repair_dont_use

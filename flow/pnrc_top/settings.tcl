@@ -121,11 +121,11 @@ set tree_skew 20
 set handshake_pins {u_handshake.*/CLK}
 set branch_step 15
 # A partition's registers lie behind its clock pin by 95 to 126 ps in its slow model. Its pin is
-# balanced as if they lay 95 ps behind, so the partitions are clocked about 15 ps after the top's
+# balanced as if they lay 90 ps behind, so the partitions are clocked about 20 ps after the top's
 # registers: the scan input of the farthest partition crosses 365 um of the strip in half a cycle
 # and missed setup by 2.3 ps with the partitions balanced at 110 ps, while its scan output kept
-# 36.8 ps.
-set partition_latency 95
+# 36.8 ps. At 95 ps, flat timing still missed the scan input by 2.1 ps.
+set partition_latency 90
 set sram_feed_offset 1.5
 set sram_neighbourhood 40
 set hold_dont_use {*x1p*_ASAP7*}
@@ -133,6 +133,8 @@ set setup_margin 15
 set hold_margin 10
 # The placement estimate put a scan enable net 12% under the slew that sign-off extracted.
 set slew_margin 25
+set scan_enable_buffer BUFx6f_ASAP7_75t_L
+set scan_enable_drive 6
 
 # routing and fill
 # The trunk and trees keep to the upper layers, as their wire estimate assumes. Fill is of both
