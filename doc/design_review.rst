@@ -145,10 +145,10 @@ it passes, as run at commit f365a6c.
      - Two capture rows, rising over falling, in each pin's slot. fclk
        insertion is planned at about 250 ps at SS, with the data paths
        matched to it.
-     - lane table of the routed partition (make chan-lanes,
-       runs/pnrc_chan_routing.rst): spread 6.4 ps at SS and 1.9 ps at
-       FF, positive setup and hold; fclk insertion 86 ps at SS, well
-       under 350 ps
+     - lane table of the routed partition (make chan-lanes, at commit
+       872f9ae): spread 11.0 ps at SS and 2.4 ps at FF, setup at least
+       232.0 ps and hold at least 245.2 ps; fclk insertion 76.9 to 95.9 ps
+       at SS, well under 350 ps
    * - 12
      - The SRAMs bring their supplies as M4 stripes under an M1 to M4
        obstruction and no planned strap crosses them, so all nine macros
@@ -157,9 +157,9 @@ it passes, as run at commit f365a6c.
      - Each SRAM gets M5 straps across its stripes, joined through M6 and
        M7 to the M8 and M9 mesh. The bump positions are denser over the
        SRAM columns.
-     - top power grid and static drop estimate (runs/pnrc_top_placement.rst,
-       1.52% on VDD from 50 um bumps without the partitions' current);
-       sign-off's ir check of the top is still open
+     - sign-off's ir check of the top (runs/pnrc_top_signoff.rst): 1.29%
+       on VDD and 1.26% on VSS with the partitions' own power, against 2%,
+       after the M8 and M9 mesh was made four times denser
    * - 13
      - At TAPS = 8 the taps use 48 bits of template row 0, which leaves 16
        bits for a threshold that needs 17. Fit sums reach 19 bits, and the

@@ -1,14 +1,13 @@
 Emmerich-PNRC integration notes
 ===============================
 
-Emmerich-PNRC is delivered as a hard block in the ASAP7 kit, 430.0 um wide and
-108.0 um high, to be placed 16 times on the controller chip. Each copy sits
-between the ADC receive strip to the south and the switch driver to the
+Emmerich-PNRC is delivered as a hard block in the ASAP7 kit, 393.12 um wide
+and 98.28 um high, to be placed 16 times on the controller chip. Each copy
+sits between the ADC receive strip to the south and the switch driver to the
 north, which abuts it. The block uses M1 to M7 for signals, and M8 and M9
 carry its power mesh. The derivation of the outline is given in the
 Emmerich-PNRC specification, section Floorplan. Positions below are in um
-from the lower left corner of the die and are planned until the first
-routed database exists.
+from the lower left corner of the die, as the routed database places them.
 
 Pins
 ----
@@ -43,39 +42,46 @@ Pins
      - 0
      -
 
-Each lane has 34 pins at a 1.8 um pitch. From west to east they are
-adc_data[0] to adc_data[15], fclk, adc_frame and adc_data[16] to
-adc_data[31]. The clock pin thus lies in the middle of its lane and feeds a
-symmetric local tree.
+Each lane has 34 pins on M5 at a pitch of 1.488 and 1.536 um in turn. From
+west to east they are adc_data[0] to adc_data[15], fclk, adc_data[16] to
+adc_data[31] and adc_frame. The clock pin thus lies near the middle of its
+lane and feeds a symmetric local tree. Inside the block, every lane pin
+passes the same port buffer, and every data and frame pin the same chain of
+six buffers behind it, before it reaches its partition.
 
-.. list-table:: Lane pin positions (planned)
+.. list-table:: Lane pin positions (pin centres)
    :header-rows: 1
 
    * - Lane
      - Partition
      - adc_data[0] at x
      - fclk at x
-     - adc_data[31] at x
+     - adc_frame at x
    * - 0
      - u_chan0
-     - 27.78
-     - 56.58
-     - 87.18
+     - 28.188
+     - 52.380
+     - 78.108
    * - 1
      - u_chan1
-     - 119.30
-     - 148.10
-     - 178.70
+     - 109.836
+     - 134.028
+     - 159.756
    * - 2
      - u_chan2
-     - 248.58
-     - 277.38
-     - 307.98
+     - 230.796
+     - 254.988
+     - 280.716
    * - 3
      - u_chan3
-     - 340.10
-     - 368.90
-     - 399.50
+     - 312.444
+     - 336.636
+     - 362.364
+
+The north pins lie between x = 211.932 and 226.908, over the boundary SRAM
+column, with core_clk at x = 219.42. The AXI pins, ctl_clk and ctl_rst_n lie
+on the west edge between y = 21.372 and 96.876, and the test pins between
+y = 7.644 and 20.748.
 
 Because the ADC trims the clock of each lane as a whole, the routing from the
 ADC receive strip to these pins must keep the bits of one lane matched to its
@@ -106,17 +112,19 @@ Lane format (1.5 core cycles). A larger skew is not supported.
 Power feed
 ----------
 
-The block is fed through an M8 and M9 mesh over the whole die, which is
-joined down to the top's M5 to M7 straps and to the partitions' M5 supply
-pins. The grid is planned for supply bumps on a 50 um pitch on each rail,
-with the VDD and VSS positions offset by 25 um. That gives 16 to 18 positions
-for each rail over the block, depending on where the chip's bump grid falls. Each of the five SRAM columns (the four
-histogram columns and the centre column) is planned to get one more
-position on each rail, because the SRAMs are the densest loads. The static
-IR analysis uses these positions as its sources, so a chip bump plan that
-differs from them needs a new analysis. The SRAMs account for 39 mW in that
-analysis. The power of the standard cells will come from the activity of the
-sustained workload run.
+The block is fed through an M8 and M9 mesh over the whole die, 1.6 um straps
+of each rail every 5.4 um on both layers, which is joined down to the top's
+M5 to M7 straps and to the partitions' M5 supply pins. The grid is planned
+for supply bumps of 16 um on a 50 um pitch on each rail, in two rows 50 um
+apart about the middle of the strip, with the VDD and VSS positions offset by
+25 um. That gives 16 positions for VDD and 14 for VSS over the block. Each of
+the five SRAM columns (the four histogram columns and the centre column)
+gets one more position on each rail, VDD south and VSS north of the middle,
+because the SRAMs are the densest loads. The static IR analysis feeds each
+bump on its net's M9 straps under the pad, so a chip bump plan that differs
+from these positions needs a new analysis. The SRAMs are analysed at the
+Liberty power of the workload plus 3 mW for each 128x64 or 256x64 SRAM and 6
+mW for each 256x128 SRAM, and each partition at its own run's workload power.
 
 Clocks
 ------
@@ -220,41 +228,37 @@ phase and with it the channel delays can change.
 Hand-off views
 --------------
 
+``make handoff`` gathers the views in build/handoff from the routed
+databases.
+
 .. list-table:: Hand-off views
    :header-rows: 1
 
    * - View
-     - Level
+     - File
      - Corners or modes
-   * - GDS
-     - top, with the partitions and SRAMs merged
+   * - GDS, with the partitions merged (the SRAMs are abstract cells)
+     - pnrc_top.gds
      - one
    * - LEF abstract
-     - pnrc_chan
+     - pnrc_top.lef
      - one
    * - Liberty timing model
-     - pnrc_chan
-     - SS (0.63 V, 100 C) and FF
+     - pnrc_top_ss.lib, pnrc_top_tt.lib, pnrc_top_ff.lib
+     - SS, TT and FF, each written in a session of its own
    * - SDC
-     - top and pnrc_chan
-     - func and scan
-   * - Verilog netlist
-     - top and pnrc_chan, after routing
+     - pnrc_top.sdc
+     - func and scan, chosen by the variable SIGNOFF_MODE
+   * - Verilog netlist, after routing
+     - pnrc_top.v and pnrc_chan.v
      - one
    * - SPEF
-     - top and pnrc_chan
-     - one for each extraction corner
+     - pnrc_top.spef and pnrc_chan.spef
+     - one, from the layout tool's extraction rules
    * - per-lane table
-     - each of the four lanes, 33 capture paths
+     - pnrc_chan_lanes.tsv
      - bit spread and setup and hold slack at SS and FF
 
-The views are built from the routed databases by the repository's build.
-
-Not yet available
------------------
-
-No view or table exists yet. The GDS, the LEF, the Liberty models, the
-netlists, the SPEF and the per-lane table will come from later runs of the
-flow, and the SDC from the constraints of each mode once they are written.
-The pin positions, bump positions and power figures above are planned or
-estimated until those runs have been made.
+The timing models time the top through the partitions' own models, so they
+leave out paths inside a partition. The SDC reads the sign-off command's
+helper for the mean clock arrival, which its port delays are counted from.

@@ -319,169 +319,153 @@ about 100 um high.
 Sizes
 ~~~~~
 
-A partition is sized at 58% utilization of its expected placed area, which
-adds scan registers and clock tree and repair to the synthesized cells. The
-top's own cells and the nine SRAMs are sized at 52% of the core area outside
-the partitions. A cell is taken as 0.12 um2. Rows are 0.27 um high and sites
-0.054 um wide. The outline is resized from the measured placed area of the
-first full pass before it is frozen.
+The plan sized a partition for 26,000 synthesized cells and the top for
+12,000. The RTL needs fewer: 12,676 cells in a partition and 7,417 in the
+top at TAPS = 8, with no logic added to reach a size. The outline is
+therefore derived from the measured areas of the first full pass, and was
+frozen with the RTL (see RTL freeze below). A partition is sized at 58%
+utilization of its expected placed area, which adds scan registers and the
+growth from the clock tree and repair to the synthesized cells. The top's own
+cells and the nine SRAMs are sized at 52% of the core area outside the
+partitions. Rows are 0.27 um high and sites 0.054 um wide.
 
-.. list-table:: Partition size
+.. list-table:: Partition size (measured)
    :header-rows: 1
 
    * - Quantity
      - Derivation
      - Value
    * - synthesized cells
-     - 26,000 x 0.12 um2
-     - 3,120 um2
-   * - with scan registers
-     - x 1.06 to 1.10
-     - 3,307 to 3,432 um2
-   * - with clock tree and repair
-     - x 1.15
-     - 3,803 to 3,947 um2
-   * - area at 58%
-     - / 0.58
-     - 6,557 to 6,805 um2
+     - 12,676 cells
+     - 1,944.4 um2
+   * - scan registers
+     - 2,720 flops swapped for their scan twins
+     - + 198.3 um2
+   * - clock tree and repair
+     - x 1.045, measured from the first routed partition
+     - 2,239.1 um2 expected
+   * - core at 58%
+     - 51.408 um (952 sites) x 75.33 um (279 rows)
+     - 3,872.6 um2
    * - outline
-     - 64.8 um (1,200 sites) x 102.6 um (380 rows)
-     - 6,648 um2
-   * - utilization at 8% scan
-     - 3,875 / 6,648
-     - 58%
+     - core with a 1.08 um margin on each side
+     - 53.568 x 77.490 um
+   * - routed cell area
+     - signed-off partition (commit 872f9ae)
+     - 2,227.5 um2, 58.1% of the core
 
-.. list-table:: Top and die size
+.. list-table:: Top and die size (measured)
    :header-rows: 1
 
    * - Quantity
      - Derivation
      - Value
-   * - top cells, placed
-     - 12,000 x 0.12 um2 x 1.08 x 1.15
-     - 1,788 um2
-   * - boundary SRAMs
-     - 4 x 16.72 x 21.6 um
-     - 1,445 um2
-   * - histogram SRAMs
-     - 4 x 16.72 x 84.0 um
-     - 5,618 um2
-   * - template store
-     - 16.72 x 42.0 um
-     - 702 um2
-   * - top total
-     - sum of the four rows above
-     - 9,553 um2
+   * - top cells and scan twins
+     - synthesized netlist
+     - 1,174.2 um2
+   * - top cells placed
+     - x 2.65, the growth of the first routed top (clock trunk, repeaters,
+       repair and taps)
+     - 3,111.6 um2
+   * - SRAMs
+     - 4 x 16.72 x 84.0 + 4 x 16.72 x 21.6 + 16.72 x 42.0 um
+     - 7,764.8 um2
    * - area outside the partitions at 52%
-     - 9,553 / 0.52
-     - 18,372 um2
+     - (3,111.6 + 7,764.8) / 0.52
+     - 20,916 um2
    * - core area needed
-     - 4 x 6,648 + 18,372
-     - 44,966 um2
+     - 4 x 53.568 x 77.49 + 20,916
+     - 37,520 um2
    * - die height H at 4:1, core margin 1.08 um
-     - (4H - 2.16)(H - 2.16) = 44,966 gives H = 107.4 um
-     - 108.0 um
+     - (4H - 2.16)(H - 2.16) = 37,520, rounded up to whole rows (356)
+     - 98.28 um
    * - die width
-     - 4 x 107.4 um, rounded
-     - 430.0 um
+     - 4 x 98.28 um
+     - 393.12 um
    * - core
-     - 427.84 x 105.84 um (392 rows)
-     - 45,283 um2
-   * - top utilization
-     - 9,553 / (45,283 - 4 x 6,648)
-     - 51%
+     - 390.96 x 96.12 um
+     - 37,579 um2
+   * - routed top, outside the partitions
+     - cells, taps and SRAMs in 20,975 um2 (commit cb3e115)
+     - 49.2%
+
+RTL freeze
+~~~~~~~~~~
+
+The RTL is frozen at the commit that the README names, with the outline
+above. The first full pass reached routing and sign-off at both levels with
+it. Later RTL changes need a reason from a report, a review or a failing
+test, and are listed with that reason in the commit that makes them.
 
 Arrangement
 ~~~~~~~~~~~
 
-Each partition stands flush with the south edge of the core. Its 102.6 um
-leave 12 rows (3.24 um) along the north edge of the core, where the top
-places the core_clk trunk buffers and the repeaters of the result buses.
+Each partition stands 10 rows (2.7 um) above the south edge of the core.
+Those rows hold the lane's port stage: under each lane pin one port buffer,
+and for every data and frame pin six LVT buffers behind it, the same cells
+for every bit. The chain delays the data against fclk by about 55 ps at FF,
+which covers the partition's hold at its lane pins in scan mode, where the
+data may change with the clock edge, and costs about 126 ps of the setup
+margin at SS. Above the partitions, 15.9 um of rows hold the core_clk trunk,
+the partitions' clock feeds and the repeaters of the result buses.
 
 Right of each partition stands its histogram SRAM, upright (R0), with its
 pins facing west into a strip of rows that holds the histogram engine and the
 hold buffers for the SRAM's 50 ps hold requirement. The four boundary SRAMs
 are stacked in one column at the centre of the strip, between the second and
-third channel slots. The classifiers, the time-bin tracker and the decision
+third partitions. The classifiers, the time-bin tracker and the decision
 stand beside them, below the core_clk, pump_marker and herald pins. The
 template store, the register file and the AXI slave are placed at the west
-end, next to the AXI pins.
+end, next to the AXI pins. The SRAMs stand on the south edge of the core.
 
-.. list-table:: Columns from west to east (core coordinates)
+.. list-table:: Blocks from west to east (die coordinates of the lower left corner, um)
    :header-rows: 1
 
-   * - Column
-     - Contents
-     - Width (um)
-   * - west
-     - AXI slave, register file, template loader, u_tpl with its halo
-     - 24.00
-   * - channel slot 0
-     - u_chan0
-     - 64.80
-   * - histogram column 0
-     - engine rows 6.00, halo 2.00, u_hist0 16.72, halo 2.00
-     - 26.72
-   * - channel slot 1
-     - u_chan1
-     - 64.80
-   * - histogram column 1
-     - as column 0, with u_hist1
-     - 26.72
-   * - centre
-     - halo 2.00, u_bnd0 to u_bnd3 16.72, halo 2.00, classifier and
-       decision rows 17.04
-     - 37.76
-   * - channel slot 2
-     - u_chan2
-     - 64.80
-   * - histogram column 2
-     - as column 0, with u_hist2
-     - 26.72
-   * - channel slot 3
-     - u_chan3
-     - 64.80
-   * - histogram column 3
-     - as column 0, with u_hist3
-     - 26.72
-   * - total
-     -
-     - 427.84
+   * - Block
+     - x
+     - y
+   * - u_tpl
+     - 8.640
+     - 1.104
+   * - u_chan0
+     - 26.352
+     - 3.792
+   * - u_hist0
+     - 90.288
+     - 1.104
+   * - u_chan1
+     - 108.000
+     - 3.792
+   * - u_hist1
+     - 171.936
+     - 1.104
+   * - u_bnd0 to u_bnd3
+     - 211.248
+     - 1.104, 23.184, 45.264, 67.344
+   * - u_chan2
+     - 228.960
+     - 3.792
+   * - u_hist2
+     - 292.896
+     - 1.104
+   * - u_chan3
+     - 310.608
+     - 3.792
+   * - u_hist3
+     - 374.112
+     - 1.104
 
-.. list-table:: Heights in the core
-   :header-rows: 1
-
-   * - Object
-     - Derivation
-     - Height (um)
-   * - partition
-     - 380 rows
-     - 102.60
-   * - rows above the partitions
-     - 105.84 - 102.60
-     - 3.24
-   * - histogram SRAM with halos
-     - 84.0 + 2 x 2.0, leaving 17.84 of rows in its column
-     - 88.00
-   * - boundary stack with halos
-     - 4 x 21.6 + 3 x 2.0 spacing + 2 x 2.0, leaving 9.44 under the pins
-     - 96.40
-   * - template store with halos
-     - 42.0 + 2 x 2.0
-     - 46.00
-
-Each macro has a 2.0 um halo. The widest gap without rows is therefore 2 um,
-inside the specification's 10 um limit for plain channels. The top routes
-over the partitions on M6 and M7.
+Each SRAM has a halo of 1.0 um at its sides and 2.0 um to the north. The
+widest gap without rows is about 2.5 um, inside the specification's 10 um
+limit for plain channels. The top routes over the partitions on M6 and M7.
 
 Inside a partition, the two capture rows and the elastic buffer lie along the
-south edge, below the lane's pins. The lane's 34 pins sit at a 1.8 um pitch,
-and each data or frame pin has its own 1.8 um slot that holds its rising
-capture register (1.35 um wide) over its falling one. One row of 66
-registers would need 89 um, more than the partition is wide. A placement
-keep-out of 2.16 um (8 rows) separates the capture rows from the filter and
-fit array that fills the middle. The output and configuration registers lie
-along the north and east edges, next to the partition's pins.
+south edge, below the lane's pins. Each data or frame pin has its own slot
+that holds its rising capture register over its falling one, since one row of
+66 registers would be wider than the partition. A placement keep-out of
+2.16 um (8 rows) separates the capture rows from the filter and fit array
+that fills the middle. The output and configuration registers lie along the
+north and east edges, next to the partition's pins.
 
 Clock trees
 -----------
@@ -546,8 +530,8 @@ Power and threshold voltage
      - straps over the top's rows and the SRAMs
    * - top
      - M8 and M9
-     - mesh over the whole die, fed from the bump positions and joined down
-       to the partitions' pins
+     - mesh over the whole die, 1.6 um straps of each rail every 5.4 um, fed
+       from the bump positions and joined down to the partitions' pins
 
 The SRAMs bring their supplies as M4 stripes under an M1 to M4 obstruction.
 Each SRAM therefore gets M5 straps of the top's grid across its stripes,
@@ -595,7 +579,10 @@ Scan and clock gating
 
 Mux-D scan registers are swapped in after the floorplan and stitched by
 location after the first global placement. A chain holds one clock domain
-and never ends on the first stage of a synchronizer. Each partition has one
+and runs band by band from the register nearest its scan input. It ends on
+the register nearest its scan output among those that reset clears, so that
+every scan output is known after reset, and never on the first stage of a
+synchronizer. Each partition has one
 core_clk chain and one fclk chain, and the top has one core_clk chain and one
 ctl_clk chain, ten chains in all (numbered in the Emmerich-PNRC interface,
 section Top-level ports). The kit's scan register has only an inverted

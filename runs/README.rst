@@ -82,3 +82,97 @@ something is in this folder.
      - none at global route
      - 0 router violations in the flow; sign-off 76 markers and 12 M6.W.2
      - 393.1 x 98.3 um die, 51.1% outside the partitions
+   * - pnrc_chan with restitched chains, full sign-off: SIGNOFF PASS
+       (runs/pnrc_top_signoff.rst)
+     - ce94514
+     - GDS, full sign-off
+     - +35.0
+     - 0
+     - +9.1 at FF
+     - none
+     - 0 router violations, drc and lvs pass
+     - 53.6 x 77.5 um die, 58.0%
+   * - pnrc_top second route, full sign-off (runs/pnrc_top_signoff.rst)
+     - 2ea6e2b
+     - merged GDS, full sign-off (FAIL)
+     - +2.7
+     - 0
+     - -4.1 func at FF (scan_in[1])
+     - none
+     - 0 router violations; 1 V4.S.1-2-3
+     - 393.1 x 98.3 um die
+   * - pnrc_top third route, full sign-off
+     - 69ec04e
+     - merged GDS, full sign-off (FAIL)
+     - -20.1 (scan_in[6])
+     - -20.1
+     - +10.2 at FF
+     - none
+     - 8 router markers; drc clean
+     - 393.1 x 98.3 um die
+   * - pnrc_top fourth route, double-width scan wires, full sign-off
+     - a709b20
+     - merged GDS, full sign-off (FAIL)
+     - -25.4 (scan_out[6])
+     - -32.9
+     - +10.8 at FF
+     - none
+     - 0 router markers; drc clean; ctl_clk port skew 90.8 ps over 88.9 ps
+     - 393.1 x 98.3 um die
+   * - pnrc_top fifth route, spaced scan repeaters, slack and clocks only
+     - not committed (a709b20 without the wide wires, spacing for both
+       directions)
+     - routed, sign-off --only slack,clocks
+     - -17.8 (scan_out[6])
+     - -17.8
+     - +10.7 at FF
+     - none
+     - not run
+     - 393.1 x 98.3 um die
+   * - pnrc_top sixth route, spaced input repeaters, full sign-off
+     - not committed (the fifth with spacing for inputs only)
+     - merged GDS, full sign-off (FAIL)
+     - -25.5 (scan_in[6])
+     - -33.0
+     - +6.8 at FF
+     - none
+     - drc clean
+     - 393.1 x 98.3 um die
+   * - pnrc_top seventh route, clock gates at their registers, full sign-off
+     - not committed (the sixth with the gates moved)
+     - merged GDS, full sign-off (FAIL)
+     - -2.3 (scan_in[6])
+     - -2.3
+     - +9.1 at FF
+     - none
+     - drc clean; 16 scan-enable pins over the slew limit
+     - 393.1 x 98.3 um die
+   * - pnrc_top eighth route, partitions clocked 15 ps late, full sign-off
+     - not committed (the seventh with partitions balanced at 95 ps)
+     - merged GDS, full sign-off (every check but pending rows met)
+     - +16.5 (scan_in[6])
+     - 0
+     - +8.5 at FF
+     - none
+     - 0 router markers; drc clean
+     - 393.1 x 98.3 um die
+   * - pnrc_top ninth route, chains ending on reset registers, full sign-off
+       with --record
+     - 6a3303d
+     - merged GDS, full sign-off (FAIL on slew only)
+     - +18.2; flat -2.1
+     - 0; flat -2.1
+     - see record
+     - none
+     - 0 router markers; drc clean; 14 scan-enable pins over the slew limit
+     - 393.1 x 98.3 um die, 49.6% outside the partitions
+   * - pnrc_top tenth route, full sign-off with --record: SIGNOFF PASS
+       (runs/pnrc_top_signoff.rst)
+     - cb3e115
+     - merged GDS, full sign-off, flat timing, scan and reset checks
+     - +35.0; flat +6.6
+     - 0
+     - +9.6 at FF; flat +10.1 at FF
+     - none
+     - 0 router markers; drc and lvs clean
+     - 393.1 x 98.3 um die, 49.2% outside the partitions

@@ -67,3 +67,20 @@ catches 28 of 30 mutants (93.3%) and 19 of 20 in control logic (95%).
 
   PASS  gatesim      16 of 16 items passed, 797 s
   SIGNOFF PASS pnrc_chan: 26 passed; not applicable: frozen, macros, antenna, rebuilt, levels, goals, faults, record
+
+The chains were later restitched (each runs from the register nearest its
+scan input and ends on the nearest register that reset clears, next to its
+scan output), the abstract's obstructions were cut back from the pins, and
+the views were committed under views/ and listed under [[rebuilt]]. The
+partition run at commit 872f9ae gave SIGNOFF PASS with 28 checks (setup
++35.7 ps at SS, hold +9.6 ps at FF, IR drop 0.43%, utilization 58.1%):
+
+::
+
+  PASS  rebuilt      4 of 4 items passed, 1 s
+  PASS  slack        30 of 30 items passed, 94 s
+  PASS  drc          3 of 3 items passed, 423 s
+  PASS  ir           2 of 2 items passed, 517 s
+  PASS  mutants      2 of 2 items passed, 556 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS pnrc_chan: 28 passed; not applicable: frozen, macros, antenna, levels, goals, faults
