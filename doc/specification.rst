@@ -478,30 +478,44 @@ handshake registers. Each fclk tree is local to its partition and runs from
 the south pin to the capture rows and the buffer's write side. The data paths
 from the lane pins are matched to it.
 
-.. list-table:: Clock budgets (planned)
+The trunk halves the strip three times from a root at its middle, so that
+eight taps stand at the middles of its eighths behind the same buffers and
+length of wire. The top's registers hang on the tap of their eighth, each
+clock gate one level up after it has been moved to the median of its
+registers, and each partition on its quarter through a feed of its own. Every
+branch is then lengthened to the latest one. A partition counts as its pin
+plus 90 ps, somewhat less than its registers' 95 to 126 ps behind the pin,
+so that the partitions are clocked about 20 ps after the top's registers. That
+gives the scan input of the farthest partition, which crosses 365 um of the
+strip in half a cycle, its setup margin.
+
+.. list-table:: Clock budgets
    :header-rows: 1
 
    * - Quantity
      - Planned
+     - Measured at SS (commit cb3e115, flat timing)
      - Specification's limit
    * - core_clk insertion inside a partition
      - about 250 ps
-     - (part of the 595 ps below)
-   * - core_clk trunk in the top
-     - about 300 ps
+     - 95 to 126 ps in the partition's own model
      - (part of the 595 ps below)
    * - core_clk insertion, pin to any register or SRAM
      - about 550 ps
+     - 339.5 to 418.2 ps
      - 595 ps at each corner
    * - core_clk skew across the top and all partitions
      - balanced at the partition pins and top clusters
+     - 78.7 ps (59.7 ps at TT, 49.4 ps at FF)
      - 100 ps at each corner
-   * - fclk insertion at SS
+   * - fclk insertion
      - about 250 ps
+     - 76.9 to 95.9 ps over the capture registers (commit 872f9ae)
      - 350 ps per lane
    * - lane capture spread (data pin-to-register delay less fclk
        insertion, within one lane)
      - matched data paths, one slot per pin
+     - 11.0 ps (2.4 ps at FF)
      - 60 ps at each corner
 
 The lane data is valid for 300 ps on either side of each fclk edge. With the
@@ -665,9 +679,11 @@ specification that the sign-off command does not measure. A floorplan check in
 CI holds the placed design to the utilization, keep-outs, pin sides, macro
 orientation, scan chains and routing layers given here.
 
-CI runs the lock, design and bench checks of the sign-off command, the flow
-of the partition through global placement, equivalence of that netlist with
-the RTL, the early sign-off of each level and the floorplan check.
+CI runs the lock, design, bench, coverage and mutant checks of the sign-off
+command at both levels, the partition's flow to its routed database and
+views (which the top's early check reads), equivalence of the placed
+partition with the RTL, the early sign-off of each level and the floorplan
+check.
 
 Figures in this document that no run has measured are marked planned or
 estimated. Measured figures are recorded with the runs.
