@@ -260,5 +260,5 @@ databases.
      - bit spread and setup and hold slack at SS and FF
 
 The timing models time the top through the partitions' own models, so they
-leave out paths inside a partition. The SDC reads the sign-off command's
-helper for the mean clock arrival, which its port delays are counted from.
+leave out paths inside a partition. The SDC sources the sign-off command's
+procedures for the mean clock arrival, from which its port delays count.
