@@ -29,3 +29,8 @@ name = "*"
 modes = ["scan"]
 period_ns = 5.0
 uncertainty_ns = [0.008, 0.027]
+
+# outline at RTL freeze: core at 58% utilization with a 1.08 um margin, 53.568 x 77.490 um
+[[goal]]
+figure = "die_area_um2"
+max = 4151

@@ -91,3 +91,8 @@ max = 22
 [[goal]]
 figure = "bench_classified_per_kcycle"
 min = 125
+
+# outline at RTL freeze: 4:1 strip, the area outside the partitions at 52% utilization, 393.12 x 98.28 um
+[[goal]]
+figure = "die_area_um2"
+max = 38636
