@@ -65,6 +65,19 @@ top-early: $(TOP)/placed.def
 # the routed partition and its hand-off: GDS, abstract, timing models and the lane table
 chan: chan-final chan-gds chan-views chan-lanes chan-check-final
 
+# extraction of the routed layouts by the open tools, with the platform's via resistances, as
+# sign-off extracts them. The router's own extraction gave 17% more wire capacitance on the same
+# partition layout.
+$(CHAN)/routed.spef $(CHAN)/final.spef: $(CHAN)/%.spef: $(CHAN)/%.def flow/libraries.tcl flow/extract.tcl
+	LAYOUT=$< SPEF=$@ $(OPENROAD) flow/extract.tcl > $(CHAN)/extract_$*.log 2>&1 || (tail -20 $(CHAN)/extract_$*.log; exit 1)
+	grep "^extract:" $(CHAN)/extract_$*.log
+
+TOP_LEFS = $(foreach macro,fakeram7_128x64 fakeram_256x128 fakeram_256x64,$(PLATFORM_DIR)/lef/$(macro).lef) $(VIEWS)/pnrc_chan.lef
+
+$(TOP)/routed.spef $(TOP)/final.spef: $(TOP)/%.spef: $(TOP)/%.def $(VIEWS)/pnrc_chan.lef flow/libraries.tcl flow/extract.tcl
+	LAYOUT=$< SPEF=$@ EXTRA_LEFS="$(TOP_LEFS)" $(OPENROAD) flow/extract.tcl > $(TOP)/extract_$*.log 2>&1 || (tail -20 $(TOP)/extract_$*.log; exit 1)
+	grep "^extract:" $(TOP)/extract_$*.log
+
 # picture of the routed partition
 chan-final-image: runs/pnrc_chan_final.png
 
@@ -83,7 +96,7 @@ $(CHAN)/final.gds: $(CHAN)/final.def flow/gds_merge.py
 # per-lane table of fclk insertion, bit spread and capture slack at the slow and fast corners
 chan-lanes: $(CHAN)/lane_table.tsv
 
-$(CHAN)/lane_table.tsv: $(CHAN)/final.def flow/libraries.tcl flow/queries.tcl flow/pnrc_chan/lane_table.tcl \
+$(CHAN)/lane_table.tsv: $(CHAN)/final.def $(CHAN)/final.spef flow/libraries.tcl flow/queries.tcl flow/pnrc_chan/lane_table.tcl \
   constraints/pnrc_chan.sdc
 	$(OPENROAD) flow/pnrc_chan/lane_table.tcl > $(CHAN)/lane_table.log 2>&1 || (grep "^lane:" $(CHAN)/lane_table.log; tail -5 $(CHAN)/lane_table.log; rm -f $@; exit 1)
 	grep "^lane:" $(CHAN)/lane_table.log

@@ -12,11 +12,11 @@ if {[info exists ::env(LAYOUT)]} {
 read_def $layout
 set block [ord::get_db_block]
 
-# extracted parasitics
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-set spef build/$top/lane_table.spef
-write_spef $spef
+# extracted parasitics of the same layout
+set spef build/$top/final.spef
+if {[info exists ::env(SPEF)]} {
+  set spef $::env(SPEF)
+}
 foreach scene [dict keys $timing_corners] {
   read_spef -corner $scene $spef
 }

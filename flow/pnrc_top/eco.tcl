@@ -83,21 +83,3 @@ source flow/check_supplies.tcl
 write_db build/$top/final.odb
 write_def build/$top/final.def
 write_verilog build/$top/final.v
-
-# final timing
-# extraction drops the router's patches from the database, so it follows the writes
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/$top/final.spef
-foreach scene [dict keys $timing_corners] {
-  read_spef -corner $scene build/$top/final.spef
-}
-foreach scene [dict keys $timing_corners] {
-  report_clock_latency -scenes $scene
-  report_checks -scenes $scene -path_delay max -digits 1
-  report_checks -scenes $scene -path_delay min -digits 1
-}
-report_checks -path_delay max -group_path_count 5 -format end
-report_tns
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -violators

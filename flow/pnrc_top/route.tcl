@@ -53,15 +53,3 @@ source flow/check_supplies.tcl
 
 write_db build/$top/routed.odb
 write_def build/$top/routed.def
-
-# routed timing
-# extraction drops the router's patches from the database, so it follows the writes
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef build/$top/routed.spef
-foreach scene [dict keys $timing_corners] {
-  read_spef -corner $scene build/$top/routed.spef
-}
-report_tns
-report_worst_slack -max
-report_worst_slack -min
-report_check_types -violators
