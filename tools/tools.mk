@@ -89,7 +89,7 @@ $(CHAN)/routed.hash: $(CHAN)/clock.odb $(CHAN_FLOW) flow/pnrc_chan/route.tcl FOR
 $(CHAN)/routed.odb: $(CHAN)/routed.hash
 	$(call pnr_stage,8,flow/pnrc_chan/route.tcl,$(CHAN)/route.log)
 
-$(CHAN)/routed.def $(CHAN)/routed.spef: $(CHAN)/routed.odb ;
+$(CHAN)/routed.def: $(CHAN)/routed.odb ;
 
 # repair of the last violations on the routed database
 chan-final: $(CHAN)/final.odb
@@ -100,7 +100,7 @@ $(CHAN)/final.hash: $(CHAN)/routed.odb $(CHAN)/routed.spef $(CHAN_FLOW) flow/pnr
 $(CHAN)/final.odb: $(CHAN)/final.hash
 	$(call pnr_stage,8,flow/pnrc_chan/eco.tcl,$(CHAN)/eco.log)
 
-$(CHAN)/final.def $(CHAN)/final.v $(CHAN)/final.spef: $(CHAN)/final.odb ;
+$(CHAN)/final.def $(CHAN)/final.v: $(CHAN)/final.odb ;
 
 # views for the top: the abstract, and a timing model of each corner in a session of its own, since
 # with several corners loaded every model would take the slow clock-to-output. the models keep the

@@ -77,7 +77,7 @@ $(TOP)/routed.hash: $(TOP)/clock.odb $(TOP_FLOW) flow/pnrc_top/route.tcl FORCE
 $(TOP)/routed.odb: $(TOP)/routed.hash
 	$(call top_stage,8,flow/pnrc_top/route.tcl,$(TOP)/route.log)
 
-$(TOP)/routed.def $(TOP)/routed.spef: $(TOP)/routed.odb ;
+$(TOP)/routed.def: $(TOP)/routed.odb ;
 
 # repair of the last violations on the routed database
 top-final: $(TOP)/final.odb
@@ -88,7 +88,7 @@ $(TOP)/final.hash: $(TOP)/routed.odb $(TOP)/routed.spef $(TOP_FLOW) flow/pnrc_to
 $(TOP)/final.odb: $(TOP)/final.hash
 	$(call top_stage,8,flow/pnrc_top/eco.tcl,$(TOP)/eco.log)
 
-$(TOP)/final.def $(TOP)/final.v $(TOP)/final.spef: $(TOP)/final.odb ;
+$(TOP)/final.def $(TOP)/final.v: $(TOP)/final.odb ;
 
 # flat timing across the hierarchy, one mode and corner a session
 # Each level enters as its final netlist and extraction, the partitions' with their instance path.
