@@ -30,6 +30,44 @@ foreach partition $partitions {
   read_spef -path $partition $partition_spef
 }
 
+# every loaded net annotated
+# A driver without parasitics is timed as if its net had no wire, so a net with loads that the
+# extraction missed fails the run. Drivers whose nets have no loads are left out.
+sta::redirect_string_begin
+report_parasitic_annotation -report_unannotated
+set annotation [sta::redirect_string_end]
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+    || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+  error "flat: the parasitic annotation report was not read"
+}
+set missing {}
+foreach line [lrange [split $annotation \n] 1 end] {
+  set name [string trim $line]
+  if {$name eq "" || [string match Found* $name]} {
+    continue
+  }
+  set pin [get_pins -quiet $name]
+  if {![llength $pin]} {
+    set pin [get_ports -quiet $name]
+  }
+  if {![llength $pin]} {
+    error "flat: unannotated driver $name not found"
+  }
+  set net [get_nets -quiet -of_objects $pin]
+  if {![llength $net]} {
+    continue
+  }
+  set loads [get_pins -quiet -of_objects $net -filter "direction == input"]
+  set ports [get_ports -quiet -of_objects $net -filter "direction == output"]
+  if {[llength $loads] || [llength $ports]} {
+    lappend missing $name
+  }
+}
+puts "flat: $unannotated unannotated drivers, [llength $missing] of them with loads, $partial partially annotated"
+if {[llength $missing] || $partial} {
+  error "flat: parasitics missing on [llength $missing] loaded nets (such as [lindex $missing 0]) and $partial partially"
+}
+
 set ::clock_tree_built 1
 read_sdc constraints/$top.sdc
 
