@@ -262,6 +262,31 @@ foreach partition $partitions {
 }
 puts "floorplan: $placed_ports lane ports under their partitions"
 
+# scan pins beside their lanes
+# A partition's chains enter and leave on the south edge just east of the partition, below its
+# scan pins, so that no chain crosses the strip to the west edge. The lowest partition pin takes
+# the pin nearest the partition, so that the routes down to the edge do not cross.
+set scan_placed 0
+foreach partition $partitions {
+  set scan_terms {}
+  foreach iterm [$partition getITerms] {
+    if {![string match {scan_in*} [[$iterm getMTerm] getName]] && ![string match {scan_out*} [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set box [$iterm getBBox]
+    lappend scan_terms [list [expr {[$box yMin] + [$box yMax]}] $iterm]
+  }
+  set x [expr {[microns [[$partition getBBox] xMax]] + $scan_pin_offset}]
+  foreach entry [lsort -integer -index 0 $scan_terms] {
+    set net [[lindex $entry 1] getNet]
+    set port [[lindex [$net getBTerms] 0] getName]
+    place_pin -pin_name $port -layer $edge_layer_south -location [list $x [expr {$pin_depth / 2}]] -pin_size [list 0.024 $pin_depth]
+    set x [expr {$x + $scan_pin_pitch}]
+    incr scan_placed
+  }
+}
+puts "floorplan: $scan_placed scan ports beside their lanes"
+
 # north pins
 # The clock and herald pins sit above the boundary column, core_clk in the middle.
 set north [sort_ports [get_ports $north_ports]]

@@ -46,7 +46,9 @@ set edge_layer_west M4
 set north_ports {core_clk core_rst_n pump_marker herald_word[*]}
 set north_pitch 0.576
 set west_ports {ctl_clk ctl_rst_n s_axi_*}
-set test_ports {scan_en test_mode scan_in[*] scan_out[*]}
+set test_ports {scan_en test_mode scan_in[8] scan_in[9] scan_out[8] scan_out[9]}
+set scan_pin_offset 1.5
+set scan_pin_pitch 0.576
 set control_clock ctl_clk
 set pin_depth 0.5
 
@@ -120,12 +122,9 @@ set partition_feed_height 1.0
 set tree_skew 20
 set handshake_pins {u_handshake.*/CLK}
 set branch_step 15
-# A partition's registers lie behind its clock pin by 95 to 126 ps in its slow model. Its pin is
-# balanced as if they lay 90 ps behind, so the partitions are clocked about 20 ps after the top's
-# registers: the scan input of the farthest partition crosses 365 um of the strip in half a cycle
-# and missed setup by 2.3 ps with the partitions balanced at 110 ps, while its scan output kept
-# 36.8 ps. At 95 ps, flat timing still missed the scan input by 2.1 ps.
-set partition_latency 90
+# A partition's registers lie behind its clock pin by 95 to 126 ps in its slow model, so its pin is
+# balanced as if they lay 110 ps behind, and they are clocked with the top's registers.
+set partition_latency 110
 set sram_feed_offset 1.5
 set sram_neighbourhood 40
 set hold_dont_use {*x1p*_ASAP7*}
