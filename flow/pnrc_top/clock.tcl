@@ -178,9 +178,9 @@ proc mean_arrival {pins clock} {
   expr {$count ? $sum / $count : 0.0}
 }
 
-proc lengthen {name feed_pins location target own_pins clock step} {
+proc lengthen {name feed_pins location target own_pins clock step {rounds 16}} {
   global clock_buffer_cell
-  for {set round 0} {$round < 16} {incr round} {
+  for {set round 0} {$round < $rounds} {incr round} {
     set own [mean_arrival $own_pins $clock]
     if {$target - $own < $step} {
       break
@@ -308,13 +308,69 @@ foreach tap $taps {
 }
 detailed_placement
 
+# ctl_clk branches
+# The tree builder balances a clock gate's pin with the registers, so the registers behind a gate
+# lie a gate and a buffer later, and the AXI port registers spread over 82 ps. Each gate's tree and
+# the registers of each leaf buffer are branches, all lengthened to the latest of them.
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return ""
+}
+
+set control_groups {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set inst [$block findInst [get_full_name [get_property $pin instance]]]
+  if {![is_scan_register $inst] || ![on_clock $pin ctl_clk]} {
+    continue
+  }
+  set leaf [driver_of [[$inst findITerm CLK] getNet]]
+  set root $leaf
+  set net [[$inst findITerm CLK] getNet]
+  for {set depth 0} {$depth < 20 && $root ne ""} {incr depth} {
+    if {[string match ICG* [[$root getMaster] getName]]} {
+      break
+    }
+    set root [driver_of [[$root findITerm A] getNet]]
+  }
+  if {$root ne "" && [string match ICG* [[$root getMaster] getName]]} {
+    dict lappend control_groups [list [$root getName] gate] $pin
+  } elseif {$leaf ne ""} {
+    dict lappend control_groups [list [$leaf getName] leaf] $pin
+  }
+}
+set control_target 0.0
+dict for {key pins} $control_groups {
+  set control_target [expr {max($control_target, [mean_arrival $pins ctl_clk])}]
+}
+set lengthened 0
+dict for {key pins} $control_groups {
+  lassign $key root kind
+  if {$kind eq "gate"} {
+    set feed [get_pins $root/CLK]
+  } else {
+    set feed [lmap pin $pins { string cat [get_full_name $pin] }]
+    set feed [get_pins $feed]
+  }
+  set name [regsub -all {[^A-Za-z0-9_]+} $root _]
+  lengthen control_$name $feed [location_of [$block findInst $root]] $control_target $pins ctl_clk $branch_step
+  incr lengthened
+}
+puts [format "clock: %d ctl_clk branches lengthened to %.1f ps" $lengthened $control_target]
+detailed_placement
+
 # ctl_clk against core_clk
-# ctl_clk is delayed at its root until its handshake registers are clocked with core_clk's.
+# ctl_clk is delayed at its root until its handshake registers are clocked with core_clk's. The
+# root takes about 300 ps of delay, more than the 16 buffers that a branch may take.
+estimate_parasitics -placement
 set handshake [get_pins -hierarchical $handshake_pins]
 set control_net [[$block findBTerm ctl_clk] getNet]
 set control_root [lindex [lmap iterm [$control_net getITerms] { expr {[$iterm isInputSignal] ? [$iterm getInst] : [continue]} }] 0]
 lengthen control [load_pins $control_net] [location_of $control_root] [mean_arrival $handshake core_clk] \
-  $handshake ctl_clk $branch_step
+  $handshake ctl_clk $branch_step 40
 detailed_placement
 
 # constraints behind the tree
