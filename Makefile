@@ -163,27 +163,40 @@ top-signoff: $(TOP)/final.def $(TOP)/final.gds
 signoff: chan chan-signoff top-layout top-signoff
 	$(MAKE) checks
 
-# hand-off views for chip integration: GDS with the partitions merged, the top's abstract and
-# timing models, the final netlists and extractions of both levels, and the constraints
+# hand-off views for chip integration, each named with the make target that builds its source:
+# GDS with the partitions merged, the abstracts and timing models of both levels, the final netlists
+# and extractions, the constraints of each mode and the lane table at the top's pins
 HANDOFF = build/handoff
-HANDOFF_FILES = $(HANDOFF)/pnrc_top.gds $(HANDOFF)/pnrc_top.lef \
-  $(foreach corner,$(TOP_VIEW_CORNERS),$(HANDOFF)/pnrc_top_$(corner).lib) \
-  $(HANDOFF)/pnrc_top.v $(HANDOFF)/pnrc_chan.v $(HANDOFF)/pnrc_top.spef $(HANDOFF)/pnrc_chan.spef \
-  $(HANDOFF)/pnrc_top.sdc $(HANDOFF)/pnrc_chan_lanes.tsv
+HANDOFF_VIEWS = pnrc_top.gds:top-gds pnrc_top.lef:top-handoff-views \
+  $(foreach corner,$(TOP_VIEW_CORNERS),pnrc_top_$(corner).lib:top-handoff-views) \
+  pnrc_chan.lef:chan-views $(foreach corner,$(VIEW_CORNERS),pnrc_chan_$(corner).lib:chan-views) \
+  pnrc_top.v:top-final pnrc_chan.v:chan-final pnrc_top.spef:top-final pnrc_chan.spef:chan-final \
+  $(foreach mode,$(TOP_SDC_MODES),pnrc_top_$(mode).sdc:top-handoff-sdc) pnrc_top_lanes.tsv:top-lanes
+HANDOFF_FILES = $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF)/$(firstword $(subst :, ,$(view))))
 
 .PHONY: handoff
-handoff: $(HANDOFF_FILES)
+handoff: $(HANDOFF)/MANIFEST.tsv
 
 $(HANDOFF)/pnrc_top.gds: $(TOP)/final.gds
 $(HANDOFF)/pnrc_top.lef: $(TOP)/views/pnrc_top.lef
 $(foreach corner,$(TOP_VIEW_CORNERS),$(HANDOFF)/pnrc_top_$(corner).lib): $(HANDOFF)/%: $(TOP)/views/%
+$(HANDOFF)/pnrc_chan.lef: $(VIEWS)/pnrc_chan.lef
+$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/pnrc_chan_$(corner).lib): $(HANDOFF)/%: $(VIEWS)/%
 $(HANDOFF)/pnrc_top.v: $(TOP)/final.v
 $(HANDOFF)/pnrc_chan.v: $(CHAN)/final.v
 $(HANDOFF)/pnrc_top.spef: $(TOP)/final.spef
 $(HANDOFF)/pnrc_chan.spef: $(CHAN)/final.spef
-$(HANDOFF)/pnrc_top.sdc: constraints/pnrc_top.sdc
-$(HANDOFF)/pnrc_chan_lanes.tsv: $(CHAN)/lane_table.tsv
+$(foreach mode,$(TOP_SDC_MODES),$(HANDOFF)/pnrc_top_$(mode).sdc): $(HANDOFF)/%.sdc: $(TOP)/sdc/%.sdc $(TOP)/sdc/%.pass
+$(HANDOFF)/pnrc_top_lanes.tsv: $(TOP)/lane_table.tsv
 
 $(HANDOFF_FILES):
 	@mkdir -p $(@D)
 	cp $< $@
+
+# files of an earlier set that this one no longer holds are removed, so that the folder holds
+# exactly what the manifest names
+HANDOFF_STALE = $(filter-out $(HANDOFF_FILES) $(HANDOFF)/MANIFEST.tsv,$(wildcard $(HANDOFF)/*))
+
+$(HANDOFF)/MANIFEST.tsv: $(HANDOFF_FILES) flow/handoff_manifest.tcl FORCE
+	$(if $(HANDOFF_STALE),rm -f $(HANDOFF_STALE))
+	tclsh flow/handoff_manifest.tcl $@ $(HANDOFF_VIEWS)
