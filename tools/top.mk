@@ -13,7 +13,8 @@ define top_stage
 	SDC_FILE=$(TOP_SDC) THREADS=$(1) $(PNR) -exit $(2) > $(3) 2>&1 || (tail -30 $(3); exit 1)
 endef
 
-.PHONY: top-views top-synth top-floorplan top-global top-placed top-clock top-routed top-final top-flat top-handoff-views
+.PHONY: top-views top-synth top-floorplan top-global top-placed top-clock top-routed top-final top-flat top-lanes \
+  top-handoff-views
 
 # partition views from the routed partition
 top-views: chan-views
@@ -102,6 +103,23 @@ $(TOP)/flat/%.log: $(TOP)/final.v $(TOP)/final.spef $(CHAN)/final.v $(CHAN)/fina
 	SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) THREADS=4 \
 	  $(PNR) -exit flow/pnrc_top/flat_timing.tcl > $@.new 2>&1; status=$$?; grep "^flat:" $@.new; \
 	  mv $@.new $(@D)/$*.last; if [ $$status -eq 0 ]; then cp $(@D)/$*.last $@; else rm -f $@; exit 1; fi
+
+# lane capture at the block's pins, one corner a session as in the flat timing
+# Each corner writes its own table and log in $(TOP)/lanes/. Every corner runs even after one
+# fails, and the joined table is written only when all of them pass.
+LANE_CORNERS = ss tt ff
+
+top-lanes: $(TOP)/lane_table.tsv
+
+$(TOP)/lane_table.tsv: $(TOP)/final.v $(TOP)/final.spef $(CHAN)/final.v $(CHAN)/final.spef constraints/pnrc_top.sdc \
+  flow/libraries.tcl flow/queries.tcl flow/pnrc_top/settings.tcl flow/pnrc_top/lane_table.tcl
+	@mkdir -p $(TOP)/lanes
+	@rm -f $@; status=0; for corner in $(LANE_CORNERS); do \
+	  CORNER=$$corner LANE_TABLE=$(TOP)/lanes/$$corner.tsv THREADS=2 $(PNR) -exit flow/pnrc_top/lane_table.tcl \
+	    > $(TOP)/lanes/$$corner.log 2>&1 || status=1; grep -h "^lane:\|^Error" $(TOP)/lanes/$$corner.log; \
+	done; [ $$status -eq 0 ] || exit 1; \
+	head -1 $(TOP)/lanes/$(firstword $(LANE_CORNERS)).tsv > $@.new; \
+	for corner in $(LANE_CORNERS); do tail -n +2 $(TOP)/lanes/$$corner.tsv >> $@.new; done; mv $@.new $@
 
 # hand-off views of the top: the abstract, and a timing model of each corner in a session of its own
 TOP_VIEW_CORNERS = ss tt ff
