@@ -131,7 +131,7 @@ include tools/checks.mk
 .PHONY: top-layout top-gds top-utilization top-final-image top-signoff
 
 # the routed top and its own checks
-top-layout: top-final top-gds top-final-image top-flat top-utilization
+top-layout: top-final top-gds top-final-image top-flat top-lanes top-utilization
 
 # GDS of the final top, the kit's cells and the partition's own GDS merged in
 top-gds: $(TOP)/final.gds
