@@ -80,7 +80,7 @@ $(CHAN)/final.gds: $(CHAN)/final.def flow/gds_merge.py
 	  -r flow/gds_merge.py > $(CHAN)/gds.log 2>&1 || (tail -20 $(CHAN)/gds.log; exit 1)
 	grep "^gds:" $(CHAN)/gds.log
 
-# per-lane table of fclk insertion, bit spread and capture slack at the slow and fast corners
+# per-lane table of fclk insertion, bit spread and capture slack at the slow, typical and fast corners
 chan-lanes: $(CHAN)/lane_table.tsv
 
 $(CHAN)/lane_table.tsv: $(CHAN)/final.def flow/libraries.tcl flow/queries.tcl flow/pnrc_chan/lane_table.tcl \

@@ -257,7 +257,7 @@ databases.
      - one, from the layout tool's extraction rules
    * - per-lane table
      - pnrc_chan_lanes.tsv
-     - bit spread and setup and hold slack at SS and FF
+     - bit spread and setup and hold slack at SS, TT and FF
 
 The timing models time the top through the partitions' own models, so they
 leave out paths inside a partition. The SDC sources the sign-off command's

@@ -1,6 +1,6 @@
 package require json
 set top pnrc_chan
-set timing_corners {slow SS fast FF}
+set timing_corners {slow SS typical TT fast FF}
 source flow/libraries.tcl
 source flow/queries.tcl
 read_physical_views
