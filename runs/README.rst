@@ -176,3 +176,13 @@ something is in this folder.
      - none
      - 0 router markers; drc and lvs clean
      - 393.1 x 98.3 um die, 49.2% outside the partitions
+   * - pnrc_top lane capture at the pins, flat at SS, TT and FF
+       (runs/pnrc_top_lanes.rst)
+     - a59f3c3
+     - final, lane check (pass)
+     - +100.4, lane setup at SS
+     - 0
+     - +307.7 at FF, lane hold
+     - not run
+     - not run
+     - 393.1 x 98.3 um die
