@@ -93,7 +93,7 @@ $(CHAN)/final.gds: $(CHAN)/final.def flow/gds_merge.py
 	  -r flow/gds_merge.py > $(CHAN)/gds.log 2>&1 || (tail -20 $(CHAN)/gds.log; exit 1)
 	grep "^gds:" $(CHAN)/gds.log
 
-# per-lane table of fclk insertion, bit spread and capture slack at the slow and fast corners
+# per-lane table of fclk insertion, bit spread and capture slack at the slow, typical and fast corners
 chan-lanes: $(CHAN)/lane_table.tsv
 
 $(CHAN)/lane_table.tsv: $(CHAN)/final.def $(CHAN)/final.spef flow/libraries.tcl flow/queries.tcl flow/pnrc_chan/lane_table.tcl \
@@ -144,7 +144,7 @@ include tools/checks.mk
 .PHONY: top-layout top-gds top-utilization top-final-image top-signoff
 
 # the routed top and its own checks
-top-layout: top-final top-gds top-final-image top-flat top-utilization
+top-layout: top-final top-gds top-final-image top-flat top-lanes top-utilization
 
 # GDS of the final top, the kit's cells and the partition's own GDS merged in
 top-gds: $(TOP)/final.gds
