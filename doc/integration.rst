@@ -33,9 +33,13 @@ Pins
      - ctl_clk, ctl_rst_n, the AXI4-Lite slave (120 pins)
      - 122
      - along the edge, next to the register file
+   * - south
+     - scan_in[7:0], scan_out[7:0]
+     - 16
+     - four beside each lane, just east of its partition
    * - west
-     - scan_en, test_mode, scan_in[9:0], scan_out[9:0]
-     - 22
+     - scan_en, test_mode, scan_in[9:8], scan_out[9:8]
+     - 6
      - at the south end of the edge
    * - east
      - none
@@ -80,8 +84,12 @@ six buffers behind it, before it reaches its partition.
 
 The north pins lie between x = 211.932 and 226.908, over the boundary SRAM
 column, with core_clk at x = 219.42. The AXI pins, ctl_clk and ctl_rst_n lie
-on the west edge between y = 21.372 and 96.876, and the test pins between
-y = 7.644 and 20.748.
+on the west edge between y = 9.708 and 96.828, and the test pins between
+y = 5.388 and 8.988. The scan pins of partition k lie on M5 at the south
+edge, 1.5 um east of the partition and 0.576 um apart, in the order
+scan_out[2k+1], scan_out[2k], scan_in[2k+1], scan_in[2k] from west to east
+(x = 81.420 to 83.148 for u_chan0, 163.068 to 164.796 for u_chan1, 284.028
+to 285.756 for u_chan2 and 365.676 to 367.404 for u_chan3).
 
 Because the ADC trims the clock of each lane as a whole, the routing from the
 ADC receive strip to these pins must keep the bits of one lane matched to its

@@ -484,10 +484,15 @@ length of wire. The top's registers hang on the tap of their eighth, each
 clock gate one level up after it has been moved to the median of its
 registers, and each partition on its quarter through a feed of its own. Every
 branch is then lengthened to the latest one. A partition counts as its pin
-plus 90 ps, somewhat less than its registers' 95 to 126 ps behind the pin,
-so that the partitions are clocked about 20 ps after the top's registers. That
-gives the scan input of the farthest partition, which crosses 365 um of the
-strip in half a cycle, its setup margin.
+plus 110 ps, the middle of its registers' 95 to 126 ps behind the pin, so
+that the partitions' registers are clocked with the top's. Each partition's
+scan chains enter and leave on the south edge beside its lane, so no chain
+crosses the strip.
+
+ctl_clk is balanced in two steps. The registers behind each of its clock
+gates and those of each leaf buffer are branches, all lengthened to the
+latest, so that the AXI port registers are clocked together. The root is then
+delayed until the handshake registers are clocked with core_clk's.
 
 .. list-table:: Clock budgets
    :header-rows: 1
