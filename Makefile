@@ -102,8 +102,11 @@ $(CHAN)/lane_table.tsv: $(CHAN)/final.def $(CHAN)/final.spef flow/libraries.tcl 
 	grep "^lane:" $(CHAN)/lane_table.log
 
 # full sign-off of the partition
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, and --release adds the release bars
+SIGNOFF_FLAGS ?=
+
 chan-signoff: $(CHAN)/final.def $(CHAN)/final.gds
-	$(SIGNOFF) run signoff/pnrc_chan.toml --out build/signoff-chan-full
+	$(SIGNOFF) run signoff/pnrc_chan.toml --out build/signoff-chan-full $(SIGNOFF_FLAGS)
 
 # scan shift and reset checks on the netlists, run by tools/checks.mk
 CHECKS = build/checks
@@ -169,11 +172,11 @@ runs/pnrc_top_final.png: $(TOP)/final.def flow/pnrc_top/settings.tcl flow/pnrc_t
 
 # full sign-off of the top, which reads the partition's own run
 top-signoff: $(TOP)/final.def $(TOP)/final.gds
-	$(SIGNOFF) run signoff/pnrc_top.toml --out build/signoff-top-full
+	$(SIGNOFF) run signoff/pnrc_top.toml --out build/signoff-top-full $(SIGNOFF_FLAGS)
 
 # every level to GDS, the full sign-off runs and the project's own checks
 .PHONY: signoff
-signoff: chan chan-signoff top-layout top-signoff
+signoff: chan chan-final-image chan-signoff top-layout top-signoff
 	$(MAKE) checks
 
 # hand-off views for chip integration, each named with the make target that builds its source:
