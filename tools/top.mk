@@ -13,7 +13,8 @@ define top_stage
 	SDC_FILE=$(TOP_SDC) THREADS=$(1) $(PNR) -exit $(2) > $(3) 2>&1 || (tail -30 $(3); exit 1)
 endef
 
-.PHONY: top-views top-synth top-floorplan top-global top-placed top-clock top-routed top-final top-flat top-handoff-views
+.PHONY: top-views top-synth top-floorplan top-global top-placed top-clock top-routed top-final top-flat top-handoff-views \
+  chan-correlation top-correlation
 
 # partition views from the routed partition
 top-views: chan-views
@@ -97,7 +98,7 @@ FLAT_RUNS = func_ss func_tt func_ff scan_ss scan_ff
 top-flat: $(foreach run,$(FLAT_RUNS),$(TOP)/flat/$(run).log)
 
 $(TOP)/flat/%.log: $(TOP)/final.v $(TOP)/final.spef $(CHAN)/final.v $(CHAN)/final.spef constraints/pnrc_top.sdc \
-  flow/libraries.tcl flow/pnrc_top/settings.tcl flow/pnrc_top/flat_timing.tcl
+  flow/libraries.tcl flow/pnrc_top/settings.tcl flow/pnrc_top/flat_timing.tcl flow/pnrc_top/partition_crossings.tcl
 	@mkdir -p $(@D)
 	SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) THREADS=4 \
 	  $(PNR) -exit flow/pnrc_top/flat_timing.tcl > $@.new 2>&1; status=$$?; grep "^flat:" $@.new; \
@@ -116,3 +117,35 @@ $(TOP)/views/pnrc_top_%.lib: $(TOP)/final.odb $(TOP)/final.spef $(TOP_FLOW) flow
 	@mkdir -p $(@D)
 	CORNER=$* TEST_PINS_FREE=1 THREADS=4 $(PNR) -exit flow/pnrc_top/views.tcl > $(@D)/model_$*.log 2>&1 \
 	  || (tail -30 $(@D)/model_$*.log; exit 1)
+
+# timing models against flat timing on the same pins, one view and corner a session
+# The flat session times both levels' port groups from the final netlists and extractions, the
+# partition session the top with the partitions' models, and the top session the top's own model.
+# Each comparison prints its table and fails where a model is optimistic.
+CORRELATION_CORNERS = ss ff
+CORRELATION_FLOW = flow/libraries.tcl flow/pnrc_top/settings.tcl flow/pnrc_top/model_correlation.tcl constraints/pnrc_top.sdc
+
+# correlation VIEW CORNER LOG
+define correlation
+	CORRELATION_VIEW=$(1) CORNER=$(2) TEST_PINS_FREE=1 THREADS=2 $(PNR) -exit flow/pnrc_top/model_correlation.tcl > $(3) 2>&1
+endef
+
+chan-correlation: $(foreach corner,$(CORRELATION_CORNERS),$(TOP)/correlation/pnrc_chan_$(corner).txt)
+
+top-correlation: $(foreach corner,$(CORRELATION_CORNERS),$(TOP)/correlation/pnrc_top_$(corner).txt)
+
+.PRECIOUS: $(TOP)/correlation/flat_%.tsv
+
+$(TOP)/correlation/flat_%.tsv: $(TOP)/final.v $(TOP)/final.spef $(CHAN)/final.v $(CHAN)/final.spef $(CORRELATION_FLOW) \
+  flow/pnrc_top/partition_crossings.tcl
+	@mkdir -p $(@D)
+	$(call correlation,flat,$*,$(@D)/flat_$*.log) || (tail -20 $(@D)/flat_$*.log; rm -f $@; exit 1)
+
+$(TOP)/correlation/pnrc_chan_%.txt: $(TOP)/correlation/flat_%.tsv $(TOP)/final.odb $(TOP)/final.spef $(VIEWS)/pnrc_chan_%.lib \
+  $(CORRELATION_FLOW) flow/pnrc_top/timing_views.tcl
+	$(call correlation,partition,$*,$(@D)/partition_$*.log); status=$$?; grep "^correlation:" $(@D)/partition_$*.log; \
+	  if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
+
+$(TOP)/correlation/pnrc_top_%.txt: $(TOP)/correlation/flat_%.tsv $(TOP)/final.v $(TOP)/views/pnrc_top_%.lib $(CORRELATION_FLOW)
+	$(call correlation,top,$*,$(@D)/top_$*.log); status=$$?; grep "^correlation:" $(@D)/top_$*.log; \
+	  if [ $$status -ne 0 ]; then rm -f $@; exit 1; fi
