@@ -262,3 +262,12 @@ databases.
 The timing models time the top through the partitions' own models, so they
 leave out paths inside a partition. The SDC sources the sign-off command's
 procedures for the mean clock arrival, from which its port delays count.
+
+Against flat timing on the same pins, at SS and FF and under the same
+constraints, the partition's model is within 0.9 ps on every port group and
+the top's within 2.4 ps (make chan-correlation and make top-correlation at
+commit 235ac91). The models are not on the safe side everywhere. The largest
+difference is hold at the top's AXI and scan inputs, where a driver into the
+model's lumped pin capacitance is slower than into the extracted net (2.7 ps at
+s_axi_wdata[16]), so that the model shows up to 2.4 ps more hold slack than
+flat timing.

@@ -277,8 +277,9 @@ project's own checks pass on its layout.
      - 49.2%
 
 Weaknesses that remain within the limits: the chains of u_chan3 keep about 35
-ps at SS in sign-off and 6.6 ps in flat timing, where the partition's internal
-clock path carries the derate; ctl_clk's delay at its root stops at the
+ps at SS in sign-off and 6.6 ps in flat timing, whose port budgets count from
+a partition's register rather than one of the top's (see the record Timing
+models against flat timing); ctl_clk's delay at its root stops at the
 lengthening's 16 buffers, 63 ps short of core_clk at the handshake registers
 in the flow's estimate, and sign-off, which times the two clocks together,
 passes; ctl_clk's port registers spread 82.4 ps against 88.9 ps.
