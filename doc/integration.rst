@@ -314,3 +314,12 @@ line. It names each file with the make target that built its source, the
 commit of the checkout (marked -dirty where the checkout had changes), the
 size in bytes and the SHA-256. Files of an earlier set that the current one
 no longer holds are removed from the folder.
+
+Against flat timing on the same pins, at SS and FF and under the same
+constraints, the partition's model is within 0.9 ps on every port group and
+the top's within 2.4 ps (make chan-correlation and make top-correlation at
+commit 235ac91). The models are not on the safe side everywhere. The largest
+difference is hold at the top's AXI and scan inputs, where a driver into the
+model's lumped pin capacitance is slower than into the extracted net (2.7 ps at
+s_axi_wdata[16]), so that the model shows up to 2.4 ps more hold slack than
+flat timing.
