@@ -177,7 +177,7 @@ top-signoff: $(TOP)/final.def $(TOP)/final.gds
 # every level to GDS, the full sign-off runs and the project's own checks
 .PHONY: signoff
 signoff: chan chan-final-image chan-signoff top-layout top-signoff
-	$(MAKE) checks
+	$(MAKE) checks chan-correlation top-correlation
 
 # hand-off views for chip integration, each named with the make target that builds its source:
 # GDS with the partitions merged, the abstracts and timing models of both levels, the final netlists
