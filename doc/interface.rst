@@ -568,12 +568,77 @@ at the head until the counter equals the release phase, and from then on reads
 one beat per cycle, so frame beats leave on that phase on every lane and after
 every restart. The phase stays locked until core reset or RELOCK.
 
-A lane restarts on overflow (write side finds the buffer full), underflow
+A lane restarts on overflow (see Elastic buffer), underflow
 (read side finds it empty), a frame beat off the release phase or a missing
 one (FRAME_ERROR), LANE_RESTART, RELOCK, or its enable being cleared. A
 restart sets the matching STICKY bit, clears LANE_UP and disarms the edge
 detector. A lane whose fclk has stopped never arms, reports down and gives no
 result.
+
+Elastic buffer
+--------------
+
+Each lane's buffer holds eight entries. An entry is the beat of a rising fclk
+edge and the beat of the falling edge after it, and it is written at the next
+rising edge, so a frame beat is always the first beat of an entry. Once the
+lane is released, the read side takes one beat into the read register (see
+Partition timing) in every core cycle. At the nominal rates the write side and
+the read side therefore each move one entry per fclk period, and the number of
+unread entries stays where the release left it.
+
+The write side learns how far the read side has got through a two-stage
+synchronizer on fclk. It counts an entry as unread from the edge that writes
+it until the third rising fclk edge after the core_clk edge at which the
+entry's second beat enters the read register. At the nominal rates it counts
+about five entries: a beat waits about five core cycles in the buffer (the
+write pointer's synchronizer and the wait for the release phase, as in the
+latency budget of the specification), and the read pointer takes two to three
+fclk periods to cross back. A lane must therefore gain about three entries on
+core_clk before it overflows.
+
+Overflow
+  At a rising fclk edge at which the write side counts eight entries unread,
+  it raises overflow. It drops the entry of that edge and writes nothing more
+  until the lane restarts, so no entry is overwritten before it has been read.
+  With the beats numbered from a frame beat, the entry of beats 2j and 2j + 1
+  is dropped if the rising edge of beat 2j + 2 comes before the edge at which
+  the entry of beats 2j - 16 and 2j - 15 counts as read.
+
+  The read side takes overflow through a two-stage synchronizer on core_clk.
+  It restarts the lane in the cycle that begins with the second core_clk edge
+  after the fclk edge of the overflow. The beat that entered the read register
+  at that edge is the last one delivered. sts_overflow is high in the next
+  cycle, and STICKY.OVERFLOW is set.
+
+Restart
+  A restart in cycle r (the cycle in which the read side acts on its cause,
+  such as the overflow above) holds the lane's write side in reset from the end
+  of cycle r to the start of cycle r + 17. The write side leaves reset at the
+  second rising fclk edge after that, through its reset synchronizer, and the
+  first entry that it writes is the one completed at the third. The new stream
+  starts with the first frame beat of the entries written from then on, and
+  no earlier beat is delivered.
+
+.. list-table:: Restart hold
+   :header-rows: 1
+
+   * - Step
+     - core_clk cycles
+   * - lane reset register
+     - 1
+   * - fclk reset synchronizer and pointer reset (three fclk edges)
+     - 6
+   * - write pointer's synchronizer into core_clk
+     - 2
+   * - margin
+     - 7
+   * - Total
+     - 16
+
+The hold ends only once the read side has seen the write pointer at zero, so
+a lane whose fclk has stopped stays in reset. Edges are counted here for
+clocks whose edges do not coincide. In silicon a synchronizer can take one
+edge more.
 
 Configuration switch
 --------------------

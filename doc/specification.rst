@@ -658,9 +658,13 @@ model. The partitions are tested where they stand, in the top's testbench.
        latency
    * - test=lanes
      - lane phases swept across a core edge with 1,100 restarts, a lane run
-       fast and slow into overflow and underflow
+       fast and slow into overflow and underflow, and on every lane a run
+       fast into overflow on each of the eight buffer entries, with pulses
+       at the end of the delivered stream and around the start of the
+       restarted one
      - the release phase after every restart, class codes and latency
-       after every 25th, sticky bits and recovery
+       after every 25th, sticky bits and recovery, the last beat delivered
+       before each overflow and the first frame after its restart
 
 Every run passes in Verilator and in the four-state simulator at commit
 f365a6c, and test=resets also passes from a random start state. The workload

@@ -8,6 +8,7 @@ module pnrc_tb;
   localparam int STREAM_LENGTH = 1 << 22;
   localparam int MAX_FAILURES = 20;
   localparam int SWITCH_CANDIDATES = 7;
+  localparam int SQUEEZE_BEATS = 32;
 
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
@@ -137,6 +138,12 @@ module pnrc_tb;
   lane_stream streams [4];
   lane_model models [4];
 
+  // a lane runs squeeze_frames frames early, gains a quarter period a beat from beat squeeze_first up to one
+  // frame more, and from beat squeeze_last pauses to give them all back
+  int squeeze_frames [4];
+  int squeeze_first [4];
+  int squeeze_last [4];
+
   // markers
   bit marker_at [int];
   int marker_count;
@@ -258,6 +265,9 @@ module pnrc_tb;
   // traffic planned ahead in the background
   bit traffic_on;
 
+  // an fclk edge too close to a core edge for the buffer's timing rules
+  bit edges_meet;
+
   // reset sweeps
   int reset_fall_cycle;
   int core_resets_checked;
@@ -323,7 +333,19 @@ module pnrc_tb;
     endfunction
 
     function real beat_time(int k, int beat);
-      return origin + beat * period + lane_delay[k];
+      return origin + beat * period + lane_delay[k] - squeeze_of(k, beat);
+    endfunction
+
+    function real squeeze_of(int k, int beat);
+      int quarters;
+      if (beat >= squeeze_last[k])
+        return 0.0;
+      quarters = beat - squeeze_first[k];
+      if (quarters < 0)
+        quarters = 0;
+      if (quarters > SQUEEZE_BEATS)
+        quarters = SQUEEZE_BEATS;
+      return 0.25 * period * quarters + FRAME_BEATS * period * squeeze_frames[k];
     endfunction
 
     // a marker high at the pin in cycle m - 1 opens its bin in cycle m
@@ -2410,6 +2432,163 @@ module pnrc_tb;
       herald_seen.delete();
     endtask
 
+    // the first rising edge of lane k's fclk after a moment, as the number of the beat that it captures
+    function int rising_beat_after(int k, real moment);
+      int beat;
+      beat = int'($floor((moment - origin - lane_delay[k]) / period));
+      if (beat < 2)
+        beat = 2;
+      beat -= beat % 2;
+      while (beat_time(k, beat) <= moment)
+        beat += 2;
+      if (beat_time(k, beat) - moment < 0.002 || moment - beat_time(k, beat - 2) < 0.002)
+        edges_meet = 1'b1;
+      return beat;
+    endfunction
+
+    function int core_edge_after(real moment);
+      int edge_number;
+      edge_number = int'($floor((moment - origin) / period)) + 1;
+      if (origin + edge_number * period - moment < 0.002 || moment - origin - (edge_number - 1) * period < 0.002)
+        edges_meet = 1'b1;
+      return edge_number;
+    endfunction
+
+    // the entry that finds eight entries unread, beat g entering the read register in cycle g + lead - 9
+    function int overflow_entry(int k, int first, int lead);
+      for (int j = first; j < first + 64; j++) begin
+        int taken;
+        int seen;
+        taken = 2 * (j - BUFFER_DEPTH) + 1 + lead - 9;
+        seen = rising_beat_after(k, origin + taken * period) + 4;
+        if (2 * j + 2 < seen)
+          return j;
+      end
+      return -1;
+    endfunction
+
+    // lane k runs fast into overflow on a chosen entry, counted from the first one after the last restart, and
+    // comes back a frame early. An edge on the second sample of a group needs the next group for its window, so
+    // the first pulse shows where the delivered stream ends. The others lie either side of the new stream's start.
+    task overflow_trial(int k, int trial, int slot, bit past_end, int row, int lane_of_count, inout int first_entry);
+      logic [31:0] value;
+      logic [127:0] contents;
+      int lead;
+      int rise;
+      int first;
+      int entry;
+      int restart;
+      int last_group;
+      int written_from;
+      int first_frame;
+      int groups [3];
+      bit expected [3];
+      int count;
+      int counted;
+      int accept;
+      int answer;
+
+      lead = class_lead[k] - FRAME_BEATS * trial;
+      rise = edge_offset(models[k].config_of_epoch[epoch]);
+      write_register(STICKY, 32'hFFFF_FFFF);
+
+      // overflow, restart and the new stream by the rules of the interface, with the last trial's frame taken
+      // into the lead at once
+      first = int'(($realtime - origin - lane_delay[k]) / period) + FRAME_BEATS * trial + 40;
+      first -= first % 2;
+      squeeze_frames[k] = trial;
+      edges_meet = 1'b0;
+      for (int shift = 0; shift < 16; shift++) begin
+        squeeze_first[k] = first + 2 * shift;
+        entry = overflow_entry(k, squeeze_first[k] / 2, lead);
+        if (entry >= 0 && (first_entry < 0 || (entry - first_entry) % BUFFER_DEPTH == slot))
+          break;
+      end
+      check(entry >= 0 && (first_entry < 0 || (entry - first_entry) % BUFFER_DEPTH == slot),
+            $sformatf("lane %0d: no start of the fast run brings overflow to entry %0d", k, slot));
+      restart = core_edge_after(beat_time(k, 2 * entry + 2)) + 1;
+      last_group = restart - lead + 9;
+      written_from = rising_beat_after(k, origin + (restart + 17) * period) + 4;
+      first_frame = (written_from - 2 + FRAME_BEATS - 1) / FRAME_BEATS;
+      check(!edges_meet, $sformatf("lane %0d has an fclk edge on a core edge, where the buffer timing is open", k));
+      $display("lane %0d fast from beat %0d: overflow at the entry of beat %0d, restart in cycle %0d after beat %0d",
+               k, squeeze_first[k], 2 * entry, restart, last_group);
+      $display("lane %0d writes again from beat %0d and restarts with beat %0d", k, written_from - 2,
+               FRAME_BEATS * first_frame);
+      first_entry = (written_from - 2) / 2;
+
+      groups[0] = past_end ? last_group : last_group - 1;
+      expected[0] = !past_end;
+      groups[1] = FRAME_BEATS * (first_frame - 1) + 5;
+      expected[1] = 1'b0;
+      groups[2] = FRAME_BEATS * first_frame + 5;
+      expected[2] = 1'b1;
+      check(groups[1] >= groups[0] + 8, $sformatf("lane %0d: the restart leaves no room for a pulse", k));
+      for (int i = 0; i < 3; i++)
+        put_pulse(k, real'(4 * groups[i] + 1 - rise), 1);
+
+      // the restarted lane runs without another event
+      wait_until(beat_time(k, FRAME_BEATS * first_frame + 16));
+      wait_cycles(16);
+      read_register(STICKY, value);
+      check((value & 32'h0000_0FFF) === (32'h1 << k),
+            $sformatf("STICKY %h: lane %0d overflow not reported alone", value, k));
+
+      // exactly the expected pulses counted
+      count = 0;
+      for (int i = 0; i < 3; i++)
+        count += expected[i];
+      histogram_read(k, row, 1'b0, contents, accept, answer);
+      counted = int'(contents[16 * lane_of_count +: 16]) - count_base[k][row][lane_of_count];
+      check(counted == count, $sformatf("lane %0d counts %0d of its pulses at groups %0d, %0d and %0d, expected %0d",
+                                        k, counted, groups[0], groups[1], groups[2], count));
+      for (int i = 0; i < counted; i++)
+        add_count(k, row, lane_of_count, accept - 1, 1'b1);
+      histogram_account(k, row, 1'b0, contents, accept, answer);
+    endtask
+
+    // overflow on each entry of the buffer in turn, the trials alternately ending before and at a pulse
+    task overflow_sweep(int k);
+      chan_config_t cfg;
+      lane_stream scratch;
+      lane_model probe;
+      result_t results [$];
+      logic [31:0] value;
+      int row;
+      int lane_of_count;
+      int first_entry;
+
+      // row of an isolated pulse
+      cfg = models[k].config_of_epoch[epoch];
+      scratch = new(256);
+      probe = new(k, scratch);
+      probe.config_of_epoch[0] = cfg;
+      probe.config_of_epoch[1] = cfg;
+      for (int n = 0; n < 22; n++)
+        scratch.samples[64 + n] = byte'(pulse_value(real'(n), 1));
+      probe.advance(200, results);
+      row = histogram_row(results[0].abin, results[0].sbin);
+      lane_of_count = histogram_lane(results[0].sbin);
+      histogram_access(k, row, !count_known[k][row]);
+
+      // the first trial gives the entry count its origin
+      first_entry = -1;
+      for (int trial = 0; trial <= BUFFER_DEPTH; trial++)
+        overflow_trial(k, trial, trial - 1, trial % 2 == 0, row, lane_of_count, first_entry);
+
+      // the lane pauses to give its frames back, underflows and comes up at its old latency
+      squeeze_last[k] = int'(($realtime - origin - lane_delay[k]) / period) + FRAME_BEATS * BUFFER_DEPTH + 56;
+      wait_until(beat_time(k, squeeze_last[k] + 8));
+      wait_status(k, 1'b1);
+      read_register(STICKY, value);
+      check((value & 32'h0000_0FFF & ~(32'h111 << k)) === 32'h0,
+            $sformatf("STICKY %h: events reported for lanes other than %0d", value, k));
+      squeeze_frames[k] = 0;
+      squeeze_first[k] = STREAM_LENGTH;
+      squeeze_last[k] = STREAM_LENGTH;
+      models[k].restart(4 * (int'(($realtime - origin - lane_delay[k]) / period) + 8));
+    endtask
+
     // lane phases near a core edge, restarts, overflow and disabled channels
     task test_lanes();
       logic [31:0] value;
@@ -2493,6 +2672,10 @@ module pnrc_tb;
         wait_cycles(60);
         stop_traffic();
       end
+
+      // overflow at its stated entry and the restarted stream at its stated frame
+      for (int k = 0; k < 4; k++)
+        overflow_sweep(k);
 
       // a disabled channel stays down and classifies none of its lane's pulses while the others run
       for (int k = 0; k < 4; k++) begin
@@ -2637,6 +2820,9 @@ module pnrc_tb;
     for (int k = 0; k < 4; k++) begin
       lane_delay[k] = testbench.random_real(0.0, 1.3);
       lane_stopped[k] = 1'b0;
+      squeeze_frames[k] = 0;
+      squeeze_first[k] = STREAM_LENGTH;
+      squeeze_last[k] = STREAM_LENGTH;
       streams[k] = new(STREAM_LENGTH);
       models[k] = new(k, streams[k]);
       lane_quiet[k] = 1'b0;
