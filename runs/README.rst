@@ -176,3 +176,23 @@ something is in this folder.
      - none
      - 0 router markers; drc and lvs clean
      - 393.1 x 98.3 um die, 49.2% outside the partitions
+   * - pnrc_chan function checks with the overflow trials
+       (runs/mutants.rst)
+     - b59a72a
+     - sign-off --only lock,design,bench,coverage,mutants, all passed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+   * - pnrc_top function checks with the overflow trials
+       (runs/mutants.rst)
+     - b59a72a
+     - sign-off --only lock,design,bench,coverage,mutants, all passed
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run
+     - not run

@@ -1,0 +1,145 @@
+Surviving mutants
+=================
+
+The last full sign-off runs left three mutants alive in the partition (commit
+872f9ae, runs/pnrc_chan_signoff.rst) and four in the top (commit cb3e115,
+runs/pnrc_top_signoff.rst), whose draw also mutates the partition's RTL. Two
+of them change what a lane delivers and are now caught by test=lanes. The
+other five change nothing that the ports or registers can show.
+
+Caught
+------
+
+Partition 26 (all), rtl/chan/pnrc_elastic_buffer.sv:45, read_pointer_fclk[1]
+stuck at 1. Whenever bit 1 of the read pointer is clear, the write side sees
+it two entries further on, so it finds the buffer full two entries late and
+writes over entries that have not been read. The interface did not say when
+overflow is raised, and the old overflow test checked only the sticky bit.
+The interface now gives the edge at which the write side counts eight
+entries unread, the last beat delivered and the first frame of the restarted
+stream (section Elastic buffer). test=lanes runs each lane fast, a beat every
+0.75 core cycles, into overflow on each of the eight entries in turn. One
+pulse has its edge on the second sample of the last delivered group, so its
+window needs a group that must never arrive, or on the group before it, so
+it must be counted. The mutant fails 11 of the 36 trials. On every lane
+they include a trial with the overflow on entry 1 or 5, where bit 1 is
+clear, in which the pulse that must be lost is counted::
+
+  BENCH FAIL cycle 64790: lane 0 counts 2 of its pulses at groups 64657, 64693 and 64701, expected 1
+  BENCH FAIL cycle 65662: lane 0 counts 2 of its pulses at groups 65557, 65597 and 65605, expected 1
+
+Partition 94 (control), rtl/chan/pnrc_elastic_buffer.sv:208, the start
+value of reset_count after a restart changed from 0 to 8. A restarted lane
+then holds its write side in reset for 8 cycles instead of 16 (a core reset
+still gives 16), and its new stream begins a frame early. The interface now
+gives the hold with its derivation and the first frame. Each trial above
+puts a pulse in the frame before that first frame, which must not be
+counted, and one in the first frame, which must. The mutant counts the
+early pulse in each of the 20 trials that run before the bench stops at 20
+failures::
+
+  BENCH FAIL cycle 61558: lane 0 counts 2 of its pulses at groups 61405, 61445 and 61453, expected 1
+  BENCH FAIL cycle 61766: lane 0 counts 3 of its pulses at groups 61622, 61661 and 61669, expected 2
+
+Not observable
+--------------
+
+Partition 11 (all), rtl/common/pnrc_clock_gate.sv:8, the clock of the gate
+of coefficient buffer 0, row 0, inverted. The tap row of buffer 0 then loads
+at the falling edge in the middle of its write cycle instead of the rising
+edge at its end, from the same registered row data. The coefficient
+register reads that row only at rising edges and only while buffer 0 is
+active, and a load writes only the inactive buffer. Loads are refused while
+a switch is pending and switches while a load runs, so no rising edge falls
+between the two load times with buffer 0 selected, and every register holds
+the same value at every rising edge. The row differs only with test_mode
+high, when every gate is open, which is not a functional mode. In silicon
+the early load would be a half-cycle path for the timing checks, but the
+mutant exists only in RTL.
+
+Top 93 (control), rtl/top/pnrc_template_loader.sv:98, cfg_row_write
+dropped from load_busy. For a load requested in cycle L, LOAD_BUSY then
+clears in cycle L + 6, while the last row is still on the configuration bus,
+instead of L + 7. load_busy is read only by requests: the LOAD, SWITCH and
+template-write refusals, STATUS and the template port. A request reaches the
+core domain through the handshake when the slave decodes a transaction, so
+in an even cycle. After the LOAD itself, the slave waits two ctl cycles for
+its completion, answers in the third, and accepts, latches and decodes the
+next transaction in three more, so the next request arrives in cycle L + 12
+at the earliest, with bready held high and the next write offered at once.
+A ctl reset can hand the core domain the last request once more, one cycle
+after the reset reaches the handshake, which is an odd cycle. Neither kind
+meets cycle L + 6.
+
+Top 109 (control), rtl/top/pnrc_template_loader.sv:101, load_busy dropped
+from the template port's accept. A software template access would then be
+taken during a load and read a row of the load instead of its own. A
+template access starts only with a MEM_OP transaction, which arrives at
+L + 12 at the earliest, after the load's last read in cycle L + 4. No access
+can be waiting when the LOAD arrives either, because MEM_OP is answered only
+after its access is done. A request repeated after a ctl reset is the LOAD
+again, which is refused while the load runs and starts no access.
+
+Top 96 (control), rtl/chan/pnrc_coefficients.sv:45, the row address dropped
+from the gate enable of buffer 0, row 3, in u_chan0. That control row then
+also takes the data of rows 0 to 2 of every load into buffer 0. A load
+writes all four rows in order in four consecutive cycles, so the row ends
+with its own data, and in between buffer 0 is inactive and unread, as for
+mutant 11. A load cannot be cut short: a core reset reaches the core domain
+16 cycles after the slave stops accepting (``pnrc_pkg::CORE_RESET_DELAY``),
+while a load finishes 7 cycles after its request, and neither a ctl reset nor
+a lane restart reaches the loader.
+
+Top 104 (control), rtl/chan/pnrc_edge_detector.sv:95, the reset value of
+the lockout counter remaining changed from 0 to 8 in u_chan2. After a core
+reset the counter falls by four a cycle and is zero two cycles after the
+reset ends. The detector finds edges only in valid filter groups. Core reset
+leaves the channel disabled, and the first valid group follows its enable,
+the lane's 16-cycle hold, its arming and its release, long after the counter
+has reached zero. The detector's outputs are the same in every cycle.
+
+Runs
+----
+
+Both levels were checked at commit b59a72a with
+``taskset -c 8-9 signoff run signoff/pnrc_chan.toml -j 2 --only
+lock,design,bench,coverage,mutants --out build/mut-chan`` and the same for
+signoff/pnrc_top.toml into build/mut-top. Both gave SIGNOFF PARTIAL with
+every check that they ran passed.
+
+.. list-table:: Mutants and coverage
+   :header-rows: 1
+
+   * - Figure
+     - Partition before
+     - Partition after
+     - Top before
+     - Top after
+   * - mutants caught (all, 30)
+     - 93.3%
+     - 96.7%
+     - 100%
+     - 100%
+   * - mutants caught (control, 20)
+     - 95%
+     - 100%
+     - 80%
+     - 80%
+   * - lines covered
+     - 100%
+     - 100%
+     - 99.8%
+     - 99.8%
+   * - branches covered
+     - 98.6%
+     - 98.6%
+     - 99.0%
+     - 99.0%
+
+The survivors left are 11 in the partition and 93, 96, 104 and 109 in the
+top, for the reasons above. The eight bench runs take 25.4 s together in the
+partition's check and 22.1 s in the top's, of which test=lanes takes 3.3 to
+3.5 s. test=lanes also passes in the four-state simulator (seed 1). Gate-level runs,
+equivalence and the layout checks were not run, and the edge counts of the
+interface were checked only for lanes whose edges keep at least 2 ps from a
+core edge.
