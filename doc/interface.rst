@@ -591,9 +591,9 @@ synchronizer on fclk. It counts an entry as unread from the edge that writes
 it until the third rising fclk edge after the core_clk edge at which the
 entry's second beat enters the read register. At the nominal rates it counts
 about five entries: a beat waits about five core cycles in the buffer (the
-write pointer's synchronizer and the wait for the release phase, as in the
-latency budget of the specification), and the read pointer takes two to three
-fclk periods to cross back. A lane must therefore gain about three entries on
+write pointer's synchronizer and the wait for the release phase, in the
+Emmerich-PNRC specification, section Latency budget), and the read pointer
+takes two to three fclk periods to cross back. A lane must therefore gain about three entries on
 core_clk before it overflows.
 
 Overflow
@@ -635,10 +635,9 @@ Restart
    * - Total
      - 16
 
-The hold ends only once the read side has seen the write pointer at zero, so
-a lane whose fclk has stopped stays in reset. Edges are counted here for
-clocks whose edges do not coincide. In silicon a synchronizer can take one
-edge more.
+The hold ends only once the read side has also seen the write pointer at
+zero. Edges are counted here for clocks whose edges do not coincide. In
+silicon a synchronizer can take one edge more.
 
 Configuration switch
 --------------------
