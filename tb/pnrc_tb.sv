@@ -10,6 +10,10 @@ module pnrc_tb;
   localparam int SWITCH_CANDIDATES = 7;
   localparam int SQUEEZE_BEATS = 32;
 
+  // ctl cycles for a switch to end with no pulses in flight, which covers one marker interval, an OFFSET of 31
+  // and the latency bound
+  localparam int SWITCH_SETTLE = 48;
+
   localparam logic [1:0] OKAY = 2'b00;
   localparam logic [1:0] SLVERR = 2'b10;
 
@@ -273,6 +277,12 @@ module pnrc_tb;
   int core_resets_checked;
   bit [7:0] herald_offsets_hit;
 
+  // accesses to core-domain registers completed since the bench last applied a reset
+  int core_accesses;
+
+  // answer time of a read-and-clear with no count in flight
+  int clear_latency;
+
   class bench;
 
     function int unsigned random_word();
@@ -431,6 +441,13 @@ module pnrc_tb;
       s_axi_wstrb = '0;
     endtask
 
+    function bit core_domain(logic [15:0] address);
+      case (address)
+        CTRL, STATUS, STICKY, COMMAND, PHASE, BIN_SEQ, MEM_OP: return 1'b1;
+        default: return address[1:0] == 2'b00 && address >= OFFSET0 && address < STAGE0;
+      endcase
+    endfunction
+
     task axi_write_raw(input logic [15:0] address, input logic [31:0] value, input logic [3:0] strobe,
                        output logic [1:0] response, output bit answered);
       int waited;
@@ -482,6 +499,8 @@ module pnrc_tb;
         end
       end
       axi_answer_cycle = cycle;
+      if (answered && core_domain(address))
+        core_accesses++;
       ctl_drive_point();
       s_axi_bready = 1'b0;
       axi_count++;
@@ -534,6 +553,8 @@ module pnrc_tb;
         end
       end
       axi_answer_cycle = cycle;
+      if (answered && core_domain(address))
+        core_accesses++;
       ctl_drive_point();
       s_axi_rready = 1'b0;
       axi_count++;
@@ -1162,6 +1183,11 @@ module pnrc_tb;
 
       write_register(COMMAND, 32'h1);
       wait_status(10, 1'b0);
+      take_switch();
+      read_expect(STATUS, {20'h0, 2'b00, epoch, 1'b0, cfg_valid, 4'h0}, 32'h0000_0EF0);
+    endtask
+
+    function void take_switch();
       epoch = ~epoch;
       cfg_valid = 4'hF;
       for (int k = 0; k < 4; k++) begin
@@ -1169,8 +1195,7 @@ module pnrc_tb;
         models[k].start_epoch = epoch;
         models[k].switch_group.delete();
       end
-      read_expect(STATUS, {20'h0, 2'b00, epoch, 1'b0, cfg_valid, 4'h0}, 32'h0000_0EF0);
-    endtask
+    endfunction
 
     task quiet_switch();
       bit heralds_were_on;
@@ -1376,6 +1401,7 @@ module pnrc_tb;
       axi_idle();
       core_rst_n = 1'b0;
       ctl_rst_n = 1'b0;
+      core_accesses = 0;
       wait_cycles(40);
       ctl_rst_n = 1'b1;
       core_rst_n = 1'b1;
@@ -2053,6 +2079,7 @@ module pnrc_tb;
             core_rst_n = 1'b0;
           if (control)
             ctl_rst_n = 1'b0;
+          core_accesses = 0;
           if (control && !core) begin
             repeat (8)
               @(posedge ctl_clk);
@@ -2194,13 +2221,17 @@ module pnrc_tb;
       wait_cycles(random_range(40, 80));
       access_across_reset(kind, offset, 1'b0, 1'b1);
       $display("ctl reset %0d cycles into an access, in cycle %0d", offset, reset_fall_cycle);
-
-      // the first access after the release is served
-      read_expect(ID, ID_VALUE);
       load_sel_value = 0;
       mem_addr_value = 0;
       foreach (stage_value[i])
         stage_value[i] = 0;
+      check_after_ctl_reset();
+    endtask
+
+    // the ctl registers return to zero and the core registers keep their values
+    task check_after_ctl_reset();
+      // the first access after the release is served
+      read_expect(ID, ID_VALUE);
       read_expect(LOAD_SEL, 32'h0);
       read_expect(MEM_ADDR, 32'h0);
       read_expect(STAGE0 + 4, 32'h0);
@@ -2208,6 +2239,138 @@ module pnrc_tb;
       read_expect(STATUS, {22'h0, epoch, 1'b1, cfg_valid, 4'hF}, 32'h0000_0FFF);
       for (int k = 0; k < 4; k++)
         read_expect(OFFSET0 + 16'(4 * k), 32'(offset_value[k]) | 32'h100);
+    endtask
+
+    // ctl reset alone at its minimum length, a number of ctl cycles after the last access was answered
+    task ctl_reset_after(int offset);
+      repeat (offset)
+        @(posedge ctl_clk);
+      #(0.2);
+      reset_fall_cycle = cycle;
+      ctl_rst_n = 1'b0;
+      core_accesses = 0;
+      repeat (8)
+        @(posedge ctl_clk);
+      #(0.2);
+      ctl_rst_n = 1'b1;
+      load_sel_value = 0;
+      mem_addr_value = 0;
+      foreach (stage_value[i])
+        stage_value[i] = 0;
+    endtask
+
+    // one more core access when needed, so the next one makes the count odd or even
+    task core_access_parity(bit odd);
+      logic [31:0] value;
+      if ((core_accesses + 1) % 2 != odd)
+        read_register(BIN_SEQ, value);
+    endtask
+
+    // a ctl reset after a read-and-clear of a row that counts every pulse of its channel, so that the clear
+    // done again would lose the counts made since
+    task ctl_reset_after_clear(int k, int offset, bit odd);
+      int row;
+      int first;
+      int accept;
+      int answer;
+      int rise;
+      int at_risk;
+      int failures_before;
+      count_event_t events [$];
+      failures_before = failures;
+
+      // equal pulses on every lane, so that they count into one row and the first count can be placed
+      // just after the answer, with none while the clear may take place
+      plan_traffic(12, 8, 0.0);
+      settle_bins(time_bins.size() - 1);
+      row = -1;
+      first = -1;
+      foreach (count_events[key])
+        if (key / 256 == k) begin
+          events = count_events[key];
+          foreach (events[i])
+            if (events[i].cycle > cycle) begin
+              check(row < 0 || row == key % 256,
+                    $sformatf("the pulses of channel %0d count into rows %0d and %0d", k, row, key % 256));
+              row = key % 256;
+              if (first < 0 || events[i].cycle < first)
+                first = events[i].cycle;
+            end
+        end
+      if (row < 0) begin
+        fail($sformatf("the pulses of channel %0d count into no histogram row", k));
+        return;
+      end
+
+      core_access_parity(odd);
+      mem_addr_value = 32'(((TARGET_HISTOGRAM + k) << 8) | row);
+      write_register(MEM_ADDR, mem_addr_value);
+      wait_cycle(first - clear_latency - 10);
+      write_expect(MEM_OP, 32'h3, OKAY);
+      accept = axi_accept_cycle;
+      answer = axi_answer_cycle;
+      clear_latency = answer - accept;
+      check(core_accesses % 2 == odd, $sformatf("%0d core accesses before the ctl reset", core_accesses));
+      ctl_reset_after(offset);
+      rise = cycle;
+      $display("ctl reset %0d ctl cycles after a read-and-clear of histogram %0d row %0d, %0s core accesses, cycle %0d",
+               offset, k, row, odd ? "odd" : "even", reset_fall_cycle);
+
+      // the row was cleared before the answer, and its contents went with the staging registers
+      count_known[k][row] = 1'b0;
+      histogram_account(k, row, 1'b1, 'x, accept, answer);
+      events = count_events[k * 256 + row];
+      at_risk = 0;
+      foreach (events[i])
+        if (events[i].certain && events[i].cycle > answer + 3 && events[i].cycle <= rise)
+          at_risk++;
+      check(at_risk > 0, $sformatf("no count of histogram %0d row %0d falls between the answer and the release", k,
+                                   row));
+
+      // the row read with no count in flight must hold every count since the answer
+      check_after_ctl_reset();
+      read_expect(STICKY, 32'h0);
+      wait_cycle(time_bins[time_bins.size() - 1].herald_cycle + 4);
+      histogram_access(k, row, 1'b1);
+      if (failures > failures_before)
+        fail($sformatf("core-domain state changed by a ctl reset %0d ctl cycles after a read-and-clear, %0s", offset,
+                       odd ? "after odd core accesses" : "after even core accesses"));
+    endtask
+
+    // a ctl reset once a switch has ended, so that the switch done again would toggle EPOCH once more
+    task ctl_reset_after_switch(int offset, bit odd);
+      logic [31:0] value;
+      int failures_before;
+      failures_before = failures;
+      herald_enable(1'b0);
+      idle_markers = 1'b1;
+      for (int k = 0; k < 4; k++)
+        if (ctrl_value[k])
+          take_results(k, models[k], 4 * cycle + 3, -1, 1'b1);
+      core_access_parity(odd);
+      write_register(COMMAND, 32'h1);
+      check(core_accesses % 2 == odd, $sformatf("%0d core accesses before the ctl reset", core_accesses));
+      repeat (SWITCH_SETTLE)
+        @(posedge ctl_clk);
+      ctl_reset_after(offset);
+      take_switch();
+      $display("ctl reset %0d ctl cycles after a switch, %0s core accesses, cycle %0d", SWITCH_SETTLE + offset,
+               odd ? "odd" : "even", reset_fall_cycle);
+
+      check_after_ctl_reset();
+      read_expect(STICKY, 32'h0);
+      wait_status(10, 1'b0);
+      read_register(STATUS, value);
+      check(value[9] === epoch, $sformatf("EPOCH %b after one switch and a ctl reset, expected %b", value[9], epoch));
+      // the model follows the design, so one fault does not fail every later check
+      if (value[9] !== epoch)
+        take_switch();
+      idle_markers = 1'b0;
+      wait_cycles(48);
+      herald_enable(1'b1);
+      if (failures > failures_before)
+        fail($sformatf("core-domain state changed by a ctl reset %0d ctl cycles after a switch, %0s",
+                       SWITCH_SETTLE + offset, odd ? "after odd core accesses" : "after even core accesses"));
     endtask
 
     task test_resets();
@@ -2221,6 +2384,20 @@ module pnrc_tb;
           read_expect(ID, ID_VALUE);
         ctl_reset_in_traffic(offset % 3, offset);
       end
+
+      // ctl reset after a read-and-clear or a switch, at each ctl cycle after the answer and after odd and even
+      // core access counts
+      stop_traffic();
+      write_register(STICKY, 32'hFFFF_FFFF);
+      histogram_access(0, 0, 1'b1);
+      clear_latency = memory_answer_cycle - memory_accept_cycle;
+      photon_pattern = 4;
+      for (int offset = 0; offset < 8; offset++)
+        for (int odd = 0; odd < 2; odd++)
+          ctl_reset_after_clear((2 * offset + odd) % 4, offset, odd);
+      for (int offset = 0; offset < 2; offset++)
+        for (int odd = 0; odd < 2; odd++)
+          ctl_reset_after_switch(offset, odd);
 
       // core reset alone and with the ctl reset at every core cycle of an access and every offset of a herald
       photon_pattern = 0;
