@@ -28,7 +28,10 @@ module pnrc_handshake (
   assign ctl_done = (request_toggle == complete_toggle);
 
   // core side
-  assign core_request = (request_toggle != taken_toggle) && !core_busy;
+  // a reset clears taken_toggle one core cycle before request_toggle, so a
+  // request is taken only while neither reset is asserted, or that cycle would
+  // see the last request again
+  assign core_request = (request_toggle != taken_toggle) && !core_busy && ctl_reset_n && core_reset_n;
 
   always_ff @(posedge core_clk) begin
     if (!core_reset_n || !ctl_reset_n) begin
