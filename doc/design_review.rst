@@ -80,7 +80,9 @@ it passes, as run at commit f365a6c.
        by row 18.
      - testbench run test=resets: ctl_rst_n alone at 24 core-cycle offsets of
        an access after odd and even access counts, an access in the
-       first cycle after each reset (passes)
+       first cycle after each reset, and ctl_rst_n at each ctl cycle after a
+       read-and-clear or a switch after odd and even counts, which found the
+       handshake taking the last request again until commit 54a729e (passes)
    * - 6
      - A reset asserted asynchronously reaches thousands of synchronous
        reset inputs without timing. Asserted 50 ps before a herald load, it

@@ -397,6 +397,19 @@ above. The first full pass reached routing and sign-off at both levels with
 it. Later RTL changes need a reason from a report, a review or a failing
 test, and are listed with that reason in the commit that makes them.
 
+.. list-table:: RTL changes after freeze
+   :header-rows: 1
+
+   * - Commit
+     - Change
+     - Reason
+   * - 54a729e
+     - the handshake takes a core-domain request only while neither reset
+       is asserted
+     - test=resets: a ctl reset after an odd number of accesses repeated the
+       last core-domain request (a read-and-clear lost counts, a switch
+       toggled the epoch twice)
+
 Arrangement
 ~~~~~~~~~~~
 
