@@ -206,3 +206,13 @@ something is in this folder.
      - not run
      - not run
      - not run
+   * - make signoff from a clean checkout, both levels: SIGNOFF PASS
+       (runs/pnrc_top_closure.rst)
+     - e941b9c
+     - both levels to GDS, full sign-off of each, every own check
+     - pnrc_chan +35.7; pnrc_top +29.9; flat +29.9
+     - 0
+     - pnrc_chan +9.6, pnrc_top +7.4 at FF; flat +7.3 at FF
+     - none
+     - 0 router markers; drc and lvs clean at both levels
+     - 393.1 x 98.3 um die, 49.4% outside the partitions
