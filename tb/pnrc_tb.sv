@@ -2266,21 +2266,10 @@ module pnrc_tb;
         read_register(BIN_SEQ, value);
     endtask
 
-    // a ctl reset after a read-and-clear of a row that counts every pulse of its channel, so that the clear
-    // done again would lose the counts made since
-    task ctl_reset_after_clear(int k, int offset, bit odd);
-      int row;
-      int first;
-      int accept;
-      int answer;
-      int rise;
-      int at_risk;
-      int failures_before;
+    // equal pulses on every lane, so that they count into one row and the first count can be placed
+    // just after the answer of a read-and-clear, with none while the clear may take place
+    task traffic_into_one_row(int k, output int row, output int first);
       count_event_t events [$];
-      failures_before = failures;
-
-      // equal pulses on every lane, so that they count into one row and the first count can be placed
-      // just after the answer, with none while the clear may take place
       plan_traffic(12, 8, 0.0);
       settle_bins(time_bins.size() - 1);
       row = -1;
@@ -2297,10 +2286,25 @@ module pnrc_tb;
                 first = events[i].cycle;
             end
         end
-      if (row < 0) begin
+      if (row < 0)
         fail($sformatf("the pulses of channel %0d count into no histogram row", k));
+    endtask
+
+    // a ctl reset after a read-and-clear of a row that counts every pulse of its channel, so that the clear
+    // done again would lose the counts made since
+    task ctl_reset_after_clear(int k, int offset, bit odd);
+      int row;
+      int first;
+      int accept;
+      int answer;
+      int rise;
+      int at_risk;
+      int failures_before;
+      count_event_t events [$];
+      failures_before = failures;
+      traffic_into_one_row(k, row, first);
+      if (row < 0)
         return;
-      end
 
       core_access_parity(odd);
       mem_addr_value = 32'(((TARGET_HISTOGRAM + k) << 8) | row);
@@ -2373,6 +2377,65 @@ module pnrc_tb;
                        SWITCH_SETTLE + offset, odd ? "after odd core accesses" : "after even core accesses"));
     endtask
 
+    // a core reset after a read-and-clear of a row that went on counting, so that the clear done again after the
+    // release would lose the counts that the SRAM keeps across the reset
+    task core_reset_after_clear(int k, int offset, bit odd);
+      int row;
+      int first;
+      int accept;
+      int answer;
+      int at_risk;
+      int failures_before;
+      count_event_t events [$];
+      failures_before = failures;
+      traffic_into_one_row(k, row, first);
+      if (row < 0)
+        return;
+
+      core_access_parity(odd);
+      mem_addr_value = 32'(((TARGET_HISTOGRAM + k) << 8) | row);
+      write_register(MEM_ADDR, mem_addr_value);
+      wait_cycle(first - clear_latency - 10);
+      write_expect(MEM_OP, 32'h3, OKAY);
+      accept = axi_accept_cycle;
+      answer = axi_answer_cycle;
+      check(core_accesses % 2 == odd, $sformatf("%0d core accesses before the core reset", core_accesses));
+      count_known[k][row] = 1'b0;
+      histogram_account(k, row, 1'b1, 'x, accept, answer);
+      events = count_events[k * 256 + row];
+      at_risk = 0;
+      foreach (events[i])
+        if (events[i].certain && events[i].cycle > answer + 3)
+          at_risk++;
+      check(at_risk > 0, $sformatf("no count of histogram %0d row %0d follows the answer", k, row));
+
+      // core reset alone at its minimum length once the row has counted every pulse
+      stop_traffic();
+      repeat (offset)
+        @(posedge core_clk);
+      #(0.2);
+      reset_fall_cycle = cycle;
+      core_rst_n = 1'b0;
+      core_accesses = 0;
+      wait_cycles(40);
+      #(0.2);
+      core_rst_n = 1'b1;
+      $display("core reset %0d cycles after a read-and-clear of histogram %0d row %0d, %0s core accesses, cycle %0d",
+               reset_fall_cycle - answer, k, row, odd ? "odd" : "even", reset_fall_cycle);
+
+      // the row is read and cleared first after the release, and must hold every count since the answer
+      histogram_access(k, row, 1'b1);
+      forget_traffic();
+      reset_core_model();
+      check_after_core_reset();
+      for (int i = 0; i < 4; i++)
+        models[i].restart(4 * (cycle + 8));
+      start_up(1'b0);
+      if (failures > failures_before)
+        fail($sformatf("a core reset %0d cycles after traffic lost counts or an access, %0s", offset,
+                       odd ? "after odd core accesses" : "after even core accesses"));
+    endtask
+
     task test_resets();
       logic [31:0] value;
       start_up(1'b1);
@@ -2398,6 +2461,11 @@ module pnrc_tb;
       for (int offset = 0; offset < 2; offset++)
         for (int odd = 0; odd < 2; odd++)
           ctl_reset_after_switch(offset, odd);
+
+      // core reset alone after a read-and-clear, at both ctl phases and after odd and even core access counts
+      for (int offset = 0; offset < 2; offset++)
+        for (int odd = 0; odd < 2; odd++)
+          core_reset_after_clear((2 * offset + odd + 1) % 4, offset, odd);
 
       // core reset alone and with the ctl reset at every core cycle of an access and every offset of a herald
       photon_pattern = 0;
