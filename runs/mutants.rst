@@ -41,6 +41,26 @@ failures::
   BENCH FAIL cycle 61558: lane 0 counts 2 of its pulses at groups 61405, 61445 and 61453, expected 1
   BENCH FAIL cycle 61766: lane 0 counts 3 of its pulses at groups 61622, 61661 and 61669, expected 2
 
+Top 25 (all), rtl/top/pnrc_handshake.sv:37, core_reset_n stuck at 1 in the
+reset of the handshake's core side. It survived the check once commit
+54a729e had gated the core request with both resets. A core reset then
+still clears the ctl side's request_toggle but keeps taken_toggle and
+complete_toggle, so after an odd number of core-domain accesses the core side
+takes the last request again when the reset is released, and the ctl side
+sees that access as not done until the repeat ends. The earlier core reset
+trials cut reads and ctl-domain writes, whose repetition cannot be seen. A
+read-and-clear repeated after a core reset can be seen, because core reset
+keeps the SRAM contents (interface, section Resets). test=resets now reads
+and clears a histogram row after an odd or an even number of core-domain
+accesses, lets the row count twelve more pulses, and applies a 40-cycle core
+reset alone at either ctl phase. The first access after the release reads
+and clears the row again and must find every count since the answer. In a
+Verilator run of test=resets (seed 1) on a copy of the RTL with the mutation,
+both odd-count trials fail::
+
+  BENCH FAIL cycle 60694: histogram 2 row 44 lane 5 read 0, expected 12 to 12
+  BENCH FAIL cycle 87018: histogram 0 row 44 lane 5 read 0, expected 12 to 12
+
 Not observable
 --------------
 
@@ -143,3 +163,11 @@ partition's check and 22.1 s in the top's, of which test=lanes takes 3.3 to
 equivalence and the layout checks were not run, and the edge counts of the
 interface were checked only for lanes whose edges keep at least 2 ps from a
 core edge.
+
+Mutant 25 was checked at commit f6c735a with ``taskset -c 13-14 signoff run
+signoff/pnrc_top.toml -j 2 --only lock,design,bench,coverage,mutants --out
+build/fn-top``, which gave SIGNOFF PARTIAL with every check that it ran passed
+in 884 s. The mutant check caught 30 of 30 mutants in the all draw, 25 among
+them by test=resets, and 16 of 20 in the control draw, leaving 93, 96, 104 and
+109. Lines stay 99.8% covered and branches 99.0%, and the eight bench runs
+take 20.7 s together.
