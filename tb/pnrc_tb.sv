@@ -86,6 +86,21 @@ module pnrc_tb;
   logic [9:0] scan_in;
   logic [9:0] scan_out;
 
+  // port values as the bench class sets them
+  logic drive_core_rst_n;
+  logic drive_ctl_rst_n;
+  logic [15:0] drive_s_axi_awaddr;
+  logic [2:0] drive_s_axi_awprot;
+  logic drive_s_axi_awvalid;
+  logic [31:0] drive_s_axi_wdata;
+  logic [3:0] drive_s_axi_wstrb;
+  logic drive_s_axi_wvalid;
+  logic drive_s_axi_bready;
+  logic [15:0] drive_s_axi_araddr;
+  logic [2:0] drive_s_axi_arprot;
+  logic drive_s_axi_arvalid;
+  logic drive_s_axi_rready;
+
   pnrc_top dut (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
@@ -428,17 +443,17 @@ module pnrc_tb;
     endtask
 
     task axi_idle();
-      s_axi_awvalid = 1'b0;
-      s_axi_wvalid = 1'b0;
-      s_axi_arvalid = 1'b0;
-      s_axi_bready = 1'b0;
-      s_axi_rready = 1'b0;
-      s_axi_awprot = 3'b000;
-      s_axi_arprot = 3'b000;
-      s_axi_awaddr = '0;
-      s_axi_araddr = '0;
-      s_axi_wdata = '0;
-      s_axi_wstrb = '0;
+      drive_s_axi_awvalid = 1'b0;
+      drive_s_axi_wvalid = 1'b0;
+      drive_s_axi_arvalid = 1'b0;
+      drive_s_axi_bready = 1'b0;
+      drive_s_axi_rready = 1'b0;
+      drive_s_axi_awprot = 3'b000;
+      drive_s_axi_arprot = 3'b000;
+      drive_s_axi_awaddr = '0;
+      drive_s_axi_araddr = '0;
+      drive_s_axi_wdata = '0;
+      drive_s_axi_wstrb = '0;
     endtask
 
     function bit core_domain(logic [15:0] address);
@@ -454,12 +469,12 @@ module pnrc_tb;
       answered = 1'b0;
       response = 2'bxx;
       ctl_drive_point();
-      s_axi_awaddr = address;
-      s_axi_awprot = 3'(random_range(0, 7));
-      s_axi_wdata = value;
-      s_axi_wstrb = strobe;
-      s_axi_awvalid = 1'b1;
-      s_axi_wvalid = 1'b1;
+      drive_s_axi_awaddr = address;
+      drive_s_axi_awprot = 3'(random_range(0, 7));
+      drive_s_axi_wdata = value;
+      drive_s_axi_wstrb = strobe;
+      drive_s_axi_awvalid = 1'b1;
+      drive_s_axi_wvalid = 1'b1;
       waited = 0;
       forever begin
         ctl_sample_point();
@@ -477,9 +492,9 @@ module pnrc_tb;
       end
       axi_accept_cycle = cycle;
       ctl_drive_point();
-      s_axi_awvalid = 1'b0;
-      s_axi_wvalid = 1'b0;
-      s_axi_bready = 1'b1;
+      drive_s_axi_awvalid = 1'b0;
+      drive_s_axi_wvalid = 1'b0;
+      drive_s_axi_bready = 1'b1;
       waited = 0;
       if (!axi_abandon) begin
         forever begin
@@ -502,7 +517,7 @@ module pnrc_tb;
       if (answered && core_domain(address))
         core_accesses++;
       ctl_drive_point();
-      s_axi_bready = 1'b0;
+      drive_s_axi_bready = 1'b0;
       axi_count++;
     endtask
 
@@ -513,9 +528,9 @@ module pnrc_tb;
       value = 'x;
       response = 2'bxx;
       ctl_drive_point();
-      s_axi_araddr = address;
-      s_axi_arprot = 3'(random_range(0, 7));
-      s_axi_arvalid = 1'b1;
+      drive_s_axi_araddr = address;
+      drive_s_axi_arprot = 3'(random_range(0, 7));
+      drive_s_axi_arvalid = 1'b1;
       waited = 0;
       forever begin
         ctl_sample_point();
@@ -531,8 +546,8 @@ module pnrc_tb;
       end
       axi_accept_cycle = cycle;
       ctl_drive_point();
-      s_axi_arvalid = 1'b0;
-      s_axi_rready = 1'b1;
+      drive_s_axi_arvalid = 1'b0;
+      drive_s_axi_rready = 1'b1;
       waited = 0;
       if (!axi_abandon) begin
         forever begin
@@ -556,7 +571,7 @@ module pnrc_tb;
       if (answered && core_domain(address))
         core_accesses++;
       ctl_drive_point();
-      s_axi_rready = 1'b0;
+      drive_s_axi_rready = 1'b0;
       axi_count++;
     endtask
 
@@ -1376,19 +1391,19 @@ module pnrc_tb;
       for (int k = 0; k < 4; k++)
         for (int n = 0; n < 4 * cycles + 64; n++)
           streams[k].samples[n] = byte'(random_range(-128, 127));
-      core_rst_n = 1'b1;
-      ctl_rst_n = 1'b1;
+      drive_core_rst_n = 1'b1;
+      drive_ctl_rst_n = 1'b1;
       repeat (cycles / 2) begin
         ctl_drive_point();
-        s_axi_awaddr = 16'(4 * random_range(0, 22));
-        s_axi_araddr = 16'(4 * random_range(0, 22));
-        s_axi_wdata = random_word();
-        s_axi_wstrb = 4'hF;
-        s_axi_awvalid = random_range(0, 1);
-        s_axi_wvalid = s_axi_awvalid;
-        s_axi_arvalid = random_range(0, 1);
-        s_axi_bready = random_range(0, 1);
-        s_axi_rready = random_range(0, 1);
+        drive_s_axi_awaddr = 16'(4 * random_range(0, 22));
+        drive_s_axi_araddr = 16'(4 * random_range(0, 22));
+        drive_s_axi_wdata = random_word();
+        drive_s_axi_wstrb = 4'hF;
+        drive_s_axi_awvalid = random_range(0, 1);
+        drive_s_axi_wvalid = drive_s_axi_awvalid;
+        drive_s_axi_arvalid = random_range(0, 1);
+        drive_s_axi_bready = random_range(0, 1);
+        drive_s_axi_rready = random_range(0, 1);
       end
       axi_idle();
       for (int k = 0; k < 4; k++)
@@ -1399,12 +1414,17 @@ module pnrc_tb;
     // both resets together at the minimum length of the core reset
     task apply_reset();
       axi_idle();
-      core_rst_n = 1'b0;
-      ctl_rst_n = 1'b0;
+      drive_core_rst_n = 1'b0;
+      drive_ctl_rst_n = 1'b0;
       core_accesses = 0;
-      wait_cycles(40);
-      ctl_rst_n = 1'b1;
-      core_rst_n = 1'b1;
+      wait_cycles(39);
+
+      // release just ahead of the 40th edge rather than on it, so the copy to the pins can never fall behind
+      // the flops that sample the release at that edge
+      wait_until(origin + (cycle + 1) * period - 0.1);
+      drive_ctl_rst_n = 1'b1;
+      drive_core_rst_n = 1'b1;
+      @(posedge core_clk);
       reset_core_model();
       wait_cycles(24);
     endtask
@@ -1665,13 +1685,13 @@ module pnrc_tb;
       logic [31:0] read_value;
       axi_lock();
       ctl_drive_point();
-      s_axi_awaddr = address;
-      s_axi_wdata = value;
-      s_axi_wstrb = 4'hF;
-      s_axi_awvalid = 1'b1;
-      s_axi_wvalid = 1'b1;
-      s_axi_araddr = address;
-      s_axi_arvalid = 1'b1;
+      drive_s_axi_awaddr = address;
+      drive_s_axi_wdata = value;
+      drive_s_axi_wstrb = 4'hF;
+      drive_s_axi_awvalid = 1'b1;
+      drive_s_axi_wvalid = 1'b1;
+      drive_s_axi_araddr = address;
+      drive_s_axi_arvalid = 1'b1;
       write_answered = 1'b0;
       read_answered = 1'b0;
       for (int waited = 0; waited < 800 && !(write_answered && read_answered); waited++) begin
@@ -1680,10 +1700,10 @@ module pnrc_tb;
         bit response_taken;
         bit data_taken;
         ctl_sample_point();
-        write_taken = (s_axi_awvalid && s_axi_awready === 1'b1 && s_axi_wready === 1'b1);
-        read_taken = (s_axi_arvalid && s_axi_arready === 1'b1);
-        response_taken = (s_axi_bready && s_axi_bvalid === 1'b1);
-        data_taken = (s_axi_rready && s_axi_rvalid === 1'b1);
+        write_taken = (drive_s_axi_awvalid && s_axi_awready === 1'b1 && s_axi_wready === 1'b1);
+        read_taken = (drive_s_axi_arvalid && s_axi_arready === 1'b1);
+        response_taken = (drive_s_axi_bready && s_axi_bvalid === 1'b1);
+        data_taken = (drive_s_axi_rready && s_axi_rvalid === 1'b1);
         if (response_taken) begin
           write_answered = 1'b1;
           write_response = s_axi_bresp;
@@ -1695,18 +1715,18 @@ module pnrc_tb;
         end
         ctl_drive_point();
         if (write_taken) begin
-          s_axi_awvalid = 1'b0;
-          s_axi_wvalid = 1'b0;
-          s_axi_bready = 1'b1;
+          drive_s_axi_awvalid = 1'b0;
+          drive_s_axi_wvalid = 1'b0;
+          drive_s_axi_bready = 1'b1;
         end
         if (read_taken) begin
-          s_axi_arvalid = 1'b0;
-          s_axi_rready = 1'b1;
+          drive_s_axi_arvalid = 1'b0;
+          drive_s_axi_rready = 1'b1;
         end
         if (response_taken)
-          s_axi_bready = 1'b0;
+          drive_s_axi_bready = 1'b0;
         if (data_taken)
-          s_axi_rready = 1'b0;
+          drive_s_axi_rready = 1'b0;
       end
       axi_idle();
       axi_unlock();
@@ -2076,9 +2096,9 @@ module pnrc_tb;
           if (control)
             axi_abandon = 1'b1;
           if (core)
-            core_rst_n = 1'b0;
+            drive_core_rst_n = 1'b0;
           if (control)
-            ctl_rst_n = 1'b0;
+            drive_ctl_rst_n = 1'b0;
           core_accesses = 0;
           if (control && !core) begin
             repeat (8)
@@ -2087,8 +2107,8 @@ module pnrc_tb;
           else
             wait_cycles(40);
           #(0.2);
-          ctl_rst_n = 1'b1;
-          core_rst_n = 1'b1;
+          drive_ctl_rst_n = 1'b1;
+          drive_core_rst_n = 1'b1;
           rise = cycle;
         end
       join
@@ -2247,12 +2267,12 @@ module pnrc_tb;
         @(posedge ctl_clk);
       #(0.2);
       reset_fall_cycle = cycle;
-      ctl_rst_n = 1'b0;
+      drive_ctl_rst_n = 1'b0;
       core_accesses = 0;
       repeat (8)
         @(posedge ctl_clk);
       #(0.2);
-      ctl_rst_n = 1'b1;
+      drive_ctl_rst_n = 1'b1;
       load_sel_value = 0;
       mem_addr_value = 0;
       foreach (stage_value[i])
@@ -2415,11 +2435,11 @@ module pnrc_tb;
         @(posedge core_clk);
       #(0.2);
       reset_fall_cycle = cycle;
-      core_rst_n = 1'b0;
+      drive_core_rst_n = 1'b0;
       core_accesses = 0;
       wait_cycles(40);
       #(0.2);
-      core_rst_n = 1'b1;
+      drive_core_rst_n = 1'b1;
       $display("core reset %0d cycles after a read-and-clear of histogram %0d row %0d, %0s core accesses, cycle %0d",
                reset_fall_cycle - answer, k, row, odd ? "odd" : "even", reset_fall_cycle);
 
@@ -2955,6 +2975,30 @@ module pnrc_tb;
 
   bench testbench = new;
 
+  // the class sets the drive_ values and this process copies them to the ports in the same time step.
+  // under Verilator, a port written from a class task after a delay taken there does not wake the
+  // combinational logic of a netlist behind it
+  initial begin : port_driver
+    forever begin
+      core_rst_n = drive_core_rst_n;
+      ctl_rst_n = drive_ctl_rst_n;
+      s_axi_awaddr = drive_s_axi_awaddr;
+      s_axi_awprot = drive_s_axi_awprot;
+      s_axi_awvalid = drive_s_axi_awvalid;
+      s_axi_wdata = drive_s_axi_wdata;
+      s_axi_wstrb = drive_s_axi_wstrb;
+      s_axi_wvalid = drive_s_axi_wvalid;
+      s_axi_bready = drive_s_axi_bready;
+      s_axi_araddr = drive_s_axi_araddr;
+      s_axi_arprot = drive_s_axi_arprot;
+      s_axi_arvalid = drive_s_axi_arvalid;
+      s_axi_rready = drive_s_axi_rready;
+      @(drive_core_rst_n or drive_ctl_rst_n or drive_s_axi_awaddr or drive_s_axi_awprot or drive_s_axi_awvalid or
+        drive_s_axi_wdata or drive_s_axi_wstrb or drive_s_axi_wvalid or drive_s_axi_bready or drive_s_axi_araddr or
+        drive_s_axi_arprot or drive_s_axi_arvalid or drive_s_axi_rready);
+    end
+  end
+
   initial begin : clocks
     core_clk = 1'b0;
     ctl_clk = 1'b0;
@@ -2985,13 +3029,21 @@ module pnrc_tb;
       frame = 1'b0;
       wait (settings_ready);
       for (int beat = 0; ; beat++) begin
-        testbench.wait_until(testbench.beat_time(k, beat) - period / 2);
+        real moment;
+
+        // the delays stay in this process, because lane inputs changed after a delay taken in a class task
+        // do not wake a netlist's combinational logic under Verilator
+        moment = testbench.beat_time(k, beat) - period / 2;
+        if (moment > $realtime)
+          #(moment - $realtime);
         if (!lane_stopped[k]) begin
           for (int i = 0; i < 4; i++)
             data[8 * i +: 8] = 8'(testbench.stream_sample(k, 4 * beat + i) + 128);
           frame = (beat % FRAME_BEATS == 0);
         end
-        testbench.wait_until(testbench.beat_time(k, beat));
+        moment = testbench.beat_time(k, beat);
+        if (moment > $realtime)
+          #(moment - $realtime);
         if (!lane_stopped[k])
           clock = (beat % 2 == 0);
       end
@@ -3074,8 +3126,8 @@ module pnrc_tb;
     end
     lanes_enabled = 4'hF;
     $display("test %s seed %0d core period %0.4f ns", test_name, seed, period);
-    core_rst_n = 1'b0;
-    ctl_rst_n = 1'b0;
+    drive_core_rst_n = 1'b0;
+    drive_ctl_rst_n = 1'b0;
     scan_en = 1'b0;
     test_mode = 1'b0;
     scan_in = '0;
