@@ -216,3 +216,25 @@ something is in this folder.
      - none
      - 0 router markers; drc and lvs clean at both levels
      - 393.1 x 98.3 um die, 49.4% outside the partitions
+   * - pnrc_top sign-off after the handshake fix: gate-level runs fail
+       (runs/bench_clock_gates.rst)
+     - 54a729e
+     - merged GDS, full sign-off; every check but gatesim, power, ir
+       passed (levels and record not judged)
+     - +78.7; flat +35.6
+     - 0
+     - +8.5 at FF; flat +10.1 at FF
+     - none
+     - 0 router markers; drc and lvs clean
+     - 393.1 x 98.3 um die, 49.0% outside the partitions
+   * - make signoff from a clean checkout: both levels SIGNOFF PASS, stopped
+       at the top model's correlation (runs/timing_models.rst)
+     - f6b0750
+     - both levels to GDS, full sign-off of each, flat, lane, scan and reset
+       checks passed
+     - pnrc_chan +35.7; pnrc_top +78.7; flat +35.6
+     - 0
+     - pnrc_chan +9.6, pnrc_top +8.5 at FF; flat +10.1 at FF
+     - none
+     - 0 router markers; drc and lvs clean at both levels
+     - 393.1 x 98.3 um die, 49.0% outside the partitions
