@@ -150,7 +150,10 @@ it passes, as run at commit f365a6c.
      - lane table of the routed partition (make chan-lanes, at commit
        872f9ae): spread 11.0 ps at SS and 2.4 ps at FF, setup at least
        232.0 ps and hold at least 245.2 ps; fclk insertion 76.9 to 95.9 ps
-       at SS, well under 350 ps
+       at SS, well under 350 ps; the same at the block's pins through the
+       top's port stage (make top-lanes, at commit e125432): spread at most
+       31.0 ps at SS and 17.1 ps at FF, positive setup and hold, fclk
+       insertion 109.4 to 133.2 ps at SS
    * - 12
      - The SRAMs bring their supplies as M4 stripes under an M1 to M4
        obstruction and no planned strap crosses them, so all nine macros

@@ -18,33 +18,45 @@ Pins
    * - Edge
      - Pins
      - Count
+     - Layer
      - Placement
    * - south
      - fclk0 to fclk3, adc0_data[31:0] to adc3_data[31:0], adc0_frame to
        adc3_frame
      - 136
+     - M5
      - each lane under its partition, lanes 0 to 3 from west to east in the
        ADC's lane order
+   * - south
+     - scan_in[7:0], scan_out[7:0]
+     - 16
+     - M5
+     - four beside each lane, just east of its partition
    * - north
      - core_clk, core_rst_n, pump_marker, herald_word[23:0]
      - 27
+     - M5
      - over the centre column, core_clk at the middle of the edge
    * - west
      - ctl_clk, ctl_rst_n, the AXI4-Lite slave (120 pins)
      - 122
+     - M4
      - along the edge, next to the register file
-   * - south
-     - scan_in[7:0], scan_out[7:0]
-     - 16
-     - four beside each lane, just east of its partition
    * - west
      - scan_en, test_mode, scan_in[9:8], scan_out[9:8]
      - 6
+     - M4
      - at the south end of the edge
    * - east
      - none
      - 0
      -
+     -
+   * - top face
+     - VDD, VSS
+     - 2
+     - M9
+     - the straps of the M9 mesh across the die
 
 Each lane has 34 pins on M5 at a pitch of 1.488 and 1.536 um in turn. From
 west to east they are adc_data[0] to adc_data[15], fclk, adc_data[16] to
@@ -117,22 +129,152 @@ Lane format (1.5 core cycles). A larger skew is not supported.
      - ctl_clk
      - input and output delay 890 ps
 
+The switch driver abuts the north edge, where herald_word leaves from its
+registers beside the boundary column. Its 360 ps of output delay is the part
+of the cycle that the switch driver takes behind the pins. Every port delay
+counts from the mean clock arrival at the block's own registers, not from
+the clock pin (see Clocks below).
+
+Lane capture
+------------
+
+The lane targets hold at the block's pins. Within a lane, the spread of the
+data pin-to-register delay less the fclk insertion, over its 33 bits and both
+capture rows, is at most 60 ps at each corner, fclk insertion is at most 350
+ps, and every capture register has positive setup and hold slack under the
+window of 300 ps either side of each edge. The lane table (pnrc_top_lanes.tsv)
+gives each of the 264 capture registers at SS, TT and FF: the port, the
+register, the fclk insertion from the fclkk pin, the data delay from the
+port, their difference and both slacks. It comes from flat timing of the
+routed block, with each level's final netlist and extraction, one corner a
+session (make top-lanes).
+
+.. list-table:: Lane capture at the block's pins (make top-lanes, commit e125432)
+   :header-rows: 1
+
+   * - Lane
+     - Corner
+     - fclk insertion (ps)
+     - Spread (ps)
+     - Worst setup (ps)
+     - Worst hold (ps)
+   * - 0
+     - SS
+     - 109.8 to 132.1
+     - 31.0
+     - 78.3
+     - 327.0
+   * - 0
+     - TT
+     - 78.3 to 95.4
+     - 22.3
+     - 141.9
+     - 317.4
+   * - 0
+     - FF
+     - 61.0 to 75.1
+     - 17.1
+     - 179.3
+     - 308.9
+   * - 1
+     - SS
+     - 110.7 to 133.2
+     - 15.5
+     - 98.6
+     - 326.8
+   * - 1
+     - TT
+     - 78.9 to 96.1
+     - 11.3
+     - 156.2
+     - 317.3
+   * - 1
+     - FF
+     - 61.4 to 75.6
+     - 9.0
+     - 190.0
+     - 308.7
+   * - 2
+     - SS
+     - 109.4 to 131.7
+     - 25.1
+     - 85.2
+     - 326.5
+   * - 2
+     - TT
+     - 78.0 to 95.1
+     - 18.8
+     - 146.6
+     - 317.5
+   * - 2
+     - FF
+     - 60.7 to 74.8
+     - 14.2
+     - 182.8
+     - 309.1
+   * - 3
+     - SS
+     - 109.8 to 132.2
+     - 11.6
+     - 101.0
+     - 326.3
+   * - 3
+     - TT
+     - 78.3 to 95.4
+     - 9.3
+     - 158.0
+     - 317.0
+   * - 3
+     - FF
+     - 61.0 to 75.1
+     - 7.7
+     - 191.3
+     - 308.6
+
+The data reaches its registers about 97 ps after the clock at SS and 48 ps
+after it at FF (the mean difference over the lane table), because the six
+buffers behind each data pin cover the partition's hold at its pins in scan
+mode, so the window leaves more hold than setup.
+
 Power feed
 ----------
 
 The block is fed through an M8 and M9 mesh over the whole die, 1.6 um straps
-of each rail every 5.4 um on both layers, which is joined down to the top's
-M5 to M7 straps and to the partitions' M5 supply pins. The grid is planned
-for supply bumps of 16 um on a 50 um pitch on each rail, in two rows 50 um
-apart about the middle of the strip, with the VDD and VSS positions offset by
-25 um. That gives 16 positions for VDD and 14 for VSS over the block. Each of
-the five SRAM columns (the four histogram columns and the centre column)
-gets one more position on each rail, VDD south and VSS north of the middle,
-because the SRAMs are the densest loads. The static IR analysis feeds each
-bump on its net's M9 straps under the pad, so a chip bump plan that differs
-from these positions needs a new analysis. The SRAMs are analysed at the
-Liberty power of the workload plus 3 mW for each 128x64 or 256x64 SRAM and 6
-mW for each 256x128 SRAM, and each partition at its own run's workload power.
+of each rail every 5.4 um on M8 and every 5.376 um on M9, joined down to the
+top's M5 to M7 straps and to the partitions' M5 supply pins. The grid is
+planned for supply bumps of 16 um on a 50 um pitch on each rail, in two rows
+at y = 24.14 and y = 74.14, 50 um apart about the middle of the strip. VDD
+bumps stand at x = 17.5 + 50n (n = 0 to 7) and VSS bumps 25 um east of them
+(x = 42.5 to 342.5), 16 positions for VDD and 14 for VSS. Each of the five
+SRAM columns (the four histogram columns and the centre column) gets one more
+position of each rail at the column's centre, VDD at y = 36.64 and VSS at
+y = 61.64, because the SRAMs are the densest loads. The static IR analysis
+feeds each bump at nine points on its net's M9 straps under the pad, so a
+chip bump plan that differs from these positions needs a new analysis.
+
+.. list-table:: Static IR drop (sign-off, typical corner, workload activity, commit e125432)
+   :header-rows: 1
+
+   * - Level
+     - VDD
+     - VSS
+     - Share of the 3% limit
+   * - top, with the partitions' power
+     - 1.31%
+     - 1.28%
+     - 2%
+   * - inside a partition, fed at its M5 pins
+     - 0.43%
+     - 0.40%
+     - 1%
+
+The drops of the two levels add, so the worst cell sees at most 1.74% of
+the supply. Each partition is analysed at its own run's workload power. For
+each SRAM the sign-off command adds the power stated for this analysis (3 mW
+for a 128x64 or 256x64 SRAM, 6 mW for a 256x128) to the SRAM's own Liberty
+power in the workload, about 3.15 mW each, so the SRAMs are analysed at
+about 6.15, 6.15 and 9.15 mW. The top's figure is therefore pessimistic by
+that Liberty power. A figure with the stated power alone was not computed.
 
 Clocks
 ------
@@ -163,21 +305,78 @@ core_clk insertion of the block is held under 595 ps so that it balances
 with its neighbours. In scan shift every clock pin, the four fclk included,
 is driven at 200 MHz by the chip's test controller.
 
+.. list-table:: Clock insertion from the pin (commit e125432)
+   :header-rows: 1
+
+   * - Quantity
+     - SS
+     - TT
+     - FF
+     - Run
+   * - core_clk at every register of the top and the partitions
+     - 273.4 to 338.3
+     - 196.7 to 251.3
+     - 154.7 to 204.1
+     - make top-flat
+   * - core_clk skew over those registers (limit 100 ps)
+     - 64.9
+     - 54.6
+     - 49.4
+     - make top-flat
+   * - core_clk, mean at the top's port registers
+     - 284.7
+     - 211.2
+     - 171.0
+     - sign-off of pnrc_top
+   * - ctl_clk, mean at its port registers
+     - 306.3
+     - 226.4
+     - 182.8
+     - sign-off of pnrc_top
+   * - fclk at the capture registers, all four lanes (limit 350 ps)
+     - 109.4 to 133.2
+     - 78.0 to 96.1
+     - 60.7 to 75.6
+     - make top-lanes
+
+The figures are in ps. The neighbours balance to the core_clk range above.
+ctl_clk is balanced to core_clk at the handshake registers, so its port
+registers are clocked somewhat later than core_clk's. Each lane's own fclk
+insertion is in the lane table.
+
 Reset sequencing
 ----------------
 
 core_rst_n and ctl_rst_n are asserted asynchronously and are synchronized
 inside the block. The clocks must therefore run while a reset is asserted for
-it to take effect. Each reset must be held for at least the minimum length
-given in the Emmerich-PNRC interface, section Resets. At power-up both
+it to take effect. Each reset must be held for at least its minimum length,
+which the Emmerich-PNRC interface, section Resets, derives. At power-up both
 resets are asserted together with core_clk and ctl_clk running and are
 released in either order. The lanes may start before or after the release.
 A lane without fclk reports down and comes up once its clock runs.
 
-In operation, either reset can be applied alone. ctl_rst_n alone leaves the
-channels classifying and the heralds flowing. core_rst_n clears the channel
-enables, HERALD_EN and the configuration valid bits, after which the
-software start-up sequence must be run again.
+.. list-table:: Resets
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Alone, it
+   * - core_rst_n
+     - 40 core_clk cycles (35.6 ns)
+     - resets every core_clk register of the top and the partitions, every
+       running lane and the handshake; clears the channel enables,
+       HERALD_EN, CFG_VALID, the epoch and the offsets; keeps the SRAM
+       contents, the coefficient buffers and the ctl-domain registers
+   * - ctl_rst_n
+     - 8 ctl_clk cycles (14.2 ns)
+     - resets the AXI slave, the ctl-domain registers and the handshake; the
+       channels keep classifying and the heralds keep flowing
+
+While either domain is in reset the AXI slave holds its ready outputs low,
+and while core reset is active every lane drops its samples and herald_word
+is zero. An access that the slave had accepted but not completed when a
+reset came ends with SLVERR and has no effect. After core_rst_n the software
+start-up sequence must be run again.
 
 Software start-up
 -----------------
@@ -233,6 +432,61 @@ can only be written while HERALD_EN is clear. Before a RELOCK, software
 clears HERALD_EN and afterwards repeats steps 6 to 8, because the release
 phase and with it the channel delays can change.
 
+Scan
+----
+
+Mux-D scan registers are stitched into ten chains, each on one clock. In
+scan shift scan_en and test_mode are held high, every clock gate is open,
+and every clock pin, the four fclk included, runs at 200 MHz from the chip's
+test controller. A chain's input is sampled on its clock's rising edge, except
+that the fclk chains start on falling-edge capture registers. Every chain but
+the top's core_clk chain inverts, because the kit's scan register has only an
+inverted output.
+
+.. list-table:: Scan chains (traced from the routed netlists, commit e125432)
+   :header-rows: 1
+
+   * - Chain
+     - Pins
+     - Clock
+     - Registers
+     - Inverts
+   * - partition k's core chain (k = 0 to 3)
+     - scan_in[2k], scan_out[2k]
+     - core_clk
+     - 2107
+     - yes
+   * - partition k's lane chain
+     - scan_in[2k+1], scan_out[2k+1]
+     - fclkk
+     - 613
+     - yes
+   * - the top's core chain
+     - scan_in[8], scan_out[8]
+     - core_clk
+     - 1422
+     - no
+   * - the top's control chain
+     - scan_in[9], scan_out[9]
+     - ctl_clk
+     - 247
+     - yes
+
+A simulation of the routed netlists shifts a pattern through all ten chains
+at once for 4,278 cycles at 200 MHz and checks each chain's length and
+inversion (make checks).
+
+Estimates
+---------
+
+Two kinds of figure rest on an estimate. Every path into or out of an SRAM
+is timed with the SRAM's single typical view, derated by 10% at every
+corner, so its slack is an estimate. In the hierarchical sign-off of the top, the partitions are
+timed through their abstracts and timing models; flat timing of both levels'
+netlists and extractions (make top-flat) times the same paths through the
+partitions' own cells and passes at SS, TT and FF. The IR figure uses the
+stated SRAM power on top of the Liberty power, as given above.
+
 Hand-off views
 --------------
 
@@ -272,7 +526,8 @@ databases, together with a manifest of them.
      - top-final, chan-final
    * - SPEF
      - pnrc_top.spef and pnrc_chan.spef
-     - one, from the layout tool's extraction rules
+     - one, extracted with the kit's rules and the platform's via
+       resistances, as sign-off extracts
      - top-final, chan-final
    * - SDC
      - pnrc_top_func.sdc and pnrc_top_scan.sdc
@@ -280,7 +535,7 @@ databases, together with a manifest of them.
      - top-handoff-sdc
    * - per-lane table at the top's pins
      - pnrc_top_lanes.tsv
-     - bit spread and setup and hold slack at SS and FF
+     - every capture register at SS, TT and FF
      - top-lanes
    * - manifest
      - MANIFEST.tsv
@@ -316,10 +571,11 @@ size in bytes and the SHA-256. Files of an earlier set that the current one
 no longer holds are removed from the folder.
 
 Against flat timing on the same pins, at SS and FF and under the same
-constraints, the partition's model is within 0.9 ps on every port group and
-the top's within 2.4 ps (make chan-correlation and make top-correlation at
-commit 235ac91). The models are not on the safe side everywhere. The largest
-difference is hold at the top's AXI and scan inputs, where a driver into the
-model's lumped pin capacitance is slower than into the extracted net (2.7 ps at
-s_axi_wdata[16]), so that the model shows up to 2.4 ps more hold slack than
-flat timing.
+constraints, the partition's model is within 0.5 ps on every port group
+and the top's within 3.9 ps (make chan-correlation and make
+top-correlation, commit e125432). The models are not on the safe side
+everywhere, so a chip that times the block through its model must keep 5 ps
+of margin on every path through it, which both correlation checks hold. The
+largest difference is hold at the top's AXI and scan inputs, where a driver
+into the model's lumped pin capacitance is slower than into the extracted
+net, so that the model shows more hold slack than flat timing.

@@ -512,7 +512,7 @@ delayed until the handshake registers are clocked with core_clk's.
 
    * - Quantity
      - Planned
-     - Measured at SS (commit cb3e115, flat timing)
+     - Measured at SS (commit e125432, flat timing)
      - Specification's limit
    * - core_clk insertion inside a partition
      - about 250 ps
@@ -520,20 +520,21 @@ delayed until the handshake registers are clocked with core_clk's.
      - (part of the 595 ps below)
    * - core_clk insertion, pin to any register or SRAM
      - about 550 ps
-     - 339.5 to 418.2 ps
+     - 273.4 to 338.3 ps
      - 595 ps at each corner
    * - core_clk skew across the top and all partitions
      - balanced at the partition pins and top clusters
-     - 78.7 ps (59.7 ps at TT, 49.4 ps at FF)
+     - 64.9 ps (54.6 ps at TT, 49.4 ps at FF)
      - 100 ps at each corner
    * - fclk insertion
      - about 250 ps
-     - 76.9 to 95.9 ps over the capture registers (commit 872f9ae)
+     - 109.4 to 133.2 ps from the block's pins to the capture registers (make
+       top-lanes)
      - 350 ps per lane
    * - lane capture spread (data pin-to-register delay less fclk
        insertion, within one lane)
      - matched data paths, one slot per pin
-     - 11.0 ps (2.4 ps at FF)
+     - 31.0 ps at the block's pins (17.1 ps at FF)
      - 60 ps at each corner
 
 The lane data is valid for 300 ps on either side of each fclk edge. With the
