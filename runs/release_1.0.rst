@@ -123,5 +123,7 @@ Notes
   and the run repeated at e125432.
 - The SRAMs are timed by their single typical view, so every slack of a
   path into or out of an SRAM is an estimate.
-- Not run here: CI's own command, which ran separately on a clean clone of
-  the release.
+- The eight testbench runs also passed in the four-state simulator, seed 1,
+  on the RTL and bench of this commit (run apart from make signoff).
+- CI's own command (.ci/run, which calls make test) ran apart, on a clean
+  clone of the release with an empty HOME.
