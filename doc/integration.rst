@@ -236,6 +236,38 @@ after it at FF (the mean difference over the lane table), because the six
 buffers behind each data pin cover the partition's hold at its pins in scan
 mode, so the window leaves more hold than setup.
 
+Power
+-----
+
+The block's power is sign-off's analysis of the final netlists with their
+extraction, in functional mode at TT (0.7 V, 25 C), on the activity of the
+testbench's sustained workload (every channel classifying 125 pulses per
+1,000 cycles at 1.125 GHz). The controller's 16 copies draw 16 times the
+top's figure.
+
+.. list-table:: Power at TT on the sustained workload (sign-off, commit e125432)
+   :header-rows: 1
+
+   * - Part
+     - Power
+   * - pnrc_top with its four partitions and nine SRAMs
+     - 88.26 mW
+   * - stated SRAM power (3 mW for each 128x64 and 256x64 SRAM, 6 mW for each
+       256x128)
+     - 39.00 mW
+   * - SRAMs' own Liberty power, nearly all of it clock pin energy on every
+       core cycle
+     - 28.40 mW
+   * - four partitions, 4.27 mW each
+     - 17.08 mW
+   * - the top's own logic, of which its clock tree 2.82 mW
+     - 3.77 mW
+
+In one partition, registers draw 2.95 mW, the clock tree 1.21 mW,
+combinational logic 0.11 mW and leakage 0.015 mW. The SRAM share adds the
+stated power to each SRAM's own Liberty power, so it is pessimistic by that
+Liberty power if the stated figure already holds it.
+
 Power feed
 ----------
 

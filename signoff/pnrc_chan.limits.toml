@@ -8,6 +8,10 @@ ir_drop_pct = 1.0
 [routing]
 top_layer = "M5"
 
+[power]
+mode = "func"
+corner = "TT"
+
 [timing]
 max_delay_ns = 0.8889
 
@@ -34,3 +38,8 @@ uncertainty_ns = [0.008, 0.027]
 [[goal]]
 figure = "die_area_um2"
 max = 4151
+
+# release 1.1: power on the sustained workload, in func mode at TT; release 1.0 measured 4.27 mW
+[[goal]]
+figure = "power_mw"
+max = 3.80

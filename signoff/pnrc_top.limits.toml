@@ -10,6 +10,8 @@ top_layer = "M7"
 top_supply_layer = "M9"
 
 [power]
+mode = "func"
+corner = "TT"
 macro_mw.fakeram7_128x64 = 3.0
 macro_mw.fakeram_256x64 = 3.0
 macro_mw.fakeram_256x128 = 6.0
@@ -96,3 +98,9 @@ min = 125
 [[goal]]
 figure = "die_area_um2"
 max = 38636
+
+# release 1.1: power on the sustained workload, in func mode at TT, with the partitions' own figures
+# and the stated SRAM power included; release 1.0 measured 88.26 mW
+[[goal]]
+figure = "power_mw"
+max = 68.0
