@@ -98,7 +98,7 @@ set_max_delay 888.9 -ignore_clock_latency -from [get_clocks fclk] -to $pointer_s
 # no hold relation between the lane clock and core_clk
 set_false_path -hold -from [get_clocks fclk] -to $pointer_sync
 
-set buffer_words [get_cells u_buffer.memory*]
+set buffer_words [get_cells u_buffer.g_entry*.word*]
 # a buffer word is written at least two core cycles before the synchronized write pointer shows it
 # to the read side, so one core period bounds its path into every core register that reads it
 set_max_delay 888.9 -ignore_clock_latency -from $buffer_words -to [get_clocks core_clk]

@@ -12,7 +12,7 @@ foreach partition $partitions {
   set_max_delay 888.9 -ignore_clock_latency -from [get_clocks $lane] -to $pointer_sync
   # no hold relation between the lane clock and core_clk
   set_false_path -hold -from [get_clocks $lane] -to $pointer_sync
-  set buffer_words [get_cells $partition/u_buffer.memory*]
+  set buffer_words [get_cells $partition/u_buffer.g_entry*.word*]
   # a buffer word is read only once the synchronized write pointer shows it written
   set_max_delay 888.9 -ignore_clock_latency -from $buffer_words -to [get_clocks core_clk]
   # the word is held until the read pointer has passed it

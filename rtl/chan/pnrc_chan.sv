@@ -108,6 +108,7 @@ module pnrc_chan
   pnrc_elastic_buffer u_buffer (
     .fclk        (fclk),
     .write_entry (lane_entry),
+    .test_mode   (test_mode),
     .core_clk    (core_clk),
     .core_rst_n  (core_rst_n),
     .restart     (restart_q || !enable_q),
@@ -212,6 +213,7 @@ module pnrc_chan
   pnrc_window_select u_window (
     .clk             (core_clk),
     .rst_n           (core_rst_n),
+    .test_mode       (test_mode),
     .samples         (read_data),
     .group_valid     (read_valid),
     .edge_valid      (edge_valid),
@@ -227,6 +229,7 @@ module pnrc_chan
   pnrc_fit u_fit (
     .clk               (core_clk),
     .rst_n             (core_rst_n),
+    .test_mode         (test_mode),
     .window            (window),
     .window_valid      (window_valid),
     .window_position   (window_position),

@@ -3,6 +3,7 @@ module pnrc_elastic_buffer
 (
   input  logic               fclk,
   input  logic [ENTRY_W-1:0] write_entry,
+  input  logic               test_mode,
 
   input  logic               core_clk,
   input  logic               core_rst_n,
@@ -92,10 +93,25 @@ module pnrc_elastic_buffer
     end
   end
 
-  always_ff @(posedge fclk) begin
-    if (write_enable) begin
-      memory[write_pointer[INDEX_W-1:0]] <= write_entry;
+  // entry clocks
+  // each entry is clocked only in the fclk cycle that writes it
+  logic [BUFFER_DEPTH-1:0] entry_clk;
+
+  for (genvar i = 0; i < BUFFER_DEPTH; i++) begin : g_entry
+    pnrc_clock_gate u_gate (
+      .clk       (fclk),
+      .enable    (write_enable && write_pointer[INDEX_W-1:0] == INDEX_W'(i)),
+      .test_mode (test_mode),
+      .gated_clk (entry_clk[i])
+    );
+
+    logic [ENTRY_W-1:0] word;
+
+    always_ff @(posedge entry_clk[i]) begin
+      word <= write_entry;
     end
+
+    assign memory[i] = word;
   end
 
   // read side

@@ -3,6 +3,7 @@ module pnrc_fit
 (
   input  logic                              clk,
   input  logic                              rst_n,
+  input  logic                              test_mode,
   input  logic [7:0][SAMPLE_W-1:0]          window,
   input  logic                              window_valid,
   input  logic [1:0]                        window_position,
@@ -45,8 +46,26 @@ module pnrc_fit
     end
   endfunction
 
+  // product and result clocks, each running only for the pulse in the stage before it
+  logic product_clk;
+  logic result_clk;
+
+  pnrc_clock_gate u_product_gate (
+    .clk       (clk),
+    .enable    (window_valid),
+    .test_mode (test_mode),
+    .gated_clk (product_clk)
+  );
+
+  pnrc_clock_gate u_result_gate (
+    .clk       (clk),
+    .enable    (product_valid),
+    .test_mode (test_mode),
+    .gated_clk (result_clk)
+  );
+
   // partial products by weight digit, since a whole 8x8 product does not fit the period at the slow corner
-  always_ff @(posedge clk) begin
+  always_ff @(posedge product_clk) begin
     for (int j = 0; j < WINDOW; j++) begin
       slope_high[j] <= $signed(window[j]) * $signed(slope_weights[j][WEIGHT_W-1:DIGIT_W]);
       slope_low[j] <= $signed(window[j]) * $signed({1'b0, slope_weights[j][DIGIT_W-1:0]});
@@ -66,7 +85,7 @@ module pnrc_fit
   end
 
   // shift and saturate
-  always_ff @(posedge clk) begin
+  always_ff @(posedge result_clk) begin
     slope <= saturate(FIT_W'($signed(slope_sum) >>> slope_shift));
     amplitude <= saturate(FIT_W'($signed(amplitude_sum) >>> amplitude_shift));
   end

@@ -3,6 +3,7 @@ module pnrc_window_select
 (
   input  logic                                clk,
   input  logic                                rst_n,
+  input  logic                                test_mode,
   input  logic [LANE_W-1:0]                   samples,
   input  logic                                group_valid,
   input  logic                                edge_valid,
@@ -55,7 +56,18 @@ module pnrc_window_select
   // a window past the edge group needs the next group of the same stream
   assign complete = edge_position == 2'd0 || delayed_valid[1];
 
-  always_ff @(posedge clk) begin
+  // window register
+  // loaded only for an edge, since the fit reads it only behind window_valid
+  logic window_clk;
+
+  pnrc_clock_gate u_window_gate (
+    .clk       (clk),
+    .enable    (edge_valid && complete),
+    .test_mode (test_mode),
+    .gated_clk (window_clk)
+  );
+
+  always_ff @(posedge window_clk) begin
     window <= selected;
   end
 

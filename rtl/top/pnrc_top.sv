@@ -352,6 +352,7 @@ module pnrc_top (
 
   pnrc_template_ram u_tpl (
     .clk        (core_clk),
+    .test_mode  (test_mode),
     .enable     (template_enable),
     .write      (template_write),
     .address    (template_address),
@@ -428,6 +429,7 @@ module pnrc_top (
 
   pnrc_boundary_ram u_bnd0 (
     .clk        (core_clk),
+    .test_mode  (test_mode),
     .enable     (boundary_enable[0]),
     .write      (boundary_write[0]),
     .address    (boundary_address[0]),
@@ -437,6 +439,7 @@ module pnrc_top (
 
   pnrc_boundary_ram u_bnd1 (
     .clk        (core_clk),
+    .test_mode  (test_mode),
     .enable     (boundary_enable[1]),
     .write      (boundary_write[1]),
     .address    (boundary_address[1]),
@@ -446,6 +449,7 @@ module pnrc_top (
 
   pnrc_boundary_ram u_bnd2 (
     .clk        (core_clk),
+    .test_mode  (test_mode),
     .enable     (boundary_enable[2]),
     .write      (boundary_write[2]),
     .address    (boundary_address[2]),
@@ -455,6 +459,7 @@ module pnrc_top (
 
   pnrc_boundary_ram u_bnd3 (
     .clk        (core_clk),
+    .test_mode  (test_mode),
     .enable     (boundary_enable[3]),
     .write      (boundary_write[3]),
     .address    (boundary_address[3]),
@@ -464,6 +469,7 @@ module pnrc_top (
 
   pnrc_histogram_ram u_hist0 (
     .clk        (core_clk),
+    .test_mode  (test_mode),
     .enable     (histogram_enable[0]),
     .write      (histogram_write[0]),
     .address    (histogram_address[0]),
@@ -473,6 +479,7 @@ module pnrc_top (
 
   pnrc_histogram_ram u_hist1 (
     .clk        (core_clk),
+    .test_mode  (test_mode),
     .enable     (histogram_enable[1]),
     .write      (histogram_write[1]),
     .address    (histogram_address[1]),
@@ -482,6 +489,7 @@ module pnrc_top (
 
   pnrc_histogram_ram u_hist2 (
     .clk        (core_clk),
+    .test_mode  (test_mode),
     .enable     (histogram_enable[2]),
     .write      (histogram_write[2]),
     .address    (histogram_address[2]),
@@ -491,6 +499,7 @@ module pnrc_top (
 
   pnrc_histogram_ram u_hist3 (
     .clk        (core_clk),
+    .test_mode  (test_mode),
     .enable     (histogram_enable[3]),
     .write      (histogram_write[3]),
     .address    (histogram_address[3]),
