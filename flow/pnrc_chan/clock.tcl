@@ -1,6 +1,7 @@
 source flow/pnrc_chan/settings.tcl
 source flow/libraries.tcl
 source flow/queries.tcl
+source flow/clock_branches.tcl
 set_thread_count $::env(THREADS)
 
 read_db build/$top/placed.odb
@@ -13,8 +14,74 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # the trees are routed on the upper layers, so their wires are estimated on M5 and not with the
 # platform's mean of all layers, which is over twice as resistive
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -buf_list $clock_buffers -root_buf [lindex $clock_buffers 0]
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_buffer_cell
 report_clock_skew
+
+# gated branches
+# The tree builder hangs a clock gate on a leaf net like a register, so the registers behind it are
+# clocked a gate and a tree later than the free registers of their clock: gated fit results lose
+# setup into the free result registers, and free history loses hold into the gated window. Each
+# gate moves up the tree, one buffer at a time, until its registers are no later than the free
+# registers of its clock, and is then lengthened to them by buffers ahead of its clock pin.
+estimate_parasitics -placement
+set_propagated_clock [all_clocks]
+
+proc gate_of {net} {
+  for {set depth 0} {$depth < 20} {incr depth} {
+    set driver [driver_of $net]
+    if {$driver eq "" || [string match ICG* [[$driver getMaster] getName]]} {
+      return $driver
+    }
+    set input [$driver findITerm A]
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+set gated {}
+set free {}
+foreach pin [get_pins -hierarchical */CLK] {
+  set inst [$block findInst [get_full_name [get_property $pin instance]]]
+  if {![is_scan_register $inst] || [is_falling $inst]} {
+    continue
+  }
+  set clock [get_name [lindex [get_property $pin clocks] 0]]
+  set gate [gate_of [[$inst findITerm CLK] getNet]]
+  if {$gate eq ""} {
+    dict lappend free $clock $pin
+  } else {
+    dict lappend gated [$gate getName] $pin
+  }
+}
+
+set moved 0
+dict for {gate_name pins} $gated {
+  set gate [$block findInst $gate_name]
+  set clock_pin [$gate findITerm CLK]
+  set clock [get_name [lindex [get_property [lindex $pins 0] clocks] 0]]
+  set target [mean_arrival [dict get $free $clock] $clock]
+  for {set level 0} {$level < 8} {incr level} {
+    if {[mean_arrival $pins $clock] - $target < $gate_step / 2} {
+      break
+    }
+    set driver [driver_of [$clock_pin getNet]]
+    if {$driver eq "" || [$driver findITerm A] eq "NULL"} {
+      break
+    }
+    set parent [[$driver findITerm A] getNet]
+    $clock_pin disconnect
+    $clock_pin connect $parent
+    estimate_parasitics -placement
+    incr moved
+  }
+  set name [regsub -all {[^A-Za-z0-9_]+} $gate_name _]
+  lengthen gate_$name [get_pins $gate_name/CLK] [location_of $gate] $target $pins $clock $gate_step
+}
+puts "clock: [dict size $gated] gated branches balanced, gates moved up $moved levels in all"
+detailed_placement
 
 # lane delays
 # in scan shift the lane pins count from the mean fclk arrival with no hold margin, while the capture

@@ -28,18 +28,20 @@ foreach inst [$block getInsts] {
 set expected_area [expr {($cell_area + $scan_area) * $growth}]
 
 # outline
-# the width gives each of the lane's 34 pins a slot that holds its capture register and a tap, and
-# the height then makes the core the expected area at the target utilization
+# the width gives each of the lane's 34 pins a slot that holds its capture register and a tap. the
+# height was derived at RTL freeze to make the core the expected area at the target utilization,
+# and stays frozen, so later netlists only report the rows that they would need
 set capture_master [[ord::get_db] findMaster SDFHx1_ASAP7_75t_L]
 set slot_least [expr {[$capture_master getWidth] / double($dbu) + $slot_margin}]
 set core_width [expr {ceil(34 * $slot_least / $width_step) * $width_step}]
 set row_height 0.27
-set core_rows [expr {int(ceil($expected_area / $utilization / $core_width / $row_height))}]
+set needed_rows [expr {int(ceil($expected_area / $utilization / $core_width / $row_height))}]
+set core_rows $frozen_rows
 set core_height [expr {$core_rows * $row_height}]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
-puts [format "floorplan: cells %.1f um2, scan %.1f um2, expected %.1f um2, core %.3f x %.3f um (%d rows), die %.3f x %.3f um" \
-  $cell_area $scan_area $expected_area $core_width $core_height $core_rows $die_width $die_height]
+puts [format "floorplan: cells %.1f um2, scan %.1f um2, expected %.1f um2 (%d rows), core %.3f x %.3f um (%d rows), die %.3f x %.3f um" \
+  $cell_area $scan_area $expected_area $needed_rows $core_width $core_height $core_rows $die_width $die_height]
 
 initialize_floorplan -site asap7sc7p5t \
   -die_area [list 0 0 $die_width $die_height] \

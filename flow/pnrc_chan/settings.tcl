@@ -1,12 +1,14 @@
 set top pnrc_chan
 
 # floorplan
-# the core is sized for 58% of the expected placed area: synthesized cells, their scan twins and
-# what the trees and repair add. the first routed pass measured 4.5% there, against the 15% planned
+# the core was sized at RTL freeze for 58% of the expected placed area: synthesized cells, their
+# scan twins and what the trees and repair add. the first routed pass measured 4.5% there, against
+# the 15% planned. the outline then froze at 279 rows
 set utilization 0.58
 set growth 1.045
 set core_margin 1.08
 set width_step 0.432
+set frozen_rows 279
 
 # pins
 set south_layer M5
@@ -48,6 +50,8 @@ set place_density 0.65
 # clock trees and repair
 set timing_corners {slow SS fast FF}
 set clock_buffers {BUFx12f_ASAP7_75t_L}
+set clock_buffer_cell BUFx12f_ASAP7_75t_L
+set gate_step 10
 set clock_wire_layer M5
 set lane_delay_cell HB4xp67_ASAP7_75t_L
 set setup_margin 15

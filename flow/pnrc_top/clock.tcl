@@ -1,6 +1,7 @@
 set timing_corners {slow SS fast FF}
 source flow/libraries.tcl
 source flow/queries.tcl
+source flow/clock_branches.tcl
 source flow/pnrc_top/settings.tcl
 source flow/pnrc_top/timing_views.tcl
 set_thread_count $::env(THREADS)
@@ -31,13 +32,27 @@ proc pin_x {iterm} {
   expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}
 }
 
+# the SRAM clock pin that a clock gate drives, if any
+proc sram_behind {gate} {
+  set net [[$gate findITerm GCLK] getNet]
+  if {$net eq "NULL"} {
+    return ""
+  }
+  foreach iterm [$net getITerms] {
+    if {[string match fakeram* [[[$iterm getInst] getMaster] getName]]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 # clock gates beside their registers
 # A gate stands where placement left it, between its enable logic and its registers. One histogram
 # gate stood 150 um from all of its 128 registers, so its tree was the slowest branch and set the
 # target to which every other branch was lengthened. Each gate moves to the median of its
 # registers before the trees are built.
 foreach inst [$block getInsts] {
-  if {![string match ICG* [[$inst getMaster] getName]]} {
+  if {![string match ICG* [[$inst getMaster] getName]] || [sram_behind $inst] ne ""} {
     continue
   }
   set xs {}
@@ -58,20 +73,40 @@ foreach inst [$block getInsts] {
 }
 detailed_placement
 
-# SRAM clock pins off the tree
-# The tree builder puts the SRAMs on a tree of their own, clocked well before the registers, so
-# their clock pins are taken off here and joined to the register tree once it is built.
+# SRAM clock gates off the tree
+# Each SRAM is clocked through a gate in its wrapper. The tree builder would hang the gate on the
+# register tree and clock the SRAM a gate earlier than the registers around it, so each gate is
+# placed beside its SRAM's clock pin and taken off core_clk here, to get a feed of its own once the
+# tree is built.
 set core_net [$block findNet core_clk]
-set sram_pins {}
-foreach iterm [$core_net getITerms] {
-  if {[string match fakeram* [[[$iterm getInst] getMaster] getName]]} {
-    lappend sram_pins $iterm
+set sram_count 0
+foreach inst [$block getInsts] {
+  if {[string match fakeram* [[$inst getMaster] getName]]} {
+    incr sram_count
   }
 }
-foreach iterm $sram_pins {
-  $iterm disconnect
+set sram_gates {}
+foreach iterm [$core_net getITerms] {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]] && [set sram_pin [sram_behind $inst]] ne ""} {
+    lappend sram_gates [list $iterm $sram_pin]
+  }
 }
-puts "clock: [llength $sram_pins] SRAM clock pins taken off core_clk"
+if {[llength $sram_gates] != $sram_count} {
+  error "clock: [llength $sram_gates] SRAM clock gates on core_clk for $sram_count SRAMs"
+}
+foreach pair $sram_gates {
+  lassign $pair gate_pin sram_pin
+  set box [$sram_pin getBBox]
+  set x [expr {[pin_x $sram_pin] - $sram_gate_offset}]
+  set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  set gate [$gate_pin getInst]
+  $gate setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $gate setPlacementStatus PLACED
+  $gate_pin disconnect
+}
+detailed_placement
+puts "clock: [llength $sram_gates] SRAM clock gates taken off core_clk, for $sram_count SRAMs"
 
 # core_clk trunk
 # The trunk halves the strip three times from a root at its middle, so that the eight taps lie at
@@ -139,11 +174,12 @@ foreach iterm $partition_pins {
 puts "clock: trunk of 15 buffers, [llength $register_pins] register and gate pins, [llength $partition_pins] partition feeds"
 
 # gated branches
-# A gate's own clock net gets a tree only when it is named, so every gate output is listed.
+# A gate's own clock net gets a tree only when it is named, so every gate output is listed but
+# the SRAM gates', which drive their SRAM's clock pin alone.
 set tree_nets [lmap tap $taps { $tap getName }]
 lappend tree_nets ctl_clk
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && [sram_behind $inst] eq ""} {
     set gated [[$inst findITerm GCLK] getNet]
     if {$gated ne "NULL"} {
       lappend tree_nets [$gated getName]
@@ -160,46 +196,10 @@ clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_buffer_cell -clk_
 detailed_placement
 
 # branch delays
-# A branch is lengthened by buffers put in ahead of its feed pins, one at a time, until the mean
-# arrival at its own pins is within a step of the target.
 estimate_parasitics -placement
 set_propagated_clock [all_clocks]
-proc mean_arrival {pins clock} {
-  set sum 0.0
-  set count 0
-  foreach pin $pins {
-    foreach item [get_property $pin clocks] {
-      if {[get_name $item] eq $clock} {
-        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
-        incr count
-      }
-    }
-  }
-  expr {$count ? $sum / $count : 0.0}
-}
-
-proc lengthen {name feed_pins location target own_pins clock step {rounds 16}} {
-  global clock_buffer_cell
-  for {set round 0} {$round < $rounds} {incr round} {
-    set own [mean_arrival $own_pins $clock]
-    if {$target - $own < $step} {
-      break
-    }
-    insert_buffer -load_pins $feed_pins -buffer_cell $clock_buffer_cell -location $location \
-      -buffer_name ${name}_delay_$round -net_name ${name}_delayed_$round -load_pins_on_diff_nets
-    estimate_parasitics -placement
-  }
-  puts [format "clock: %s at %.1f ps against %.1f ps, %d buffers added" $name $own $target $round]
-}
-
 proc load_pins {net} {
   lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] : [continue]} }
-}
-
-proc location_of {inst} {
-  global dbu
-  lassign [$inst getLocation] x y
-  list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]
 }
 
 # balance of the branches
@@ -219,10 +219,6 @@ proc branch_of {net} {
     set net [[$driver findITerm A] getNet]
   }
   return ""
-}
-
-proc on_clock {pin clock} {
-  expr {$clock in [lmap item [get_property $pin clocks] { get_name $item }]}
 }
 
 set branch_pins {}
@@ -262,11 +258,12 @@ foreach branch $branches {
 }
 detailed_placement
 
-# SRAM clock pins on the register tree
-# Each SRAM clock pin gets a feed of its own from the tap of its eighth, lengthened until it is
-# clocked with the registers around it. Most of those registers lie behind clock gates, whose
-# leaves the SRAM cannot share, since they stop.
-foreach iterm $sram_pins {
+# SRAM clock gates on the register tree
+# Each SRAM's gate gets a feed of its own from the tap of its eighth, lengthened until the SRAM's
+# clock pin, behind the gate, is clocked with the registers around it. Most of those registers lie
+# behind clock gates, whose leaves the SRAM cannot share, since they stop.
+foreach pair $sram_gates {
+  lassign $pair gate_pin iterm
   set inst [$iterm getInst]
   set box [$iterm getBBox]
   set x [pin_x $iterm]
@@ -275,7 +272,7 @@ foreach iterm $sram_pins {
   set name clock_[lindex [split [$inst getName] .] 0]
   set location [list [expr {$x - $sram_feed_offset}] $y]
   set feed [clock_buffer $name {*}$location [lindex $taps $part]]
-  $iterm connect $feed
+  $gate_pin connect $feed
   # The delay buffers go where the feed was legalized. At the pin they would be legalized one by
   # one into whatever rows are free, which for the template store put two of them 78 um away.
   detailed_placement
@@ -292,10 +289,12 @@ foreach iterm $sram_pins {
       lappend near $pin
     }
   }
+  set gate_clock [get_pins [[$gate_pin getInst] getName]/CLK]
   set own [get_pins [$inst getName]/clk]
   set around [expr {[llength $near] ? [mean_arrival $near core_clk] : $target}]
-  lengthen $name $own $location $around $own core_clk $branch_step
+  lengthen $name $gate_clock $location $around $own core_clk $branch_step
 }
+puts "clock: [llength $sram_gates] SRAM clock pins fed through their gates"
 
 # empty taps
 foreach tap $taps {
@@ -312,15 +311,6 @@ detailed_placement
 # The tree builder balances a clock gate's pin with the registers, so the registers behind a gate
 # lie a gate and a buffer later, and the AXI port registers spread over 82 ps. Each gate's tree and
 # the registers of each leaf buffer are branches, all lengthened to the latest of them.
-proc driver_of {net} {
-  foreach iterm [$net getITerms] {
-    if {[$iterm isOutputSignal]} {
-      return [$iterm getInst]
-    }
-  }
-  return ""
-}
-
 set control_groups {}
 foreach pin [get_pins -hierarchical */CLK] {
   set inst [$block findInst [get_full_name [get_property $pin instance]]]

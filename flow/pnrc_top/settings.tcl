@@ -125,7 +125,9 @@ set branch_step 15
 # A partition's registers lie behind its clock pin by 95 to 126 ps in its slow model, so its pin is
 # balanced as if they lay 110 ps behind, and they are clocked with the top's registers.
 set partition_latency 110
-set sram_feed_offset 1.5
+# Each SRAM's clock gate stands 1.5 um west of the SRAM's clock pin and its feed 2 um further.
+set sram_gate_offset 1.5
+set sram_feed_offset 3.5
 set sram_neighbourhood 40
 set hold_dont_use {*x1p*_ASAP7*}
 set setup_margin 15
