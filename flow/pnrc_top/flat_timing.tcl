@@ -98,6 +98,41 @@ set earliest [lindex $arrivals 0]
 set latest [lindex $arrivals end]
 set skew [expr {$latest - $earliest}]
 
+# paths at the SRAMs
+# For each SRAM the worst path into its pins, out of its clock pin and into its clock gate's
+# enable, and for each boundary SRAM the path from its own partition's res_valid to that enable.
+# A missing gate is reported as such, so that a layout without SRAM gates can be read the same way.
+proc worst_of {kind args} {
+  set worst ""
+  if {[catch {find_timing_paths -path_delay $kind {*}$args -group_path_count 1} ends]} {
+    return "-"
+  }
+  foreach end $ends {
+    set slack [get_property $end slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  expr {$worst eq "" ? "-" : [format %.1f $worst]}
+}
+
+if {$mode eq "func"} {
+  foreach cell [lsort [lmap cell [get_cells -hierarchical -filter "ref_name =~ fakeram*"] { get_full_name $cell }]] {
+    set inputs [get_pins $cell/* -filter "direction == input && name != clk"]
+    set wrapper [lindex [split $cell .] 0]
+    set enable [get_pins -quiet $wrapper.u_gate.u_icg/ENA]
+    set line [format "flat: sram %s %s" $cell $kit_corner]
+    foreach kind {max min} {
+      append line " $kind in [worst_of $kind -to $inputs] out [worst_of $kind -from [get_pins $cell/clk]]"
+      append line " gate [expr {[llength $enable] ? [worst_of $kind -to $enable] : {none}}]"
+    }
+    if {[regexp {^u_bnd([0-9])$} $wrapper -> channel] && [llength $enable]} {
+      append line " res_valid [worst_of max -through [get_pins u_chan$channel/res_valid] -to $enable]"
+    }
+    puts $line
+  }
+}
+
 puts [format "flat: %s %s setup %.1f ps (total %.1f ps), hold %.1f ps, core_clk at %d registers from %.1f to %.1f ps, skew %.1f ps" \
   $mode $kit_corner $setup $setup_total $hold [llength $arrivals] $earliest $latest $skew]
 set faults {}
