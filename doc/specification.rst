@@ -159,7 +159,9 @@ Memories
 --------
 
 All nine SRAMs are single-port kit macros clocked by core_clk, placed in the
-top, each behind a wrapper module.
+top, each behind a wrapper module. The wrapper clocks its macro through a
+clock gate enabled by the macro's chip enable, so the macro's clock pin
+toggles only in cycles with an access.
 
 .. list-table:: SRAMs
    :header-rows: 1
@@ -409,6 +411,21 @@ test, and are listed with that reason in the commit that makes them.
      - test=resets: a ctl reset after an odd number of accesses repeated the
        last core-domain request (a read-and-clear lost counts, a switch
        toggled the epoch twice)
+   * - c0bd801
+     - each SRAM wrapper clocks its macro through a clock gate enabled by the
+       chip enable
+     - power of the commit e125432 layout (func, TT, workload), line
+       ``u_hist0.u_macro fakeram_256x128 internal 3.026 mW of 3.157 mW``: the
+       clock pin's 1.345 pJ on every edge, enabled or not, 28.40 mW for the
+       nine SRAMs
+   * - c0bd801
+     - the partition's buffer entries, window register, fit partial products
+       and fit results each load behind a clock gate, the entries as one
+       register per entry
+     - same power report, registers by unit: ``u_fit 0.792 mW``,
+       ``u_buffer 0.483 mW``, ``u_window 0.290 mW`` of the partition's
+       2.952 mW of registers, clocked on every edge though they load once per
+       pulse or once per write
 
 Arrangement
 ~~~~~~~~~~~
@@ -485,7 +502,7 @@ Clock trees
 
 core_clk is built from the middle of the north edge as a balanced trunk along
 the strip. The trunk taps the clock pin of each partition and feeds clusters
-for the top's registers. The SRAM clock pins hang on the register tree.
+for the top's registers. Each SRAM's clock gate hangs on the register tree.
 ctl_clk is built locally at the west end and balanced to core_clk at the
 handshake registers. Each fclk tree is local to its partition and runs from
 the south pin to the capture rows and the buffer's write side. The data paths
@@ -501,6 +518,21 @@ plus 110 ps, the middle of its registers' 95 to 126 ps behind the pin, so
 that the partitions' registers are clocked with the top's. Each partition's
 scan chains enter and leave on the south edge beside its lane, so no chain
 crosses the strip.
+
+Each SRAM's clock gate stands beside the SRAM's clock pin, off the tree
+builder's nets, and takes a feed of its own from the tap of its eighth. The
+feed is lengthened until the SRAM's own clock pin, behind the gate, is
+clocked with the registers within 40 um of it. The gate's enable is therefore
+checked a gate delay earlier than the SRAM's inputs.
+
+Inside a partition the tree builder gives each clock gate a subtree and
+balances it to the free registers of its clock. The clock stage then
+compares the mean arrival at each gate's registers with that of the free
+registers of the same clock. A gate whose registers are more than half a
+step (5 ps) late is moved up the tree one buffer at a time, and one that is
+early is lengthened by buffers ahead of its clock pin. Gated fit results
+then keep their setup into the free res_ registers, and the free history
+its hold into the gated window register.
 
 ctl_clk is balanced in two steps. The registers behind each of its clock
 gates and those of each leaf buffer are branches, all lengthened to the
@@ -622,8 +654,40 @@ section Top-level ports). The kit's scan register has only an inverted
 output, so every chain inverts.
 
 Clock gates use the kit's integrated gate behind a wrapper, with test_mode on
-its test enable. Registers that load once per pulse or once per
-configuration write are gated.
+its test enable, so every gate is open in scan shift. Registers that load
+less often than every cycle on the workload are gated by their load
+condition.
+
+.. list-table:: Clock gates
+   :header-rows: 1
+
+   * - Registers or macro
+     - Enable
+     - Gates
+   * - each SRAM (in its wrapper)
+     - the SRAM's chip enable
+     - 9
+   * - elastic buffer entries (fclk)
+     - the write enable decoded with the entry's write pointer
+     - 8 per partition
+   * - window register
+     - an edge with a complete window (the next window_valid)
+     - 1 per partition
+   * - fit partial products
+     - window_valid
+     - 1 per partition
+   * - fit slope and amplitude
+     - the valid bit of the products
+     - 1 per partition
+   * - coefficient buffers, classifier slope, histogram row and read data,
+       configuration and staging registers
+     - their load conditions
+     - 8 per partition, 23 in the top
+
+The sample history of the window unit (delayed and delayed_valid) feeds the
+matched filter and loads every cycle, and the capture rows capture every
+fclk edge, so neither is gated. The res_ output registers load every cycle,
+so their data outputs hold meaningful values only in the cycle of res_valid.
 
 Verification
 ------------
