@@ -238,3 +238,73 @@ it passes, as run at commit f365a6c.
      - testbench run test=resets: core_rst_n of 40 cycles at each cycle offset
        of an access, each access answered with its true response
        (passes)
+
+Release 1.1 review
+------------------
+
+The plan for release 1.1, which gates the SRAM clocks and the partition's
+part-time registers, was read for faults that the change would bring into the
+released design. Four held and were fixed in the plan before the RTL changed.
+A suspected fault with falling-edge registers did not hold, since the
+buffer's entries are written on the rising edge and the capture rows stay
+ungated. The covering runs are those of the release 1.1 record
+(runs/release_1.1.rst).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - 19
+     - The top's clock stage found SRAM clock pins only on the core_clk net.
+       Behind a gate in the wrapper the SRAM's pin is on the gate's output,
+       so no SRAM would be taken off the tree or lengthened, and each SRAM
+       would be clocked well before the registers around it, which costs the
+       histogram read-modify-write, the worst setup path, that offset.
+     - high
+     - The clock stage finds each SRAM through its gate, places the gate
+       beside the SRAM's clock pin, gives the gate the SRAM's own feed and
+       lengthens it until the SRAM pin is clocked with the registers around
+       it. It stops unless it finds a gate for each of the nine SRAMs.
+     - clock stage log: nine SRAM gates for nine SRAMs (seen to fail on the
+       release 1.0 layout); make top-flat at SS and FF into and out of every
+       SRAM, against release 1.0 (passes)
+   * - 20
+     - A boundary SRAM's enable is the far partitions' res_valid OR a
+       software access, with no register in the top, across about 150 um of
+       strip. The gate's setup is checked at its own clock pin, a gate delay
+       earlier than the SRAM's, so a path met at the SRAM's pins can fail
+       at the gate.
+     - medium
+     - The slack of each channel's res_valid to its gate's enable is read at
+       SS before the gates are kept; if short, the boundary SRAMs stay
+       ungated.
+     - make top-flat at SS, res_valid of each partition to its boundary
+       gate's enable (more than 200 ps, gates kept)
+   * - 21
+     - The partition's clock stage had no gated-branch balance. Registers
+       behind a new gate would be clocked a gate and a buffer later, so gated
+       fit results would lose setup into the ungated ``res_`` registers (about
+       +36 ps at SS in release 1.0) and the ungated history would lose hold
+       into the gated window register.
+     - medium
+     - The partition's clock stage compares each gate's registers with the
+       free registers of their clock, moves a late gate up the tree and
+       lengthens an early one.
+     - make chan-gating: setup at SS into ``res_`` and hold at FF into the window
+       register, against release 1.0 (passes)
+   * - 22
+     - The window unit's registers include the sample history (delayed and
+       delayed_valid), which loads every cycle and is the matched filter's
+       input. Gated by the pulse, the filter would see stale samples after
+       the first cycle without an edge and miss or invent edges.
+     - high
+     - Only the window register and the fit's product and result registers
+       are gated, each by the valid bit of the stage before it. The history
+       and the capture rows stay ungated.
+     - the locked testbench's workload and switch runs, in sign-off at both
+       levels (pass)

@@ -149,7 +149,7 @@ port, their difference and both slacks. It comes from flat timing of the
 routed block, with each level's final netlist and extraction, one corner a
 session (make top-lanes).
 
-.. list-table:: Lane capture at the block's pins (make top-lanes, commit e125432)
+.. list-table:: Lane capture at the block's pins (make top-lanes, commit 4852cef)
    :header-rows: 1
 
    * - Lane
@@ -160,78 +160,78 @@ session (make top-lanes).
      - Worst hold (ps)
    * - 0
      - SS
-     - 109.8 to 132.1
-     - 31.0
-     - 78.3
-     - 327.0
+     - 116.3 to 150.3
+     - 51.3
+     - 73.6
+     - 309.3
    * - 0
      - TT
-     - 78.3 to 95.4
-     - 22.3
-     - 141.9
-     - 317.4
+     - 84.3 to 109.4
+     - 36.0
+     - 138.6
+     - 303.8
    * - 0
      - FF
-     - 61.0 to 75.1
-     - 17.1
-     - 179.3
-     - 308.9
+     - 66.3 to 87.0
+     - 30.4
+     - 177.4
+     - 295.9
    * - 1
      - SS
-     - 110.7 to 133.2
-     - 15.5
-     - 98.6
-     - 326.8
+     - 116.0 to 150.1
+     - 21.5
+     - 100.8
+     - 309.5
    * - 1
      - TT
-     - 78.9 to 96.1
-     - 11.3
-     - 156.2
-     - 317.3
+     - 84.2 to 109.3
+     - 15.3
+     - 158.5
+     - 304.2
    * - 1
      - FF
-     - 61.4 to 75.6
-     - 9.0
-     - 190.0
-     - 308.7
+     - 66.2 to 86.9
+     - 15.8
+     - 192.4
+     - 296.1
    * - 2
      - SS
-     - 109.4 to 131.7
-     - 25.1
-     - 85.2
-     - 326.5
+     - 115.9 to 150.0
+     - 38.0
+     - 86.0
+     - 309.2
    * - 2
      - TT
-     - 78.0 to 95.1
-     - 18.8
-     - 146.6
-     - 317.5
+     - 84.1 to 109.2
+     - 26.5
+     - 148.1
+     - 303.7
    * - 2
      - FF
-     - 60.7 to 74.8
-     - 14.2
-     - 182.8
-     - 309.1
+     - 66.2 to 86.8
+     - 23.6
+     - 184.5
+     - 295.9
    * - 3
      - SS
-     - 109.8 to 132.2
-     - 11.6
-     - 101.0
-     - 326.3
-   * - 3
-     - TT
-     - 78.3 to 95.4
-     - 9.3
-     - 158.0
-     - 317.0
-   * - 3
-     - FF
-     - 61.0 to 75.1
-     - 7.7
-     - 191.3
+     - 115.8 to 149.8
+     - 12.3
+     - 112.8
      - 308.6
+   * - 3
+     - TT
+     - 84.0 to 109.1
+     - 8.9
+     - 167.0
+     - 303.8
+   * - 3
+     - FF
+     - 66.1 to 86.8
+     - 11.3
+     - 198.6
+     - 295.9
 
-The data reaches its registers about 97 ps after the clock at SS and 48 ps
+The data reaches its registers about 84 ps after the clock at SS and 39 ps
 after it at FF (the mean difference over the lane table), because the six
 buffers behind each data pin cover the partition's hold at its pins in scan
 mode, so the window leaves more hold than setup.
@@ -241,32 +241,40 @@ Power
 
 The block's power is sign-off's analysis of the final netlists with their
 extraction, in functional mode at TT (0.7 V, 25 C), on the activity of the
-testbench's sustained workload (every channel classifying 125 pulses per
-1,000 cycles at 1.125 GHz). The controller's 16 copies draw 16 times the
-top's figure.
+testbench's sustained workload run at 1.125 GHz. The controller's 16 copies
+draw 16 times the top's figure.
 
-.. list-table:: Power at TT on the sustained workload (sign-off, commit e125432)
+.. list-table:: Power at TT on the workload (sign-off, commit 4852cef)
    :header-rows: 1
 
    * - Part
      - Power
    * - pnrc_top with its four partitions and nine SRAMs
-     - 88.26 mW
+     - 54.19 mW
    * - stated SRAM power (3 mW for each 128x64 and 256x64 SRAM, 6 mW for each
        256x128)
      - 39.00 mW
-   * - SRAMs' own Liberty power, nearly all of it clock pin energy on every
-       core cycle
-     - 28.40 mW
-   * - four partitions, 4.27 mW each
-     - 17.08 mW
-   * - the top's own logic, of which its clock tree 2.82 mW
-     - 3.77 mW
+   * - SRAMs' own Liberty power, 1.16 mW of it leakage
+     - 1.41 mW
+   * - four partitions, 2.63 mW each
+     - 10.52 mW
+   * - the top's own cells, of which its clock tree 2.30 mW
+     - 3.26 mW
 
-In one partition, registers draw 2.95 mW, the clock tree 1.21 mW,
-combinational logic 0.11 mW and leakage 0.015 mW. The SRAM share adds the
-stated power to each SRAM's own Liberty power, so it is pessimistic by that
-Liberty power if the stated figure already holds it.
+In one partition, registers draw 1.74 mW, the clock tree 0.81 mW,
+combinational logic 0.07 mW and leakage 0.016 mW. The SRAM share adds
+the stated power to each SRAM's own Liberty power, so it is pessimistic by
+that Liberty power if the stated figure already holds it.
+
+Every SRAM and the partition's buffer entries, window and fit registers are
+clocked only in cycles in which they load, so the figure follows the
+activity. The workload's activity covers the whole run, configuration
+included, in which each channel gives a result in 0.52% of core cycles
+on average and a boundary SRAM is enabled in 0.71% and a histogram SRAM in
+1.26% of them. At the full rate of one result every 8 cycles per channel the
+gated parts load far more often, and the block draws more. That figure was
+not computed. Release 1.0 (commit e125432), without these gates, drew
+88.26 mW on the same activity.
 
 Power feed
 ----------
@@ -284,7 +292,7 @@ y = 61.64, because the SRAMs are the densest loads. The static IR analysis
 feeds each bump at nine points on its net's M9 straps under the pad, so a
 chip bump plan that differs from these positions needs a new analysis.
 
-.. list-table:: Static IR drop (sign-off, typical corner, workload activity, commit e125432)
+.. list-table:: Static IR drop (sign-off, typical corner, workload activity, commit 4852cef)
    :header-rows: 1
 
    * - Level
@@ -292,21 +300,22 @@ chip bump plan that differs from these positions needs a new analysis.
      - VSS
      - Share of the 3% limit
    * - top, with the partitions' power
-     - 1.31%
-     - 1.28%
+     - 0.81%
+     - 0.78%
      - 2%
    * - inside a partition, fed at its M5 pins
-     - 0.43%
-     - 0.40%
+     - 0.42%
+     - 0.47%
      - 1%
 
-The drops of the two levels add, so the worst cell sees at most 1.74% of
+The drops of the two levels add, so the worst cell sees at most 1.28% of
 the supply. Each partition is analysed at its own run's workload power. For
 each SRAM the sign-off command adds the power stated for this analysis (3 mW
 for a 128x64 or 256x64 SRAM, 6 mW for a 256x128) to the SRAM's own Liberty
-power in the workload, about 3.15 mW each, so the SRAMs are analysed at
-about 6.15, 6.15 and 9.15 mW. The top's figure is therefore pessimistic by
-that Liberty power. A figure with the stated power alone was not computed.
+power in the workload, 0.13 to 0.17 mW each behind their clock gates, so the
+SRAMs are analysed at about 3.15, 3.13 and 6.17 mW (128x64, 256x64 and
+256x128). The top's figure is therefore pessimistic by that Liberty power. A
+figure with the stated power alone was not computed.
 
 Clocks
 ------
@@ -337,7 +346,7 @@ core_clk insertion of the block is held under 595 ps so that it balances
 with its neighbours. In scan shift every clock pin, the four fclk included,
 is driven at 200 MHz by the chip's test controller.
 
-.. list-table:: Clock insertion from the pin (commit e125432)
+.. list-table:: Clock insertion from the pin (commit 4852cef)
    :header-rows: 1
 
    * - Quantity
@@ -346,29 +355,29 @@ is driven at 200 MHz by the chip's test controller.
      - FF
      - Run
    * - core_clk at every register of the top and the partitions
-     - 273.4 to 338.3
-     - 196.7 to 251.3
-     - 154.7 to 204.1
+     - 295.1 to 346.2
+     - 212.6 to 257.1
+     - 167.0 to 207.9
      - make top-flat
    * - core_clk skew over those registers (limit 100 ps)
-     - 64.9
-     - 54.6
-     - 49.4
+     - 51.1
+     - 44.5
+     - 40.8
      - make top-flat
    * - core_clk, mean at the top's port registers
-     - 284.7
-     - 211.2
-     - 171.0
+     - 295.5
+     - 219.9
+     - 178.4
      - sign-off of pnrc_top
    * - ctl_clk, mean at its port registers
-     - 306.3
-     - 226.4
-     - 182.8
+     - 328.0
+     - 242.3
+     - 195.2
      - sign-off of pnrc_top
    * - fclk at the capture registers, all four lanes (limit 350 ps)
-     - 109.4 to 133.2
-     - 78.0 to 96.1
-     - 60.7 to 75.6
+     - 115.8 to 150.3
+     - 84.0 to 109.4
+     - 66.1 to 87.0
      - make top-lanes
 
 The figures are in ps. The neighbours balance to the core_clk range above.
@@ -475,7 +484,7 @@ that the fclk chains start on falling-edge capture registers. Every chain but
 the top's core_clk chain inverts, because the kit's scan register has only an
 inverted output.
 
-.. list-table:: Scan chains (traced from the routed netlists, commit e125432)
+.. list-table:: Scan chains (traced from the routed netlists, commit 4852cef)
    :header-rows: 1
 
    * - Chain
@@ -603,9 +612,9 @@ size in bytes and the SHA-256. Files of an earlier set that the current one
 no longer holds are removed from the folder.
 
 Against flat timing on the same pins, at SS and FF and under the same
-constraints, the partition's model is within 0.5 ps on every port group
-and the top's within 3.9 ps (make chan-correlation and make
-top-correlation, commit e125432). The models are not on the safe side
+constraints, the partition's model is within 0.4 ps on every port group
+and the top's within 3.7 ps (make chan-correlation and make
+top-correlation, commit 4852cef). The models are not on the safe side
 everywhere, so a chip that times the block through its model must keep 5 ps
 of margin on every path through it, which both correlation checks hold. The
 largest difference is hold at the top's AXI and scan inputs, where a driver

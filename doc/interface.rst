@@ -654,8 +654,8 @@ every channel and SWITCH_BUSY clears.
 Partition pnrc_chan
 -------------------
 
-The partition's ports are its interface to the top. Every cfg_ input and every
-res_ and sts_ output is registered next to its pin. The res_ data outputs are
+The partition's ports are its interface to the top. Every ``cfg_`` input and every
+``res_`` and ``sts_`` output is registered next to its pin. The ``res_`` data outputs are
 defined only in the cycle in which res_valid is high, and the top reads them
 only then.
 

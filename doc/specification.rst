@@ -325,7 +325,9 @@ The plan sized a partition for 26,000 synthesized cells and the top for
 12,000. The RTL needs fewer: 12,676 cells in a partition and 7,417 in the
 top at TAPS = 8, with no logic added to reach a size. The outline is
 therefore derived from the measured areas of the first full pass, and was
-frozen with the RTL (see RTL freeze below). A partition is sized at 58%
+frozen with the RTL (see RTL freeze below). The clock gates of release 1.1
+take the partition to 11,981 cells, because a gated buffer entry needs no
+load multiplexer, and the frozen outline stays. A partition is sized at 58%
 utilization of its expected placed area, which adds scan registers and the
 growth from the clock tree and repair to the synthesized cells. The top's own
 cells and the nine SRAMs are sized at 52% of the core area outside the
@@ -531,7 +533,7 @@ compares the mean arrival at each gate's registers with that of the free
 registers of the same clock. A gate whose registers are more than half a
 step (5 ps) late is moved up the tree one buffer at a time, and one that is
 early is lengthened by buffers ahead of its clock pin. Gated fit results
-then keep their setup into the free res_ registers, and the free history
+then keep their setup into the free ``res_`` registers, and the free history
 its hold into the gated window register.
 
 ctl_clk is balanced in two steps. The registers behind each of its clock
@@ -544,29 +546,30 @@ delayed until the handshake registers are clocked with core_clk's.
 
    * - Quantity
      - Planned
-     - Measured at SS (commit e125432, flat timing)
+     - Measured at SS (commit 4852cef, flat timing)
      - Specification's limit
    * - core_clk insertion inside a partition
      - about 250 ps
-     - 95 to 126 ps in the partition's own model
+     - 126.9 ps on average at the partition's registers, in its sign-off
+       (129.9 ps in release 1.0)
      - (part of the 595 ps below)
    * - core_clk insertion, pin to any register or SRAM
      - about 550 ps
-     - 273.4 to 338.3 ps
+     - 295.1 to 346.2 ps
      - 595 ps at each corner
    * - core_clk skew across the top and all partitions
      - balanced at the partition pins and top clusters
-     - 64.9 ps (54.6 ps at TT, 49.4 ps at FF)
+     - 51.1 ps (44.5 ps at TT, 40.8 ps at FF)
      - 100 ps at each corner
    * - fclk insertion
      - about 250 ps
-     - 109.4 to 133.2 ps from the block's pins to the capture registers (make
+     - 115.8 to 150.3 ps from the block's pins to the capture registers (make
        top-lanes)
      - 350 ps per lane
    * - lane capture spread (data pin-to-register delay less fclk
        insertion, within one lane)
      - matched data paths, one slot per pin
-     - 31.0 ps at the block's pins (17.1 ps at FF)
+     - 51.3 ps at the block's pins (30.4 ps at FF)
      - 60 ps at each corner
 
 The lane data is valid for 300 ps on either side of each fclk edge. With the
@@ -686,7 +689,7 @@ condition.
 
 The sample history of the window unit (delayed and delayed_valid) feeds the
 matched filter and loads every cycle, and the capture rows capture every
-fclk edge, so neither is gated. The res_ output registers load every cycle,
+fclk edge, so neither is gated. The ``res_`` output registers load every cycle,
 so their data outputs hold meaningful values only in the cycle of res_valid.
 
 Verification

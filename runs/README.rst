@@ -238,3 +238,58 @@ something is in this folder.
      - none
      - 0 router markers; drc and lvs clean at both levels
      - 393.1 x 98.3 um die, 49.0% outside the partitions
+   * - make signoff from a clean checkout: both levels SIGNOFF PASS, then
+       the release runs (runs/release_1.0.rst)
+     - e125432
+     - both levels to GDS, full sign-off of each with --record, every own
+       check, hand-off views
+     - pnrc_chan +35.7; pnrc_top +78.7; flat +35.6
+     - 0
+     - pnrc_chan +9.6, pnrc_top +8.5 at FF; flat +10.1 at FF
+     - none
+     - 0 router markers; drc and lvs clean at both levels
+     - 393.1 x 98.3 um die, 49.0% outside the partitions
+   * - pnrc_chan, first gated RTL, full sign-off: rtl check stopped on the
+       buffer's memory cell, floorplan check failed on a 74.52 um die
+       (runs/release_1.1.rst)
+     - c0bd801 before the entry registers, working folder
+     - routed, full sign-off: rtl, rebuilt and record failed; power
+       2.694 mW
+     - +39.2
+     - 0
+     - +10.1 at FF
+     - none
+     - 0 router markers; drc and lvs clean
+     - 60.1% routed in the floorplan check
+   * - pnrc_top with the gated SRAM wrappers and release 1.0's partition
+       views, in a worktree of its own
+     - c0bd801 top sources, release 1.0 partition
+     - routed, sign-off --only power: SRAMs' own power 28.40 -> 1.41 mW
+     - +93.5 in the flow
+     - 0
+     - +5.1 in the flow
+     - none
+     - not run
+     - 393.1 x 98.3 um die
+   * - both levels with the gated RTL in the working folder
+     - dd04a48
+     - full sign-off of each: only rebuilt and record (partition), levels
+       and record (top) failed; every own check passed
+     - pnrc_chan +32.7; pnrc_top +73.7; flat +32.5
+     - 0
+     - pnrc_chan +10.1, pnrc_top +10.5 at FF; flat +10.1 at FF
+     - none
+     - 0 router markers; drc and lvs clean at both levels
+     - 57.6% and 49.0% routed; power 2.631 and 54.193 mW
+   * - make signoff from a clean checkout for release 1.1: both levels
+       SIGNOFF PASS, then the release runs (runs/release_1.1.rst)
+     - 4852cef
+     - both levels to GDS, full sign-off of each with --record, every own
+       check, hand-off views
+     - pnrc_chan +32.7; pnrc_top +73.7; flat +32.5
+     - 0
+     - pnrc_chan +10.1, pnrc_top +10.5 at FF; flat +10.1 at FF
+     - none
+     - 0 router markers; drc and lvs clean at both levels
+     - 393.1 x 98.3 um die, 49.0% outside the partitions; power 2.631 and
+       54.193 mW

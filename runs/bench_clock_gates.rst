@@ -67,7 +67,7 @@ its own task, and it wrote some resets after such delays too. An earlier
 netlist passed by chance, until a small RTL change reshaped the logic in
 front of awready.
 
-Since commit f35b348 the class sets drive_ copies of the reset and bus
+Since commit f35b348 the class sets ``drive_`` copies of the reset and bus
 inputs, and one module process copies them to the pins in the same time
 step. The lane processes take their delays themselves. The copy reaches the
 pins a step after the class write, so a reset released on a core_clk edge

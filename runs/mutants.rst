@@ -171,3 +171,37 @@ in 884 s. The mutant check caught 30 of 30 mutants in the all draw, 25 among
 them by test=resets, and 16 of 20 in the control draw, leaving 93, 96, 104 and
 109. Lines stay 99.8% covered and branches 99.0%, and the eight bench runs
 take 20.7 s together.
+
+Release 1.1
+-----------
+
+Both levels' full sign-off at commit 4852cef ran the mutant check on
+the gated RTL, with the testbench locked as it was in release 1.0. The top
+caught 30 of 30 in the all draw and 16 of 20 in the control draw, leaving 93,
+96, 104 and 109 as above. The partition caught 28 of 30 and 20 of 20. Because
+the draw follows each expression's text, the lines that the gates changed
+drew new mutants there.
+
+Mutants on the new gates were caught. Partition 11 holds the enable of
+buffer entry 0's gate at 1, so entry 0 is written on every fclk cycle: the
+gate is the entry's only write control, and test=workload fails. Partition
+19 inverts the window gate's enable and is caught by test=workload. No
+mutant that holds an SRAM gate's enable at 1 was drawn.
+
+Two partition mutants survive and change function, so they stand as listed
+misses:
+
+- Partition 7 (all), rtl/chan/pnrc_fit.sv:68, u_fit.amplitude_low[38]
+  stuck at 0: the sign bit of the amplitude partial product of window
+  sample 2 by the low digit of its weight. It differs only when sample 2 is
+  negative and the low digit of amplitude weight 2 is not zero.
+- Partition 21 (all), rtl/chan/pnrc_window_select.sv:70,
+  u_window.window[39] stuck at 0: the sign bit of window sample 4, the edge
+  sample itself. It differs only when the edge sample is negative.
+
+By reading the testbench, its negative samples come in the full-scale fit
+cases, whose sums saturate with or without the sign bit, and in random
+streams whose pulses are rarely fitted with those weights. This was not
+simulated. A case with a negative sample at those positions and an
+unsaturated fit would catch both, but the testbench is locked for this
+release, so none was added.
