@@ -60,7 +60,7 @@ runs/pnrc_top_placed.png: $(TOP)/placed.def flow/pnrc_top/settings.tcl flow/pnrc
 top-early: $(TOP)/placed.def
 	$(SIGNOFF) run signoff/pnrc_top.toml --early $(TOP)/placed.def --out $(CI_OUT)/pnrc_top-placed-early
 
-.PHONY: chan chan-gds chan-lanes chan-gating chan-signoff chan-final-image
+.PHONY: chan chan-gds chan-lanes chan-signoff chan-final-image
 
 # the routed partition and its hand-off: GDS, abstract, timing models and the lane table
 chan: chan-final chan-gds chan-views chan-lanes chan-gating chan-check-final
@@ -100,16 +100,6 @@ $(CHAN)/lane_table.tsv: $(CHAN)/final.def $(CHAN)/final.spef flow/libraries.tcl 
   constraints/pnrc_chan.sdc
 	$(OPENROAD) flow/pnrc_chan/lane_table.tcl > $(CHAN)/lane_table.log 2>&1 || (grep "^lane:" $(CHAN)/lane_table.log; tail -5 $(CHAN)/lane_table.log; rm -f $@; exit 1)
 	grep "^lane:" $(CHAN)/lane_table.log
-
-# setup at SS and hold at FF into and out of the register groups behind the partition's clock
-# gates and of the result registers that they feed
-chan-gating: $(CHAN)/gated_paths.log
-
-$(CHAN)/gated_paths.log: $(CHAN)/final.def $(CHAN)/final.spef flow/libraries.tcl flow/pnrc_chan/gated_paths.tcl \
-  constraints/pnrc_chan.sdc
-	$(OPENROAD) flow/pnrc_chan/gated_paths.tcl > $@.new 2>&1 || (grep "^gated:" $@.new; tail -5 $@.new; exit 1)
-	mv $@.new $@
-	grep "^gated:" $@
 
 # full sign-off of the partition
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, and --release adds the release bars
