@@ -237,8 +237,14 @@ nine SRAMs of each kind of path:
 The boundary SRAMs keep their gates, because the far partitions' res_valid
 reaches the gate's enable with more than 200 ps to spare at SS.
 
-The partition's gated registers (make chan-gating, at SS for setup and FF
-for hold):
+The partition's gated registers, from make chan-gating (at SS for setup and
+FF for hold). The figures come from its session in the layout tool at commit
+892633f, run on the final layout of the 4852cef run and on that of release
+1.0, whose buffer entries were read under their old name (u_buffer.memory).
+In the clean run itself make chan-gating ran in the open tools, which read
+2.4 ps more hold into the window register and 17.4 ps more setup from the
+``res_`` registers to the ports than the layout tool. Which of the two is
+nearer sign-off's timing on these groups was not checked.
 
 .. list-table:: Gated register groups, pnrc_chan
    :header-rows: 1
@@ -247,14 +253,14 @@ for hold):
      - Release 1.0
      - Release 1.1
    * - setup into ``res_`` registers
-     - +40.7 ps
+     - +40.4 ps
      - +38.1 ps
    * - setup out of the fit results
-     - +40.7 ps
+     - +40.4 ps
      - +41.2 ps
    * - hold into the window register
-     - +31.3 ps
-     - +26.8 ps
+     - +27.7 ps
+     - +24.4 ps
    * - hold into the buffer entries
      - +26.9 ps
      - +25.2 ps
