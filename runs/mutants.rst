@@ -178,11 +178,13 @@ Release 1.1
 Both levels' full sign-off at commit 4852cef ran the mutant check on
 the gated RTL, with the testbench locked as it was in release 1.0. The top
 caught 30 of 30 in the all draw and 16 of 20 in the control draw, leaving 93,
-96, 104 and 109 as above. The partition caught 28 of 30 and 20 of 20. Because
+96, 104 and 109 as above. The partition caught 28 of 30 and 20 of 20; its
+release 1.0 survivor (partition 11 above) is no longer drawn. Because
 the draw follows each expression's text, the lines that the gates changed
 drew new mutants there.
 
-Mutants on the new gates were caught. Partition 11 holds the enable of
+Mutants on the new gates were caught (numbers of the release 1.1 draw,
+which differ from the ones above). Partition 11 holds the enable of
 buffer entry 0's gate at 1, so entry 0 is written on every fclk cycle: the
 gate is the entry's only write control, and test=workload fails. Partition
 19 inverts the window gate's enable and is caught by test=workload. No
