@@ -1,4 +1,5 @@
 source flow/pnrc_top/settings.tcl
+source flow/pnrc_top/layout_dir.tcl
 set constraints $::env(CONSTRAINTS)
 set faults {}
 
@@ -24,7 +25,7 @@ foreach line [split $text \n] {
 source flow/libraries.tcl
 source flow/pnrc_top/timing_views.tcl
 set_thread_count $::env(THREADS)
-read_verilog build/$top/final.v
+read_verilog $layout_dir/final.v
 link_design $top
 
 set status [catch {

@@ -1,4 +1,5 @@
 source flow/pnrc_top/settings.tcl
+source flow/pnrc_top/layout_dir.tcl
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -8,7 +9,7 @@ foreach master [list $histogram_master $boundary_master $template_master] {
   read_lef $platform/lef/$master.lef
 }
 read_lef $views_dir/$partition_master.lef
-set layout build/$top/final.def
+set layout $layout_dir/final.def
 if {[info exists ::env(LAYOUT)]} {
   set layout $::env(LAYOUT)
 }

@@ -1,4 +1,5 @@
 source flow/pnrc_top/settings.tcl
+source flow/pnrc_top/layout_dir.tcl
 
 # One mode and one corner a session, as sign-off times them. The partitions enter as their own
 # final netlist and extraction, so that paths run through them flat.
@@ -11,8 +12,8 @@ foreach master [list $histogram_master $boundary_master $template_master] {
   read_liberty $lib_dir/$master.lib
 }
 
-set top_netlist build/$top/final.v
-set top_spef build/$top/final.spef
+set top_netlist $layout_dir/final.v
+set top_spef $layout_dir/final.spef
 set partition_netlist build/$partition_master/final.v
 set partition_spef build/$partition_master/final.spef
 foreach name {TOP_NETLIST TOP_SPEF PARTITION_NETLIST PARTITION_SPEF} {

@@ -1,4 +1,5 @@
 source flow/pnrc_top/settings.tcl
+source flow/pnrc_top/layout_dir.tcl
 source flow/queries.tcl
 
 # One corner a session, as in the flat timing, because with several corners loaded the clock
@@ -12,11 +13,11 @@ foreach master [list $histogram_master $boundary_master $template_master] {
 }
 
 read_verilog build/$partition_master/final.v
-read_verilog build/$top/final.v
+read_verilog $layout_dir/final.v
 link_design $top
 set block [ord::get_db_block]
 
-read_spef build/$top/final.spef
+read_spef $layout_dir/final.spef
 set partitions [lsort [lmap cell [get_cells -filter "ref_name == $partition_master"] { get_full_name $cell }]]
 foreach partition $partitions {
   read_spef -path $partition build/$partition_master/final.spef

@@ -1,4 +1,5 @@
 source flow/pnrc_top/settings.tcl
+source flow/pnrc_top/layout_dir.tcl
 
 # one view and one corner a session. the flat view reads every level's final netlist and extraction,
 # the partition view times the top with the partitions' models, and the top view times the top's own
@@ -6,7 +7,7 @@ source flow/pnrc_top/settings.tcl
 set view $::env(CORRELATION_VIEW)
 set kit_corner [string toupper $::env(CORNER)]
 set corner_name [string tolower $kit_corner]
-set results build/$top/correlation
+set results $layout_dir/correlation
 file mkdir $results
 
 if {$view eq "flat"} {
@@ -16,9 +17,9 @@ if {$view eq "flat"} {
     read_liberty $lib_dir/$master.lib
   }
   read_verilog build/$partition_master/final.v
-  read_verilog build/$top/final.v
+  read_verilog $layout_dir/final.v
   link_design $top
-  read_spef build/$top/final.spef
+  read_spef $layout_dir/final.spef
   set partitions [lsort [lmap cell [get_cells -filter "ref_name == $partition_master"] { get_full_name $cell }]]
   foreach partition $partitions {
     read_spef -path $partition build/$partition_master/final.spef
@@ -27,15 +28,15 @@ if {$view eq "flat"} {
   set timing_corners [list view $kit_corner]
   source flow/libraries.tcl
   source flow/pnrc_top/timing_views.tcl
-  read_db build/$top/final.odb
-  read_spef build/$top/final.spef
+  read_db $layout_dir/final.odb
+  read_spef $layout_dir/final.spef
 } elseif {$view eq "top"} {
   set timing_corners [list view $kit_corner]
   source flow/libraries.tcl
-  read_liberty build/$top/views/${top}_$corner_name.lib
+  read_liberty $layout_dir/views/${top}_$corner_name.lib
 
   # the model as the one cell of a netlist with the top's ports
-  set source [open build/$top/final.v]
+  set source [open $layout_dir/final.v]
   set netlist [read $source]
   close $source
   set header [string range $netlist [string first "module $top " $netlist] [string first ";\n\n" $netlist]]

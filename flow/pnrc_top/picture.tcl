@@ -1,4 +1,5 @@
 source flow/pnrc_top/settings.tcl
+source flow/pnrc_top/layout_dir.tcl
 
 set platform $::env(PLATFORM_DIR)
 read_lef $platform/lef/asap7_tech_1x_201209.lef
@@ -8,7 +9,7 @@ foreach master [list $histogram_master $boundary_master $template_master] {
   read_lef $platform/lef/$master.lef
 }
 read_lef $views_dir/$partition_master.lef
-read_def build/$top/$::env(STAGE).def
+read_def $layout_dir/$::env(STAGE).def
 
 # cells, blocks and pins, without the supply mesh that would hide them
 # Cells narrower than about a pixel are left out of the picture, so it is drawn at 0.25 um a pixel.

@@ -1,17 +1,18 @@
 source flow/pnrc_top/settings.tcl
+source flow/pnrc_top/layout_dir.tcl
 set kit_corner [string toupper $::env(CORNER)]
 set timing_corners [list view $kit_corner]
 source flow/libraries.tcl
 source flow/pnrc_top/timing_views.tcl
 set_thread_count $::env(THREADS)
 
-read_db build/$top/final.odb
-read_spef build/$top/final.spef
+read_db $layout_dir/final.odb
+read_spef $layout_dir/final.spef
 
 # the driving cell names the slow library and would be counted into every arc of the model, so the
 # model is written from a copy of the constraints without it. the copy keeps the derates, which go
 # into the model's checks only: its delays are written without them, and the top derates those
-set views build/$top/views
+set views $layout_dir/views
 set name ${top}_[string tolower $kit_corner]
 set source [open constraints/$top.sdc]
 set lines [split [read $source] \n]

@@ -1,12 +1,13 @@
 source flow/pnrc_top/settings.tcl
+source flow/pnrc_top/layout_dir.tcl
 set timing_corners {slow SS typical TT fast FF}
 source flow/libraries.tcl
 source flow/pnrc_top/timing_views.tcl
 set_thread_count $::env(THREADS)
 
-read_db build/$top/final.odb
+read_db $layout_dir/final.odb
 foreach scene [dict keys $timing_corners] {
-  read_spef -corner $scene build/$top/final.spef
+  read_spef -corner $scene $layout_dir/final.spef
 }
 
 # The port delays count from the register nearest the mean clock arrival at all three corners, and
