@@ -137,7 +137,8 @@ Herald word
 
 herald_word is zero in every cycle but one per time bin. It stays zero while
 core reset is active, while HERALD_EN is clear and before the release phase is
-locked.
+locked. A bin gives its word whatever the herald mask, so a bin with every
+channel masked gives valid, sequence and class codes with hit and chosen at 0.
 
 .. list-table::
    :header-rows: 1
@@ -157,10 +158,11 @@ locked.
        window, else the photon number n plus 1
    * - 2
      - hit
-     - some channel has n = 1
+     - some channel with its HERALD_MASK bit clear has n = 1
    * - 1:0
      - chosen
-     - the lowest-numbered channel with n = 1, or 0 without a hit
+     - the lowest-numbered channel with n = 1 and its HERALD_MASK bit
+       clear, or 0 without a hit
 
 Time bins
 ---------
@@ -307,7 +309,7 @@ read-only register is answered OKAY and ignored.
      - CTRL
      - RW
      - core
-     - [3:0] CHAN_EN, [4] HERALD_EN
+     - [3:0] CHAN_EN, [4] HERALD_EN, [11:8] HERALD_MASK
    * - 0x0008
      - STATUS
      - RO
@@ -376,6 +378,23 @@ CTRL
   PHASE_LOCKED is clear is answered with SLVERR. Clearing bits is always
   accepted. A channel whose enable is clear drops its lane's samples and keeps
   its lane restarted.
+
+  HERALD_MASK bit k takes channel k out of the multiplexing choice while its
+  pulses are still classified, counted and reported: a masked channel can
+  neither set hit nor be chosen, and its class code in the herald word is
+  unchanged. A write that changes only HERALD_MASK is accepted whether
+  HERALD_EN is set or not, and a refused CTRL write changes no field, the
+  mask included. Software writes CTRL as a whole, so it rewrites CHAN_EN and
+  HERALD_EN with their current values. Core reset clears HERALD_MASK, while
+  control reset and RELOCK leave it. With HERALD_MASK at zero the herald word
+  is that of a block without the field.
+
+  Let cycle a be the core cycle that begins at the ctl_clk edge at which
+  s_axi_awvalid and s_axi_awready are both high for an accepted CTRL write
+  (the core domain idle, no memory operation waiting). The new mask is held
+  from cycle a + 3, and the herald word driven in cycle c is decided with the
+  mask held in cycle c - 1, so the first herald word that uses it is driven in
+  cycle a + 4. s_axi_bvalid rises in cycle a + 6.
 
 OFFSETk
   A write while HERALD_EN is set is answered with SLVERR, so the windows of
@@ -514,7 +533,7 @@ core_rst_n is first seen by the AXI slave, which stops accepting. The core
 domain is reset 16 core cycles after the synchronized core_rst_n falls, so an
 access that the slave had already accepted completes with its true response.
 The lanes' fclk logic is reset through a synchronizer of its own in each
-partition. Core reset clears CTRL (channel enables and HERALD_EN), CFG_VALID,
+partition. Core reset clears CTRL (channel enables, HERALD_EN and HERALD_MASK), CFG_VALID,
 the epoch (0), the offsets, the release phase and the bin sequence, and sets
 CORE_RESET_SEEN. Software must then load every channel's inactive
 coefficient buffer and the inactive boundary bank, switch, enable the
