@@ -4,7 +4,8 @@
 
 CHECK_TIMEOUT ?= 1800
 CHECK_SIM = poppy sim --threads 4 --seed 1
-CHECK_RTL = $(CHAN_SOURCES) $(filter-out $(CHAN_SOURCES),$(TOP_SOURCES)) $(sort $(wildcard sim/*.sv))
+CHECK_TOP_RTL ?= $(CHAN_SOURCES) $(filter-out $(CHAN_SOURCES),$(TOP_SOURCES))
+CHECK_RTL = $(CHECK_TOP_RTL) $(sort $(wildcard sim/*.sv))
 CHECK_MACROS = $(filter-out sim/kit_cells.sv,$(sort $(wildcard sim/*.sv)))
 
 # run_check NAME LOG COMMAND

@@ -1,4 +1,8 @@
 TOP = build/pnrc_top
+# the layout that the checks and views read; make TOP=build/pnrc_top_mask TOP_STAGES=no runs them on
+# the ECO's top without the stages that build the release 1.1 top
+TOP_STAGES ?= yes
+export LAYOUT_DIR = $(TOP)
 TOP_SDC ?= constraints/pnrc_top.sdc
 VIEWS = $(CHAN)/views
 TOP_SOURCES = rtl/pnrc_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)) rtl/chan/pnrc_chan.sv
@@ -19,6 +23,7 @@ endef
 # partition views from the routed partition
 top-views: chan-views
 
+ifeq ($(TOP_STAGES),yes)
 # synthesis with the partitions as black boxes
 top-synth: $(TOP)/synth.v
 
@@ -91,6 +96,8 @@ $(TOP)/final.odb: $(TOP)/final.hash
 
 $(TOP)/final.def $(TOP)/final.v: $(TOP)/final.odb ;
 
+endif
+
 # flat timing across the hierarchy, one mode and corner a session
 # Each level enters as its final netlist and extraction, the partitions' with their instance path.
 FLAT_RUNS = func_ss func_tt func_ff scan_ss scan_ff
@@ -98,7 +105,7 @@ FLAT_RUNS = func_ss func_tt func_ff scan_ss scan_ff
 top-flat: $(foreach run,$(FLAT_RUNS),$(TOP)/flat/$(run).log)
 
 $(TOP)/flat/%.log: $(TOP)/final.v $(TOP)/final.spef $(CHAN)/final.v $(CHAN)/final.spef constraints/pnrc_top.sdc \
-  flow/libraries.tcl flow/pnrc_top/settings.tcl flow/pnrc_top/flat_timing.tcl flow/pnrc_top/partition_crossings.tcl
+  flow/libraries.tcl flow/pnrc_top/settings.tcl flow/pnrc_top/flat_timing.tcl flow/pnrc_top/partition_crossings.tcl flow/pnrc_top/layout_dir.tcl
 	@mkdir -p $(@D)
 	SIGNOFF_MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) THREADS=4 \
 	  $(PNR) -exit flow/pnrc_top/flat_timing.tcl > $@.new 2>&1; status=$$?; grep "^flat:" $@.new; \
@@ -112,7 +119,7 @@ LANE_CORNERS = ss tt ff
 top-lanes: $(TOP)/lane_table.tsv
 
 $(TOP)/lane_table.tsv: $(TOP)/final.v $(TOP)/final.spef $(CHAN)/final.v $(CHAN)/final.spef constraints/pnrc_top.sdc \
-  flow/libraries.tcl flow/queries.tcl flow/pnrc_top/settings.tcl flow/pnrc_top/lane_table.tcl
+  flow/libraries.tcl flow/queries.tcl flow/pnrc_top/settings.tcl flow/pnrc_top/lane_table.tcl flow/pnrc_top/layout_dir.tcl
 	@mkdir -p $(TOP)/lanes
 	@rm -f $@; status=0; for corner in $(LANE_CORNERS); do \
 	  CORNER=$$corner LANE_TABLE=$(TOP)/lanes/$$corner.tsv THREADS=2 $(PNR) -exit flow/pnrc_top/lane_table.tcl \
@@ -126,11 +133,11 @@ TOP_VIEW_CORNERS = ss tt ff
 
 top-handoff-views: $(TOP)/views/pnrc_top.lef $(foreach corner,$(TOP_VIEW_CORNERS),$(TOP)/views/pnrc_top_$(corner).lib)
 
-$(TOP)/views/pnrc_top.lef: $(TOP)/final.odb flow/pnrc_top/settings.tcl flow/pnrc_top/abstract.tcl
+$(TOP)/views/pnrc_top.lef: $(TOP)/final.odb flow/pnrc_top/settings.tcl flow/pnrc_top/abstract.tcl flow/pnrc_top/layout_dir.tcl
 	@mkdir -p $(@D)
 	THREADS=4 $(PNR) -exit flow/pnrc_top/abstract.tcl > $(@D)/abstract.log 2>&1 || (tail -30 $(@D)/abstract.log; exit 1)
 
-$(TOP)/views/pnrc_top_%.lib: $(TOP)/final.odb $(TOP)/final.spef $(TOP_FLOW) flow/pnrc_top/views.tcl
+$(TOP)/views/pnrc_top_%.lib: $(TOP)/final.odb $(TOP)/final.spef $(TOP_FLOW) flow/pnrc_top/views.tcl flow/pnrc_top/layout_dir.tcl
 	@mkdir -p $(@D)
 	CORNER=$* TEST_PINS_FREE=1 THREADS=4 $(PNR) -exit flow/pnrc_top/views.tcl > $(@D)/model_$*.log 2>&1 \
 	  || (tail -30 $(@D)/model_$*.log; exit 1)
@@ -142,7 +149,7 @@ TOP_SDC_MODES = func scan
 top-handoff-sdc: $(foreach mode,$(TOP_SDC_MODES),$(TOP)/sdc/pnrc_top_$(mode).sdc $(TOP)/sdc/pnrc_top_$(mode).pass)
 
 $(TOP)/sdc/pnrc_top_%.sdc: $(TOP)/final.odb $(TOP)/final.spef $(TOP_FLOW) $(VIEWS)/pnrc_chan_tt.lib \
-  flow/pnrc_top/write_constraints.tcl
+  flow/pnrc_top/write_constraints.tcl flow/pnrc_top/layout_dir.tcl
 	@mkdir -p $(@D)
 	SDC_FILE=$(TOP_SDC) SIGNOFF_MODE=$* OUTPUT=$@ THREADS=2 $(PNR) -exit flow/pnrc_top/write_constraints.tcl \
 	  > $(@D)/write_$*.log 2>&1 || (tail -30 $(@D)/write_$*.log; rm -f $@; exit 1)
@@ -150,7 +157,7 @@ $(TOP)/sdc/pnrc_top_%.sdc: $(TOP)/final.odb $(TOP)/final.spef $(TOP_FLOW) $(VIEW
 	grep "^sdc:" $(@D)/write_$*.log
 
 $(TOP)/sdc/pnrc_top_%.pass: $(TOP)/sdc/pnrc_top_%.sdc $(TOP)/final.v $(VIEWS)/pnrc_chan_ss.lib flow/libraries.tcl \
-  flow/pnrc_top/settings.tcl flow/pnrc_top/timing_views.tcl flow/pnrc_top/check_constraints.tcl
+  flow/pnrc_top/settings.tcl flow/pnrc_top/timing_views.tcl flow/pnrc_top/check_constraints.tcl flow/pnrc_top/layout_dir.tcl
 	CONSTRAINTS=$< REREAD=$(@D)/reread_$*.sdc THREADS=2 $(PNR) -exit flow/pnrc_top/check_constraints.tcl \
 	  > $(@D)/check_$*.log 2>&1; status=$$?; grep "^sdc:" $(@D)/check_$*.log || tail -5 $(@D)/check_$*.log; \
 	  if [ $$status -eq 0 ]; then cp $(@D)/check_$*.log $@; else rm -f $@; exit 1; fi
@@ -160,7 +167,8 @@ $(TOP)/sdc/pnrc_top_%.pass: $(TOP)/sdc/pnrc_top_%.sdc $(TOP)/final.v $(VIEWS)/pn
 # partition session the top with the partitions' models, and the top session the top's own model.
 # Each comparison prints its table and fails where a model is optimistic.
 CORRELATION_CORNERS = ss ff
-CORRELATION_FLOW = flow/libraries.tcl flow/pnrc_top/settings.tcl flow/pnrc_top/model_correlation.tcl constraints/pnrc_top.sdc
+CORRELATION_FLOW = flow/libraries.tcl flow/pnrc_top/settings.tcl flow/pnrc_top/model_correlation.tcl constraints/pnrc_top.sdc \
+  flow/pnrc_top/layout_dir.tcl
 
 # correlation VIEW CORNER LOG
 define correlation
