@@ -4,6 +4,10 @@ SHELL := /bin/bash
 include tools/tools.mk
 include tools/top.mk
 include tools/sim.mk
+# release 1.2 builds in its own folder
+MASK = build/pnrc_top_mask
+MASK_SRC = $(MASK)/src
+include tools/mask.mk
 
 SIGNOFF = signoff
 CI_OUT = build/ci
@@ -105,7 +109,7 @@ $(CHAN)/lane_table.tsv: $(CHAN)/final.def $(CHAN)/final.spef flow/libraries.tcl 
 # SIGNOFF_FLAGS=--record renews runs/signoff.csv from the run, and --release adds the release bars
 SIGNOFF_FLAGS ?=
 
-chan-signoff: $(CHAN)/final.def $(CHAN)/final.gds
+chan-signoff: $(CHAN)/final.def $(CHAN)/final.gds chan-views
 	$(SIGNOFF) run signoff/pnrc_chan.toml --out build/signoff-chan-full $(SIGNOFF_FLAGS)
 
 # scan shift and reset checks on the netlists, run by tools/checks.mk
@@ -176,7 +180,10 @@ top-signoff: $(TOP)/final.def $(TOP)/final.gds
 
 # every level to GDS, the full sign-off runs and the project's own checks
 .PHONY: signoff
-signoff: chan chan-final-image chan-signoff top-layout top-signoff
+# The top's run reads the partition's report, so the two runs go one after the other.
+signoff: chan chan-final-image top-layout
+	$(MAKE) chan-signoff
+	$(MAKE) top-signoff
 	$(MAKE) checks chan-correlation top-correlation
 
 # hand-off views for chip integration, each named with the make target that builds its source:
@@ -216,3 +223,22 @@ HANDOFF_STALE = $(filter-out $(HANDOFF_FILES) $(HANDOFF)/MANIFEST.tsv,$(wildcard
 $(HANDOFF)/MANIFEST.tsv: $(HANDOFF_FILES) flow/handoff_manifest.tcl FORCE
 	$(if $(HANDOFF_STALE),rm -f $(HANDOFF_STALE))
 	tclsh flow/handoff_manifest.tcl $@ $(HANDOFF_VIEWS)
+
+# release 1.2: the herald mask, as an ECO on the release 1.1 top
+# The RTL, model and testbench changes stand as patches in eco/, applied to a copy of rtl/, model/
+# and tb/ in build/, so that rtl/ and model/ keep building the release 1.1 layouts.
+ECO_PATCHES = eco/rtl.patch $(wildcard eco/model.patch) $(wildcard eco/tb.patch)
+BASE_SOURCES = $(sort $(wildcard rtl/*.sv rtl/*/*.sv model/*.sv tb/*))
+
+.PHONY: mask-source
+mask-source: $(MASK_SRC)/applied
+
+$(MASK_SRC)/applied.hash: $(ECO_PATCHES) $(BASE_SOURCES) FORCE
+	$(hash)
+
+$(MASK_SRC)/applied: $(MASK_SRC)/applied.hash
+	rm -rf $(MASK_SRC)/rtl $(MASK_SRC)/model $(MASK_SRC)/tb
+	cp -r rtl model tb $(MASK_SRC)/
+	for patch in $(ECO_PATCHES); do patch --no-backup-if-mismatch -s -p1 -d $(MASK_SRC) < $$patch || exit 1; done
+	cp $< $@
+
