@@ -45,6 +45,7 @@ module pnrc_tb;
   localparam int SET_FINE = 50;
   localparam int SET_PEAK = 51;
   localparam int SET_EXACT = 53;
+  localparam int SET_SIGNED = 38;
 
   // run settings
   string test_name;
@@ -263,6 +264,8 @@ module pnrc_tb;
   int measure_first_cycle;
   int measure_last_cycle;
   bit measuring;
+  int sustained_first_cycle;
+  int sustained_last_cycle;
 
   bit heralds_on;
   bit heralds_uncertain;
@@ -942,6 +945,19 @@ module pnrc_tb;
           cfg.aoff = 0;
           cfg.ashift = 0;
         end
+        SET_SIGNED: begin
+          for (int i = 0; i < TAPS; i++)
+            cfg.taps[i] = -8;
+          cfg.threshold = 1000;
+          cfg.shift_s = 0;
+          cfg.shift_a = 0;
+          for (int j = 0; j < 8; j++)
+            cfg.amplitude_weight[j] = 1;
+          cfg.aoff = -1024;
+          cfg.ashift = 5;
+          cfg.soff = -1024;
+          cfg.sshift = 4;
+        end
         default: ;
       endcase
       return cfg;
@@ -962,6 +978,12 @@ module pnrc_tb;
         base[1] = 0;
         base[2] = 32767;
         base[3] = 32767;
+      end
+      if (set == SET_SIGNED) begin
+        base[0] = -900;
+        base[1] = -800;
+        base[2] = -700;
+        base[3] = 0;
       end
       for (int i = 0; i < 4; i++)
         value[16 * i +: 16] = 16'(base[i] + ((row * 7 + i * 5) % 9) - 4);
@@ -1429,18 +1451,59 @@ module pnrc_tb;
       wait_cycles(24);
     endtask
 
+    // the sustained window starts at the first herald, once every stage from the pins to the herald register has
+    // carried a pulse, and holds whole bin periods up to the last fit window at the pins
+    task sustained_window(int first_bin, int last_bin);
+      int first_cycle;
+      int last_arrival;
+      int periods;
+      first_cycle = time_bins[first_bin].herald_cycle;
+      last_arrival = first_cycle;
+      for (int k = 0; k < 4; k++) begin
+        int arrival;
+        arrival = int'($floor((beat_time(k, (time_bins[last_bin].edge_sample[k] + 3) / 4) - origin) / period));
+        if (arrival > last_arrival)
+          last_arrival = arrival;
+      end
+      periods = (last_arrival - first_cycle) / 8;
+      sustained_first_cycle = first_cycle;
+      sustained_last_cycle = first_cycle + 8 * periods;
+
+      // one result a lane in every period, and no bus access inside
+      for (int k = 0; k < 4; k++) begin
+        int results;
+        results = 0;
+        for (int b = first_bin; b <= last_bin; b++) begin
+          int at;
+          at = time_bins[b].edge_sample[k] / 4 + class_lead[k];
+          if (time_bins[b].code[k] != 0 && at >= sustained_first_cycle && at < sustained_last_cycle)
+            results++;
+        end
+        check(results == periods, $sformatf("lane %0d gives %0d results in the %0d periods of the sustained window", k,
+                                            results, periods));
+      end
+      $display("sustained window from cycle %0d to %0d, %0d results a lane", sustained_first_cycle,
+               sustained_last_cycle, periods);
+      $display("FIGURE sustained_from_ns %0.3f", origin + sustained_first_cycle * period);
+      $display("FIGURE sustained_to_ns %0.3f", origin + sustained_last_cycle * period);
+    endtask
+
     // tests
     task test_workload();
+      int first_bin;
       start_up(1'b1);
       herald_zero_strict = 1'b1;
       photon_pattern = 0;
       measuring = 1'b1;
+      first_bin = time_bins.size();
       plan_traffic(120, 8, 0.5);
       photon_pattern = 1;
       plan_traffic(120, 8, 0.5);
       settle_bins(time_bins.size() - 1);
       wait_cycle(time_bins[time_bins.size() - 1].herald_cycle + 4);
       measuring = 1'b0;
+      check(axi_answer_cycle < time_bins[first_bin].herald_cycle, "a bus access ends inside the sustained traffic");
+      sustained_window(first_bin, time_bins.size() - 1);
       check_histograms(1'b0);
       $display("FIGURE latency_cycles %0d", latency_worst);
       for (int k = 0; k < 4; k++)
@@ -1969,6 +2032,70 @@ module pnrc_tb;
       wait_cycle(time_bins[time_bins.size() - 1].herald_cycle + 4);
     endtask
 
+    // a negative pulse whose window holds negative samples at positions 2 and 4, with a fit far from saturation,
+    // so that the sign bits of the window register and of the fit's partial products count
+    task negative_window_traffic();
+      int shape [$];
+      int calibrated_edge;
+      int first_bin;
+      bit histogram [256];
+      bit boundary [64];
+
+      // the filter crosses on the fourth sample, -80, with -40 two samples before it
+      shape = '{-20, -40, -60, -80, -90, -70, -50, -30, -10};
+
+      // rows that the shape reaches
+      begin
+        lane_stream scratch;
+        lane_model probe;
+        result_t results [$];
+        scratch = new(256);
+        probe = new(0, scratch);
+        probe.config_of_epoch[0] = config_of_set(SET_SIGNED);
+        probe.config_of_epoch[1] = config_of_set(SET_SIGNED);
+        put_shape(scratch, 64 - 3, shape);
+        probe.advance(200, results);
+        check(results.size() == 1 && results[0].edge_sample == 64,
+              $sformatf("set %0d gives %0d results for its shape in the model", SET_SIGNED, results.size()));
+        foreach (results[i]) begin
+          check(results[i].abin > 0 && results[i].abin < 63 && results[i].sbin > 0 && results[i].sbin < 31,
+                $sformatf("set %0d bins its shape at the edge of the range, %0d and %0d", SET_SIGNED,
+                          results[i].abin, results[i].sbin));
+          histogram[histogram_row(results[i].abin, results[i].sbin)] = 1'b1;
+          boundary[results[i].abin] = 1'b1;
+        end
+      end
+
+      for (int k = 0; k < 4; k++)
+        load_template(k, SET_SIGNED);
+      for (int k = 0; k < 4; k++)
+        for (int abin = 0; abin < 64; abin++)
+          if (boundary[abin])
+            write_boundary(k, {~epoch, 6'(abin)}, boundary_of(SET_SIGNED, abin));
+      quiet_switch();
+      for (int k = 0; k < 4; k++)
+        for (int row = 0; row < 256; row++)
+          if (histogram[row] && !count_known[k][row])
+            histogram_access(k, row, 1'b1);
+
+      // the crossing in the calibrated pulse's sample group, at each position in turn
+      calibrated_edge = edge_offset(config_of_set(SET_A));
+      first_bin = time_bins.size();
+      for (int k = 0; k < 4; k++)
+        lane_quiet[k] = 1'b1;
+      plan_traffic(8, 8, 0.0);
+      for (int k = 0; k < 4; k++)
+        lane_quiet[k] = 1'b0;
+      for (int b = first_bin; b < time_bins.size(); b++)
+        for (int k = 0; k < 4; k++) begin
+          int edge_sample;
+          edge_sample = 4 * ((pulse_start_of(time_bins[b].marker) + calibrated_edge) / 4) + (b + k) % 4;
+          put_shape(streams[k], edge_sample - 3, shape);
+        end
+      settle_bins(time_bins.size() - 1);
+      wait_cycle(time_bins[time_bins.size() - 1].herald_cycle + 4);
+    endtask
+
     task test_bins();
       int row;
       int lane_of_count;
@@ -1983,6 +2110,7 @@ module pnrc_tb;
       write_set(SET_FINE);
       write_set(SET_PEAK);
       write_set(SET_EXACT);
+      write_set(SET_SIGNED);
 
       // a count saturates at 65535
       begin
@@ -2038,6 +2166,7 @@ module pnrc_tb;
       limit_traffic(SET_B, 0, 2.0);
       photon_pattern = 0;
       exact_threshold_traffic();
+      negative_window_traffic();
       wide_threshold_traffic();
       check_histograms(1'b0);
     endtask
