@@ -241,7 +241,7 @@ foreach k {0 1 2 3} {
   if {$true_nets eq {}} {
     set inverter [add_cell INVx1_ASAP7_75t_R mask_data_$k [center $register]]
     connect $inverter A [pin_net $register QN]
-    set net [add_net mask_data_$k]
+    set net [add_net herald_mask_data_$k]
     connect $inverter Y $net
     lappend write_data $net
   } else {
@@ -317,7 +317,7 @@ foreach copy [copies $write 1] {
 if {$write_n eq ""} {
   set inverter [add_cell INVx1_ASAP7_75t_R mask_read_write_n $read_place]
   connect $inverter A $write
-  set write_n [add_net mask_read_write_n]
+  set write_n [add_net herald_mask_write_n]
   connect $inverter Y $write_n
 } else {
   set write_n [nearest_net $write_n $read_place]
@@ -365,16 +365,17 @@ set select [add_cell AND3x1_ASAP7_75t_R mask_read_select $read_place]
 connect $select A $request
 connect $select B $write_n
 connect $select C $ctrl_index
-set read_select [add_net mask_read_select]
+set read_select [add_net herald_mask_read_select]
 connect $select Y $read_select
 
 set scan_net $link_net
 foreach k {0 1 2 3} {
-  set register [add_cell SDFHx1_ASAP7_75t_L "u_core_registers.herald_mask\[$k\]\$_DFFE_PP_" $ctrl_place]
+  # named as synthesis names the register, with the brackets escaped as in the start database
+  set register [add_cell SDFHx1_ASAP7_75t_L "u_core_registers.herald_mask\\\[$k\\\]\$_DFFE_PP_" $ctrl_place]
   set hold [add_cell AO32x1_ASAP7_75t_R mask_hold_$k $ctrl_place]
   set drive [add_cell INVx3_ASAP7_75t_R mask_drive_$k $ctrl_place]
-  set stored_n [add_net mask_stored_n_$k]
-  set next [add_net mask_next_$k]
+  set stored_n [add_net herald_mask_n_$k]
+  set next [add_net herald_mask_next_$k]
   set mask [add_net herald_mask_$k]
 
   # hold or load, cleared by core reset
@@ -396,7 +397,7 @@ foreach k {0 1 2 3} {
   # a masked channel reads as not n = 1 for hit and chosen only
   set old [lindex $not_one $k]
   set clear [add_cell OR2x2_ASAP7_75t_R mask_decision_$k [center [driver $old]]]
-  set masked [add_net mask_not_one_$k]
+  set masked [add_net herald_mask_not_one_$k]
   foreach iterm [$old getITerms] {
     if {![$iterm isOutputSignal]} {
       $iterm disconnect
@@ -411,7 +412,7 @@ foreach k {0 1 2 3} {
   set response [lindex $responses $k]
   set data [pin_net $response D]
   set merge [add_cell AO21x1_ASAP7_75t_R mask_read_$k [center $response]]
-  set merged [add_net mask_read_$k]
+  set merged [add_net herald_mask_read_$k]
   [$response findITerm D] disconnect
   connect $merge A1 $read_select
   connect $merge A2 $mask
@@ -421,8 +422,10 @@ foreach k {0 1 2 3} {
 }
 [$link_register findITerm SI] disconnect
 connect $link_register SI $scan_net
-foreach k {0 1 2 3} {
-  puts "mask: herald_mask\[$k\] clocked by [[driver $clock] getName] on [$clock getName]"
+foreach register [lsearch -all -inline -regexp [lmap inst $added { $inst getName }] {herald_mask}] {
+  set register_clock [pin_net [instance $register] CLK]
+  set clock_driver [driver $register_clock]
+  puts "mask: $register clocked on [$register_clock getName] by [$clock_driver getName] ([master_of $clock_driver]), the leaf of channel_enable\[0\]"
 }
 
 # lane 0's frame port stage
