@@ -180,37 +180,53 @@ top-signoff: $(TOP)/final.def $(TOP)/final.gds
 
 # every level to GDS, the full sign-off runs and the project's own checks
 .PHONY: signoff
-# The top's run reads the partition's report, so the two runs go one after the other.
-signoff: chan chan-final-image top-layout
+# The top's runs read the partition's report, so the runs go one after the other. The release 1.1
+# top is judged against its record as the ECO's start, and the ECO's top is the released design.
+signoff: chan chan-final-image top-layout mask-layout
 	$(MAKE) chan-signoff
 	$(MAKE) top-signoff
-	$(MAKE) checks chan-correlation top-correlation
+	$(MAKE) mask-signoff
+	$(MAKE) -k checks chan-correlation top-correlation mask-checks
 
-# hand-off views for chip integration, each named with the make target that builds its source:
-# GDS with the partitions merged, the abstracts and timing models of both levels, the final netlists
+# full sign-off of the ECO's top
+.PHONY: mask-signoff
+mask-signoff: $(MASK)/final.def $(MASK)/synth.v mask-layout
+	$(SIGNOFF) run signoff/pnrc_top_mask.toml --out build/signoff-mask-full $(SIGNOFF_FLAGS)
+
+# hand-off views for chip integration, from the ECO's top, each named with the make target that
+# builds its source: GDS with the partitions merged, the abstracts and timing models of both levels, the final netlists
 # and extractions, the constraints of each mode and the lane table at the top's pins
 HANDOFF = build/handoff
-HANDOFF_VIEWS = pnrc_top.gds:top-gds pnrc_top.lef:top-handoff-views \
-  $(foreach corner,$(TOP_VIEW_CORNERS),pnrc_top_$(corner).lib:top-handoff-views) \
+HANDOFF_VIEWS = pnrc_top.gds:mask-layout pnrc_top.lef:mask-handoff-views \
+  $(foreach corner,$(TOP_VIEW_CORNERS),pnrc_top_$(corner).lib:mask-handoff-views) \
   pnrc_chan.lef:chan-views $(foreach corner,$(VIEW_CORNERS),pnrc_chan_$(corner).lib:chan-views) \
-  pnrc_top.v:top-final pnrc_chan.v:chan-final pnrc_top.spef:top-final pnrc_chan.spef:chan-final \
-  $(foreach mode,$(TOP_SDC_MODES),pnrc_top_$(mode).sdc:top-handoff-sdc) pnrc_top_lanes.tsv:top-lanes
+  pnrc_top.v:mask-final pnrc_chan.v:chan-final pnrc_top.spef:mask-layout pnrc_chan.spef:chan-final \
+  $(foreach mode,$(TOP_SDC_MODES),pnrc_top_$(mode).sdc:mask-handoff-views) pnrc_top_lanes.tsv:mask-layout
 HANDOFF_FILES = $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF)/$(firstword $(subst :, ,$(view))))
 
 .PHONY: handoff
 handoff: $(HANDOFF)/MANIFEST.tsv
 
-$(HANDOFF)/pnrc_top.gds: $(TOP)/final.gds
-$(HANDOFF)/pnrc_top.lef: $(TOP)/views/pnrc_top.lef
-$(foreach corner,$(TOP_VIEW_CORNERS),$(HANDOFF)/pnrc_top_$(corner).lib): $(HANDOFF)/%: $(TOP)/views/%
+$(HANDOFF)/pnrc_top.gds: $(MASK)/final.gds
+$(HANDOFF)/pnrc_top.lef: $(MASK)/views/pnrc_top.lef
+$(foreach corner,$(TOP_VIEW_CORNERS),$(HANDOFF)/pnrc_top_$(corner).lib): $(HANDOFF)/%: $(MASK)/views/%
 $(HANDOFF)/pnrc_chan.lef: $(VIEWS)/pnrc_chan.lef
 $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/pnrc_chan_$(corner).lib): $(HANDOFF)/%: $(VIEWS)/%
-$(HANDOFF)/pnrc_top.v: $(TOP)/final.v
+$(HANDOFF)/pnrc_top.v: $(MASK)/final.v
 $(HANDOFF)/pnrc_chan.v: $(CHAN)/final.v
-$(HANDOFF)/pnrc_top.spef: $(TOP)/final.spef
+$(HANDOFF)/pnrc_top.spef: $(MASK)/final.spef
 $(HANDOFF)/pnrc_chan.spef: $(CHAN)/final.spef
-$(foreach mode,$(TOP_SDC_MODES),$(HANDOFF)/pnrc_top_$(mode).sdc): $(HANDOFF)/%.sdc: $(TOP)/sdc/%.sdc $(TOP)/sdc/%.pass
-$(HANDOFF)/pnrc_top_lanes.tsv: $(TOP)/lane_table.tsv
+$(foreach mode,$(TOP_SDC_MODES),$(HANDOFF)/pnrc_top_$(mode).sdc): $(HANDOFF)/%.sdc: $(MASK)/sdc/%.sdc $(MASK)/sdc/%.pass
+$(HANDOFF)/pnrc_top_lanes.tsv: $(MASK)/lane_table.tsv
+
+# the ECO's top views, built by the make on its folder
+MASK_VIEWS = $(MASK)/final.gds $(MASK)/final.spef $(MASK)/views/pnrc_top.lef \
+  $(foreach corner,$(TOP_VIEW_CORNERS),$(MASK)/views/pnrc_top_$(corner).lib) \
+  $(foreach mode,$(TOP_SDC_MODES),$(MASK)/sdc/pnrc_top_$(mode).sdc $(MASK)/sdc/pnrc_top_$(mode).pass) $(MASK)/lane_table.tsv
+
+ifeq ($(TOP_STAGES),yes)
+$(MASK_VIEWS): mask-handoff-views ;
+endif
 
 $(HANDOFF_FILES):
 	@mkdir -p $(@D)
