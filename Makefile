@@ -15,7 +15,7 @@ CI_OUT = build/ci
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 OPENROAD = openroad -no_init -no_splash -exit
 
-.PHONY: chan-image top-image top-early top all test function function-top function-chan early early-chan early-top lock
+.PHONY: chan-image top-image top-early top all test function function-top function-chan function-mask early early-chan early-top lock
 
 all: chan-placed chan-check top handoff
 
@@ -25,15 +25,19 @@ test: lock function chan-placed chan-check chan-equiv early
 lock:
 	$(SIGNOFF) validate signoff/pnrc_top.limits.toml
 	$(SIGNOFF) validate signoff/pnrc_chan.limits.toml
+	$(SIGNOFF) validate signoff/pnrc_top_mask.toml
 
-# testbench and mutants on the RTL
-function: function-top function-chan
+# testbench and mutants on the RTL, the ECO's patched copy included
+function: function-top function-chan function-mask
 
 function-top:
 	$(SIGNOFF) run signoff/pnrc_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/pnrc_top-function
 
 function-chan:
 	$(SIGNOFF) run signoff/pnrc_chan.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/pnrc_chan-function
+
+function-mask: mask-source
+	$(SIGNOFF) run signoff/pnrc_top_mask.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/pnrc_top_mask-function
 
 # constraints and taps before routing
 early: early-chan early-top
@@ -182,11 +186,18 @@ top-signoff: $(TOP)/final.def $(TOP)/final.gds
 .PHONY: signoff
 # The top's runs read the partition's report, so the runs go one after the other. The release 1.1
 # top is judged against its record as the ECO's start, and the ECO's top is the released design.
-signoff: chan chan-final-image top-layout mask-layout
+signoff: chan chan-final-image top-layout mask-layout mask-image
 	$(MAKE) chan-signoff
 	$(MAKE) top-signoff
 	$(MAKE) mask-signoff
 	$(MAKE) -k checks chan-correlation top-correlation mask-checks
+
+# picture of the ECO's top with its new cells and the moved frame stage marked
+.PHONY: mask-image
+mask-image: mask-layout flow/pnrc_top/mask_picture.py
+	klayout -zz -rd gds=$(MASK)/final.gds -rd log=$(MASK)/eco.log -rd out=runs/pnrc_top_mask.png \
+	  -r flow/pnrc_top/mask_picture.py > $(MASK)/picture.log 2>&1 || (tail -20 $(MASK)/picture.log; exit 1)
+	grep "^picture:" $(MASK)/picture.log
 
 # full sign-off of the ECO's top
 .PHONY: mask-signoff

@@ -560,6 +560,10 @@ set frame_x {}
 foreach buffer $frame_stage {
   lappend frame_x [lindex [location_of $buffer] 0]
 }
+foreach buffer $frame_stage {
+  lassign [location_of $buffer] x y
+  puts [format "mask: moved %s %s at %.3f %.3f" [$buffer getName] [master_of $buffer] $x $y]
+}
 puts [format "mask: adc0_frame stage spans %.3f um" [expr {[tcl::mathfunc::max {*}$frame_x] - [tcl::mathfunc::min {*}$frame_x]}]]
 
 # re-route the touched nets
