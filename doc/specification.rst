@@ -428,6 +428,17 @@ test, and are listed with that reason in the commit that makes them.
        ``u_buffer 0.483 mW``, ``u_window 0.290 mW`` of the partition's
        2.952 mW of registers, clocked on every edge though they load once per
        pulse or once per write
+   * - 638becb
+     - HERALD_MASK in CTRL bits 11:8 and in the decision, made as an ECO:
+       eco/rtl.patch on a copy of rtl/, which stays at release 1.1
+     - the switch controller must take one source out of the multiplexing
+       choice while its switch path is recalibrated or has failed, and keep
+       that channel's pulses classified, counted and shown in the class
+       codes, which clearing CHAN_EN does not
+
+The ECO of release 1.2 is built on the routed release 1.1 top, whose RTL,
+model and flow scripts stay as they are, so that make rebuilds it. Its own
+section below describes the change.
 
 Arrangement
 ~~~~~~~~~~~
@@ -692,6 +703,68 @@ matched filter and loads every cycle, and the capture rows capture every
 fclk edge, so neither is gated. The ``res_`` output registers load every cycle,
 so their data outputs hold meaningful values only in the cycle of res_valid.
 
+Herald mask ECO (release 1.2)
+-----------------------------
+
+HERALD_MASK (CTRL bits 11:8) takes a channel out of the multiplexing choice
+while its detector stays under watch. It is added as an ECO on the routed
+release 1.1 top, because that top's timing, clock trees and power grid are
+signed off and the change is four registers and a few gates. The partitions
+are not touched. doc/interface.rst gives the function and the cycle in which
+a write takes effect.
+
+The RTL change is eco/rtl.patch. make applies it, with the model and
+testbench patches, to a copy of rtl/, model/ and tb/ in
+build/pnrc_top_mask/src, runs the testbench on the copy, and synthesizes the
+copy with the base synthesis script as the reference for equivalence. The
+ECO stage (flow/pnrc_top/mask_eco.tcl) starts from the release 1.1 top's
+final layout, after its repair stage and fill, and writes to
+build/pnrc_top_mask, so that the release 1.1 layout stays beside it.
+
+The stage finds every object by query from registers that keep their RTL
+names:
+
+- the load condition of CTRL and its complement, at the hold gate in front
+  of channel_enable[0], and the synchronized core reset, the input that the
+  four channel enables share;
+- the true copy of each write data bit request_data[8 + k] nearest the CTRL
+  registers;
+- for each channel, the OR whose output is clear exactly when the closing
+  class code is 2 (n = 1); it feeds only hit and chosen;
+- the core request, the write flag and the CTRL index decode, at the CTRL
+  load gate, for the read-back;
+- chain 8, traced from scan_out[8] back to scan_in[8].
+
+It adds 21 cells. Each channel gets a scan register for its mask bit, the
+hold gate that loads it under the CTRL condition and clears it in core reset,
+an inverter that drives the mask across the strip, an OR that makes a masked
+channel read as not n = 1 for hit and chosen, and an AO21 that merges the
+mask into bit 8 + k of the response register. One AND3 selects a CTRL read.
+The registers stand beside the CTRL registers and are clocked from the same
+ungated leaf buffer as CHAN_EN and HERALD_EN. A gated leaf would lose a write
+in an idle cycle, and an SRAM gate's feed would clock them early. They join
+chain 8 at its link nearest the CTRL registers, which lengthens chain 8 by
+four registers and keeps its polarity. Each new cell is legalized into a free
+site beside what it connects to, with every start cell locked, and only the
+touched nets are routed again.
+
+The same stage moves lane 0's frame port stage back together. In release
+1.1 the repair buffers of the histogram engine filled the lane rows between
+the partition's east edge and the histogram SRAM, so legalization spread the
+seven buffers of adc0_frame over 13 um, up to 20 um west of the frame pin.
+They go to one column of the lowest seven lane rows at the free sites
+nearest the pin, which lie 1.8 um east of it in the histogram engine's
+region. The legalizer keeps other cells out of that region, so the column is
+placed by the stage itself.
+
+The ECO has its own sign-off configuration, signoff/pnrc_top_mask.toml
+(name pnrc_top-mask). It includes the locked limits of the top unchanged,
+names the patched design, the resynthesized netlist and the ECO's layout,
+and holds pins, pin order, outline, placement and the M8 and M9 mesh to the
+release 1.1 final layout in its [frozen] table, with the seven frame
+buffers as its only exceptions. Its own goals are at most 64 cells added,
+16 removed and 16 moved.
+
 Verification
 ------------
 
@@ -713,6 +786,12 @@ model. The partitions are tested where they stand, in the top's testbench.
      - every herald and histogram count as the model gives, FIGURE
        latency_cycles (worst over all pulses, printed for each edge phase
        and lane) and FIGURE classified_per_kcycle (least over the channels)
+   * - test=workload, window
+     - the same run
+     - FIGURE sustained_from_ns and sustained_to_ns around the whole 8-cycle
+       periods from the first herald to the last fit window at the pins, in
+       which every lane gives exactly one result and no bus access ends;
+       power is read over this window
    * - test=switch
      - one configuration switch (template load and bank swap) at each of 32
        phases after a marker under sustained load
@@ -725,7 +804,9 @@ model. The partitions are tested where they stand, in the top's testbench.
    * - test=bins
      - saturating counts, a full-scale fit, a threshold that needs bit 16,
        a negative threshold, lockouts taken as 24 and 32, offsets and
-       windows at their limits
+       windows at their limits, and a negative pulse with negative samples
+       at window positions 2 and 4 and an unsaturated fit, with its edge at
+       each position of the sample group
      - results in the model's bins, counts stop at 65535
    * - test=workload_clear
      - read-and-clear of rows in a loop under sustained load
@@ -751,6 +832,20 @@ model. The partitions are tested where they stand, in the top's testbench.
      - the release phase after every restart, class codes and latency
        after every 25th, sticky bits and recovery, the last beat delivered
        before each overflow and the first frame after its restart
+   * - test=mask (ECO bench)
+     - every mask value under sustained traffic with n = 1 on several
+       channels at once, one mask write at each core cycle from four before
+       to three after its first herald, and a mask write with every channel
+       idle and no memory access, then traffic
+     - every herald word as the model gives with the mask held in the cycle
+       before the word, each nonzero mask changing at least one word, class
+       codes unchanged, all four masked giving hit and chosen at 0
+   * - test=mask_resets (ECO bench, from a random start)
+     - control reset alone in traffic, RELOCK, refused CHAN_EN and
+       HERALD_EN writes, a mask-only write while HERALD_EN is clear or set,
+       core reset alone
+     - control reset and RELOCK leave the mask, core reset clears it, a
+       refused write changes no field, CTRL reads back
 
 Every run passes in Verilator and in the four-state simulator at commit
 f365a6c, and test=resets also passes from a random start state. The workload
