@@ -308,3 +308,67 @@ ungated. The covering runs are those of the release 1.1 record
        and the capture rows stay ungated.
      - the locked testbench's workload and switch runs, in sign-off at both
        levels (pass)
+
+Release 1.2 review
+------------------
+
+The plan for release 1.2, the herald mask as an ECO on the routed release
+1.1 top, was read for faults in the mask's function, its resets and refused
+writes, the ECO's start database, its clocking and its sign-off. The function
+held in every case tried: refused writes, each reset alone, RELOCK, all four
+channels masked, a write in the cycle in which a word forms, chain 8's
+polarity, and the write and mask paths across the strip. Three faults held
+and were fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - 23
+     - Only the top's power was windowed. The top adds each partition's
+       figure from the partition's own run, taken over the whole workload,
+       in which a channel gives a result in 0.52% of cycles against 12.5%
+       at the full rate, so a full-rate figure and a before-and-after table
+       would mix two windows, and the partition's goal would never be
+       judged at the full rate.
+     - medium
+     - Both levels' sign-off configurations read power over the same
+       sustained window, named by the workload's FIGURE lines. The partition
+       is measured again with no layout change, and the top takes that
+       figure.
+     - partition sign-off with the window: 4.18 mW against the goal of
+       3.80 mW (missed, listed in signoff/pending); the ECO run's power
+       counts each partition at 4.183 mW, its own run's figure; both levels
+       tabled before and after in runs/release_1.2.rst
+   * - 24
+     - The nearest core_clk leaf to the decision is a classifier or
+       histogram clock gate's output or an SRAM gate's feed. On a gated leaf
+       a CTRL write in an idle cycle is lost, and scan shift does not show
+       it, since test_mode opens every gate. On an SRAM feed the register is
+       clocked early and its load moves the SRAM's clock.
+     - medium
+     - The mask registers stand beside the CTRL registers on their ungated
+       leaf buffer, and only the four mask nets cross the strip to the
+       decision.
+     - ECO log: each mask register on clknet_leaf_2_clock_tap_3_output from
+       a BUFx12f, the leaf of channel_enable[0]; make top-flat on the ECO's
+       top: skew 40.8 ps and hold +10.1 ps at FF, as in release 1.1; equiv,
+       rtl and gatesim of pnrc_top-mask (pass); test=mask writes the mask
+       with every channel idle and no memory access (pass)
+   * - 25
+     - The signed-off release 1.1 top is the repair stage's output. An ECO
+       that starts from the routed database drops that repair, one frozen
+       against the routed layout but edited on the final one counts the
+       repair's cells against its goals, and one that writes over the final
+       layout loses release 1.1.
+     - low
+     - The ECO and its [frozen] start are the release 1.1 final layout; the
+       ECO is a stage of its own writing to build/pnrc_top_mask.
+     - a clean make signoff rebuilds both top layouts; frozen in
+       pnrc_top-mask: cells_moved 7, exactly the frame stage named under
+       except, cells_removed 0

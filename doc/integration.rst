@@ -149,7 +149,7 @@ port, their difference and both slacks. It comes from flat timing of the
 routed block, with each level's final netlist and extraction, one corner a
 session (make top-lanes).
 
-.. list-table:: Lane capture at the block's pins (make top-lanes, commit 4852cef)
+.. list-table:: Lane capture at the block's pins (make top-lanes on the ECO's top, commit 1f62600)
    :header-rows: 1
 
    * - Lane
@@ -161,20 +161,20 @@ session (make top-lanes).
    * - 0
      - SS
      - 116.3 to 150.3
-     - 51.3
-     - 73.6
+     - 34.1
+     - 88.3
      - 309.3
    * - 0
      - TT
      - 84.3 to 109.4
-     - 36.0
-     - 138.6
+     - 24.2
+     - 149.4
      - 303.8
    * - 0
      - FF
      - 66.3 to 87.0
-     - 30.4
-     - 177.4
+     - 22.0
+     - 185.5
      - 295.9
    * - 1
      - SS
@@ -241,40 +241,40 @@ Power
 
 The block's power is sign-off's analysis of the final netlists with their
 extraction, in functional mode at TT (0.7 V, 25 C), on the activity of the
-testbench's sustained workload run at 1.125 GHz. The controller's 16 copies
-draw 16 times the top's figure.
+testbench's sustained workload at 1.125 GHz, read over its full-rate window:
+1,888 cycles in which every channel gives one result every 8 cycles and no
+bus access takes place. The controller's 16 copies draw 16 times the top's
+figure, about 1.06 W at the full rate.
 
-.. list-table:: Power at TT on the workload (sign-off, commit 4852cef)
+.. list-table:: Power at TT at the full rate (sign-off, pnrc_top-mask, commit 1f62600)
    :header-rows: 1
 
    * - Part
      - Power
    * - pnrc_top with its four partitions and nine SRAMs
-     - 54.19 mW
+     - 65.95 mW
    * - stated SRAM power (3 mW for each 128x64 and 256x64 SRAM, 6 mW for each
        256x128)
      - 39.00 mW
-   * - SRAMs' own Liberty power, 1.16 mW of it leakage
-     - 1.41 mW
-   * - four partitions, 2.63 mW each
-     - 10.52 mW
-   * - the top's own cells, of which its clock tree 2.30 mW
-     - 3.26 mW
+   * - SRAMs' own Liberty power
+     - 5.94 mW
+   * - four partitions, 4.18 mW each
+     - 16.73 mW
+   * - the top's own cells, of which its clock tree 2.38 mW
+     - 4.28 mW
 
-In one partition, registers draw 1.74 mW, the clock tree 0.81 mW,
-combinational logic 0.07 mW and leakage 0.016 mW. The SRAM share adds
+In one partition at the full rate, registers draw 2.38 mW, the clock tree
+0.87 mW and combinational logic 0.93 mW, with 0.015 mW of leakage. The
+partition's goal of 3.80 mW is not met at the full rate. The SRAM share adds
 the stated power to each SRAM's own Liberty power, so it is pessimistic by
 that Liberty power if the stated figure already holds it.
 
 Every SRAM and the partition's buffer entries, window and fit registers are
 clocked only in cycles in which they load, so the figure follows the
-activity. The workload's activity covers the whole run, configuration
-included, in which each channel gives a result in 0.52% of core cycles
-on average and a boundary SRAM is enabled in 0.71% and a histogram SRAM in
-1.26% of them. At the full rate of one result every 8 cycles per channel the
-gated parts load far more often, and the block draws more. That figure was
-not computed. Release 1.0 (commit e125432), without these gates, drew
-88.26 mW on the same activity.
+activity. Over the workload's whole run, which is mostly configuration, the
+same layouts drew 54.19 mW at the top and 2.63 mW a partition (release 1.1,
+commit 4852cef). Release 1.0 (commit e125432), without the clock gates, drew
+88.26 mW over that whole run.
 
 Power feed
 ----------
@@ -292,7 +292,7 @@ y = 61.64, because the SRAMs are the densest loads. The static IR analysis
 feeds each bump at nine points on its net's M9 straps under the pad, so a
 chip bump plan that differs from these positions needs a new analysis.
 
-.. list-table:: Static IR drop (sign-off, typical corner, workload activity, commit 4852cef)
+.. list-table:: Static IR drop (sign-off, typical corner, full-rate window, commit 1f62600)
    :header-rows: 1
 
    * - Level
@@ -300,22 +300,23 @@ chip bump plan that differs from these positions needs a new analysis.
      - VSS
      - Share of the 3% limit
    * - top, with the partitions' power
-     - 0.81%
-     - 0.78%
+     - 1.27%
+     - 1.20%
      - 2%
    * - inside a partition, fed at its M5 pins
-     - 0.42%
-     - 0.47%
+     - 0.43%
+     - 0.49%
      - 1%
 
-The drops of the two levels add, so the worst cell sees at most 1.28% of
-the supply. Each partition is analysed at its own run's workload power. For
-each SRAM the sign-off command adds the power stated for this analysis (3 mW
-for a 128x64 or 256x64 SRAM, 6 mW for a 256x128) to the SRAM's own Liberty
-power in the workload, 0.13 to 0.17 mW each behind their clock gates, so the
-SRAMs are analysed at about 3.15, 3.13 and 6.17 mW (128x64, 256x64 and
-256x128). The top's figure is therefore pessimistic by that Liberty power. A
-figure with the stated power alone was not computed.
+The drops of the two levels add, so the worst cell sees at most 1.76% of
+the supply. Each partition is analysed at its own run's power over the same
+window. For each SRAM the sign-off command adds the power stated for this
+analysis (3 mW for a 128x64 or 256x64 SRAM, 6 mW for a 256x128) to the SRAM's
+own Liberty power in the window, about 0.51 mW for a boundary SRAM, 0.94 mW
+for a histogram SRAM and 0.13 mW for the template store, so the SRAMs are
+analysed at about 3.51, 3.13 and 6.94 mW (128x64, 256x64 and 256x128). The
+top's figure is therefore pessimistic by that Liberty power. A figure with
+the stated power alone was not computed.
 
 Clocks
 ------
@@ -346,7 +347,7 @@ core_clk insertion of the block is held under 595 ps so that it balances
 with its neighbours. In scan shift every clock pin, the four fclk included,
 is driven at 200 MHz by the chip's test controller.
 
-.. list-table:: Clock insertion from the pin (commit 4852cef)
+.. list-table:: Clock insertion from the pin (the ECO's top, commit 1f62600)
    :header-rows: 1
 
    * - Quantity
@@ -355,12 +356,12 @@ is driven at 200 MHz by the chip's test controller.
      - FF
      - Run
    * - core_clk at every register of the top and the partitions
-     - 295.1 to 346.2
+     - 295.0 to 346.2
      - 212.6 to 257.1
      - 167.0 to 207.9
      - make top-flat
    * - core_clk skew over those registers (limit 100 ps)
-     - 51.1
+     - 51.2
      - 44.5
      - 40.8
      - make top-flat
@@ -368,12 +369,12 @@ is driven at 200 MHz by the chip's test controller.
      - 295.5
      - 219.9
      - 178.4
-     - sign-off of pnrc_top
+     - sign-off of pnrc_top-mask
    * - ctl_clk, mean at its port registers
      - 328.0
      - 242.3
      - 195.2
-     - sign-off of pnrc_top
+     - sign-off of pnrc_top-mask
    * - fclk at the capture registers, all four lanes (limit 350 ps)
      - 115.8 to 150.3
      - 84.0 to 109.4
@@ -473,6 +474,17 @@ can only be written while HERALD_EN is clear. Before a RELOCK, software
 clears HERALD_EN and afterwards repeats steps 6 to 8, because the release
 phase and with it the channel delays can change.
 
+To take a source out of the multiplexing choice while its switch path is
+recalibrated or has failed, software sets its bit in CTRL.HERALD_MASK and
+writes CHAN_EN and HERALD_EN with their current values in the same word. The
+channel keeps classifying and counting, and its class code stays in every
+herald word, but it never sets hit and is never chosen. The write is accepted
+while HERALD_EN is set. The first herald word that uses the new mask is
+driven two core cycles before s_axi_bvalid rises for the write
+(doc/interface.rst, CTRL). A RELOCK and a control reset keep the mask, and a
+core reset clears it. A chip that writes zeros to the unused CTRL bits, as
+for the release 1.1 block, sees no change.
+
 Scan
 ----
 
@@ -484,7 +496,7 @@ that the fclk chains start on falling-edge capture registers. Every chain but
 the top's core_clk chain inverts, because the kit's scan register has only an
 inverted output.
 
-.. list-table:: Scan chains (traced from the routed netlists, commit 4852cef)
+.. list-table:: Scan chains (traced from the ECO's netlists, commit 1f62600)
    :header-rows: 1
 
    * - Chain
@@ -505,7 +517,7 @@ inverted output.
    * - the top's core chain
      - scan_in[8], scan_out[8]
      - core_clk
-     - 1422
+     - 1426, the four mask registers of release 1.2 included
      - no
    * - the top's control chain
      - scan_in[9], scan_out[9]
@@ -531,8 +543,10 @@ stated SRAM power on top of the Liberty power, as given above.
 Hand-off views
 --------------
 
-``make handoff`` gathers the views in build/handoff from the routed
-databases, together with a manifest of them.
+``make handoff`` gathers the views in build/handoff, together with a
+manifest of them. The top's views come from the herald mask ECO's top
+(build/pnrc_top_mask), which is the released design; the partition's are
+those of release 1.1, which the ECO does not touch.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -544,15 +558,15 @@ databases, together with a manifest of them.
    * - GDS, with the partitions merged (the SRAMs are abstract cells)
      - pnrc_top.gds
      - one
-     - top-gds
+     - mask-layout
    * - LEF abstract of the top
      - pnrc_top.lef
      - one
-     - top-handoff-views
+     - mask-handoff-views
    * - Liberty timing model of the top
      - pnrc_top_ss.lib, pnrc_top_tt.lib, pnrc_top_ff.lib
      - SS, TT and FF, each written in a session of its own
-     - top-handoff-views
+     - mask-handoff-views
    * - LEF abstract of the partition
      - pnrc_chan.lef
      - one
@@ -564,20 +578,20 @@ databases, together with a manifest of them.
    * - Verilog netlist, after routing
      - pnrc_top.v and pnrc_chan.v
      - one
-     - top-final, chan-final
+     - mask-final, chan-final
    * - SPEF
      - pnrc_top.spef and pnrc_chan.spef
      - one, extracted with the kit's rules and the platform's via
        resistances, as sign-off extracts
-     - top-final, chan-final
+     - mask-layout, chan-final
    * - SDC
      - pnrc_top_func.sdc and pnrc_top_scan.sdc
      - func and scan, one file each
-     - top-handoff-sdc
+     - mask-handoff-views
    * - per-lane table at the top's pins
      - pnrc_top_lanes.tsv
      - every capture register at SS, TT and FF
-     - top-lanes
+     - mask-layout
    * - manifest
      - MANIFEST.tsv
      - one
@@ -614,7 +628,7 @@ no longer holds are removed from the folder.
 Against flat timing on the same pins, at SS and FF and under the same
 constraints, the partition's model is within 0.4 ps on every port group
 and the top's within 3.7 ps (make chan-correlation and make
-top-correlation, commit 4852cef). The models are not on the safe side
+top-correlation on the ECO's top, commit 1f62600, the same as release 1.1). The models are not on the safe side
 everywhere, so a chip that times the block through its model must keep 5 ps
 of margin on every path through it, which both correlation checks hold. The
 largest difference is hold at the top's AXI and scan inputs, where a driver
