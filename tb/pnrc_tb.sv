@@ -2096,6 +2096,61 @@ module pnrc_tb;
       wait_cycle(time_bins[time_bins.size() - 1].herald_cycle + 4);
     endtask
 
+    // pulse pairs whose second crossing is on the last sample of set FINE's odd lockout or on the one after it.
+    // The task loads no template and must follow the limit_traffic call that makes set FINE active.
+    task odd_lockout_traffic();
+      int lockout;
+      int crossing;
+      int first_bin;
+      lockout = config_of_set(SET_FINE).lockout;
+      crossing = edge_offset(config_of_set(SET_FINE));
+
+      // the model drops the second crossing only while it is inside the lockout
+      for (int length = lockout - 1; length <= lockout; length++)
+        for (int gap = lockout - 1; gap <= lockout; gap++) begin
+          lane_stream scratch;
+          lane_model probe;
+          chan_config_t cfg;
+          result_t results [$];
+          scratch = new(256);
+          probe = new(0, scratch);
+          cfg = config_of_set(SET_FINE);
+          cfg.lockout = length;
+          probe.config_of_epoch[0] = cfg;
+          probe.config_of_epoch[1] = cfg;
+          for (int n = 0; n < 22; n++) begin
+            scratch.samples[64 + n] = byte'(pulse_value(real'(n), 1));
+            scratch.samples[64 + gap + n] = byte'(pulse_value(real'(n), 1));
+          end
+          results.delete();
+          probe.advance(200, results);
+          check(results.size() == ((gap >= length) ? 2 : 1),
+                $sformatf("a lockout of %0d gives %0d edges for crossings %0d samples apart in the model", length,
+                          results.size(), gap));
+        end
+
+      // every channel gets both gaps with the second crossing at each group position
+      first_bin = time_bins.size();
+      for (int k = 0; k < 4; k++)
+        lane_quiet[k] = 1'b1;
+      plan_traffic(16, 8, 0.0);
+      for (int k = 0; k < 4; k++)
+        lane_quiet[k] = 1'b0;
+      for (int pair = 0; pair < 8; pair++)
+        for (int k = 0; k < 4; k++) begin
+          int b;
+          int edge_sample;
+          int gap;
+          b = first_bin + 2 * pair + 1;
+          edge_sample = 4 * ((pulse_start_of(time_bins[b].marker) + crossing) / 4) + (pair + k) % 4;
+          gap = lockout - 1 + (pair / 4 + k) % 2;
+          put_pulse(k, real'(edge_sample - gap - crossing), 1);
+          put_pulse(k, real'(edge_sample - crossing), 1);
+        end
+      settle_bins(time_bins.size() - 1);
+      wait_cycle(time_bins[time_bins.size() - 1].herald_cycle + 4);
+    endtask
+
     task test_bins();
       int row;
       int lane_of_count;
@@ -2159,6 +2214,7 @@ module pnrc_tb;
       limit_traffic(SET_NEGATIVE, 25);
       limit_traffic(SET_SHORT, 24);
       limit_traffic(SET_FINE, 26);
+      odd_lockout_traffic();
       limit_traffic(SET_PEAK, 0);
 
       // single photons at every edge position, where the tapered filter crosses within a few counts of the threshold
