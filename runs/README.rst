@@ -293,3 +293,60 @@ something is in this folder.
      - 0 router markers; drc and lvs clean at both levels
      - 393.1 x 98.3 um die, 49.0% outside the partitions; power 2.631 and
        54.193 mW
+   * - herald mask ECO, first stage run: the frame stage left to the
+       legalizer, spread over 15.2 um (runs/release_1.2.rst)
+     - 638becb
+     - ECO routed, 0 router violations
+     - not timed
+     - not timed
+     - not timed
+     - none
+     - not run
+     - 21 cells added
+   * - pnrc_top-mask, first full sign-off: new registers named without the
+       escaped brackets, so yosys refused the netlist (a cell and a net of
+       one name) and 16 nets lacked parasitics
+     - ad3e96a
+     - ECO routed, full sign-off: rtl, equiv, structure, frozen, power,
+       gatesim and parasitics failed to run
+     - +86.2
+     - 0
+     - +10.5 at FF
+     - none
+     - 0 router markers; drc and lvs clean
+     - 393.1 x 98.3 um die
+   * - pnrc_top-mask full sign-off in the working folder: only frozen
+       placement (the seven frame buffers, then named under except),
+       levels and record failed
+     - 8b8b422
+     - full sign-off of the partition, the release 1.1 top and the ECO's
+       top, power over the full-rate window
+     - pnrc_chan +32.7; pnrc_top +73.7; pnrc_top-mask +86.2; flat +32.5
+     - 0
+     - +10.1, +10.5, +10.5 at FF; flat +10.1 at FF
+     - none
+     - 0 router markers; drc and lvs clean at every level
+     - 21 added, 7 moved; power 4.183, 65.939 and 65.945 mW
+   * - make signoff from a clean checkout with the ECO: every level SIGNOFF
+       OPEN on the partition's power goal alone
+     - 1f62600
+     - every level to GDS, full sign-off of the three with --record, every
+       own check on the ECO's top, hand-off views, in 26 minutes
+     - pnrc_chan +32.7; pnrc_top-mask +86.2; flat +32.5
+     - 0
+     - pnrc_chan +10.1, pnrc_top-mask +10.5 at FF; flat +10.1 at FF
+     - none
+     - 0 router markers; drc and lvs clean at every level
+     - power 4.183 (goal 3.80, open) and 65.945 mW
+   * - make signoff from a clean checkout for release 1.2, with the odd
+       lockout case: every level SIGNOFF OPEN on the partition's power goal
+       alone (runs/release_1.2.rst)
+     - d15657c
+     - every level to GDS, full sign-off of the three with --record, every
+       own check on the ECO's top, hand-off views, in 24 minutes
+     - pnrc_chan +32.7; pnrc_top-mask +86.2; flat +32.5
+     - 0
+     - pnrc_chan +10.1, pnrc_top-mask +10.5 at FF; flat +10.1 at FF
+     - none
+     - 0 router markers; drc and lvs clean at every level
+     - 21 added, 7 moved; power 4.183 (goal 3.80, open) and 65.945 mW

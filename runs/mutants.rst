@@ -207,3 +207,31 @@ streams whose pulses are rarely fitted with those weights. This was not
 simulated. A case with a negative sample at those positions and an
 unsaturated fit would catch both, but the testbench is locked for this
 release, so none was added.
+
+Release 1.2
+-----------
+
+The base testbench gained a negative pulse in test=bins with negative
+samples at window positions 2 and 4 and an unsaturated fit (amplitude -410,
+slope -770), with its edge at each position of the sample group. With the
+two release 1.1 survivors made by hand in copies of the RTL, test=bins fails
+with 16 mismatches for partition 7 (u_fit.amplitude_low[38] stuck at 0) and
+12 for partition 21 (u_window.window[39] stuck at 0), passes with the
+release 1.1 testbench on the same copies, and passes on the unchanged RTL.
+The partition's draw now catches 30 of 30 and 20 of 20.
+
+The draw on the patched RTL of release 1.2 (pnrc_top-mask) first left one
+survivor outside control, 8 (all), rtl/chan/pnrc_coefficients.sv:87,
+u_chan2.u_coefficients.lockout[0] stuck at 0. Every lockout in the
+testbench was even. test=bins now sends pulse pairs 26 and 27 samples apart
+under a lockout of 27 on every channel. With bit 0 of channel 2's lockout
+tied low, it fails with four herald mismatches and one histogram count on
+channel 2, and it passes with the earlier testbench on the same copy. The
+patched draw then caught 30 of 30, and 16 of 20 in control, leaving 93, 96,
+104 and 109 as in release 1.1.
+
+No mutant of the patched draw lies in the mask logic. The mask runs were
+seen to fail on hand-made faults instead: the mask taking effect one cycle
+late (test=mask), a refused CTRL write changing the mask, and RELOCK clearing
+it (test=mask_resets), and both runs fail on the unpatched RTL. A draw with
+another seed was not run.
