@@ -205,6 +205,22 @@ partition misses its goal of 3.80 mW by 0.38 mW. It is frozen at its release
 in signoff/pending. The partition's sign-off is therefore SIGNOFF OPEN, and
 so are the two top runs, whose levels check reads it.
 
+Release runs
+------------
+
+``signoff run --release`` judged the same layouts against the record that
+the run wrote. An open item fails there:
+
+::
+
+  SIGNOFF FAIL pnrc_chan (not signed off): 28 passed; failed: goals
+  SIGNOFF FAIL pnrc_top (not signed off): 29 passed; failed: levels
+  SIGNOFF FAIL pnrc_top-mask (not signed off): 30 passed; failed: levels
+
+The partition fails only its power goal over the window, and each top only
+its levels check, which reads the partition's open verdict. The record check
+passed at every level.
+
 What was not run or not met
 ---------------------------
 
