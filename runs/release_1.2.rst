@@ -165,9 +165,11 @@ figures hold for the whole hierarchy.
      - 49.0%
      - 49.0%
 
-Release 1.0 had a lane 0 spread of 31.0 ps at SS. The frame bit is now the
-lane's earliest bit rather than its latest, and the spread of 34.1 ps is set
-by the data bits, which the ECO does not move.
+Release 1.0 had a lane 0 spread of 31.0 ps at SS. At SS the frame bit's
+delay less fclk insertion fell from 128.0 to 83.7 ps on its rising-edge
+register (make top-lanes). The spread of 34.1 ps now lies between data bits,
+from 76.6 ps (bits 8, 12 and 13 on the falling edge) to 110.8 ps (bit 31 on
+the rising edge), whose port stages the ECO does not move.
 
 Power over the sustained window
 -------------------------------
