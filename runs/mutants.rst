@@ -235,3 +235,17 @@ seen to fail on hand-made faults instead: the mask taking effect one cycle
 late (test=mask), a refused CTRL write changing the mask, and RELOCK clearing
 it (test=mask_resets), and both runs fail on the unpatched RTL. A draw with
 another seed was not run.
+
+Two review draws on the patched RTL (``signoff run signoff/pnrc_top_mask.toml
+--only mutants --seed 2`` and ``--seed 3``, at commit 5280e72) met the bars
+(seed 2: 29 of 30 and 16 of 20; seed 3: 28 of 30 and 17 of 20). Neither drew
+a mutant in the mask logic. Their survivors, none in the mask logic:
+
+- seed 2, 3 (all): rtl/chan/pnrc_fit.sv:41, bit 1 of the saturated slope
+  value stuck at 0; 92, 95, 106 (control): histogram, memory access and
+  template loader read flags; 110 (control): the elastic buffer's frame
+  error on an underflow.
+- seed 3, 10 (all): rtl/top/pnrc_handshake.sv:37, ctl reset no longer
+  clearing complete_toggle; 13 (all): rtl/top/pnrc_top.sv:517, bit 3 of
+  lane_up's reset value; 96, 98, 109 (control): the memory access row flag,
+  the buffer's restart count and the ctl registers' memory address load.
