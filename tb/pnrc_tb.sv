@@ -155,6 +155,7 @@ module pnrc_tb;
   // lanes
   real lane_delay [4];
   bit lane_stopped [4];
+  int frame_extra_beat [4] = '{default: -1};
   lane_stream streams [4];
   lane_model models [4];
 
@@ -916,7 +917,8 @@ module pnrc_tb;
           cfg.shift_a = 0;
           cfg.aoff = -1;
           cfg.ashift = 15;
-          cfg.soff = 0;
+          // a slope of zero bins one above the negative full scale
+          cfg.soff = -32;
           cfg.sshift = 5;
         end
         SET_FINE: begin
@@ -1830,6 +1832,10 @@ module pnrc_tb;
       read_expect(LOAD_SEL, 32'h0000_033F);
       write_register(MEM_ADDR, 32'hFFFF_FFFF);
       read_expect(MEM_ADDR, 32'h0000_0FFF);
+      write_expect(MEM_ADDR, 32'h0000_0123, SLVERR, 4'b0011);
+      read_expect(MEM_ADDR, 32'h0000_0FFF);
+      write_expect(LOAD_SEL, 32'h0000_0102, SLVERR, 4'b1110);
+      read_expect(LOAD_SEL, 32'h0000_033F);
       write_expect(CTRL, 32'h1, SLVERR);
       read_expect(CTRL, 32'h0);
       write_expect(CTRL, 32'h10, SLVERR);
@@ -1847,6 +1853,14 @@ module pnrc_tb;
       write_template(4 * 40 + 1, 64'hFEDC_BA98_7654_3210);
       memory_access(TARGET_TEMPLATE, 4 * 40 + 1, 1, '0, OKAY, contents);
       check(contents === {64'h0, 64'hFEDC_BA98_7654_3210}, $sformatf("template row read %h", contents));
+
+      // a row write leaves every staging word as written
+      memory_access(TARGET_TEMPLATE, 4 * 40 + 2, 2, {64'h5A5A_5A5A_C3C3_C3C3, 64'h0123_4567_89AB_CDEF}, OKAY, contents);
+      template_row[4 * 40 + 2] = 64'h0123_4567_89AB_CDEF;
+      read_expect(STAGE0, 32'h89AB_CDEF);
+      read_expect(STAGE0 + 8, 32'hC3C3_C3C3);
+      read_expect(STAGE0 + 12, 32'h5A5A_5A5A);
+
       write_boundary(2, 64 + 3, 64'h1111_2222_3333_4444);
       write_boundary(2, 64 + 3, 64'h0004_0003_0002_0001);
       check_boundary(2, 64 + 3);
@@ -3146,6 +3160,22 @@ module pnrc_tb;
         lane_quiet[k] = 1'b0;
       end
 
+      // a frame bit off the release phase restarts its own lane alone
+      for (int k = 0; k < 4; k++) begin
+        write_register(STICKY, 32'hFFFF_FFFF);
+        lane_quiet[k] = 1'b1;
+        frame_extra_beat[k] = int'(($realtime - origin - lane_delay[k]) / period) + 24;
+        frame_extra_beat[k] += 3 - frame_extra_beat[k] % FRAME_BEATS;
+        wait_cycles(60);
+        read_register(STICKY, value);
+        check(value[8 + k] === 1'b1, $sformatf("STICKY %h: lane %0d frame error not reported", value, k));
+        check((value & 32'h0000_0FFF & ~(32'h111 << k)) === 32'h0,
+              $sformatf("STICKY %h: events reported for lanes other than %0d", value, k));
+        frame_extra_beat[k] = -1;
+        wait_status(k, 1'b1);
+        lane_quiet[k] = 1'b0;
+      end
+
       // a lane restart in a pulse train, the new stream starting in either kind of frame
       for (int k = 0; k < 4; k++)
         for (int shift = 0; shift < 16; shift += 8)
@@ -3224,7 +3254,7 @@ module pnrc_tb;
         if (!lane_stopped[k]) begin
           for (int i = 0; i < 4; i++)
             data[8 * i +: 8] = 8'(testbench.stream_sample(k, 4 * beat + i) + 128);
-          frame = (beat % FRAME_BEATS == 0);
+          frame = (beat % FRAME_BEATS == 0) || (beat == frame_extra_beat[k]);
         end
         moment = testbench.beat_time(k, beat);
         if (moment > $realtime)
