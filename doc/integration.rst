@@ -149,7 +149,7 @@ port, their difference and both slacks. It comes from flat timing of the
 routed block, with each level's final netlist and extraction, one corner a
 session (make top-lanes).
 
-.. list-table:: Lane capture at the block's pins (make top-lanes on the ECO's top, commit d15657c)
+.. list-table:: Lane capture at the block's pins (make top-lanes on the ECO's top, commit 2f844b3)
    :header-rows: 1
 
    * - Lane
@@ -246,7 +246,7 @@ testbench's sustained workload at 1.125 GHz, read over its full-rate window:
 bus access takes place. The controller's 16 copies draw 16 times the top's
 figure, about 1.06 W at the full rate.
 
-.. list-table:: Power at TT at the full rate (sign-off, pnrc_top-mask, commit d15657c)
+.. list-table:: Power at TT at the full rate (sign-off, pnrc_top-mask, commit 2f844b3)
    :header-rows: 1
 
    * - Part
@@ -292,7 +292,7 @@ y = 61.64, because the SRAMs are the densest loads. The static IR analysis
 feeds each bump at nine points on its net's M9 straps under the pad, so a
 chip bump plan that differs from these positions needs a new analysis.
 
-.. list-table:: Static IR drop (sign-off, typical corner, full-rate window, commit d15657c)
+.. list-table:: Static IR drop (sign-off, typical corner, full-rate window, commit 2f844b3)
    :header-rows: 1
 
    * - Level
@@ -347,7 +347,7 @@ core_clk insertion of the block is held under 595 ps so that it balances
 with its neighbours. In scan shift every clock pin, the four fclk included,
 is driven at 200 MHz by the chip's test controller.
 
-.. list-table:: Clock insertion from the pin (the ECO's top, commit d15657c)
+.. list-table:: Clock insertion from the pin (the ECO's top, commit 2f844b3)
    :header-rows: 1
 
    * - Quantity
@@ -496,7 +496,7 @@ that the fclk chains start on falling-edge capture registers. Every chain but
 the top's core_clk chain inverts, because the kit's scan register has only an
 inverted output.
 
-.. list-table:: Scan chains (traced from the ECO's netlists, commit d15657c)
+.. list-table:: Scan chains (traced from the ECO's netlists, commit 2f844b3)
    :header-rows: 1
 
    * - Chain
@@ -628,7 +628,7 @@ no longer holds are removed from the folder.
 Against flat timing on the same pins, at SS and FF and under the same
 constraints, the partition's model is within 0.4 ps on every port group
 and the top's within 3.7 ps (make chan-correlation and make
-top-correlation on the ECO's top, commit d15657c, the same as release 1.1). The models are not on the safe side
+top-correlation on the ECO's top, commit 2f844b3, the same as release 1.1). The models are not on the safe side
 everywhere, so a chip that times the block through its model must keep 5 ps
 of margin on every path through it, which both correlation checks hold. The
 largest difference is hold at the top's AXI and scan inputs, where a driver

@@ -350,3 +350,15 @@ something is in this folder.
      - none
      - 0 router markers; drc and lvs clean at every level
      - 21 added, 7 moved; power 4.183 (goal 3.80, open) and 65.945 mW
+   * - make signoff from a clean checkout for release 1.2, with the cases
+       for the review draws: every level SIGNOFF OPEN on the partition's
+       power goal alone (runs/release_1.2.rst)
+     - 2f844b3
+     - every level to GDS, full sign-off of the three with --record, every
+       own check on the ECO's top, hand-off views, in 24 minutes
+     - pnrc_chan +32.7; pnrc_top-mask +86.2; flat +32.5
+     - 0
+     - pnrc_chan +10.1, pnrc_top-mask +10.5 at FF; flat +10.1 at FF
+     - none
+     - 0 router markers; drc and lvs clean at every level
+     - 21 added, 7 moved; power 4.183 (goal 3.80, open) and 65.945 mW

@@ -249,3 +249,26 @@ a mutant in the mask logic. Their survivors, none in the mask logic:
   clearing complete_toggle; 13 (all): rtl/top/pnrc_top.sv:517, bit 3 of
   lane_up's reset value; 96, 98, 109 (control): the memory access row flag,
   the buffer's restart count and the ctl registers' memory address load.
+
+The testbench then gained cases for five of them, each seen to fail on a
+hand-made copy of the RTL with the mutation and to pass without it:
+test=bins gives SET_WIDE a slope offset of -32, so that a zero slope bins one
+above the negative full scale (3); test=registers writes a template row with
+all four STAGE words set and reads them back (95, 96), and writes MEM_ADDR
+and LOAD_SEL with a partial strobe, which must be refused and change nothing
+(109); test=lanes puts a frame bit off the release phase on each lane in
+turn, which must set that lane's FRAME_ERROR alone (110). Draws with seeds 2
+and 3 on that testbench left 92 and 106, and 10, 13 and 98.
+
+By reading the RTL, these five change nothing that the specification
+defines at the ports or in a register read. 10: a control reset already
+clears request_toggle and the slave, so the stale complete_toggle can only
+start a read with no side effect, which ends before the reset does (the
+existing control-reset cases pass on a copy with the mutation). 13: the
+wrong lane_up value exists only in core reset, when the slave accepts
+nothing, and is reloaded before a read can reach it. 92: in core reset no
+result arrives, so reading is 0 again before release. 98: the lane reset
+after a core reset is one frame shorter, still longer than its synchronizer
+needs, and the frame counter's phase is unchanged. 106: an always-enabled
+template SRAM only adds idle reads; writes and captured data are unchanged.
+Only 10 was simulated.

@@ -10,10 +10,11 @@ release 1.1 partition and top and starts the ECO stage from the top's final
 layout. The partitions are not touched.
 
 Every figure below comes from one ``make signoff SIGNOFF_FLAGS=--record``
-from a clean checkout of commit d15657c with an empty build folder, followed
+from a clean checkout of commit 2f844b3 with an empty build folder, followed
 by ``make handoff``, unless a line says otherwise. The run took 24 minutes
-with the threads of each stage pinned. The same run at commit 1f62600, before
-the last testbench case, gave the same layouts and figures.
+with the threads of each stage pinned. The same run at commits 1f62600 and
+d15657c, before the last testbench cases, gave the same layouts and
+figures.
 
 The patch in brief
 ------------------
