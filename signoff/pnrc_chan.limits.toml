@@ -1,6 +1,7 @@
 kind = "block"
 kit = "asap7"
-cells = 52000
+# planned size from the requirements; the size check allows 1.5 times it
+cells = 26000
 
 [limits]
 ir_drop_pct = 1.0
@@ -11,6 +12,9 @@ top_layer = "M5"
 [power]
 mode = "func"
 corner = "TT"
+# release 1.3: power over the workload's sustained window, where every channel gives one result in eight cycles
+from_ns = "sustained_from_ns"
+to_ns = "sustained_to_ns"
 
 [timing]
 max_delay_ns = 0.8889

@@ -1,6 +1,7 @@
 kind = "block"
 kit = "asap7"
-cells = 24000
+# planned size from the requirements; the size check allows 1.5 times it
+cells = 12000
 
 [limits]
 ir_drop_pct = 2.0
@@ -12,6 +13,9 @@ top_supply_layer = "M9"
 [power]
 mode = "func"
 corner = "TT"
+# release 1.3: power over the workload's sustained window, where every channel gives one result in eight cycles
+from_ns = "sustained_from_ns"
+to_ns = "sustained_to_ns"
 macro_mw.fakeram7_128x64 = 3.0
 macro_mw.fakeram_256x64 = 3.0
 macro_mw.fakeram_256x128 = 6.0
