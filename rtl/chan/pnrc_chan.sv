@@ -72,6 +72,19 @@ module pnrc_chan
   always_ff @(posedge core_clk) begin
     frame_count_q <= cfg_frame_count;
     phase_q <= cfg_phase;
+  end
+
+  // row address and data, read only behind row_write_q
+  logic row_clk;
+
+  pnrc_clock_gate u_row_gate (
+    .clk       (core_clk),
+    .enable    (cfg_row_write),
+    .test_mode (test_mode),
+    .gated_clk (row_clk)
+  );
+
+  always_ff @(posedge row_clk) begin
     row_addr_q <= cfg_row_addr;
     row_data_q <= cfg_row_data;
   end
@@ -170,7 +183,7 @@ module pnrc_chan
 
   // matched filter and edge
   logic [2*LANE_W-1:0]                 history;
-  logic [GROUP-1:0][1:0][FILTER_W-1:0] filter_partial;
+  logic [GROUP-1:0][FILTER_W-1:0]      filter_output;
   logic                                filter_valid;
   logic                                edge_valid;
   logic [1:0]                          edge_position;
@@ -183,7 +196,7 @@ module pnrc_chan
     .history      (history),
     .group_valid  (read_valid),
     .group_epoch  (epoch),
-    .filter_partial (filter_partial),
+    .filter_output (filter_output),
     .filter_valid (filter_valid),
     .filter_epoch (filter_epoch)
   );
@@ -191,7 +204,7 @@ module pnrc_chan
   pnrc_edge_detector u_edge (
     .clk           (core_clk),
     .rst_n         (core_rst_n),
-    .filter_partial (filter_partial),
+    .filter_output (filter_output),
     .filter_valid  (filter_valid),
     .filter_epoch  (filter_epoch),
     .threshold     (threshold),
@@ -208,6 +221,7 @@ module pnrc_chan
   logic [FEATURE_W-1:0]     slope;
   logic [FEATURE_W-1:0]     amplitude;
   logic                     fit_valid;
+  logic                     fit_updated;
   logic [1:0]               fit_position;
 
   pnrc_window_select u_window (
@@ -242,6 +256,7 @@ module pnrc_chan
     .slope             (slope),
     .amplitude         (amplitude),
     .fit_valid         (fit_valid),
+    .fit_updated       (fit_updated),
     .fit_position      (fit_position),
     .fit_epoch         (fit_epoch)
   );
@@ -287,10 +302,23 @@ module pnrc_chan
   always_ff @(posedge core_clk) begin
     res_epoch <= fit_epoch;
     res_phase <= fit_position;
-    res_amplitude <= amplitude;
-    res_slope <= slope;
     res_abin <= amplitude_bin;
     res_sbin <= slope_bin;
+  end
+
+  // the fit's features change only at fit_updated, reset or not
+  logic feature_clk;
+
+  pnrc_clock_gate u_feature_gate (
+    .clk       (core_clk),
+    .enable    (fit_updated),
+    .test_mode (test_mode),
+    .gated_clk (feature_clk)
+  );
+
+  always_ff @(posedge feature_clk) begin
+    res_amplitude <= amplitude;
+    res_slope <= slope;
   end
 
   // chains are stitched after placement

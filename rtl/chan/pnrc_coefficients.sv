@@ -75,9 +75,41 @@ module pnrc_coefficients
     assign control_row[b] = control;
   end
 
-  // multiplier operands are selected a cycle ahead, to keep the epoch mux out of the products stage
+  // multiplier operands are selected a cycle ahead, to keep the epoch mux out of the products stage.
+  // They change only when the selection moves or after a row write, since a write can land in the
+  // buffer that a switch selects in the same cycle, so their clocks run only then.
+  logic filter_select;
+  logic fit_select;
+  logic row_written;
+
   always_ff @(posedge clk) begin
+    filter_select <= next_filter_epoch;
+    fit_select <= next_fit_epoch;
+    row_written <= row_write;
+  end
+
+  logic tap_clk;
+  logic weight_clk;
+
+  pnrc_clock_gate u_tap_gate (
+    .clk       (clk),
+    .enable    (next_filter_epoch != filter_select || row_written),
+    .test_mode (test_mode),
+    .gated_clk (tap_clk)
+  );
+
+  pnrc_clock_gate u_weight_gate (
+    .clk       (clk),
+    .enable    (next_fit_epoch != fit_select || row_written),
+    .test_mode (test_mode),
+    .gated_clk (weight_clk)
+  );
+
+  always_ff @(posedge tap_clk) begin
     coefficients <= tap_row[next_filter_epoch];
+  end
+
+  always_ff @(posedge weight_clk) begin
     slope_weights <= slope_row[next_fit_epoch];
     amplitude_weights <= amplitude_row[next_fit_epoch];
   end

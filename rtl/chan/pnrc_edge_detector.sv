@@ -3,7 +3,7 @@ module pnrc_edge_detector
 (
   input  logic                                       clk,
   input  logic                                       rst_n,
-  input  logic [LANE_W/SAMPLE_W-1:0][1:0][FILTER_W-1:0] filter_partial,
+  input  logic [LANE_W/SAMPLE_W-1:0][FILTER_W-1:0]   filter_output,
   input  logic                                       filter_valid,
   input  logic                                       filter_epoch,
   input  logic [FILTER_W-1:0]                        threshold,
@@ -22,7 +22,6 @@ module pnrc_edge_detector
   logic [STREAM_W-1:0]    stream_groups;
   logic [REMAINING_W-1:0] remaining;
   logic [REMAINING_W-1:0] remaining_next;
-  logic [GROUP-1:0][FILTER_W-1:0] filter_out;
   logic [FILTER_W-1:0]    last_output;
   logic [REMAINING_W-1:0] lockout_span;
   logic [REMAINING_W-1:0] locked_after;
@@ -44,17 +43,10 @@ module pnrc_edge_detector
     end
   end
 
-  // filter outputs
-  always_comb begin
-    for (int k = 0; k < GROUP; k++) begin
-      filter_out[k] = filter_partial[k][0] + filter_partial[k][1];
-    end
-  end
-
   // rising crossings
   always_comb begin
     for (int k = 0; k < GROUP; k++) begin
-      above[k] = $signed(filter_out[k]) >= $signed(threshold);
+      above[k] = $signed(filter_output[k]) >= $signed(threshold);
       armed[k] = filter_valid && (GROUP * 32'(stream_groups) + k >= ARM_SAMPLES);
     end
     below_before[0] = $signed(last_output) < $signed(threshold);
@@ -112,7 +104,7 @@ module pnrc_edge_detector
   end
 
   always_ff @(posedge clk) begin
-    last_output <= filter_out[GROUP-1];
+    last_output <= filter_output[GROUP-1];
   end
 
 endmodule

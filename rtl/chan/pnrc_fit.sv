@@ -16,6 +16,7 @@ module pnrc_fit
   output logic [FEATURE_W-1:0]              slope,
   output logic [FEATURE_W-1:0]              amplitude,
   output logic                              fit_valid,
+  output logic                              fit_updated,
   output logic [1:0]                        fit_position,
   output logic                              fit_epoch
 );
@@ -88,6 +89,11 @@ module pnrc_fit
   always_ff @(posedge result_clk) begin
     slope <= saturate(FIT_W'($signed(slope_sum) >>> slope_shift));
     amplitude <= saturate(FIT_W'($signed(amplitude_sum) >>> amplitude_shift));
+  end
+
+  // set in the cycle after result_clk ran, since a reset clears fit_valid but not the features
+  always_ff @(posedge clk) begin
+    fit_updated <= product_valid;
   end
 
   // tags

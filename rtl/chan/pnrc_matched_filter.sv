@@ -8,44 +8,59 @@ module pnrc_matched_filter
   input  logic [2*LANE_W-1:0]                        history,
   input  logic                                       group_valid,
   input  logic                                       group_epoch,
-  output logic [LANE_W/SAMPLE_W-1:0][1:0][FILTER_W-1:0] filter_partial,
+  output logic [LANE_W/SAMPLE_W-1:0][FILTER_W-1:0]   filter_output,
   output logic                                       filter_valid,
   output logic                                       filter_epoch
 );
 
   localparam int GROUP = LANE_W / SAMPLE_W;
-  localparam int PRODUCT_W = SAMPLE_W + COEF_W;
+  localparam int PAIRS = (TAPS + 1) / 2;
+  localparam int PAIR_W = SAMPLE_W + COEF_W + 1;
 
-  logic [3*GROUP-1:0][SAMPLE_W-1:0]          sequence_in;
-  logic [GROUP-1:0][TAPS-1:0][PRODUCT_W-1:0] products;
-  logic [GROUP-1:0][1:0][FILTER_W-1:0]      sums;
-  logic                                      product_valid;
-  logic                                      product_epoch;
+  logic [3*GROUP-1:0][SAMPLE_W-1:0]      sequence_in;
+  logic [GROUP-1:0][PAIRS-1:0][PAIR_W-1:0] pair_sums;
+  logic [GROUP-1:0][FILTER_W-1:0]        sums;
+  logic                                  product_valid;
+  logic                                  product_epoch;
+
+  function automatic logic signed [PAIR_W-1:0] product(
+    input logic signed [COEF_W-1:0]   coefficient,
+    input logic signed [SAMPLE_W-1:0] sample
+  );
+    return coefficient * sample;
+  endfunction
 
   // two groups of history below the group in the read register
   assign sequence_in = {samples, history};
 
-  // products
+  // products of neighbouring taps, added in pairs
+  // The pair register holds half the bits of a product register, and its sum shares the
+  // multipliers' final adder.
   always_ff @(posedge clk) begin
     for (int k = 0; k < GROUP; k++) begin
-      for (int i = 0; i < TAPS; i++) begin
-        products[k][i] <= $signed(coefficients[i]) * $signed(sequence_in[2*GROUP+k-i]);
+      for (int p = 0; p < PAIRS; p++) begin
+        if (2 * p + 1 < TAPS) begin
+          pair_sums[k][p] <= product(coefficients[2*p], sequence_in[2*GROUP+k-2*p])
+                           + product(coefficients[2*p+1], sequence_in[2*GROUP+k-2*p-1]);
+        end else begin
+          pair_sums[k][p] <= product(coefficients[2*p], sequence_in[2*GROUP+k-2*p]);
+        end
       end
     end
   end
 
-  // tap sums in two halves, added in the edge stage
+  // tap sums
   always_comb begin
     for (int k = 0; k < GROUP; k++) begin
       sums[k] = '0;
-      for (int i = 0; i < TAPS; i++) begin
-        sums[k][i%2] = sums[k][i%2] + FILTER_W'($signed(products[k][i]));
+      for (int p = 0; p < PAIRS; p++) begin
+        sums[k] = sums[k] + FILTER_W'($signed(pair_sums[k][p]));
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    filter_partial <= sums;
+    filter_output <= sums;
   end
 
   // tags
