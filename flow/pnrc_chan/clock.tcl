@@ -87,8 +87,22 @@ detailed_placement
 # in scan shift the lane pins count from the mean fclk arrival with no hold margin, while the capture
 # rows are clocked some 20 ps after that mean, so their D pins miss hold. each lane pin therefore
 # drives its two capture registers through the same delay cell, placed in its own slot above the
-# keep-out and kept from repair, so that the 33 paths stay matched
+# keep-out and kept from repair, so that the 33 paths stay matched. the port buffers in front of them
+# are taken off first, since repair kept them in some layouts and not in others
 set delay_row_y [expr {$core_margin + ($capture_rows + $keep_out_rows) * 0.27}]
+set port_buffers {}
+foreach port [get_ports {adc_data[*] adc_frame}] {
+  foreach iterm [[[$block findBTerm [get_name $port]] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      lappend port_buffers [$inst getName]
+    }
+  }
+}
+if {[llength $port_buffers]} {
+  remove_buffers {*}$port_buffers
+}
+puts "clock: [llength $port_buffers] port buffers taken off the lane pins"
 set delays 0
 foreach port [get_ports {adc_data[*] adc_frame}] {
   set box [lindex [[lindex [[$block findBTerm [get_name $port]] getBPins] 0] getBoxes] 0]
@@ -96,6 +110,7 @@ foreach port [get_ports {adc_data[*] adc_frame}] {
   set delay [insert_buffer -net [get_name $port] -buffer_cell $lane_delay_cell -location [list $x $delay_row_y] \
     -buffer_name lane_delay -net_name lane_delayed]
   set_dont_touch $delay
+  set_dont_touch [get_nets -of_objects [get_pins [get_name $delay]/Y]]
   incr delays
 }
 puts "clock: $delays lane delay cells"

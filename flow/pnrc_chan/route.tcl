@@ -9,6 +9,90 @@ source flow/read_constraints.tcl
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 
+# the tops' openings
+# Both tops were routed against release 1.2's abstract and are not routed again, so the partition
+# keeps its own wires out of the places where a top may have metal: the pin layer's strip along
+# each edge, outside the track of each pin, and the column beside each supply pin. A pin's track stays
+# open three least spacings wide on either side, the spacing of wide metal, which the router keeps
+# from a blockage, and the strips alone cover the ends of the supply columns, so that a pin beside
+# a column keeps its track.
+proc gaps {spans from to} {
+  set open {}
+  set reach $from
+  foreach span [lsort -integer -index 0 $spans] {
+    lassign $span low high
+    if {$low > $reach} {
+      lappend open [list $reach $low]
+    }
+    set reach [expr {max($reach, $high)}]
+  }
+  if {$to > $reach} {
+    lappend open [list $reach $to]
+  }
+  return $open
+}
+
+set tech [ord::get_db_tech]
+set dbu [$tech getDbUnitsPerMicron]
+set die [$block getDieArea]
+set strip [expr {round($top_edge_strip * $dbu)}]
+set clearance [expr {round($top_supply_clearance * $dbu)}]
+set edges [list south $south_layer north $north_layer east $east_layer]
+set blockages 0
+
+foreach {edge layer_name} $edges {
+  set layer [$tech findLayer $layer_name]
+  set spacing [expr {3 * [$layer getSpacing]}]
+  set tracks {}
+  foreach term [$block getBTerms] {
+    foreach pin [$term getBPins] {
+      foreach box [$pin getBoxes] {
+        if {[$box getTechLayer] ne $layer} {
+          continue
+        }
+        if {$edge eq "east" && [$box xMax] == [$die xMax]} {
+          lappend tracks [list [expr {[$box yMin] - $spacing}] [expr {[$box yMax] + $spacing}]]
+        } elseif {$edge eq "south" && [$box yMin] == [$die yMin]} {
+          lappend tracks [list [expr {[$box xMin] - $spacing}] [expr {[$box xMax] + $spacing}]]
+        } elseif {$edge eq "north" && [$box yMax] == [$die yMax]} {
+          lappend tracks [list [expr {[$box xMin] - $spacing}] [expr {[$box xMax] + $spacing}]]
+        }
+      }
+    }
+  }
+  if {$edge eq "east"} {
+    foreach gap [gaps $tracks [$die yMin] [$die yMax]] {
+      lassign $gap low high
+      odb::dbObstruction_create $block $layer [expr {[$die xMax] - $strip}] $low [$die xMax] $high
+      incr blockages
+    }
+  } else {
+    set y0 [expr {$edge eq "south" ? [$die yMin] : [$die yMax] - $strip}]
+    foreach gap [gaps $tracks [$die xMin] [$die xMax]] {
+      lassign $gap low high
+      odb::dbObstruction_create $block $layer $low $y0 $high [expr {$y0 + $strip}]
+      incr blockages
+    }
+  }
+  puts "route: [llength $tracks] pin tracks open in the $edge strip on $layer_name"
+}
+
+foreach net_name {VDD VSS} {
+  foreach term [[$block findNet $net_name] getBTerms] {
+    foreach pin [$term getBPins] {
+      foreach box [$pin getBoxes] {
+        set layer [$box getTechLayer]
+        set y0 [expr {[$die yMin] + $strip}]
+        set y1 [expr {[$die yMax] - $strip}]
+        odb::dbObstruction_create $block $layer [expr {[$box xMin] - $clearance}] $y0 [$box xMin] $y1
+        odb::dbObstruction_create $block $layer [$box xMax] $y0 [expr {[$box xMax] + $clearance}] $y1
+        incr blockages 2
+      }
+    }
+  }
+}
+puts "route: $blockages blockages over the tops' openings"
+
 # global route
 set_routing_layers -signal $signal_layers -clock $clock_layers
 global_route -verbose -congestion_report_file build/$top/congestion.rpt

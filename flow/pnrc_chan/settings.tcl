@@ -58,6 +58,10 @@ set setup_margin 15
 set hold_margin 10
 
 # routing
+# the tops reach into the partition on an edge's pin layer within top_edge_strip of that edge, and
+# within top_supply_clearance of each supply pin, where their mesh lands
+set top_edge_strip 1.0
+set top_supply_clearance 0.2
 # the trees keep to the two upper layers, as their wire estimate assumes. fill is of both
 # threshold voltages, whose implants a filler must continue
 set clock_layers M4-M5
