@@ -80,9 +80,9 @@ $(CHAN)/routed.spef $(CHAN)/final.spef: $(CHAN)/%.spef: $(CHAN)/%.def flow/libra
 	LAYOUT=$< SPEF=$@ $(OPENROAD) flow/extract.tcl > $(CHAN)/extract_$*.log 2>&1 || (tail -20 $(CHAN)/extract_$*.log; exit 1)
 	grep "^extract:" $(CHAN)/extract_$*.log
 
-TOP_LEFS = $(foreach macro,fakeram7_128x64 fakeram_256x128 fakeram_256x64,$(PLATFORM_DIR)/lef/$(macro).lef) $(VIEWS)/pnrc_chan.lef
+TOP_LEFS = $(foreach macro,fakeram7_128x64 fakeram_256x128 fakeram_256x64,$(PLATFORM_DIR)/lef/$(macro).lef) $(LAYOUT_VIEWS)/pnrc_chan.lef
 
-$(TOP)/routed.spef $(TOP)/final.spef: $(TOP)/%.spef: $(TOP)/%.def $(VIEWS)/pnrc_chan.lef flow/libraries.tcl flow/extract.tcl
+$(TOP)/routed.spef $(TOP)/final.spef: $(TOP)/%.spef: $(TOP)/%.def $(LAYOUT_VIEWS)/pnrc_chan.lef flow/libraries.tcl flow/extract.tcl
 	LAYOUT=$< SPEF=$@ EXTRA_LEFS="$(TOP_LEFS)" $(OPENROAD) flow/extract.tcl > $(TOP)/extract_$*.log 2>&1 || (tail -20 $(TOP)/extract_$*.log; exit 1)
 	grep "^extract:" $(TOP)/extract_$*.log
 
@@ -162,7 +162,7 @@ top-gds: $(TOP)/final.gds
 
 $(TOP)/final.gds: $(TOP)/final.def $(CHAN)/final.gds flow/gds_merge.py
 	klayout -zz -rd design=pnrc_top -rd def_file=$< -rd out_file=$@ -rd platform=$(PLATFORM_DIR) \
-	  -rd lefs="$(VIEWS)/pnrc_chan.lef $(foreach macro,fakeram7_128x64 fakeram_256x128 fakeram_256x64,$(PLATFORM_DIR)/lef/$(macro).lef)" \
+	  -rd lefs="$(LAYOUT_VIEWS)/pnrc_chan.lef $(foreach macro,fakeram7_128x64 fakeram_256x128 fakeram_256x64,$(PLATFORM_DIR)/lef/$(macro).lef)" \
 	  -rd blocks=$(CHAN)/final.gds -rd empty="fakeram.*" -r flow/gds_merge.py > $(TOP)/gds.log 2>&1 || (tail -20 $(TOP)/gds.log; exit 1)
 	grep "^gds:" $(TOP)/gds.log
 

@@ -28,10 +28,12 @@ model = ["sim/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
 
-# the routed partition, whose DRC and LVS on this GDS stand in its own full run
+# the routed partition, whose DRC and LVS on this GDS stand in its own full run. The tops were laid
+# out with release 1.2's abstract, which has the same pins and size, and are timed with the routed
+# partition's own models
 [[macro]]
 name = "pnrc_chan"
-lef = "build/pnrc_chan/views/pnrc_chan.lef"
+lef = "views/release_1.2/pnrc_chan.lef"
 lib = { slow = "build/pnrc_chan/views/pnrc_chan_ss.lib", typical = "build/pnrc_chan/views/pnrc_chan_tt.lib", fast = "build/pnrc_chan/views/pnrc_chan_ff.lib" }
 gds = "build/pnrc_chan/final.gds"
 report = "build/signoff-chan-full/report.json"

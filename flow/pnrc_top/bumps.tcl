@@ -7,7 +7,7 @@ read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 foreach master [list $histogram_master $boundary_master $template_master] {
   read_lef $platform/lef/$master.lef
 }
-read_lef $views_dir/$partition_master.lef
+read_lef $layout_views_dir/$partition_master.lef
 read_def build/$top/floorplan.def
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]

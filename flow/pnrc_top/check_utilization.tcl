@@ -8,7 +8,7 @@ read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 foreach master [list $histogram_master $boundary_master $template_master] {
   read_lef $platform/lef/$master.lef
 }
-read_lef $views_dir/$partition_master.lef
+read_lef $layout_views_dir/$partition_master.lef
 set layout $layout_dir/final.def
 if {[info exists ::env(LAYOUT)]} {
   set layout $::env(LAYOUT)

@@ -7,7 +7,7 @@ read_physical_views
 foreach master [list $histogram_master $boundary_master $template_master] {
   read_lef $platform/lef/$master.lef
 }
-read_lef $views_dir/$partition_master.lef
+read_lef $layout_views_dir/$partition_master.lef
 source flow/pnrc_top/timing_views.tcl
 read_verilog build/$top/synth.v
 link_design $top

@@ -8,7 +8,7 @@ read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
 foreach master [list $histogram_master $boundary_master $template_master] {
   read_lef $platform/lef/$master.lef
 }
-read_lef $views_dir/$partition_master.lef
+read_lef $layout_views_dir/$partition_master.lef
 read_def $layout_dir/$::env(STAGE).def
 
 # cells, blocks and pins, without the supply mesh that would hide them

@@ -1,8 +1,15 @@
 set top pnrc_top
 
 # partition views
+# Both tops were laid out with release 1.2's partition abstract and timing models, which stay the
+# layout stages' input so that their databases rebuild unchanged. Timing that is judged or handed
+# off reads the routed partition's own models, unless PARTITION_VIEWS names another folder.
 set partition_master pnrc_chan
+set layout_views_dir views/release_1.2
 set views_dir build/pnrc_chan/views
+if {[info exists ::env(PARTITION_VIEWS)] && $::env(PARTITION_VIEWS) ne ""} {
+  set views_dir $::env(PARTITION_VIEWS)
+}
 
 # memories
 set histogram_master fakeram_256x128
