@@ -5,16 +5,19 @@ TOP_STAGES ?= yes
 export LAYOUT_DIR = $(TOP)
 TOP_SDC ?= constraints/pnrc_top.sdc
 VIEWS = $(CHAN)/views
+# release 1.2's partition views, which the tops' layout stages and the mask ECO read
+LAYOUT_VIEWS = views/release_1.2
+TIMING_VIEWS = $(foreach corner,ss tt ff,$(VIEWS)/pnrc_chan_$(corner).lib)
 TOP_SOURCES = rtl/pnrc_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)) rtl/chan/pnrc_chan.sv
 MACRO_LIBS = $(foreach macro,fakeram7_128x64 fakeram_256x128 fakeram_256x64,$(LIB_DIR)/$(macro).lib)
 TOP_FLOW = flow/libraries.tcl flow/queries.tcl flow/check_supplies.tcl flow/pnrc_top/settings.tcl \
-  flow/pnrc_top/read_constraints.tcl flow/pnrc_top/timing_views.tcl flow/pnrc_top/scan_repeaters.tcl $(TOP_SDC) $(VIEWS)/pnrc_chan_ss.lib $(VIEWS)/pnrc_chan_ff.lib
+  flow/pnrc_top/read_constraints.tcl flow/pnrc_top/timing_views.tcl flow/pnrc_top/scan_repeaters.tcl $(TOP_SDC) $(LAYOUT_VIEWS)/pnrc_chan_ss.lib $(LAYOUT_VIEWS)/pnrc_chan_ff.lib
 
 # top stage THREADS SCRIPT LOG
 # The placement stages keep the test pins held, so that repair works on functional paths and not on
 # scan_en and the scan outputs at the functional clock.
 define top_stage
-	SDC_FILE=$(TOP_SDC) THREADS=$(1) $(PNR) -exit $(2) > $(3) 2>&1 || (tail -30 $(3); exit 1)
+	SDC_FILE=$(TOP_SDC) PARTITION_VIEWS=$(LAYOUT_VIEWS) THREADS=$(1) $(PNR) -exit $(2) > $(3) 2>&1 || (tail -30 $(3); exit 1)
 endef
 
 .PHONY: top-views top-synth top-floorplan top-global top-placed top-clock top-routed top-final top-flat top-lanes \
@@ -38,7 +41,7 @@ $(TOP)/synth.v: $(TOP)/synth.hash
 # floorplan, pins, macros, scan swap and power grid
 top-floorplan: $(TOP)/floorplan.odb
 
-$(TOP)/floorplan.hash: $(TOP)/synth.v $(VIEWS)/pnrc_chan.lef $(TOP_FLOW) flow/scan_swap.tcl \
+$(TOP)/floorplan.hash: $(TOP)/synth.v $(LAYOUT_VIEWS)/pnrc_chan.lef $(TOP_FLOW) flow/scan_swap.tcl \
   flow/pnrc_top/floorplan.tcl flow/pnrc_top/power_grid.tcl FORCE
 	$(hash)
 
@@ -137,7 +140,7 @@ $(TOP)/views/pnrc_top.lef: $(TOP)/final.odb flow/pnrc_top/settings.tcl flow/pnrc
 	@mkdir -p $(@D)
 	THREADS=4 $(PNR) -exit flow/pnrc_top/abstract.tcl > $(@D)/abstract.log 2>&1 || (tail -30 $(@D)/abstract.log; exit 1)
 
-$(TOP)/views/pnrc_top_%.lib: $(TOP)/final.odb $(TOP)/final.spef $(TOP_FLOW) flow/pnrc_top/views.tcl flow/pnrc_top/layout_dir.tcl
+$(TOP)/views/pnrc_top_%.lib: $(TOP)/final.odb $(TOP)/final.spef $(TOP_FLOW) $(TIMING_VIEWS) flow/pnrc_top/views.tcl flow/pnrc_top/layout_dir.tcl
 	@mkdir -p $(@D)
 	CORNER=$* TEST_PINS_FREE=1 THREADS=4 $(PNR) -exit flow/pnrc_top/views.tcl > $(@D)/model_$*.log 2>&1 \
 	  || (tail -30 $(@D)/model_$*.log; exit 1)
@@ -148,7 +151,7 @@ TOP_SDC_MODES = func scan
 
 top-handoff-sdc: $(foreach mode,$(TOP_SDC_MODES),$(TOP)/sdc/pnrc_top_$(mode).sdc $(TOP)/sdc/pnrc_top_$(mode).pass)
 
-$(TOP)/sdc/pnrc_top_%.sdc: $(TOP)/final.odb $(TOP)/final.spef $(TOP_FLOW) $(VIEWS)/pnrc_chan_tt.lib \
+$(TOP)/sdc/pnrc_top_%.sdc: $(TOP)/final.odb $(TOP)/final.spef $(TOP_FLOW) $(TIMING_VIEWS) \
   flow/pnrc_top/write_constraints.tcl flow/pnrc_top/layout_dir.tcl
 	@mkdir -p $(@D)
 	SDC_FILE=$(TOP_SDC) SIGNOFF_MODE=$* OUTPUT=$@ THREADS=2 $(PNR) -exit flow/pnrc_top/write_constraints.tcl \
