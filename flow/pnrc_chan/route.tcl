@@ -91,7 +91,25 @@ foreach net_name {VDD VSS} {
     }
   }
 }
-puts "route: $blockages blockages over the tops' openings"
+
+# the tops' own metal over the partition, listed by flow/pnrc_chan/top_metal.py, which also reaches
+# out of the openings in a few places, such as a top supply strap's end
+set listed 0
+set top_metal [open flow/pnrc_chan/top_metal.tsv]
+foreach line [split [read $top_metal] \n] {
+  if {$line eq "" || [string index $line 0] eq "#" || [string match layer* $line]} {
+    continue
+  }
+  lassign [split $line \t] layer_name x0 y0 x1 y1
+  odb::dbObstruction_create $block [$tech findLayer $layer_name] \
+    {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
+  incr listed
+}
+close $top_metal
+if {$listed == 0} {
+  error "route: no shapes read from flow/pnrc_chan/top_metal.tsv"
+}
+puts "route: $blockages blockages over the tops' openings, $listed over the tops' own metal"
 
 # global route
 set_routing_layers -signal $signal_layers -clock $clock_layers
