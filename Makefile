@@ -93,6 +93,33 @@ runs/pnrc_chan_final.png: $(CHAN)/final.def flow/picture.tcl
 	DESIGN=pnrc_chan STAGE=final IMAGE=$@ $(PICTURE) flow/picture.tcl > $(CHAN)/picture_final.log 2>&1 \
 	  || (tail -20 $(CHAN)/picture_final.log; exit 1)
 
+# the routed partition against release 1.2's abstract and lane table, which the tops were laid out
+# with, and its wires against the tops' openings
+.PHONY: chan-interface chan-pins chan-lanes-check chan-edges
+RELEASE_12 = views/release_1.2
+
+chan-interface: chan-pins chan-lanes-check chan-edges chan-clearance top-metal
+
+# the tops' metal over the partitions, which the partition's route stage keeps clear of, is listed
+# in flow/pnrc_chan/top_metal.tsv; the list is written again from both tops' GDS and must not differ
+.PHONY: chan-clearance top-metal
+chan-clearance: $(CHAN)/final.gds $(CHAN)/views/pnrc_chan.lef
+	python3 checks/partition_clearance.py $< flow/pnrc_chan/top_metal.tsv $(CHAN)/views/pnrc_chan.lef
+
+top-metal: $(TOP)/final.gds $(MASK)/final.gds flow/pnrc_chan/top_metal.py
+	python3 flow/pnrc_chan/top_metal.py $(CHAN)/top_metal.tsv $(RELEASE_12)/pnrc_chan.lef $(TOP)/final.gds $(MASK)/final.gds
+	tail -n +2 $(CHAN)/top_metal.tsv | cmp - <(tail -n +2 flow/pnrc_chan/top_metal.tsv) \
+	  || (echo "top-metal: the tops' metal over the partitions differs from flow/pnrc_chan/top_metal.tsv"; exit 1)
+
+chan-pins: $(CHAN)/views/pnrc_chan.lef
+	python3 checks/partition_pins.py $< $(RELEASE_12)/pnrc_chan.lef
+
+chan-lanes-check: $(CHAN)/lane_table.tsv
+	python3 checks/lane_compare.py $< $(RELEASE_12)/pnrc_chan_lanes.tsv
+
+chan-edges: $(CHAN)/final.def
+	python3 checks/partition_edges.py $< --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
 # GDS of the final partition, the kit's cells merged in
 chan-gds: $(CHAN)/final.gds
 
@@ -190,7 +217,7 @@ signoff: chan chan-final-image top-layout mask-layout mask-image
 	$(MAKE) chan-signoff
 	$(MAKE) top-signoff
 	$(MAKE) mask-signoff
-	$(MAKE) -k checks chan-correlation top-correlation mask-checks
+	$(MAKE) -k checks chan-correlation top-correlation mask-checks chan-interface
 
 # picture of the ECO's top with its new cells and the moved frame stage marked
 .PHONY: mask-image
