@@ -83,7 +83,7 @@ $(CHAN)/clock.odb: $(CHAN)/clock.hash
 # global and detailed routing, antennas and fill
 chan-routed: $(CHAN)/routed.odb
 
-$(CHAN)/routed.hash: $(CHAN)/clock.odb $(CHAN_FLOW) flow/pnrc_chan/route.tcl FORCE
+$(CHAN)/routed.hash: $(CHAN)/clock.odb $(CHAN_FLOW) flow/pnrc_chan/route.tcl flow/pnrc_chan/top_metal.tsv FORCE
 	$(hash)
 
 $(CHAN)/routed.odb: $(CHAN)/routed.hash
