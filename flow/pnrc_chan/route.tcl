@@ -77,17 +77,25 @@ foreach {edge layer_name} $edges {
   puts "route: [llength $tracks] pin tracks open in the $edge strip on $layer_name"
 }
 
+set supplies {}
 foreach net_name {VDD VSS} {
   foreach term [[$block findNet $net_name] getBTerms] {
     foreach pin [$term getBPins] {
       foreach box [$pin getBoxes] {
-        set layer [$box getTechLayer]
-        set y0 [expr {[$die yMin] + $strip}]
-        set y1 [expr {[$die yMax] - $strip}]
-        odb::dbObstruction_create $block $layer [expr {[$box xMin] - $clearance}] $y0 [$box xMin] $y1
-        odb::dbObstruction_create $block $layer [$box xMax] $y0 [expr {[$box xMax] + $clearance}] $y1
-        incr blockages 2
+        dict lappend supplies [[$box getTechLayer] getName] [list [$box xMin] [$box xMax]]
       }
+    }
+  }
+}
+set y0 [expr {[$die yMin] + $strip}]
+set y1 [expr {[$die yMax] - $strip}]
+dict for {layer_name spans} $supplies {
+  set layer [$tech findLayer $layer_name]
+  foreach span $spans {
+    lassign $span low high
+    foreach gap [gaps $spans [expr {$low - $clearance}] [expr {$high + $clearance}]] {
+      odb::dbObstruction_create $block $layer [lindex $gap 0] $y0 [lindex $gap 1] $y1
+      incr blockages
     }
   }
 }

@@ -4,7 +4,8 @@ Both tops are frozen, so the partition's router keeps clear of every shape that 
 drawn over any of the four partitions on M1 to M5 and their vias. A top wire that meets a
 partition pin lies on that pin's own track, where the partition's wire meets it, and is left out,
 as is what lies within the wide-metal spacing of a pin: the top's approach to the pin, which the
-partition's own edge strips keep apart from its wires.
+partition's own edge strips keep apart from its wires. The mesh's vias land on the supply pins,
+and what lies inside a supply pin is left out too.
 
     python3 flow/pnrc_chan/top_metal.py OUTPUT.tsv PARTITION.lef TOP.gds ...
 """
@@ -20,8 +21,8 @@ PARTITION = "pnrc_chan"
 
 
 def partition_pins(lef_path):
-    """Signal pin rectangles of the abstract, by layer, in um."""
-    pins = {}
+    """Pin rectangles of the abstract, signal and supply apart, by layer, in um."""
+    pins = {"SIGNAL": {}, "SUPPLY": {}}
     use = None
     layer = None
     for line in open(lef_path):
@@ -30,23 +31,22 @@ def partition_pins(lef_path):
             continue
         if words[0] == "PIN":
             use = "SIGNAL"
+        elif words[0] == "OBS":
+            use = None
         elif words[0] == "USE" and use is not None:
-            use = words[1]
+            use = "SUPPLY" if words[1].rstrip(";") in ("POWER", "GROUND") else "SIGNAL"
         elif words[0] == "LAYER":
             layer = words[1]
-        elif words[0] == "RECT" and use == "SIGNAL" and layer in LAYERS:
+        elif words[0] == "RECT" and use is not None and layer in LAYERS:
             x0, y0, x1, y1 = (float(value) for value in words[1:5])
-            pins.setdefault(layer, []).append(db.DBox(x0, y0, x1, y1))
-        elif words[0] == "END" and len(words) > 1 and words[1] not in ("PORT",):
-            if use is not None and words[1] != PARTITION:
-                use = None
+            pins[use].setdefault(layer, []).append(db.DBox(x0, y0, x1, y1))
     return pins
 
 
 def main(output, lef_path, gds_paths):
     pins = partition_pins(lef_path)
-    if not pins:
-        raise SystemExit(f"top_metal: no signal pins read from {lef_path}")
+    if not pins["SIGNAL"] or not pins["SUPPLY"]:
+        raise SystemExit(f"top_metal: no signal or no supply pins read from {lef_path}")
     merged = {name: db.Region() for name in LAYERS}
     instances = 0
     dbu = None
@@ -82,10 +82,12 @@ def main(output, lef_path, gds_paths):
              "layer\txmin\tymin\txmax\tymax"]
     for name in LAYERS:
         region = merged[name].merged()
-        if name in pins:
-            pin_region = db.Region([box.to_itype(dbu) for box in pins[name]])
+        if name in pins["SIGNAL"]:
+            pin_region = db.Region([box.to_itype(dbu) for box in pins["SIGNAL"][name]])
             region = region - region.interacting(pin_region)
             region = region - pin_region.sized(round(PIN_CLEARANCE / dbu))
+        if name in pins["SUPPLY"]:
+            region = region - region.inside(db.Region([box.to_itype(dbu) for box in pins["SUPPLY"][name]]))
         for shape in region.decompose_trapezoids_to_region(db.Polygon.TD_htrapezoids).each():
             box = shape.bbox().to_dtype(dbu)
             lines.append(f"{name}\t{box.left:.3f}\t{box.bottom:.3f}\t{box.right:.3f}\t{box.top:.3f}")
