@@ -104,7 +104,9 @@ beat restart the lane. After a restart the edge detector stays disarmed until
 TAPS + 8 samples of the new stream have entered the filter.
 
 The matched filter forms a TAPS-tap sum with signed 6-bit coefficients for
-each of the four samples of a cycle (17 bits at TAPS = 8). An edge is the
+each of the four samples of a cycle (17 bits at TAPS = 8). Its first stage
+registers the sum of each pair of neighbouring taps' products, and its second
+the whole sum, which the edge detector compares as it stands. An edge is the
 first sample whose filter output rises through the 17-bit threshold.
 Crossings that follow within the lockout (24 to 32 samples, default 28) are
 ignored. The lockout is shorter than the 32-sample dead time because large
@@ -435,6 +437,25 @@ test, and are listed with that reason in the commit that makes them.
        choice while its switch path is recalibrated or has failed, and keep
        that channel's pulses classified, counted and shown in the class
        codes, which clearing CHAN_EN does not
+   * - a857f44
+     - the matched filter registers each pair of neighbouring taps' summed
+       products and then the whole tap sum, in place of every product and
+       two half sums, and the edge detector takes the sum as it stands
+     - power of the release 1.2 partition over the sustained window (func,
+       TT): ``u_filter.products 448 registers 0.804 mW`` and
+       ``u_filter.filter_partial 136 registers 0.257 mW`` of 4.183 mW, and
+       0.329 mW of the clock tree on the filter's sinks; the pair's sum shares
+       its multipliers' final adder, so the products stage keeps its slack
+   * - a857f44
+     - the coefficient and weight operands load only when their epoch
+       selection moves or in the cycle after a row write, the row address
+       and data only with a row write, and the partition's amplitude and
+       slope result registers only in the cycle after the fit ran
+     - same report: ``u_coefficients.slope_weights``, ``amplitude_weights``
+       and ``coefficients`` 176 registers 0.259 mW, ``row_data_q`` 64
+       registers 0.091 mW, ``res_amplitude`` and ``res_slope`` 32 registers
+       0.046 mW, all clocked on every edge though their values change only at
+       a switch, a template load or a result
 
 The ECO of release 1.2 is built on the routed release 1.1 top, whose RTL,
 model and flow scripts stay as they are, so that make rebuilds it. Its own
@@ -697,11 +718,30 @@ condition.
        configuration and staging registers
      - their load conditions
      - 8 per partition, 23 in the top
+   * - filter coefficient operands; slope and amplitude weight operands
+       (release 1.3)
+     - a change of the operands' epoch selection, or a row write in the
+       cycle before
+     - 2 per partition
+   * - row address and data at the configuration pins (release 1.3)
+     - cfg_row_write
+     - 1 per partition
+   * - res_amplitude and res_slope (release 1.3)
+     - the fit's result clock in the cycle before, whether or not a reset
+       cleared the valid bit since
+     - 1 per partition
 
 The sample history of the window unit (delayed and delayed_valid) feeds the
 matched filter and loads every cycle, and the capture rows capture every
-fclk edge, so neither is gated. The ``res_`` output registers load every cycle,
-so their data outputs hold meaningful values only in the cycle of res_valid.
+fclk edge, so neither is gated. The other ``res_`` output registers load every
+cycle, so their data outputs hold meaningful values only in the cycle of
+res_valid.
+
+An operand register loads what it loaded before whenever its gate stays
+closed: a closed gate means that the selection is the one of the cycle
+before and that no row changed, so the selected row holds the same value.
+A row write is taken as a change whichever buffer it writes, because a write
+can reach the buffer that a switch selects in the same cycle.
 
 Herald mask ECO (release 1.2)
 -----------------------------
