@@ -40,6 +40,64 @@ set clearance [expr {round($top_supply_clearance * $dbu)}]
 set edges [list south $south_layer north $north_layer east $east_layer]
 set blockages 0
 
+# the tops' own metal over the partition, listed by flow/pnrc_chan/top_metal.py, which also reaches
+# out of the openings in a few places, such as a top supply strap's end, and runs along its own
+# supply straps. within the edge strips the strips' blockages govern, and a pin's wire keeps to its
+# track beside the top's wires into that pin as in release 1.2, so the list is cut at the strips.
+# each blockage keeps the width of its shape
+set listed 0
+set top_metal [open flow/pnrc_chan/top_metal.tsv]
+foreach line [split [read $top_metal] \n] {
+  if {$line eq "" || [string index $line 0] eq "#" || [string match layer* $line]} {
+    continue
+  }
+  lassign [split $line \t] layer_name x0 y0 x1 y1
+  lassign [lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}] x0 y0 x1 y1
+  if {$layer_name eq $south_layer} {
+    set y0 [expr {max($y0, [$die yMin] + $strip)}]
+  }
+  if {$layer_name eq $north_layer} {
+    set y1 [expr {min($y1, [$die yMax] - $strip)}]
+  }
+  if {$layer_name eq $east_layer} {
+    set x1 [expr {min($x1, [$die xMax] - $strip)}]
+  }
+  if {$x1 <= $x0 || $y1 <= $y0} {
+    continue
+  }
+  set obstruction [odb::dbObstruction_create $block [$tech findLayer $layer_name] $x0 $y0 $x1 $y1]
+  $obstruction setEffectiveWidth [expr {min($x1 - $x0, $y1 - $y0)}]
+  incr listed
+}
+close $top_metal
+if {$listed == 0} {
+  error "route: no shapes read from flow/pnrc_chan/top_metal.tsv"
+}
+puts "route: $listed blockages over the tops' own metal"
+
+# global route
+set_routing_layers -signal $signal_layers -clock $clock_layers
+global_route -verbose -congestion_report_file build/$top/congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_worst_slack -min
+
+# repair on the global routes
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental
+estimate_parasitics -global_routing
+report_tns
+report_worst_slack -max
+report_worst_slack -min
+
+# the strips and columns
+# they are blocked only after global routing, since on its coarse grid they take the whole M5
+# capacity of the tiles along the edges and would send the lane pins' wires down to M3 at the pin,
+# where release 1.2 ran them up on M5
 foreach {edge layer_name} $edges {
   set layer [$tech findLayer $layer_name]
   set spacing [expr {3 * [$layer getSpacing]}]
@@ -99,44 +157,7 @@ dict for {layer_name spans} $supplies {
     }
   }
 }
-
-# the tops' own metal over the partition, listed by flow/pnrc_chan/top_metal.py, which also reaches
-# out of the openings in a few places, such as a top supply strap's end
-set listed 0
-set top_metal [open flow/pnrc_chan/top_metal.tsv]
-foreach line [split [read $top_metal] \n] {
-  if {$line eq "" || [string index $line 0] eq "#" || [string match layer* $line]} {
-    continue
-  }
-  lassign [split $line \t] layer_name x0 y0 x1 y1
-  odb::dbObstruction_create $block [$tech findLayer $layer_name] \
-    {*}[lmap value [list $x0 $y0 $x1 $y1] {expr {round($value * $dbu)}}]
-  incr listed
-}
-close $top_metal
-if {$listed == 0} {
-  error "route: no shapes read from flow/pnrc_chan/top_metal.tsv"
-}
-puts "route: $blockages blockages over the tops' openings, $listed over the tops' own metal"
-
-# global route
-set_routing_layers -signal $signal_layers -clock $clock_layers
-global_route -verbose -congestion_report_file build/$top/congestion.rpt
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
-
-# repair on the global routes
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
-detailed_placement
-global_route -end_incremental
-estimate_parasitics -global_routing
-report_tns
-report_worst_slack -max
-report_worst_slack -min
+puts "route: $blockages blockages over the tops' openings"
 
 # detailed route
 lassign [split $signal_layers -] bottom_layer top_layer
