@@ -21,6 +21,9 @@ proc gaps {spans from to} {
   set reach $from
   foreach span [lsort -integer -index 0 $spans] {
     lassign $span low high
+    if {$low >= $to} {
+      break
+    }
     if {$low > $reach} {
       lappend open [list $reach $low]
     }
