@@ -372,3 +372,73 @@ and were fixed in the plan.
      - a clean make signoff rebuilds both top layouts; frozen in
        pnrc_top-mask: cells_moved 7, exactly the frame stage named under
        except, cells_removed 0
+
+Release 1.3 review
+------------------
+
+The plan for release 1.3, the partition implemented again for power under
+the frozen tops, was read for faults in the views that each step reads, the
+partition's abstract, the clock and lane budgets, the locked window and the
+goals. The locked window does not collide with the same [power] keys in the
+project's configurations, since sign-off accepts an included key that is set
+again to the same value. Three faults held and were fixed in the plan.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - 26
+     - One folder of partition views fed the tops' layout stages, the
+       hand-off top models and constraints, and the models' correlation. A
+       new partition there lays both tops out again, and pointing the folder
+       at release 1.2's views ships a top model with the old partition's
+       lane and core_clk arcs, up to 10 ps off, against 5 ps of model margin.
+     - high
+     - The tops' layout stages, their physical reads and the tops' sign-off
+       LEF take release 1.2's abstract and models from views/release_1.2.
+       Sign-off timing, flat timing, lanes, clocks, hand-off models and
+       constraints, correlation and power read the routed partition's own.
+     - clean make signoff at e1e4bfa: both tops' final DEFs equal release
+       1.2's (SHA-256 3394ec37... and 90e45293...); make top-correlation
+       and chan-correlation on the ECO's top with the new partition: the
+       top's models within 3.7 ps and the partition's within 0.4 ps of flat
+       timing (pass)
+   * - 27
+     - An abstract blocked whole on M1 to M5 fails the tops' macros check,
+       which wants the LEF that the layout was made with. The real exposure
+       is where a top enters a partition: its wires on the pin layer in the
+       edge strips and its mesh vias on the supply pins, where a new
+       partition wire would short a frozen top wire and show only in merged
+       DRC and LVS.
+     - high
+     - The tops keep release 1.2's abstract for layout and sign-off, and the
+       hand-off abstract is the new partition's own with the same pins and
+       size. The partition's route stage blocks the pin layer's edge strips
+       outside each pin's track, the columns beside the supply pins and
+       every shape that either top has drawn over a partition.
+     - clean make signoff at e1e4bfa: DRC and LVS of both merged tops clean;
+       make chan-interface: pins, pin order and size equal release 1.2's
+       abstract (pass), and the check fails on a copy with adc_data[0]
+       moved one track; no partition metal within least spacing of the
+       tops' 991 shapes (pass); a first layout without the blockages failed
+       the top's LVS (an fclk leaf on a top VDD strap's end)
+   * - 28
+     - A 10 ps insertion rule bounds neither lane spread, a difference between
+       bits, nor hold at the frozen port stages. A rebuilt fclk tree that
+       skews bit 31 against bit 0 by 23 ps passes the partition's own 60 ps
+       check and fails make top-lanes at SS on lane 2.
+     - medium
+     - The lane's port buffers, capture rows and fclk tree stay out of the
+       power changes. At the partition's pins each lane's spread and capture
+       slacks stay within 5 ps of release 1.2's table, and fclk arrives no
+       later at FF.
+     - make chan-lanes-check at e1e4bfa: lane slacks within 3.9 ps of release
+       1.2's table at every corner, spread 3.2, 3.1 and 6.7 ps, latest fclk
+       at FF 61.4 against 62.6 ps (pass; it failed by 0.3 ps at e321e3e);
+       make top-lanes at SS, TT and FF: worst spread 37.0 ps, every capture
+       register positive; flat hold at FF +10.1 ps in func and scan

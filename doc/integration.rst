@@ -149,7 +149,7 @@ port, their difference and both slacks. It comes from flat timing of the
 routed block, with each level's final netlist and extraction, one corner a
 session (make top-lanes).
 
-.. list-table:: Lane capture at the block's pins (make top-lanes on the ECO's top, commit 2f844b3)
+.. list-table:: Lane capture at the block's pins (make top-lanes on the ECO's top, commit e1e4bfa)
    :header-rows: 1
 
    * - Lane
@@ -160,78 +160,78 @@ session (make top-lanes).
      - Worst hold (ps)
    * - 0
      - SS
-     - 116.3 to 150.3
-     - 34.1
-     - 88.3
-     - 309.3
+     - 113.8 to 148.0
+     - 33.8
+     - 87.4
+     - 311.1
    * - 0
      - TT
-     - 84.3 to 109.4
-     - 24.2
-     - 149.4
-     - 303.8
+     - 82.6 to 107.6
+     - 24.1
+     - 148.6
+     - 305.2
    * - 0
      - FF
-     - 66.3 to 87.0
-     - 22.0
-     - 185.5
-     - 295.9
+     - 64.6 to 85.5
+     - 22.3
+     - 184.4
+     - 297.2
    * - 1
      - SS
-     - 116.0 to 150.1
-     - 21.5
-     - 100.8
-     - 309.5
+     - 113.5 to 147.8
+     - 22.4
+     - 98.2
+     - 311.7
    * - 1
      - TT
-     - 84.2 to 109.3
-     - 15.3
-     - 158.5
-     - 304.2
+     - 82.5 to 107.5
+     - 16.2
+     - 156.5
+     - 305.5
    * - 1
      - FF
-     - 66.2 to 86.9
-     - 15.8
-     - 192.4
-     - 296.1
+     - 64.5 to 85.4
+     - 16.6
+     - 190.7
+     - 297.4
    * - 2
      - SS
-     - 115.9 to 150.0
-     - 38.0
-     - 86.0
-     - 309.2
+     - 113.5 to 147.7
+     - 37.0
+     - 85.6
+     - 310.9
    * - 2
      - TT
-     - 84.1 to 109.2
-     - 26.5
-     - 148.1
-     - 303.7
+     - 82.4 to 107.4
+     - 26.0
+     - 147.6
+     - 305.1
    * - 2
      - FF
-     - 66.2 to 86.8
-     - 23.6
-     - 184.5
-     - 295.9
+     - 64.5 to 85.3
+     - 23.5
+     - 183.8
+     - 297.1
    * - 3
      - SS
-     - 115.8 to 149.8
-     - 12.3
-     - 112.8
-     - 308.6
+     - 113.3 to 147.6
+     - 13.3
+     - 110.2
+     - 311.0
    * - 3
      - TT
-     - 84.0 to 109.1
-     - 8.9
-     - 167.0
-     - 303.8
+     - 82.3 to 107.3
+     - 9.9
+     - 165.0
+     - 305.2
    * - 3
      - FF
-     - 66.1 to 86.8
-     - 11.3
-     - 198.6
-     - 295.9
+     - 64.4 to 85.3
+     - 12.2
+     - 196.8
+     - 297.2
 
-The data reaches its registers about 84 ps after the clock at SS and 39 ps
+The data reaches its registers about 86 ps after the clock at SS and 41 ps
 after it at FF (the mean difference over the lane table), because the six
 buffers behind each data pin cover the partition's hold at its pins in scan
 mode, so the window leaves more hold than setup.
@@ -246,32 +246,33 @@ testbench's sustained workload at 1.125 GHz, read over its full-rate window:
 bus access takes place. The controller's 16 copies draw 16 times the top's
 figure, about 1.06 W at the full rate.
 
-.. list-table:: Power at TT at the full rate (sign-off, pnrc_top-mask, commit 2f844b3)
+.. list-table:: Power at TT at the full rate (sign-off, pnrc_top-mask, commit e1e4bfa)
    :header-rows: 1
 
    * - Part
      - Power
    * - pnrc_top with its four partitions and nine SRAMs
-     - 65.95 mW
+     - 61.40 mW
    * - stated SRAM power (3 mW for each 128x64 and 256x64 SRAM, 6 mW for each
        256x128)
      - 39.00 mW
    * - SRAMs' own Liberty power
      - 5.94 mW
-   * - four partitions, 4.18 mW each
-     - 16.73 mW
-   * - the top's own cells, of which its clock tree 2.38 mW
+   * - four partitions, 3.05 mW each
+     - 12.18 mW
+   * - the top's own cells, of which its clock tree 2.43 mW
      - 4.28 mW
 
-In one partition at the full rate, registers draw 2.38 mW, the clock tree
-0.87 mW and combinational logic 0.93 mW, with 0.015 mW of leakage. The
-partition's goal of 3.80 mW is not met at the full rate. The SRAM share adds
-the stated power to each SRAM's own Liberty power, so it is pessimistic by
-that Liberty power if the stated figure already holds it.
+In one partition at the full rate, registers draw 1.52 mW, the clock tree
+0.63 mW and combinational logic 0.90 mW, with 0.015 mW of leakage, against
+the partition's goal of 3.80 mW. Release 1.2's partition drew 4.18 mW over
+the same window. The SRAM share adds the stated power to each SRAM's own
+Liberty power, so it is pessimistic by that Liberty power if the stated
+figure already holds it.
 
-Every SRAM and the partition's buffer entries, window and fit registers are
-clocked only in cycles in which they load, so the figure follows the
-activity. Over the workload's whole run, which is mostly configuration, the
+Every SRAM and the partition's buffer entries, window, fit, operand and row
+registers are clocked only in cycles in which they load, so the figure
+follows the activity. Over the workload's whole run, which is mostly configuration, the
 same layouts drew 54.19 mW at the top and 2.63 mW a partition (release 1.1,
 commit 4852cef). Release 1.0 (commit e125432), without the clock gates, drew
 88.26 mW over that whole run.
@@ -292,7 +293,7 @@ y = 61.64, because the SRAMs are the densest loads. The static IR analysis
 feeds each bump at nine points on its net's M9 straps under the pad, so a
 chip bump plan that differs from these positions needs a new analysis.
 
-.. list-table:: Static IR drop (sign-off, typical corner, full-rate window, commit 2f844b3)
+.. list-table:: Static IR drop (sign-off, typical corner, full-rate window, commit e1e4bfa)
    :header-rows: 1
 
    * - Level
@@ -300,15 +301,15 @@ chip bump plan that differs from these positions needs a new analysis.
      - VSS
      - Share of the 3% limit
    * - top, with the partitions' power
-     - 1.27%
-     - 1.20%
+     - 0.94%
+     - 0.89%
      - 2%
    * - inside a partition, fed at its M5 pins
-     - 0.43%
      - 0.49%
+     - 0.42%
      - 1%
 
-The drops of the two levels add, so the worst cell sees at most 1.76% of
+The drops of the two levels add, so the worst cell sees at most 1.43% of
 the supply. Each partition is analysed at its own run's power over the same
 window. For each SRAM the sign-off command adds the power stated for this
 analysis (3 mW for a 128x64 or 256x64 SRAM, 6 mW for a 256x128) to the SRAM's
@@ -347,7 +348,7 @@ core_clk insertion of the block is held under 595 ps so that it balances
 with its neighbours. In scan shift every clock pin, the four fclk included,
 is driven at 200 MHz by the chip's test controller.
 
-.. list-table:: Clock insertion from the pin (the ECO's top, commit 2f844b3)
+.. list-table:: Clock insertion from the pin (the ECO's top, commit e1e4bfa)
    :header-rows: 1
 
    * - Quantity
@@ -356,14 +357,14 @@ is driven at 200 MHz by the chip's test controller.
      - FF
      - Run
    * - core_clk at every register of the top and the partitions
-     - 295.0 to 346.2
-     - 212.6 to 257.1
-     - 167.0 to 207.9
+     - 295.0 to 349.2
+     - 212.6 to 260.3
+     - 167.0 to 211.2
      - make top-flat
    * - core_clk skew over those registers (limit 100 ps)
-     - 51.2
-     - 44.5
-     - 40.8
+     - 54.2
+     - 47.7
+     - 44.1
      - make top-flat
    * - core_clk, mean at the top's port registers
      - 295.5
@@ -376,9 +377,9 @@ is driven at 200 MHz by the chip's test controller.
      - 195.2
      - sign-off of pnrc_top-mask
    * - fclk at the capture registers, all four lanes (limit 350 ps)
-     - 115.8 to 150.3
-     - 84.0 to 109.4
-     - 66.1 to 87.0
+     - 113.3 to 148.0
+     - 82.3 to 107.6
+     - 64.4 to 85.5
      - make top-lanes
 
 The figures are in ps. The neighbours balance to the core_clk range above.
@@ -496,7 +497,7 @@ that the fclk chains start on falling-edge capture registers. Every chain but
 the top's core_clk chain inverts, because the kit's scan register has only an
 inverted output.
 
-.. list-table:: Scan chains (traced from the ECO's netlists, commit 2f844b3)
+.. list-table:: Scan chains (traced from the ECO's netlists, commit e1e4bfa)
    :header-rows: 1
 
    * - Chain
@@ -507,7 +508,7 @@ inverted output.
    * - partition k's core chain (k = 0 to 3)
      - scan_in[2k], scan_out[2k]
      - core_clk
-     - 2107
+     - 1835
      - yes
    * - partition k's lane chain
      - scan_in[2k+1], scan_out[2k+1]
@@ -526,7 +527,7 @@ inverted output.
      - yes
 
 A simulation of the routed netlists shifts a pattern through all ten chains
-at once for 4,278 cycles at 200 MHz and checks each chain's length and
+at once for 3,734 cycles at 200 MHz and checks each chain's length and
 inversion (make checks).
 
 Estimates
@@ -545,8 +546,9 @@ Hand-off views
 
 ``make handoff`` gathers the views in build/handoff, together with a
 manifest of them. The top's views come from the herald mask ECO's top
-(build/pnrc_top_mask), which is the released design; the partition's are
-those of release 1.1, which the ECO does not touch.
+(build/pnrc_top_mask), which is the released design. The partition's are
+those of the partition routed for release 1.3, which has the same pins, pin
+order and size as the abstract that both tops were laid out with.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -598,8 +600,37 @@ those of release 1.1, which the ECO does not touch.
      - handoff
 
 The timing models time the top through the partitions' own models, so they
-leave out paths inside a partition. The partition's views are the ones that
-the top was built and timed with.
+leave out paths inside a partition.
+
+Both tops were laid out with release 1.2's partition abstract and timing
+models, which stand in views/release_1.2 and are not handed off. Only the
+steps that build or redraw the tops' layouts read them. Everything that is
+judged or handed off reads the routed partition's own views:
+
+.. list-table:: Partition views by consumer
+   :header-rows: 1
+
+   * - Consumer
+     - Partition views read
+   * - the tops' layout stages from floorplan to repair, the herald mask
+       ECO, the tops' extraction, pictures, bump and utilization checks
+     - release 1.2's abstract and SS and FF models (views/release_1.2)
+   * - the tops' sign-off
+     - release 1.2's abstract as the partition's LEF, since the layouts were
+       made with it; the routed partition's SS, TT and FF models, GDS and
+       sign-off report
+   * - flat timing, lane capture at the block's pins (make top-flat,
+       make top-lanes), the core_clk insertion and skew, the scan shift and
+       reset checks
+     - the routed partition's final netlist and extraction
+   * - the hand-off top models and constraints, and their correlation with
+       flat timing
+     - the routed partition's SS, TT and FF models
+   * - the merged GDS of each top
+     - release 1.2's abstract to read the top's DEF, and the routed
+       partition's GDS
+   * - the hand-off partition views
+     - the routed partition's abstract and models (views/)
 
 Each SDC file holds the constraints of one mode as a timing session read
 them on the final top, with the partitions by their models and the SS, TT
@@ -628,7 +659,8 @@ no longer holds are removed from the folder.
 Against flat timing on the same pins, at SS and FF and under the same
 constraints, the partition's model is within 0.4 ps on every port group
 and the top's within 3.7 ps (make chan-correlation and make
-top-correlation on the ECO's top, commit 2f844b3, the same as release 1.1). The models are not on the safe side
+top-correlation on the ECO's top with the release 1.3 partition, commit
+e1e4bfa). The models are not on the safe side
 everywhere, so a chip that times the block through its model must keep 5 ps
 of margin on every path through it, which both correlation checks hold. The
 largest difference is hold at the top's AXI and scan inputs, where a driver

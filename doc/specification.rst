@@ -359,6 +359,9 @@ partitions. Rows are 0.27 um high and sites 0.054 um wide.
    * - routed cell area
      - signed-off partition (commit 872f9ae)
      - 2,227.5 um2, 58.1% of the core
+   * - routed cell area, release 1.3
+     - 2,448 registers after the power changes (commit e1e4bfa)
+     - 2,105.7 um2, 55.0% of the core
 
 .. list-table:: Top and die size (measured)
    :header-rows: 1
@@ -804,6 +807,35 @@ and holds pins, pin order, outline, placement and the M8 and M9 mesh to the
 release 1.1 final layout in its [frozen] table, with the seven frame
 buffers as its only exceptions. Its own goals are at most 64 cells added,
 16 removed and 16 moved.
+
+Partition power (release 1.3)
+-----------------------------
+
+Release 1.3 implements the partition again for its power goal over the
+full-rate window, with the RTL changes listed under RTL freeze. The tops are
+not laid out again. Their layout stages and the ECO read release 1.2's
+partition abstract and timing models from views/release_1.2, so that make
+rebuilds both tops' layouts unchanged, and the tops' sign-off names that
+abstract as the partition's LEF. Everything that is judged or handed off
+reads the routed partition's own views, netlist and extraction (the
+Emmerich-PNRC integration notes, section Hand-off views).
+
+The new partition keeps release 1.2's interface: the same ports, pin shapes,
+pin places, pin order and outline, and the same port budgets. Its core_clk
+insertion at the clock pin may move by at most 10 ps at SS and FF, because
+the top's core_clk tree was balanced to it. The lane's port buffers, capture
+rows and fclk tree are placed by the same rules as before, and each capture
+register's setup and hold slack and each lane's spread at the partition's
+pins stay within 5 ps of release 1.2's lane table, with fclk no later at FF.
+
+The frozen tops have metal over each partition: their wires into the pins on
+an edge's pin layer within 1 um of that edge, their mesh vias on the supply
+pins and, in a few places, supply wires of their own, such as an M5 strap
+that ends 1.9 um inside the partition. The partition's route stage keeps
+its own wires out of all of it. It blocks the pin layer's edge strips
+outside each pin's track, the 0.2 um columns beside each supply pin, and
+every shape that either top has drawn over a partition, listed from both
+tops' GDS in flow/pnrc_chan/top_metal.tsv.
 
 Verification
 ------------

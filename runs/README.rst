@@ -362,3 +362,82 @@ something is in this folder.
      - none
      - 0 router markers; drc and lvs clean at every level
      - 21 added, 7 moved; power 4.183 (goal 3.80, open) and 65.945 mW
+   * - pnrc_chan with the new operand, row and feature gates alone, power
+       only (working folder, before commit a857f44; runs/release_1.3.rst)
+     - a857f44
+     - partition to GDS, ``signoff run --only power``
+     - +40.8 at routing
+     - 0
+     - +8.7 at routing
+     - none
+     - 0 router markers
+     - power 3.813 mW (from 4.183)
+   * - pnrc_chan with the paired filter as well, power only; lane setup
+       27 ps short of release 1.2's table, from repair's port buffers on
+       the lane pins
+     - a857f44
+     - partition to GDS, ``signoff run --only power``
+     - +37.1 at routing
+     - 0
+     - +8.0 at routing
+     - none
+     - 0 router markers
+     - power 3.041 mW, 2,448 registers
+   * - pnrc_chan with the tops' openings blocked: 371 and then 350 router
+       markers between the pins and the blockages, which wide-metal spacing
+       explained, then none
+     - 8d84fb7
+     - partition to GDS, three runs
+     - +36.6 at routing
+     - 0
+     - +8.3 at routing
+     - none
+     - 0 router markers in the last
+     - 55.0% of the core
+   * - make signoff in the working folder: the release 1.1 top failed LVS
+       (VDD to VSS through u_chan0 and u_chan1) and DRC (six M5 bends), a
+       partition fclk leaf on a top VDD strap's end
+     - 00542ec
+     - every level to GDS, full sign-off of the partition and the top
+     - pnrc_chan +37.1; pnrc_top +71.0
+     - 0
+     - +8.4, +4.8 at FF
+     - none
+     - top drc and lvs failed
+     - both top DEFs equal release 1.2's
+   * - make signoff from a clean checkout: every level SIGNOFF PASS, the
+       partition's lane table check failed by 0.3 ps (adc_data[8])
+     - e321e3e
+     - every level to GDS, full sign-off of the three with --record, every
+       own check
+     - pnrc_chan +34.1; pnrc_top-mask +87.0
+     - 0
+     - +4.8, +4.8 at FF
+     - none
+     - 0 router markers; drc and lvs clean at every level
+     - power 3.053 and 61.43 mW
+   * - make signoff from a clean checkout: every level SIGNOFF PASS and
+       every own check; the picture then showed the supply columns' blockage
+       reaching from strap to strap over most of M5
+     - 28fa44d
+     - every level to GDS, full sign-off of the three with --record, every
+       own check, hand-off views, in 26 minutes
+     - pnrc_chan +33.5; pnrc_top-mask +86.7; flat +32.5
+     - 0
+     - pnrc_chan +7.7, pnrc_top-mask +4.4 at FF; flat +10.2 at FF
+     - none
+     - 0 router markers; drc and lvs clean at every level
+     - power 3.059 and 61.45 mW
+   * - make signoff from a clean checkout for release 1.3, then the release
+       runs: every level SIGNOFF PASS, every own check, ``--release`` PASS
+       on all three (runs/release_1.3.rst)
+     - e1e4bfa
+     - every level to GDS, full sign-off of the three with --record, every
+       own check, hand-off views, in 36 minutes
+     - pnrc_chan +36.6; pnrc_top-mask +85.8; flat +35.7
+     - 0
+     - pnrc_chan +8.2, pnrc_top-mask +4.9 at FF; flat +10.1 at FF
+     - none
+     - 0 router markers; drc and lvs clean at every level
+     - power 3.046 (goal 3.80) and 61.398 mW; both top DEFs equal release
+       1.2's

@@ -272,3 +272,35 @@ after a core reset is one frame shorter, still longer than its synchronizer
 needs, and the frame counter's phase is unchanged. 106: an always-enabled
 template SRAM only adds idle reads; writes and captured data are unchanged.
 Only 10 was simulated.
+
+Release 1.3
+-----------
+
+The partition's RTL changed for power (the paired filter and four new clock
+gates), and the testbench is locked, so no case was added. The draws of the
+clean run at commit e1e4bfa:
+
+- pnrc_chan: 29 of 30 caught, one more proved equivalent, and 20 of 20 in
+  control. Survivor 1 (all), rtl/chan/pnrc_chan.sv:319, res_amplitude[15]
+  inverted. It changes the partition's res_amplitude[15] output. The top
+  leaves res_amplitude and res_slope of every partition unconnected, so
+  nothing at the block's ports or in a register read changes, and the
+  top-level testbench cannot see it. It stays a listed miss at the
+  partition's ports.
+- pnrc_top and pnrc_top-mask: 30 of 30 and 16 of 20, leaving 93, 96, 104 and
+  109 as in release 1.1 (section Not observable). 96 and 104 mutate the
+  partition's RTL in lines that release 1.3 did not change.
+
+No mutant of these draws fell in the new gates' enables, so hand-made
+faults were run instead, each in a copy of the RTL with ``signoff run
+signoff/pnrc_chan.toml --only bench`` (commit e1e4bfa):
+
+- the coefficient gate, the weight gate, the row data gate or the feature
+  gate held closed: each fails 7 of the 12 runs (test=workload first fails
+  on DELAY0.SEEN, or on a herald word that differs from the model's);
+- the coefficient gate without its row-write term: all 12 runs pass. The
+  term covers a row write into the buffer that a switch selects in the same
+  cycle, which the top refuses (a write while a switch is pending), so it
+  cannot be seen at the block's ports. It is kept because without it the
+  partition alone would not load what it loaded before; the case stays a
+  listed miss at the partition's ports.
