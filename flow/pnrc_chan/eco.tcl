@@ -71,6 +71,6 @@ check_placement -verbose
 global_connect
 source flow/check_supplies.tcl
 
-write_db build/$top/final.odb
-write_def build/$top/final.def
-write_verilog build/$top/final.v
+write_db build/$top/base.odb
+write_def build/$top/base.def
+write_verilog build/$top/base.v

@@ -66,3 +66,14 @@ set top_supply_clearance 0.2
 # threshold voltages, whose implants a filler must continue
 set clock_layers M4-M5
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+
+# spare cells
+# clusters start on a grid of three columns and six rows above the lane band, and more are added
+# until every core_clk register lies within spare_cover of one (the specification's bound is 15 um).
+# the lane band holds the capture rows, the keep-out, the lane delay row and one row above it
+set spare_grid {3 6}
+set spare_cover 13.0
+set spare_lane_rows 12
+set spare_net_halo 1.0
+set spare_search 5.0
+set spare_least_share 0.017

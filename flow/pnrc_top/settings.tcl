@@ -149,3 +149,28 @@ set scan_enable_drive 6
 # threshold voltages, whose implants a filler must continue.
 set clock_layers M4-M7
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R}
+
+# spare cells
+# Each unit gets a cluster among its registers, inside the placement region that holds most of
+# them, and more are added until every register lies within spare_cover of one (the
+# specification's bound is 20 um) or no cluster fits near it. A cluster's cells stand within
+# spare_search of its aim. Units are found by their registers' names. No spare cell stands on a
+# lane wire's shape; a halo would close the lane rows under the partitions to every cluster.
+set spare_units {
+  axi         {^(u_axi|u_ctl_registers|u_core_registers)\.}
+  loader      {^u_loader\.}
+  classifier0 {^g_channel\\?\[0\\?\]\.u_classifier\.}
+  classifier1 {^g_channel\\?\[1\\?\]\.u_classifier\.}
+  classifier2 {^g_channel\\?\[2\\?\]\.u_classifier\.}
+  classifier3 {^g_channel\\?\[3\\?\]\.u_classifier\.}
+  histogram0  {^g_channel\\?\[0\\?\]\.u_histogram\.}
+  histogram1  {^g_channel\\?\[1\\?\]\.u_histogram\.}
+  histogram2  {^g_channel\\?\[2\\?\]\.u_histogram\.}
+  histogram3  {^g_channel\\?\[3\\?\]\.u_histogram\.}
+  tracker     {^u_bin_tracker\.(?!herald_word)}
+  decision    {^u_bin_tracker\.herald_word}
+}
+set spare_cover 18.0
+set spare_net_halo 0.0
+set spare_search 5.0
+set spare_least_share 0.017
