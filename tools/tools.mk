@@ -28,7 +28,7 @@ define pnr_stage
 	TEST_PINS_FREE=1 THREADS=$(1) $(PNR) -exit $(2) > $(3) 2>&1 || (tail -30 $(3); exit 1)
 endef
 
-.PHONY: chan-synth chan-floorplan chan-global chan-placed chan-clock chan-routed chan-final chan-views chan-check chan-check-final chan-equiv FORCE
+.PHONY: chan-synth chan-floorplan chan-global chan-placed chan-clock chan-routed chan-base chan-final chan-views chan-check chan-check-final chan-equiv FORCE
 FORCE:
 
 # synthesis
@@ -91,14 +91,32 @@ $(CHAN)/routed.odb: $(CHAN)/routed.hash
 
 $(CHAN)/routed.def: $(CHAN)/routed.odb ;
 
-# repair of the last violations on the routed database
+# repair of the last violations on the routed database: release 1.3's final layout
+chan-base: $(CHAN)/base.odb
+
+$(CHAN)/base.hash: $(CHAN)/routed.odb $(CHAN)/routed.spef $(CHAN_FLOW) flow/pnrc_chan/eco.tcl FORCE
+	$(hash)
+
+$(CHAN)/base.odb: $(CHAN)/base.hash
+	$(call pnr_stage,8,flow/pnrc_chan/eco.tcl,$(CHAN)/eco.log)
+
+$(CHAN)/base.def $(CHAN)/base.v: $(CHAN)/base.odb ;
+
+# spare cells on release 1.3's layout: placed and their tie nets routed in a session of their own
+# with every other net held, then spliced into the start DEF and read back as the final layout
+SPARE_STAGE = flow/libraries.tcl flow/spares.tcl flow/splice_nets.py flow/spare_final.tcl flow/check_supplies.tcl
+
 chan-final: $(CHAN)/final.odb
 
-$(CHAN)/final.hash: $(CHAN)/routed.odb $(CHAN)/routed.spef $(CHAN_FLOW) flow/pnrc_chan/eco.tcl FORCE
+$(CHAN)/final.hash: $(CHAN)/base.def $(SPARE_STAGE) flow/pnrc_chan/settings.tcl flow/pnrc_chan/spares.tcl FORCE
 	$(hash)
 
 $(CHAN)/final.odb: $(CHAN)/final.hash
-	$(call pnr_stage,8,flow/pnrc_chan/eco.tcl,$(CHAN)/eco.log)
+	$(call pnr_stage,8,flow/pnrc_chan/spares.tcl,$(CHAN)/spares.log)
+	grep "^spares: [0-9]" $(CHAN)/spares.log
+	python3 flow/splice_nets.py $(CHAN)/base.def $(CHAN)/spares_scratch.def $(CHAN)/spares_routed.def
+	SPARE_ROUTED=$(CHAN)/spares_routed.def OUT=$(CHAN) EXTRA_LEFS= \
+	  $(call pnr_stage,4,flow/spare_final.tcl,$(CHAN)/spares_final.log)
 
 $(CHAN)/final.def $(CHAN)/final.v: $(CHAN)/final.odb ;
 
@@ -139,7 +157,7 @@ chan-check: $(CHAN)/placed.odb
 	grep "^check:" $(CHAN)/check.log
 
 chan-check-final: $(CHAN)/final.odb
-	LAYOUT=$< THREADS=4 $(PNR) -exit flow/pnrc_chan/check.tcl > $(CHAN)/check_final.log 2>&1 || (tail -30 $(CHAN)/check_final.log; exit 1)
+	LAYOUT=$< SPARES=$(CHAN_SPARES) THREADS=4 $(PNR) -exit flow/pnrc_chan/check.tcl > $(CHAN)/check_final.log 2>&1 || (tail -30 $(CHAN)/check_final.log; exit 1)
 	grep "^check:" $(CHAN)/check_final.log
 
 # equivalence of the placed netlist with the RTL

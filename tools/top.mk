@@ -161,7 +161,7 @@ $(TOP)/sdc/pnrc_top_%.sdc: $(TOP)/final.odb $(TOP)/final.spef $(TOP_FLOW) $(TIMI
 
 $(TOP)/sdc/pnrc_top_%.pass: $(TOP)/sdc/pnrc_top_%.sdc $(TOP)/final.v $(VIEWS)/pnrc_chan_ss.lib flow/libraries.tcl \
   flow/pnrc_top/settings.tcl flow/pnrc_top/timing_views.tcl flow/pnrc_top/check_constraints.tcl flow/pnrc_top/layout_dir.tcl
-	CONSTRAINTS=$< REREAD=$(@D)/reread_$*.sdc THREADS=2 $(PNR) -exit flow/pnrc_top/check_constraints.tcl \
+	CONSTRAINTS=$< REREAD=$(@D)/reread_$*.sdc $(if $(TOP_SPARES),SPARES=$(TOP_SPARES)) THREADS=2 $(PNR) -exit flow/pnrc_top/check_constraints.tcl \
 	  > $(@D)/check_$*.log 2>&1; status=$$?; grep "^sdc:" $(@D)/check_$*.log || tail -5 $(@D)/check_$*.log; \
 	  if [ $$status -eq 0 ]; then cp $(@D)/check_$*.log $@; else rm -f $@; exit 1; fi
 
