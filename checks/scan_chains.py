@@ -209,7 +209,10 @@ class Design:
         self.top = modules[top]
         self.cells = {}
         self.drivers = {}
+        self.driver_pins = {}
         self.sinks = {}
+        self.owners = {}
+        self.prefixes = {}
         self.flatten(self.top, "", {})
 
     def cell_kind(self, cell_type):
@@ -230,10 +233,13 @@ class Design:
     def connect(self, instance, pin, direction, net):
         if direction == "output":
             self.drivers[net] = (instance, pin)
+            self.driver_pins.setdefault(net, []).append((instance, pin))
         else:
             self.sinks.setdefault(net, []).append((instance, pin))
 
     def flatten(self, module, prefix, port_map):
+        self.prefixes.setdefault(module.name, []).append(prefix)
+
         def resolve(bit):
             if bit[0] == "const":
                 return bit
@@ -275,6 +281,7 @@ class Design:
                 pins[pin] = resolve(net_bits[0])
                 self.connect(instance, pin, child.directions.get(pin, "input"), pins[pin])
             self.cells[instance] = (cell_type, self.cell_kind(cell_type), pins)
+            self.owners[instance] = (module.name, prefix)
 
     def output_pin(self, instance):
         cell_type, kind, pins = self.cells[instance]
@@ -365,6 +372,94 @@ def trace_chain(design, chain):
         net = pins[design.output_pin(target)]
 
 
+# spare registers
+SPARE_COLUMNS = ["instance", "cell", "cluster", "x_um", "y_um", "orientation", "inputs"]
+TIE_CELL = "TIELOx1_ASAP7_75t_R"
+TIED_PINS = ("CLK", "D", "SE", "SI")
+
+
+def read_spare_list(path):
+    with open(path) as source:
+        lines = source.read().rstrip("\n").split("\n")
+    if len(lines) < 2 or not lines[0].startswith("#") or lines[1].split("\t") != SPARE_COLUMNS:
+        raise NetlistError(f"{path} is not a spare list")
+    rows = {}
+    for number, line in enumerate(lines[2:], 3):
+        fields = line.split("\t")
+        if len(fields) != len(SPARE_COLUMNS) or fields[0] in rows:
+            raise NetlistError(f"{path}:{number}: row not understood")
+        inputs = {}
+        if fields[6] != "-":
+            for entry in fields[6].split():
+                pin, equal, net = entry.partition("=")
+                if not equal or not net or pin in inputs:
+                    raise NetlistError(f"{path}:{number}: input '{entry}' not understood")
+                inputs[pin] = net
+        rows[fields[0]] = {"cell": fields[1], "cluster": fields[2], "inputs": inputs}
+    if not rows:
+        raise NetlistError(f"{path} lists no spares")
+    return rows
+
+
+def spare_fault(design, instance, prefix, rows):
+    row = rows.get(instance[len(prefix):])
+    if row is None:
+        return "not listed as a spare"
+    cell_type, _, pins = design.cells[instance]
+    if cell_type != row["cell"]:
+        return f"a {cell_type}, listed as a {row['cell']}"
+    cluster = row["cluster"]
+    for pin in TIED_PINS:
+        listed = row["inputs"].get(pin)
+        net = pins.get(pin)
+        if listed is None:
+            return f"the list names no net for {pin}"
+        if net != (prefix + listed, None):
+            return f"{pin} is on {net_name(net) if net else 'no net'}, the list names {prefix}{listed}"
+        if not listed.startswith(f"spare_{cluster}_"):
+            return f"{pin} is on {listed}, which is no net of cluster {cluster}"
+        drivers = design.driver_pins.get(net, [])
+        tie = rows.get(drivers[0][0][len(prefix):]) if len(drivers) == 1 and drivers[0][1] == "L" else None
+        if tie is None or tie["cell"] != TIE_CELL or tie["cluster"] != cluster \
+                or design.cells[drivers[0][0]][0] != TIE_CELL:
+            found = ", ".join(f"{driver}/{driver_pin}" for driver, driver_pin in drivers) or "nothing"
+            return (f"{pin} net {prefix}{listed} is driven by {found}, not by the L pin of a listed {TIE_CELL} of "
+                    f"cluster {cluster} alone")
+    for pin, net in pins.items():
+        if design.direction(cell_type, pin) == "output":
+            return f"{pin} is on {net_name(net)}, not open"
+    return None
+
+
+def check_spares(design, spare_lists, left_out, on_chains):
+    passed = 0
+    failing = []
+    for instance in left_out:
+        module, prefix = design.owners[instance]
+        rows = spare_lists.get(module)
+        reason = spare_fault(design, instance, prefix, rows) if rows else "not listed as a spare"
+        if reason:
+            failing.append((instance, "on no chain, " + reason))
+        else:
+            passed += 1
+
+    # every listed register of every instance of its module
+    for module, rows in spare_lists.items():
+        if module not in design.prefixes:
+            raise NetlistError(f"module {module} of a spare list is not in the design")
+        for name, row in rows.items():
+            if row["cell"] not in design.modules:
+                raise NetlistError(f"spare {name} is a {row['cell']}, which has no model")
+            if design.cell_kind(row["cell"]) not in ("register", "other register"):
+                continue
+            for prefix in design.prefixes[module]:
+                if prefix + name not in design.cells:
+                    failing.append((prefix + name, "listed as a spare, not in the netlist"))
+                elif prefix + name in on_chains:
+                    failing.append((prefix + name, "listed as a spare, but on a chain"))
+    return passed, failing
+
+
 def shift_latency(edges):
     # counted in half cycles from the rising edge after which scan_in changes. scan_out is
     # sampled just before a rising edge, so falling-edge registers at the head save half a cycle
@@ -382,6 +477,8 @@ def main():
     parser.add_argument("--library", action="append", default=[])
     parser.add_argument("--netlist", action="append", default=[])
     parser.add_argument("--plusargs", required=True)
+    parser.add_argument("--spares", action="append", default=[],
+                        help="spare list of the top, or of another module as MODULE=FILE")
     options = parser.parse_args()
 
     try:
@@ -391,6 +488,12 @@ def main():
         if options.top not in modules:
             raise NetlistError(f"no module {options.top} in {' '.join(options.netlist)}")
         design = Design(modules, set(library), options.top)
+        spare_lists = {}
+        for entry in options.spares:
+            module, equal, path = entry.partition("=")
+            if not equal:
+                module, path = options.top, entry
+            spare_lists[module] = read_spare_list(path)
         width = design.top.ranges.get("scan_in", (0, 0))
         chains = abs(width[0] - width[1]) + 1
 
@@ -418,6 +521,18 @@ def main():
 
         left_out = sorted(instance for instance, (_, kind, _) in design.cells.items()
                           if kind in ("register", "other register") and instance not in all_on_chains)
+        if spare_lists:
+            passed, failing = check_spares(design, spare_lists, left_out, all_on_chains)
+            print(f"spares: {passed} listed spare registers off the chains, with D, SI, SE and CLK tied low "
+                  "and QN open")
+            for instance, reason in failing[:10]:
+                cell_type = design.cells[instance][0] if instance in design.cells else "missing"
+                print(f"not passed: {cell_type} {instance}, {reason}")
+            if failing:
+                total = len(left_out) + len(all_on_chains)
+                raise NetlistError(f"{len(failing)} fault{'' if len(failing) == 1 else 's'} among {total} registers "
+                                   "and the listed spares")
+            left_out = []
         for instance in left_out[:10]:
             print(f"not on a chain: {design.cells[instance][0]} {instance}")
         if left_out:

@@ -273,10 +273,116 @@ foreach chain $chains {
   }
   puts "check: chain $scan_in_port to $scan_out_port on $clock, $length registers"
 }
+
+# spare registers
+# With a spare list in SPARES, a listed spare register passes off the chains when D, SI, SE and CLK
+# are on the listed tie net of its own cluster, driven by that cluster's tie-low cell alone, and QN
+# is open.
+set spares {}
+if {[info exists ::env(SPARES)] && $::env(SPARES) ne ""} {
+  set stream [open $::env(SPARES)]
+  set lines [split [string trimright [read $stream] \n] \n]
+  close $stream
+  set columns [join {instance cell cluster x_um y_um orientation inputs} \t]
+  if {![string match #* [lindex $lines 0]] || [lindex $lines 1] ne $columns} {
+    error "check: $::env(SPARES) is not a spare list"
+  }
+  foreach line [lrange $lines 2 end] {
+    set fields [split $line \t]
+    if {[llength $fields] != 7} {
+      error "check: row of $::env(SPARES) not understood: $line"
+    }
+    lassign $fields name cell cluster
+    set inputs {}
+    if {[lindex $fields 6] ne "-"} {
+      foreach entry [split [lindex $fields 6] " "] {
+        if {![regexp {^([^=]+)=(.+)$} $entry -> pin net]} {
+          error "check: input $entry of $name in $::env(SPARES) not understood"
+        }
+        dict set inputs $pin $net
+      }
+    }
+    dict set spares $name [dict create cell $cell cluster $cluster inputs $inputs]
+  }
+  if {![dict size $spares]} {
+    error "check: $::env(SPARES) lists no spares"
+  }
+}
+
+proc spare_fault {inst} {
+  global spares
+  set tie_cell TIELOx1_ASAP7_75t_R
+  set name [$inst getName]
+  if {![dict exists $spares $name]} {
+    return "not listed as a spare"
+  }
+  set cell [[$inst getMaster] getName]
+  if {$cell ne [dict get $spares $name cell]} {
+    return "a $cell, listed as a [dict get $spares $name cell]"
+  }
+  set cluster [dict get $spares $name cluster]
+  foreach pin {CLK D SE SI} {
+    if {![dict exists $spares $name inputs $pin]} {
+      return "the list names no net for $pin"
+    }
+    set listed [dict get $spares $name inputs $pin]
+    set net [[$inst findITerm $pin] getNet]
+    if {$net eq "NULL" || [$net getName] ne $listed} {
+      set found [expr {$net eq "NULL" ? "no net" : [$net getName]}]
+      return "$pin is on $found, the list names $listed"
+    }
+    if {![string match spare_${cluster}_* $listed]} {
+      return "$pin is on $listed, which is no net of cluster $cluster"
+    }
+    set drivers [lmap term [$net getBTerms] { $term getName }]
+    set tie ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm getIoType] in {OUTPUT INOUT}} {
+        lappend drivers "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+        set tie [$iterm getInst]
+      }
+    }
+    if {[llength $drivers] != 1 || ![string match */L [lindex $drivers 0]] || $tie eq ""
+        || [[$tie getMaster] getName] ne $tie_cell || ![dict exists $spares [$tie getName]]
+        || [dict get $spares [$tie getName] cluster] ne $cluster} {
+      set found [expr {[llength $drivers] ? [join $drivers {, }] : "nothing"}]
+      return "$pin net $listed is driven by $found, not by the L pin of a listed $tie_cell of cluster $cluster alone"
+    }
+  }
+  set output [[$inst findITerm QN] getNet]
+  if {$output ne "NULL"} {
+    return "QN is on [$output getName], not open"
+  }
+  return ""
+}
+
+set spares_passed 0
 foreach inst [$block getInsts] {
   if {[is_scan_register $inst] && ![dict exists $on_chain [$inst getName]]} {
-    fault "scan register [$inst getName] is on no chain"
+    if {![dict size $spares]} {
+      fault "scan register [$inst getName] is on no chain"
+      continue
+    }
+    set reason [spare_fault $inst]
+    if {$reason eq ""} {
+      incr spares_passed
+    } else {
+      fault "scan register [$inst getName] is on no chain, $reason"
+    }
   }
+}
+if {[dict size $spares]} {
+  dict for {name row} $spares {
+    if {![regexp {^SDF[HL]x} [dict get $row cell]]} {
+      continue
+    }
+    if {[$block findInst $name] eq "NULL"} {
+      fault "listed spare register $name is not in the layout"
+    } elseif {[dict exists $on_chain $name]} {
+      fault "listed spare register $name is on a chain"
+    }
+  }
+  puts "check: $spares_passed listed spares off the chains, tied low"
 }
 
 # routing layers

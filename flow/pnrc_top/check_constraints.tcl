@@ -43,8 +43,139 @@ if {$status} {
 }
 
 # every endpoint constrained and every register clocked by what was read
-if {!$status && ![check_setup -unconstrained_endpoints -no_clock -verbose]} {
+set spares {}
+if {[info exists ::env(SPARES)] && $::env(SPARES) ne ""} {
+  set stream [open $::env(SPARES)]
+  set lines [split [string trimright [read $stream] \n] \n]
+  close $stream
+  set columns [join {instance cell cluster x_um y_um orientation inputs} \t]
+  if {![string match #* [lindex $lines 0]] || [lindex $lines 1] ne $columns} {
+    error "sdc: $::env(SPARES) is not a spare list"
+  }
+  foreach line [lrange $lines 2 end] {
+    set fields [split $line \t]
+    if {[llength $fields] != 7} {
+      error "sdc: row of $::env(SPARES) not understood: $line"
+    }
+    lassign $fields name cell cluster
+    set inputs {}
+    if {[lindex $fields 6] ne "-"} {
+      foreach entry [split [lindex $fields 6] " "] {
+        if {![regexp {^([^=]+)=(.+)$} $entry -> pin net]} {
+          error "sdc: input $entry of $name in $::env(SPARES) not understood"
+        }
+        dict set inputs $pin $net
+      }
+    }
+    dict set spares $name [dict create cell $cell cluster $cluster inputs $inputs]
+  }
+  if {![dict size $spares]} {
+    error "sdc: $::env(SPARES) lists no spares"
+  }
+}
+
+# A listed spare register is unclocked and its D, SI and SE are endpoints without a clock. Such a
+# line is accepted only when D, SI, SE and CLK are on the listed tie net of the register's own
+# cluster, driven by that cluster's tie-low cell alone, and QN is open.
+proc spare_fault {name} {
+  global spares
+  set tie_cell TIELOx1_ASAP7_75t_R
+  if {![dict exists $spares $name] || ![regexp {^SDF[HL]x} [dict get $spares $name cell]]} {
+    return "not a listed spare register"
+  }
+  set instance [get_cells -quiet $name]
+  if {![llength $instance]} {
+    return "not in the netlist"
+  }
+  set cell [get_property $instance ref_name]
+  if {$cell ne [dict get $spares $name cell]} {
+    return "a $cell, listed as a [dict get $spares $name cell]"
+  }
+  set cluster [dict get $spares $name cluster]
+  foreach pin {CLK D SE SI} {
+    if {![dict exists $spares $name inputs $pin]} {
+      return "the list names no net for $pin"
+    }
+    set listed [dict get $spares $name inputs $pin]
+    # an open pin gives the net NULL
+    set net [get_nets -quiet -of_objects [get_pins -quiet $name/$pin]]
+    if {$net in {"" NULL}} {
+      return "$pin is on no net, the list names $listed"
+    }
+    if {[get_full_name $net] ne $listed} {
+      return "$pin is on [get_full_name $net], the list names $listed"
+    }
+    if {![string match spare_${cluster}_* $listed]} {
+      return "$pin is on $listed, which is no net of cluster $cluster"
+    }
+    set drivers [lmap port [get_ports -quiet -of_objects $net] { get_full_name $port }]
+    foreach driver [get_pins -quiet -of_objects $net -filter "direction == output || direction == bidirect"] {
+      lappend drivers [get_full_name $driver]
+    }
+    set tie [file dirname [lindex $drivers 0]]
+    if {[llength $drivers] != 1 || [file tail [lindex $drivers 0]] ne "L" || ![dict exists $spares $tie]
+        || [dict get $spares $tie cluster] ne $cluster || ![llength [get_cells -quiet $tie]]
+        || [get_property [get_cells $tie] ref_name] ne $tie_cell} {
+      set found [expr {[llength $drivers] ? [join $drivers {, }] : "nothing"}]
+      return "$pin net $listed is driven by $found, not by the L pin of a listed $tie_cell of cluster $cluster alone"
+    }
+  }
+  set output [get_nets -quiet -of_objects [get_pins -quiet $name/QN]]
+  if {$output ni {"" NULL}} {
+    return "QN is on [get_full_name $output], not open"
+  }
+  return ""
+}
+
+if {!$status && ![dict size $spares] && ![check_setup -unconstrained_endpoints -no_clock -verbose]} {
   lappend faults "unconstrained endpoints or unclocked registers"
+}
+if {!$status && [dict size $spares]} {
+  with_output_to_variable setup_log {
+    check_setup -unconstrained_endpoints -no_clock -verbose
+  }
+  puts -nonewline $setup_log
+  set accepted 0
+  set heading ""
+  set judged {}
+  set counted {}
+  set listed {}
+  set headings {^Warning: There (?:are|is) ([0-9]+) (unclocked register/latch pin|unconstrained endpoint)s?\.$}
+  foreach line [split [string trimright $setup_log \n] \n] {
+    # the tool's own messages, tagged in brackets, are no findings of check_setup and pass as before
+    if {[string trim $line] eq "" || [regexp {^\[(INFO|WARNING) [A-Z]+-[0-9]+\]} $line]} {
+      continue
+    }
+    if {[regexp $headings $line -> count heading]} {
+      dict set counted $heading $count
+      dict set listed $heading 0
+      continue
+    }
+    if {$heading ne "" && [regexp {^\s+(\S+)/([A-Z]+)$} $line -> name pin]} {
+      dict incr listed $heading
+      set allowed [expr {$heading eq "unclocked register/latch pin" ? {CLK} : {D SI SE}}]
+      if {![dict exists $judged $name]} {
+        dict set judged $name [spare_fault $name]
+      }
+      set reason [dict get $judged $name]
+      if {$pin in $allowed && $reason eq ""} {
+        incr accepted
+        continue
+      }
+      if {$reason eq ""} {
+        set reason "pin $pin of a spare register"
+      }
+      lappend faults "check_setup: $name/$pin is an $heading, $reason"
+      continue
+    }
+    lappend faults "check_setup: [string trim $line]"
+  }
+  dict for {heading count} $counted {
+    if {[dict get $listed $heading] != $count} {
+      lappend faults "check_setup: $count pins counted as ${heading}s, [dict get $listed $heading] listed"
+    }
+  }
+  puts "sdc: $accepted lines of check_setup name pins of listed spare registers and are accepted"
 }
 
 # Written again, the constraints as read must give back the file, line for line, so that none was
