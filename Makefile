@@ -8,6 +8,9 @@ include tools/sim.mk
 MASK = build/pnrc_top_mask
 MASK_SRC = $(MASK)/src
 include tools/mask.mk
+# release 1.4: the spare top, built in its own folder
+SPARE = build/pnrc_top_spare
+include tools/spare.mk
 
 SIGNOFF = signoff
 CI_OUT = build/ci
@@ -26,6 +29,7 @@ lock:
 	$(SIGNOFF) validate signoff/pnrc_top.limits.toml
 	$(SIGNOFF) validate signoff/pnrc_chan.limits.toml
 	$(SIGNOFF) validate signoff/pnrc_top_mask.toml
+	$(SIGNOFF) validate signoff/pnrc_top_spare.toml
 
 # testbench and mutants on the RTL, the ECO's patched copy included
 function: function-top function-chan function-mask
@@ -166,16 +170,22 @@ $(CHECKS)/cells/other_cells.v: checks/cell_models.py
 	@python3 checks/cell_models.py $(foreach lib,$(filter $(LIB_DIR)/asap7sc7p5t_SEQ_%,$(CHECK_LIBS)),--liberty $(lib)) \
 	  $(foreach lef,$(CHECK_LEFS),--lef $(lef)) --output $@
 
-# chain lengths, inversion and shift latency traced from the netlists
+# chain lengths, inversion and shift latency traced from the netlists. a register on no chain passes
+# only as a listed spare, tied low
+CHAN_SPARES = flow/pnrc_chan/spares.tsv
+TOP_SPARES ?=
+
 $(CHECKS)/pnrc_chan/chains.args: $(CHECK_CELLS) checks/scan_chains.py FORCE
 	$(call netlists_present,$(CHAN_NETLISTS),scan shift pnrc_chan)
 	@mkdir -p $(@D)
-	@python3 checks/scan_chains.py --top pnrc_chan $(CHECK_CELLS:%=--library %) $(CHAN_NETLISTS:%=--netlist %) --plusargs $@
+	@python3 checks/scan_chains.py --top pnrc_chan $(CHECK_CELLS:%=--library %) $(CHAN_NETLISTS:%=--netlist %) --plusargs $@ \
+	  --spares $(CHAN_SPARES)
 
 $(CHECKS)/pnrc_top/chains.args: $(CHECK_CELLS) checks/scan_chains.py FORCE
 	$(call netlists_present,$(TOP_NETLISTS),scan shift pnrc_top)
 	@mkdir -p $(@D)
-	@python3 checks/scan_chains.py --top pnrc_top $(CHECK_CELLS:%=--library %) $(TOP_NETLISTS:%=--netlist %) --plusargs $@
+	@python3 checks/scan_chains.py --top pnrc_top $(CHECK_CELLS:%=--library %) $(TOP_NETLISTS:%=--netlist %) --plusargs $@ \
+	  --spares pnrc_chan=$(CHAN_SPARES) $(TOP_SPARES:%=--spares %)
 
 include tools/checks.mk
 
@@ -212,12 +222,14 @@ top-signoff: $(TOP)/final.def $(TOP)/final.gds
 # every level to GDS, the full sign-off runs and the project's own checks
 .PHONY: signoff
 # The top's runs read the partition's report, so the runs go one after the other. The release 1.1
-# top is judged against its record as the ECO's start, and the ECO's top is the released design.
-signoff: chan chan-final-image top-layout mask-layout mask-image
+# top and the ECO's top are judged against their records as the starts of the next releases, and
+# the spare top is the released design.
+signoff: chan chan-final-image top-layout mask-layout mask-image spare-layout spare-images
 	$(MAKE) chan-signoff
 	$(MAKE) top-signoff
 	$(MAKE) mask-signoff
-	$(MAKE) -k checks chan-correlation top-correlation mask-checks chan-interface
+	$(MAKE) spare-signoff
+	$(MAKE) -k checks chan-correlation top-correlation spare-checks chan-interface spare-own
 
 # picture of the ECO's top with its new cells and the moved frame stage marked
 .PHONY: mask-image
@@ -231,39 +243,42 @@ mask-image: mask-layout flow/pnrc_top/mask_picture.py
 mask-signoff: $(MASK)/final.def $(MASK)/synth.v mask-layout
 	$(SIGNOFF) run signoff/pnrc_top_mask.toml --out build/signoff-mask-full $(SIGNOFF_FLAGS)
 
-# hand-off views for chip integration, from the ECO's top, each named with the make target that
+# hand-off views for chip integration, from the spare top, each named with the make target that
 # builds its source: GDS with the partitions merged, the abstracts and timing models of both levels, the final netlists
-# and extractions, the constraints of each mode and the lane table at the top's pins
+# and extractions, the constraints of each mode, the lane table at the top's pins and each level's spares
 HANDOFF = build/handoff
-HANDOFF_VIEWS = pnrc_top.gds:mask-layout pnrc_top.lef:mask-handoff-views \
-  $(foreach corner,$(TOP_VIEW_CORNERS),pnrc_top_$(corner).lib:mask-handoff-views) \
+HANDOFF_VIEWS = pnrc_top.gds:spare-layout pnrc_top.lef:spare-handoff-views \
+  $(foreach corner,$(TOP_VIEW_CORNERS),pnrc_top_$(corner).lib:spare-handoff-views) \
   pnrc_chan.lef:chan-views $(foreach corner,$(VIEW_CORNERS),pnrc_chan_$(corner).lib:chan-views) \
-  pnrc_top.v:mask-final pnrc_chan.v:chan-final pnrc_top.spef:mask-layout pnrc_chan.spef:chan-final \
-  $(foreach mode,$(TOP_SDC_MODES),pnrc_top_$(mode).sdc:mask-handoff-views) pnrc_top_lanes.tsv:mask-layout
+  pnrc_top.v:spare-final pnrc_chan.v:chan-final pnrc_top.spef:spare-layout pnrc_chan.spef:chan-final \
+  $(foreach mode,$(TOP_SDC_MODES),pnrc_top_$(mode).sdc:spare-handoff-views) pnrc_top_lanes.tsv:spare-layout \
+  pnrc_top_spares.tsv:spare-lists pnrc_chan_spares.tsv:spare-lists
 HANDOFF_FILES = $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF)/$(firstword $(subst :, ,$(view))))
 
 .PHONY: handoff
 handoff: $(HANDOFF)/MANIFEST.tsv
 
-$(HANDOFF)/pnrc_top.gds: $(MASK)/final.gds
-$(HANDOFF)/pnrc_top.lef: $(MASK)/views/pnrc_top.lef
-$(foreach corner,$(TOP_VIEW_CORNERS),$(HANDOFF)/pnrc_top_$(corner).lib): $(HANDOFF)/%: $(MASK)/views/%
+$(HANDOFF)/pnrc_top.gds: $(SPARE)/final.gds
+$(HANDOFF)/pnrc_top.lef: $(SPARE)/views/pnrc_top.lef
+$(foreach corner,$(TOP_VIEW_CORNERS),$(HANDOFF)/pnrc_top_$(corner).lib): $(HANDOFF)/%: $(SPARE)/views/%
 $(HANDOFF)/pnrc_chan.lef: $(VIEWS)/pnrc_chan.lef
 $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/pnrc_chan_$(corner).lib): $(HANDOFF)/%: $(VIEWS)/%
-$(HANDOFF)/pnrc_top.v: $(MASK)/final.v
+$(HANDOFF)/pnrc_top.v: $(SPARE)/final.v
 $(HANDOFF)/pnrc_chan.v: $(CHAN)/final.v
-$(HANDOFF)/pnrc_top.spef: $(MASK)/final.spef
+$(HANDOFF)/pnrc_top.spef: $(SPARE)/final.spef
 $(HANDOFF)/pnrc_chan.spef: $(CHAN)/final.spef
-$(foreach mode,$(TOP_SDC_MODES),$(HANDOFF)/pnrc_top_$(mode).sdc): $(HANDOFF)/%.sdc: $(MASK)/sdc/%.sdc $(MASK)/sdc/%.pass
-$(HANDOFF)/pnrc_top_lanes.tsv: $(MASK)/lane_table.tsv
+$(foreach mode,$(TOP_SDC_MODES),$(HANDOFF)/pnrc_top_$(mode).sdc): $(HANDOFF)/%.sdc: $(SPARE)/sdc/%.sdc $(SPARE)/sdc/%.pass
+$(HANDOFF)/pnrc_top_lanes.tsv: $(SPARE)/lane_table.tsv
+$(HANDOFF)/pnrc_top_spares.tsv: $(SPARE)/spares.tsv
+$(HANDOFF)/pnrc_chan_spares.tsv: $(CHAN)/spares.tsv
 
-# the ECO's top views, built by the make on its folder
-MASK_VIEWS = $(MASK)/final.gds $(MASK)/final.spef $(MASK)/views/pnrc_top.lef \
-  $(foreach corner,$(TOP_VIEW_CORNERS),$(MASK)/views/pnrc_top_$(corner).lib) \
-  $(foreach mode,$(TOP_SDC_MODES),$(MASK)/sdc/pnrc_top_$(mode).sdc $(MASK)/sdc/pnrc_top_$(mode).pass) $(MASK)/lane_table.tsv
+# the spare top's views, built by the make on its folder
+SPARE_VIEWS = $(SPARE)/final.gds $(SPARE)/final.spef $(SPARE)/views/pnrc_top.lef \
+  $(foreach corner,$(TOP_VIEW_CORNERS),$(SPARE)/views/pnrc_top_$(corner).lib) \
+  $(foreach mode,$(TOP_SDC_MODES),$(SPARE)/sdc/pnrc_top_$(mode).sdc $(SPARE)/sdc/pnrc_top_$(mode).pass) $(SPARE)/lane_table.tsv
 
 ifeq ($(TOP_STAGES),yes)
-$(MASK_VIEWS): mask-handoff-views ;
+$(SPARE_VIEWS): spare-handoff-views ;
 endif
 
 $(HANDOFF_FILES):
@@ -296,3 +311,62 @@ $(MASK_SRC)/applied: $(MASK_SRC)/applied.hash
 	for patch in $(ECO_PATCHES); do patch --no-backup-if-mismatch -s -p1 -d $(MASK_SRC) < $$patch || exit 1; done
 	cp $< $@
 
+
+# release 1.4: spare cells in both levels' base layers
+# Each level's list of spares is written from its final layout and must equal the committed list,
+# which the scan and constraints checks read.
+.PHONY: spare-images spare-signoff spare-own start-layouts spare-lists spare-wiring spare-spread
+CHAN_LEFS = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(CHECK_LEFS)
+SPARE_TOP_LEFS = $(CHAN_LEFS) $(LAYOUT_VIEWS)/pnrc_chan.lef \
+  $(foreach macro,fakeram7_128x64 fakeram_256x128 fakeram_256x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+
+spare-own: start-layouts spare-lists spare-wiring spare-spread
+
+# release 1.3's final layouts, from its clean run at e1e4bfa, are the spare stages' starts
+RELEASE_13_DEFS = d3e22a68d46762d58c853a7e7361b8655e47291011c2836326c705e6e1f955de:$(CHAN)/base.def \
+  3394ec374ff0e73018506abb0a80fea8bd815c604738d97914a699e8a8c2cd74:$(BASE_TOP)/final.def \
+  90e45293334ca598d5e7df46b40028aaca015f11ed224e630955239ebf938479:$(MASK)/final.def
+
+start-layouts: $(CHAN)/base.def $(BASE_TOP)/final.def $(MASK)/final.def
+	@status=0; for entry in $(RELEASE_13_DEFS); do \
+	  sum=$${entry%%:*}; file=$${entry#*:}; got=$$(sha256sum $$file | cut -d' ' -f1); \
+	  if [ "$$got" = "$$sum" ]; then echo "start: $$file equals release 1.3's, SHA-256 $$got"; \
+	  else echo "start: FAIL $$file has SHA-256 $$got, release 1.3's is $$sum"; status=1; fi; \
+	done; exit $$status
+
+$(CHAN)/spares.tsv: $(CHAN)/final.def flow/spare_list.py
+	python3 flow/spare_list.py $< $(CHAN_LEFS) $@
+
+$(SPARE)/spares.tsv: $(SPARE)/final.def flow/spare_list.py
+	python3 flow/spare_list.py $< $(SPARE_TOP_LEFS) $@
+
+spare-lists: $(CHAN)/spares.tsv $(SPARE)/spares.tsv
+	cmp $(CHAN)/spares.tsv $(CHAN_SPARES) || (echo "spares: the partition's spares differ from $(CHAN_SPARES)"; exit 1)
+	cmp $(SPARE)/spares.tsv flow/pnrc_top/spares.tsv || (echo "spares: the top's spares differ from flow/pnrc_top/spares.tsv"; exit 1)
+
+# every start net's wiring against the start DEF
+spare-wiring: $(CHAN)/base.def $(CHAN)/final.def $(MASK)/final.def $(SPARE)/final.def
+	python3 checks/net_wiring.py $(CHAN)/base.def $(CHAN)/final.def --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+	python3 checks/net_wiring.py $(MASK)/final.def $(SPARE)/final.def --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+
+# the clusters' contents, share and places on both levels
+spare-spread: $(CHAN)/final.def $(SPARE)/final.def
+	python3 checks/spare_spread.py --level chan $(CHAN)/final.def $(CHAN_LEFS)
+	python3 checks/spare_spread.py --level top $(SPARE)/final.def $(SPARE_TOP_LEFS)
+
+# pictures of each level with its clusters marked
+spare-images: runs/pnrc_chan_spares.png runs/pnrc_top_spare.png
+
+runs/pnrc_chan_spares.png: $(CHAN)/final.gds $(CHAN)/spares.tsv flow/spare_picture.py
+	klayout -zz -rd gds=$< -rd spares=$(CHAN)/spares.tsv -rd out=$@ -rd width=620 -rd height=880 \
+	  -r flow/spare_picture.py > $(CHAN)/spare_picture.log 2>&1 || (tail -20 $(CHAN)/spare_picture.log; exit 1)
+	grep "^picture:" $(CHAN)/spare_picture.log
+
+runs/pnrc_top_spare.png: spare-layout $(SPARE)/spares.tsv flow/spare_picture.py
+	klayout -zz -rd gds=$(SPARE)/final.gds -rd spares=$(SPARE)/spares.tsv -rd out=$@ -rd width=1600 -rd height=420 \
+	  -r flow/spare_picture.py > $(SPARE)/picture.log 2>&1 || (tail -20 $(SPARE)/picture.log; exit 1)
+	grep "^picture:" $(SPARE)/picture.log
+
+# full sign-off of the spare top
+spare-signoff: $(SPARE)/final.def spare-layout
+	$(SIGNOFF) run signoff/pnrc_top_spare.toml --out build/signoff-spare-full $(SIGNOFF_FLAGS)
