@@ -442,3 +442,84 @@ again to the same value. Three faults held and were fixed in the plan.
        at FF 61.4 against 62.6 ps (pass; it failed by 0.3 ps at e321e3e);
        make top-lanes at SS, TT and FF: worst spread 37.0 ps, every capture
        register positive; flat hold at FF +10.1 ps in func and scan
+
+Release 1.4 review
+------------------
+
+The plan for release 1.4, spare cells in each level's signed-off layout,
+was worked through the released flow, its own checks and the margins of
+release 1.3. Five faults held and were fixed in the plan. Utilization with
+the spares, power and IR, equivalence, gate-level simulation, the four-state
+reset check, the tie cell's model and the fill taken out and put back were
+found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - 29
+     - Routing the new tie nets on a finished layout moves neighbouring nets
+       and clock wires, which the frozen clock_tree item does not see, while
+       the lane check has 1.1 ps of its 5 ps left and hold at FF 4.9 ps at
+       the top.
+     - high
+     - Only the tie nets are routed, with every start net held as special
+       wiring and their wiring spliced into the start DEF; nets_rerouted is
+       a goal at each level; the partition's clusters stay 1 um off the
+       fclk tree and the lane wires.
+     - clean make signoff at @COMMIT@: nets_rerouted 36 and 44, the tie
+       nets alone; make spare-wiring: 15,301 and 18,726 start nets identical
+       (fails on a wire moved one track); make chan-lanes-check and
+       top-lanes pass with release 1.3's figures; hold at FF +8.3 ps
+       (partition), +4.9 ps (top), flat +10.1 ps
+   * - 30
+     - The spare registers are scan registers on no chain, so the chain
+       extraction stops and the scan shift cannot start, and the partition's
+       final check reports each as a fault.
+     - high
+     - The chain extraction, the partition's final check and the
+       constraints read-back read the committed spare lists and pass a
+       listed spare only with D, SI, SE and CLK on its cluster's tie net and
+       QN open.
+     - each check on the spare layouts (pass, chains 1,835 and 613 per
+       partition, 1,426 and 247 at the top); each fails on a copy with one
+       spare's SE moved to scan_en, and on a list with one row removed
+   * - 31
+     - clock_tree in [frozen] counts an added flop, so the spare registers
+       fail frozen at both levels.
+     - medium
+     - except = ["spare_*"] with its reason; clock_tree still covers every
+       start cell, place and sink, and the wiring comparison covers the
+       tree's wires.
+     - frozen at pnrc_chan and pnrc_top-spare: 9 of 9 items pass; cells
+       added 288 and 352, moved 0, removed 0
+   * - 32
+     - The top's histogram engines and ctl_clk registers sit in placement
+       regions that take no outside cell, so a legalized cluster lands
+       outside them and leaves west-end registers 20 um or more from one.
+     - medium
+     - The stage picks and checks free sites itself, runs no legalizer over
+       start cells, and adds the control unit's clusters to the control
+       group.
+     - checks/spare_spread.py on both final layouts: the partition passes
+       (farthest core_clk register 9.8 um), and fails with one cluster taken
+       out; the top has a cluster in every unit's area, and the control
+       clusters in its group, but 204 registers in the lane rows under the
+       partitions stay over 20 um (listed miss); check_placement and
+       sign-off's placement pass at both levels
+   * - 33
+     - RVT spare registers are timed by sign-off but not by the flow's
+       timing sessions or the equivalence run, and without hold buffers a
+       later fix that makes a short path cannot be mended in metal.
+     - medium
+     - Spare registers are SDFHx1_ASAP7_75t_L, combinational spares come
+       from the LVT and RVT libraries that the flow reads, and each cluster
+       has two HB1 hold buffers.
+     - the spare lists hold only cells of the flow's libraries; flat timing
+       at SS, TT and FF in func and scan mode and the models' correlation
+       pass with the spares in

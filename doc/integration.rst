@@ -541,14 +541,127 @@ netlists and extractions (make top-flat) times the same paths through the
 partitions' own cells and passes at SS, TT and FF. The IR figure uses the
 stated SRAM power on top of the Liberty power, as given above.
 
+Spare cells
+-----------
+
+Both levels carry clusters of spare cells in their base layers, so that a
+later change to the logic can be made in metal alone. Every spare is named
+``spare_<cluster>_<role>``, is dont_touch, and has each input tied low
+through its own cluster's tie cells. Its outputs are open. A spare register
+has D, SI, SE and CLK tied low, loads no clock tree and is on no scan
+chain, so the chain lengths are those of release 1.3.
+
+.. list-table:: Contents of one cluster
+   :header-rows: 1
+
+   * - Role
+     - Cell
+     - Inputs on
+   * - reg0, reg1
+     - SDFHx1_ASAP7_75t_L
+     - low0
+   * - inv0, inv1
+     - INVx1_ASAP7_75t_R
+     - low0
+   * - nand0, nand1
+     - NAND2x1_ASAP7_75t_R
+     - low0
+   * - buf
+     - BUFx4_ASAP7_75t_R
+     - low0
+   * - nor0, nor1
+     - NOR2x1_ASAP7_75t_R
+     - low1
+   * - aoi
+     - AOI22x1_ASAP7_75t_R
+     - low1
+   * - oai
+     - OAI22x1_ASAP7_75t_R
+     - low1
+   * - xor
+     - XOR2x1_ASAP7_75t_R
+     - low1
+   * - hold0, hold1
+     - HB1xp67_ASAP7_75t_R
+     - low1
+   * - tie0, tie1
+     - TIELOx1_ASAP7_75t_R, driving ``spare_<cluster>_low0`` and
+       ``spare_<cluster>_low1``
+     - none
+
+Each tie net has 15 or 16 loads. The constraints set no fanout limit and
+the tie cell's Liberty model gives no capacitance limit, so 16 loads is the
+project's own bound. The spare registers are the design's own LVT scan
+register, which every timing session of the flow reads.
+
+The partition has 18 clusters on a grid of three columns and six rows above
+the lane band (the capture rows, the keep-out above them, the lane delay row
+and one row more). No cluster stands within 1 um of a wire of the fclk tree
+or of a lane net, and every core_clk register lies within 15 um of a
+cluster. The top has one cluster among the registers of each unit (the AXI
+slave and register file, in the control region, the template loader, each
+classifier, each histogram engine, the time-bin tracker and the decision)
+and ten more that cover the other registers. Registers in the lane rows
+under the partitions have no cluster within 20 um, because the held M2
+wiring there leaves no site for a cluster's scan registers (see the record
+of release 1.4).
+
+``make handoff`` lists each level's spares in pnrc_chan_spares.tsv and
+pnrc_top_spares.tsv, written from the final layouts by flow/spare_list.py:
+instance, cell, cluster, place (lower-left corner, um), orientation, and the
+net of each input. The same lists are committed as flow/pnrc_chan/spares.tsv
+and flow/pnrc_top/spares.tsv, and the scan chain extraction, the
+partition's final check and the constraints read-back pass an unchained or
+unclocked register only if it is listed there and tied low as listed.
+
+Later changes in metal alone
+----------------------------
+
+A change made in metal alone keeps every cell of the base layers where it
+is and rewires spares. The layers that such a change may draw differ by
+level:
+
+.. list-table:: Layers open to a metal-only change
+   :header-rows: 1
+
+   * - Level
+     - Layers
+     - Kept out of
+   * - pnrc_chan
+     - M1 to M5 (V1 to V4)
+     - the tops' openings: each edge strip on that edge's pin layer outside
+       the pins' tracks, the columns beside the supply pins, and every shape
+       that a top has drawn over a partition (flow/pnrc_chan/top_metal.tsv)
+   * - pnrc_top
+     - M1 to M7 (V1 to V6)
+     - the partitions (M1 to M5 over them), M8 and M9, which carry the
+       supply mesh
+
+A spare gate is used by taking the inputs that the change needs off their
+tie net and onto the new nets. Inputs that stay unused stay on the tie net.
+A spare register is used by moving CLK from its tie net to a leaf net of
+its clock tree near the cluster, whose buffer is not behind a clock gate
+unless the register belongs to that gated group, and by joining it to its
+domain's scan chain at the nearest link, as the herald mask ECO did. A
+change that makes a short path is mended with the cluster's hold buffers.
+The used spares leave the committed spare list in the same change.
+
+The sign-off configuration of such a change holds a [frozen] table against
+the released layout with keep = ["base_layers", "pins", "pin_order",
+"outline"], and for the top layers = ["M8", "V8", "M9"]. Equivalence is
+proved against the changed RTL synthesized again, and the lane checks (make
+chan-lanes-check, make top-lanes), flat timing at SS, TT and FF, the scan
+shift through the new chain lengths and the four-state reset check judge
+the result as they judge a release.
+
 Hand-off views
 --------------
 
 ``make handoff`` gathers the views in build/handoff, together with a
-manifest of them. The top's views come from the herald mask ECO's top
-(build/pnrc_top_mask), which is the released design. The partition's are
-those of the partition routed for release 1.3, which has the same pins, pin
-order and size as the abstract that both tops were laid out with.
+manifest of them. The top's views come from the spare top
+(build/pnrc_top_spare), which is the released design. The partition's are
+those of the partition with its spares, which has the same pins, pin order
+and size as the abstract that the tops were laid out with.
 
 .. list-table:: Hand-off views
    :header-rows: 1
@@ -560,15 +673,15 @@ order and size as the abstract that both tops were laid out with.
    * - GDS, with the partitions merged (the SRAMs are abstract cells)
      - pnrc_top.gds
      - one
-     - mask-layout
+     - spare-layout
    * - LEF abstract of the top
      - pnrc_top.lef
      - one
-     - mask-handoff-views
+     - spare-handoff-views
    * - Liberty timing model of the top
      - pnrc_top_ss.lib, pnrc_top_tt.lib, pnrc_top_ff.lib
      - SS, TT and FF, each written in a session of its own
-     - mask-handoff-views
+     - spare-handoff-views
    * - LEF abstract of the partition
      - pnrc_chan.lef
      - one
@@ -580,20 +693,24 @@ order and size as the abstract that both tops were laid out with.
    * - Verilog netlist, after routing
      - pnrc_top.v and pnrc_chan.v
      - one
-     - mask-final, chan-final
+     - spare-final, chan-final
    * - SPEF
      - pnrc_top.spef and pnrc_chan.spef
      - one, extracted with the kit's rules and the platform's via
        resistances, as sign-off extracts
-     - mask-layout, chan-final
+     - spare-layout, chan-final
    * - SDC
      - pnrc_top_func.sdc and pnrc_top_scan.sdc
      - func and scan, one file each
-     - mask-handoff-views
+     - spare-handoff-views
    * - per-lane table at the top's pins
      - pnrc_top_lanes.tsv
      - every capture register at SS, TT and FF
-     - mask-layout
+     - spare-layout
+   * - list of each level's spare cells
+     - pnrc_top_spares.tsv and pnrc_chan_spares.tsv
+     - one
+     - spare-lists
    * - manifest
      - MANIFEST.tsv
      - one

@@ -19,15 +19,18 @@ given in the Emmerich-PNRC interface.
    * - Level
      - Instances
      - Planned cells
+     - Requirements' estimate
      - Contents
    * - pnrc_chan
      - u_chan0 to u_chan3
+     - 12,700 each (12,676 synthesized at TAPS = 8)
      - 26,000 each
      - lane capture, elastic buffer, matched filter, edge detector, window
        select, least-squares fit, binning, channel registers
    * - pnrc_top
      - one
-     - 12,000 in the top itself
+     - 7,400 in the top itself (7,417 synthesized at TAPS = 8)
+     - 12,000
      - AXI4-Lite slave, register file, template store and loader, four
        classifiers, four histogram engines, time-bin tracker, herald
        decision
@@ -836,6 +839,62 @@ its own wires out of all of it. It blocks the pin layer's edge strips
 outside each pin's track, the 0.2 um columns beside each supply pin, and
 every shape that either top has drawn over a partition, listed from both
 tops' GDS in flow/pnrc_chan/top_metal.tsv.
+
+Spare cells (release 1.4)
+-------------------------
+
+Release 1.4 adds clusters of spare cells to the signed-off layout of each
+level, so that a later change to the logic can be made in metal alone. The
+RTL, the function and every limit stay as they are. The partition's spares
+go on its release 1.3 layout and the top's on the herald mask ECO's layout,
+which gives the level pnrc_top-spare, the released top. pnrc_top and
+pnrc_top-mask keep their own sign-off.
+
+Each level's spare stage reads its start layout from DEF. It picks free
+sites itself, with no legalizer over the start cells: a site must lie in a
+row, off every cell but fill, off the keep-outs, inside one placement region
+or outside all of them, and clear of the held M2 both under the cell's own
+M2 and above each pin that its tie net reaches. A cluster that serves a unit
+in a region joins that region's group. Fill under the new cells is taken
+out and the gaps are filled again. Every start net is then held as special
+wiring, so that the router routes the tie nets alone and cannot move a
+neighbouring net or a clock wire. A spare whose pin the router cannot reach
+cleanly moves to its next free site and the route runs again. The tie nets'
+wiring is spliced into the start DEF, which is read back as the final
+layout. No start cell is moved, resized or removed, and every start net
+keeps its wiring exactly (make spare-wiring).
+
+A cluster holds two each of INV, NAND2 and NOR2, one each of AOI22, OAI22
+and XOR2, one BUFx4, two HB1 hold buffers, two SDFHx1_ASAP7_75t_L and two
+tie-low cells. Its contents and names are given in the Emmerich-PNRC
+integration notes, section Spare cells.
+
+.. list-table:: Spare placement rules
+   :header-rows: 1
+
+   * - Level
+     - Clusters
+     - Reach
+     - Kept out of
+   * - pnrc_chan
+     - 18, on a grid of three columns and six rows, and more where a
+       core_clk register is over 13 um from a cluster
+     - every core_clk register within 15 um of a cluster
+     - the lane band (12 rows from the core's south edge: capture rows,
+       keep-out, lane delay row and one more), and 1 um around every wire of
+       the fclk tree and the lane nets
+   * - pnrc_top
+     - one among the registers of each unit (in the control region for the
+       AXI slave and register file), and more where a register is over
+       18 um from a cluster
+     - every register within 20 um of a cluster, each unit with a cluster
+       in the bounding box of its registers
+     - the lane nets' wires
+
+Spares are 1.5% to 3% of each level's standard cells, taps and fill aside,
+and the utilization limits (58% and 52%) hold with them. The top's registers
+in the lane rows under the partitions cannot be reached by any cluster, as
+the record of release 1.4 shows, and stay a listed miss.
 
 Verification
 ------------
