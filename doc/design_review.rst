@@ -472,7 +472,7 @@ found sound.
        wiring and their wiring spliced into the start DEF; nets_rerouted is
        a goal at each level; the partition's clusters stay 1 um off the
        fclk tree and the lane wires.
-     - clean make signoff at @COMMIT@: nets_rerouted 36 and 44, the tie
+     - clean make signoff at eb01f88: nets_rerouted 36 and 44, the tie
        nets alone; make spare-wiring: 15,301 and 18,726 start nets identical
        (fails on a wire moved one track); make chan-lanes-check and
        top-lanes pass with release 1.3's figures; hold at FF +8.3 ps

@@ -441,3 +441,36 @@ something is in this folder.
      - 0 router markers; drc and lvs clean at every level
      - power 3.046 (goal 3.80) and 61.398 mW; both top DEFs equal release
        1.2's
+   * - the partition's spare stage on release 1.3's layout, tie nets routed
+       in the session that placed the clusters, sites judged by their rows
+       alone: 25 shorts and 17 spacing faults against held M2
+     - working folder before 6ef3bf2
+     - spares placed, tie nets routed with 42 violations
+     - +36.6 (start layout)
+     - 0
+     - +8.2 at FF (start layout)
+     - none
+     - 42 router markers, every one at a spare
+     - 288 spare cells
+   * - both levels' spare stages with the M2 site check and the moves after
+       a violation, then sign-off of every level in the working folder
+     - ac0e9c3
+     - spares placed and routed clean (top after 7 moves), full sign-off
+       of the four levels
+     - pnrc_chan +36.6; pnrc_top-spare +85.8; flat +35.7
+     - 0
+     - pnrc_chan +8.3, pnrc_top-spare +4.9 at FF; flat +10.1 at FF
+     - none
+     - 0 router markers; drc and lvs clean at every level
+     - 288 and 352 spare cells; utilization 55.9% and 49.2%
+   * - make signoff from a clean checkout for release 1.4, then the release
+       runs (runs/release_1.4.rst)
+     - eb01f88
+     - every level to GDS, full sign-off of the four with --record, own
+       checks, hand-off views, in 35 minutes
+     - pnrc_chan +36.6; pnrc_top-spare +85.8; flat +35.7
+     - 0
+     - pnrc_chan +8.3, pnrc_top-spare +4.9 at FF; flat +10.1 at FF
+     - none
+     - 0 router markers; drc and lvs clean at every level
+     - power 3.046 and 61.400 mW; the three start DEFs equal release 1.3's

@@ -3,19 +3,19 @@ pnrc_chan,bench_classified_per_kcycle,125
 pnrc_chan,bench_latency_cycles,19
 pnrc_chan,bench_sustained_from_ns,31134.8
 pnrc_chan,bench_sustained_to_ns,32813.1
-pnrc_chan,cell_area_um2,2105.75
+pnrc_chan,cell_area_um2,2140.65
 pnrc_chan,core_area_um2,3872.56
 pnrc_chan,die_area_um2,4150.98
 pnrc_chan,excepted_endpoints,256
 pnrc_chan,exceptions,8
-pnrc_chan,hold_slack_ns,0.008198
+pnrc_chan,hold_slack_ns,0.008308
 pnrc_chan,max_delays_ns,0.8889
 pnrc_chan,period_ns,0.8889
-pnrc_chan,power_mw,3.04579
+pnrc_chan,power_mw,3.04626
 pnrc_chan,setup_slack_ns,0.036635
 pnrc_chan,synth_cells,11754
 pnrc_chan,timed_endpoints,9954
-pnrc_chan,wire_length_um,59212
+pnrc_chan,wire_length_um,59460.5
 pnrc_top,bench_classified_per_kcycle,125
 pnrc_top,bench_latency_cycles,19
 pnrc_top,bench_sustained_from_ns,31134.8
@@ -28,7 +28,7 @@ pnrc_top,exceptions,6
 pnrc_top,hold_slack_ns,0.004926
 pnrc_top,max_delays_ns,0.8889
 pnrc_top,period_ns,0.8889
-pnrc_top,power_mw,61.3919
+pnrc_top,power_mw,61.3938
 pnrc_top,setup_slack_ns,0.071118
 pnrc_top,synth_cells,7335
 pnrc_top,timed_endpoints,9626
@@ -45,8 +45,25 @@ pnrc_top-mask,exceptions,6
 pnrc_top-mask,hold_slack_ns,0.004926
 pnrc_top-mask,max_delays_ns,0.8889
 pnrc_top-mask,period_ns,0.8889
-pnrc_top-mask,power_mw,61.3981
+pnrc_top-mask,power_mw,61.4
 pnrc_top-mask,setup_slack_ns,0.085793
 pnrc_top-mask,synth_cells,7362
 pnrc_top-mask,timed_endpoints,9642
 pnrc_top-mask,wire_length_um,391311
+pnrc_top-spare,bench_classified_per_kcycle,125
+pnrc_top-spare,bench_latency_cycles,19
+pnrc_top-spare,bench_sustained_from_ns,31134.8
+pnrc_top-spare,bench_sustained_to_ns,32813.1
+pnrc_top-spare,cell_area_um2,2422.74
+pnrc_top-spare,core_area_um2,37579.1
+pnrc_top-spare,die_area_um2,38635.8
+pnrc_top-spare,excepted_endpoints,8
+pnrc_top-spare,exceptions,6
+pnrc_top-spare,hold_slack_ns,0.004926
+pnrc_top-spare,max_delays_ns,0.8889
+pnrc_top-spare,period_ns,0.8889
+pnrc_top-spare,power_mw,61.4004
+pnrc_top-spare,setup_slack_ns,0.085793
+pnrc_top-spare,synth_cells,7362
+pnrc_top-spare,timed_endpoints,9642
+pnrc_top-spare,wire_length_um,391599
