@@ -220,9 +220,27 @@ Own checks
        of the tops' 991 shapes (pass)
    * - make spare-spread, partition
      - pass. Fails with cluster g51 taken out (a core_clk register 16.3 um
-       from the nearest cluster)
+       from the nearest cluster), and at the top with the decision's cluster
+       taken out
    * - make spare-spread, top
      - FAIL: 204 registers over 20 um from a cluster (below)
+
+Each failing case above was run on a copy of the clean run's final layout
+or netlist: spare_g00_reg0's SE moved to scan_en in the netlist and, by a
+short database edit, in the layout; spare_axi_reg0's SE moved in the top's
+netlist; one row taken out of a spare list; one M3 wire of net _00001_
+moved one track; cluster g51 or the decision's cluster taken out of the
+DEF. The lines they printed include::
+
+  not passed: SDFHx1_ASAP7_75t_L spare_g00_reg0, on no chain, SE is on scan_en, the list names spare_g00_low0
+  check: FAIL scan register spare_g00_reg0 is on no chain, SE is on scan_en, the list names spare_g00_low0
+  sdc: check_setup: spare_axi_reg0/CLK is an unclocked register/latch pin, SE is on scan_en, the list names spare_axi_low0
+  wiring: net _00001_: M3 wire (51921, 72855) to (51921, 73485) is gone, 1 shape gone and 1 added
+  spread: register u_coefficients.g_buffer[0].amplitude_weight_row[37]$_DFF_P_ is 16.32 um from the nearest cluster, g52, over 15 um
+  spread: unit decision has no cluster in its area (214.25, 92.20) to (234.87, 97.06) um
+
+The copies were made by scripts outside the repository, which were not
+kept.
 
 Sign-off
 --------
@@ -254,9 +272,16 @@ other own check passed.
 Release runs
 ------------
 
-``signoff run signoff/NAME.toml --release`` on the clean run's layouts::
+``signoff run signoff/NAME.toml --release`` on the clean run's layouts, two
+levels at a time, with the one project row of signoff/pending in place::
 
-  @RELEASE_LINES@
+  SIGNOFF PASS pnrc_chan: 30 passed; not applicable: macros, antenna, levels, faults
+  SIGNOFF PASS pnrc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS pnrc_top-mask: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS pnrc_top-spare: 31 passed; not applicable: antenna, rebuilt, faults
+
+The release bars add the record check against runs/signoff.csv, which the
+clean run renewed with --record.
 
 What was not run or not met
 ---------------------------
