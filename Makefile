@@ -11,6 +11,10 @@ include tools/mask.mk
 # release 1.4: the spare top, built in its own folder
 SPARE = build/pnrc_top_spare
 include tools/spare.mk
+# release 1.5: the lane-fault exclusion ECO on the spare top, built in its own folder
+EXCL = build/pnrc_top_exclude
+EXCL_SRC = $(EXCL)/src
+include tools/exclude.mk
 
 SIGNOFF = signoff
 CI_OUT = build/ci
@@ -18,7 +22,8 @@ CI_OUT = build/ci
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 OPENROAD = openroad -no_init -no_splash -exit
 
-.PHONY: chan-image top-image top-early top all test function function-top function-chan function-mask early early-chan early-top lock
+.PHONY: chan-image top-image top-early top all test function function-top function-chan function-mask function-exclude early early-chan \
+  early-top lock
 
 all: chan-placed chan-check top handoff
 
@@ -30,9 +35,10 @@ lock:
 	$(SIGNOFF) validate signoff/pnrc_chan.limits.toml
 	$(SIGNOFF) validate signoff/pnrc_top_mask.toml
 	$(SIGNOFF) validate signoff/pnrc_top_spare.toml
+	$(SIGNOFF) validate signoff/pnrc_top_exclude.toml
 
 # testbench and mutants on the RTL, the ECO's patched copy included
-function: function-top function-chan function-mask
+function: function-top function-chan function-mask function-exclude
 
 function-top:
 	$(SIGNOFF) run signoff/pnrc_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/pnrc_top-function
@@ -42,6 +48,9 @@ function-chan:
 
 function-mask: mask-source
 	$(SIGNOFF) run signoff/pnrc_top_mask.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/pnrc_top_mask-function
+
+function-exclude: exclude-source
+	$(SIGNOFF) run signoff/pnrc_top_exclude.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/pnrc_top_exclude-function
 
 # constraints and taps before routing
 early: early-chan early-top
@@ -222,14 +231,16 @@ top-signoff: $(TOP)/final.def $(TOP)/final.gds
 # every level to GDS, the full sign-off runs and the project's own checks
 .PHONY: signoff
 # The top's runs read the partition's report, so the runs go one after the other. The release 1.1
-# top and the ECO's top are judged against their records as the starts of the next releases, and
-# the spare top is the released design.
-signoff: chan chan-final-image top-layout mask-layout mask-image spare-layout spare-images
+# top, the mask top and the spare top are judged against their records as the starts of the next
+# releases, and the exclusion top is the released design.
+signoff: chan chan-final-image top-layout mask-layout mask-image spare-layout spare-images exclude-layout exclude-image
 	$(MAKE) chan-signoff
 	$(MAKE) top-signoff
 	$(MAKE) mask-signoff
 	$(MAKE) spare-signoff
-	$(MAKE) -k checks chan-correlation top-correlation spare-checks chan-interface spare-own
+	$(MAKE) exclude-signoff
+	$(MAKE) -k checks chan-correlation top-correlation spare-checks chan-interface spare-own exclude-checks exclude-paths \
+	  exclude-own
 
 # picture of the ECO's top with its new cells and the moved frame stage marked
 .PHONY: mask-image
@@ -311,6 +322,20 @@ $(MASK_SRC)/applied: $(MASK_SRC)/applied.hash
 	for patch in $(ECO_PATCHES); do patch --no-backup-if-mismatch -s -p1 -d $(MASK_SRC) < $$patch || exit 1; done
 	cp $< $@
 
+# release 1.5: the lane-fault exclusion, applied after the herald mask's patches to a copy of its own
+EXCL_PATCHES = $(ECO_PATCHES) eco/exclude_rtl.patch $(wildcard eco/exclude_model.patch) $(wildcard eco/exclude_tb.patch)
+
+.PHONY: exclude-source
+exclude-source: $(EXCL_SRC)/applied
+
+$(EXCL_SRC)/applied.hash: $(EXCL_PATCHES) $(BASE_SOURCES) FORCE
+	$(hash)
+
+$(EXCL_SRC)/applied: $(EXCL_SRC)/applied.hash
+	rm -rf $(EXCL_SRC)/rtl $(EXCL_SRC)/model $(EXCL_SRC)/tb
+	cp -r rtl model tb $(EXCL_SRC)/
+	for patch in $(EXCL_PATCHES); do patch --no-backup-if-mismatch -s -p1 -d $(EXCL_SRC) < $$patch || exit 1; done
+	cp $< $@
 
 # release 1.4: spare cells in both levels' base layers
 # Each level's list of spares is written from its final layout and must equal the committed list,
@@ -370,3 +395,17 @@ runs/pnrc_top_spare.png: spare-layout $(SPARE)/spares.tsv flow/spare_picture.py
 # full sign-off of the spare top
 spare-signoff: $(SPARE)/final.def spare-layout
 	$(SIGNOFF) run signoff/pnrc_top_spare.toml --out build/signoff-spare-full $(SIGNOFF_FLAGS)
+
+# release 1.5: the exclusion top, its own checks and its picture
+-include checks/exclude.mk
+
+.PHONY: exclude-signoff exclude-image
+exclude-signoff: $(EXCL)/final.def exclude-layout
+	$(SIGNOFF) run signoff/pnrc_top_exclude.toml --out build/signoff-exclude-full $(SIGNOFF_FLAGS)
+
+exclude-image: runs/pnrc_top_exclude.png
+
+runs/pnrc_top_exclude.png: exclude-layout $(EXCL)/eco_cells.tsv flow/pnrc_top/exclude_picture.py
+	klayout -zz -rd gds=$(EXCL)/final.gds -rd layout_def=$(EXCL)/final.def -rd cells=$(EXCL)/eco_cells.tsv -rd nets=$(EXCL_NETS) \
+	  -rd out=$@ -r flow/pnrc_top/exclude_picture.py > $(EXCL)/picture.log 2>&1 || (tail -20 $(EXCL)/picture.log; exit 1)
+	grep "^picture:" $(EXCL)/picture.log
