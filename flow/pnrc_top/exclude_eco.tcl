@@ -328,7 +328,7 @@ for {set k 0} {$k < 4} {incr k} {
     eco_fail "channel $k: mask_decision_$k/B is not on herald_mask_$k"
   }
   dict set channels $k [dict create \
-    moved $moved frame [lindex $parents 0] decision $decision mask $mask_net \
+    moved $moved frame [lindex $parents 0] decision $decision mask $mask_net frame_status [buffer_tree $frame_qn] \
     overflow [buffer_tree [register_qn [sticky_register $k]]] \
     underflow [buffer_tree [register_qn [sticky_register [expr {4 + $k}]]]] \
     frame_sticky [buffer_tree [register_qn [sticky_register [expr {8 + $k}]]]] \
@@ -472,56 +472,85 @@ proc tap {name tree} {
   lindex [nearest_net $tree [inst_center $inst]] 0
 }
 
-set pins {nor {A B} inv A nand {A B} aoi {A1 A2} oai {A1 B1}}
+set pins {nor {A B} inv A nand {A B} oai {A1 B1 B2} buf A}
+set decisions [lmap k [dict keys $channels] { dict get $channels $k decision }]
+
+# The locked phase reaches the new gates through two spare buffers, one beside the decision gates
+# and one for the frame gates. Taken straight from the locked tree, the gates' wires slowed the
+# phase to the partitions by 34 ps.
+set decision_cluster [aim_group "decision phase buffer" [list $locked_tree] $decisions]
+lassign [take_spare "decision phase buffer" buf $pins $decision_cluster] decision_buffer
+set frame_cluster [aim_group "frame phase buffer" [list $locked_tree] {}]
+lassign [take_spare "frame phase buffer" buf $pins $frame_cluster] frame_buffer
+
+# A gate's own output pins are listed twice among its group's loads, since an x1 gate drives them.
 set plan {}
 dict for {k channel} $channels {
-  set frame_cluster [aim_group "channel $k frame gate" [list [list [dict get $channel frame]] $locked_tree] \
-    [concat [dict get $channel moved] [list [dict get $channel decision]]]]
+  set moved [dict get $channel moved]
+  set frame_cluster [aim_group "channel $k frame gate" [list [list [dict get $channel frame]]] \
+    [concat $moved $moved [list [$block findInst $frame_buffer]]]]
   lassign [take_spare "channel $k frame gate" nor $pins $frame_cluster] frame_nor
   lassign [take_spare "channel $k frame inverter" inv $pins $frame_cluster] frame_inv
+  set decision [dict get $channel decision]
   set exclude_cluster [aim_group "channel $k exclusion" [list [dict get $channel overflow] [dict get $channel underflow] \
-    [dict get $channel frame_sticky] [dict get $channel mask_n]] \
-    [list [dict get $channel decision] [[ord::get_db_block] findInst $frame_nor]]]
+    [dict get $channel frame_sticky] [dict get $channel mask_n] [dict get $channel frame_status]] \
+    [list $decision $decision [$block findInst $decision_buffer]]]
   lassign [take_spare "channel $k sticky bits" nand $pins $exclude_cluster] bits_nand
-  lassign [take_spare "channel $k sticky and frame" nor $pins $exclude_cluster] sticky_nor
   lassign [take_spare "channel $k frame sticky and mask" nand $pins $exclude_cluster] mask_nand
-  lassign [take_spare "channel $k mask inverter" inv $pins $exclude_cluster] mask_inv
-  lassign [take_spare "channel $k exclusion" {aoi oai} $pins $exclude_cluster] final final_inputs
-  dict set plan $k [list $frame_nor $frame_inv $bits_nand $sticky_nor $mask_nand $mask_inv $final $final_inputs]
+  lassign [take_spare "channel $k no fault" nor $pins $exclude_cluster] clear_nor
+  lassign [take_spare "channel $k exclusion" oai $pins $exclude_cluster] final
+  dict set plan $k [list $frame_nor $frame_inv $bits_nand $mask_nand $clear_nor $final]
 }
 
-# the change, channel by channel
+# the change
+set decision_unlocked [new_net lane_fault_unlocked_decision]
+set frame_unlocked [new_net lane_fault_unlocked_frame]
+foreach {buffer net} [list $decision_buffer $decision_unlocked $frame_buffer $frame_unlocked] {
+  set locked_tap [tap $buffer $locked_tree]
+  hook $buffer [dict create A $locked_tap] $net
+  puts "exclude: phase buffer $buffer taps [$locked_tap getName]"
+}
 dict for {k entry} $plan {
-  lassign $entry frame_nor frame_inv bits_nand sticky_nor mask_nand mask_inv final final_inputs
+  lassign $entry frame_nor frame_inv bits_nand mask_nand clear_nor final
   set channel [dict get $channels $k]
+  set decision [dict get $channel decision]
 
   # frame error counted only while the phase is locked, into the sticky logic
-  set locked_tap [tap $frame_nor $locked_tree]
   set frame [new_net lane_fault_frame_$k]
   set frame_n [new_net lane_fault_frame_n_$k]
-  hook $frame_nor [dict create A [dict get $channel frame] B $locked_tap] $frame
+  hook $frame_nor [dict create A [dict get $channel frame] B $frame_unlocked] $frame
   hook $frame_inv [dict create A $frame] $frame_n
   foreach iterm [dict get $channel moved] {
     join_pin $iterm $frame_n
   }
 
-  # sticky bits, mask and counted frame error into the decision gate
+  # sticky bits, mask and the status register's frame error, counted while locked, into the decision
   set overflow_tap [tap $bits_nand [dict get $channel overflow]]
   set underflow_tap [tap $bits_nand [dict get $channel underflow]]
   set sticky_tap [tap $mask_nand [dict get $channel frame_sticky]]
   set mask_tap [tap $mask_nand [dict get $channel mask_n]]
+  set status_tap [tap $final [dict get $channel frame_status]]
   set bits [new_net lane_fault_bits_$k]
-  set sticky_n [new_net lane_fault_sticky_n_$k]
   set mask [new_net lane_fault_mask_$k]
-  set mask_n [new_net lane_fault_mask_n_$k]
+  set clear [new_net lane_fault_clear_$k]
   set exclude [new_net herald_exclude_$k]
   hook $bits_nand [dict create A $overflow_tap B $underflow_tap] $bits
-  hook $sticky_nor [dict create A $bits B $frame] $sticky_n
   hook $mask_nand [dict create A $sticky_tap B $mask_tap] $mask
-  hook $mask_inv [dict create A $mask] $mask_n
-  hook $final [dict create [lindex $final_inputs 0] $sticky_n [lindex $final_inputs 1] $mask_n] $exclude
-  join_pin [[dict get $channel decision] findITerm B] $exclude
-  puts "exclude: channel $k taps [$locked_tap getName], [$overflow_tap getName], [$underflow_tap getName], [$sticky_tap getName], [$mask_tap getName]"
+  hook $clear_nor [dict create A $bits B $mask] $clear
+  hook $final [dict create A1 $clear B1 $status_tap B2 $decision_unlocked] $exclude
+  join_pin [$decision findITerm B] $exclude
+  puts "exclude: channel $k taps [$overflow_tap getName], [$underflow_tap getName], [$sticky_tap getName], [$mask_tap getName], [$status_tap getName]"
+}
+
+# each decision gate on its own channel's exclusion, the mask net on its other loads
+dict for {k channel} $channels {
+  set exclude [$block findNet herald_exclude_$k]
+  if {[[[dict get $channel decision] findITerm B] getNet] ne $exclude || [llength [$exclude getITerms]] != 2} {
+    eco_fail "channel $k: the decision gate is not on herald_exclude_$k alone"
+  }
+  if {[llength [[dict get $channel mask] getITerms]] != [llength [dict get $start_pins herald_mask_$k]] - 1} {
+    eco_fail "channel $k: herald_mask_$k has not lost the decision gate alone"
+  }
 }
 
 # the ECO's nets
