@@ -254,42 +254,42 @@ mask-image: mask-layout flow/pnrc_top/mask_picture.py
 mask-signoff: $(MASK)/final.def $(MASK)/synth.v mask-layout
 	$(SIGNOFF) run signoff/pnrc_top_mask.toml --out build/signoff-mask-full $(SIGNOFF_FLAGS)
 
-# hand-off views for chip integration, from the spare top, each named with the make target that
+# hand-off views for chip integration, from the exclusion top, each named with the make target that
 # builds its source: GDS with the partitions merged, the abstracts and timing models of both levels, the final netlists
 # and extractions, the constraints of each mode, the lane table at the top's pins and each level's spares
 HANDOFF = build/handoff
-HANDOFF_VIEWS = pnrc_top.gds:spare-layout pnrc_top.lef:spare-handoff-views \
-  $(foreach corner,$(TOP_VIEW_CORNERS),pnrc_top_$(corner).lib:spare-handoff-views) \
+HANDOFF_VIEWS = pnrc_top.gds:exclude-layout pnrc_top.lef:exclude-handoff-views \
+  $(foreach corner,$(TOP_VIEW_CORNERS),pnrc_top_$(corner).lib:exclude-handoff-views) \
   pnrc_chan.lef:chan-views $(foreach corner,$(VIEW_CORNERS),pnrc_chan_$(corner).lib:chan-views) \
-  pnrc_top.v:spare-final pnrc_chan.v:chan-final pnrc_top.spef:spare-layout pnrc_chan.spef:chan-final \
-  $(foreach mode,$(TOP_SDC_MODES),pnrc_top_$(mode).sdc:spare-handoff-views) pnrc_top_lanes.tsv:spare-layout \
-  pnrc_top_spares.tsv:spare-lists pnrc_chan_spares.tsv:spare-lists
+  pnrc_top.v:exclude-final pnrc_chan.v:chan-final pnrc_top.spef:exclude-layout pnrc_chan.spef:chan-final \
+  $(foreach mode,$(TOP_SDC_MODES),pnrc_top_$(mode).sdc:exclude-handoff-views) pnrc_top_lanes.tsv:exclude-layout \
+  pnrc_top_spares.tsv:exclude-lists pnrc_chan_spares.tsv:spare-lists
 HANDOFF_FILES = $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF)/$(firstword $(subst :, ,$(view))))
 
 .PHONY: handoff
 handoff: $(HANDOFF)/MANIFEST.tsv
 
-$(HANDOFF)/pnrc_top.gds: $(SPARE)/final.gds
-$(HANDOFF)/pnrc_top.lef: $(SPARE)/views/pnrc_top.lef
-$(foreach corner,$(TOP_VIEW_CORNERS),$(HANDOFF)/pnrc_top_$(corner).lib): $(HANDOFF)/%: $(SPARE)/views/%
+$(HANDOFF)/pnrc_top.gds: $(EXCL)/final.gds
+$(HANDOFF)/pnrc_top.lef: $(EXCL)/views/pnrc_top.lef
+$(foreach corner,$(TOP_VIEW_CORNERS),$(HANDOFF)/pnrc_top_$(corner).lib): $(HANDOFF)/%: $(EXCL)/views/%
 $(HANDOFF)/pnrc_chan.lef: $(VIEWS)/pnrc_chan.lef
 $(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/pnrc_chan_$(corner).lib): $(HANDOFF)/%: $(VIEWS)/%
-$(HANDOFF)/pnrc_top.v: $(SPARE)/final.v
+$(HANDOFF)/pnrc_top.v: $(EXCL)/final.v
 $(HANDOFF)/pnrc_chan.v: $(CHAN)/final.v
-$(HANDOFF)/pnrc_top.spef: $(SPARE)/final.spef
+$(HANDOFF)/pnrc_top.spef: $(EXCL)/final.spef
 $(HANDOFF)/pnrc_chan.spef: $(CHAN)/final.spef
-$(foreach mode,$(TOP_SDC_MODES),$(HANDOFF)/pnrc_top_$(mode).sdc): $(HANDOFF)/%.sdc: $(SPARE)/sdc/%.sdc $(SPARE)/sdc/%.pass
-$(HANDOFF)/pnrc_top_lanes.tsv: $(SPARE)/lane_table.tsv
-$(HANDOFF)/pnrc_top_spares.tsv: $(SPARE)/spares.tsv
+$(foreach mode,$(TOP_SDC_MODES),$(HANDOFF)/pnrc_top_$(mode).sdc): $(HANDOFF)/%.sdc: $(EXCL)/sdc/%.sdc $(EXCL)/sdc/%.pass
+$(HANDOFF)/pnrc_top_lanes.tsv: $(EXCL)/lane_table.tsv
+$(HANDOFF)/pnrc_top_spares.tsv: $(EXCL)/spares.tsv
 $(HANDOFF)/pnrc_chan_spares.tsv: $(CHAN)/spares.tsv
 
-# the spare top's views, built by the make on its folder
-SPARE_VIEWS = $(SPARE)/final.gds $(SPARE)/final.spef $(SPARE)/views/pnrc_top.lef \
-  $(foreach corner,$(TOP_VIEW_CORNERS),$(SPARE)/views/pnrc_top_$(corner).lib) \
-  $(foreach mode,$(TOP_SDC_MODES),$(SPARE)/sdc/pnrc_top_$(mode).sdc $(SPARE)/sdc/pnrc_top_$(mode).pass) $(SPARE)/lane_table.tsv
+# the exclusion top's views, built by the make on its folder
+EXCL_VIEWS = $(EXCL)/final.gds $(EXCL)/final.spef $(EXCL)/views/pnrc_top.lef \
+  $(foreach corner,$(TOP_VIEW_CORNERS),$(EXCL)/views/pnrc_top_$(corner).lib) \
+  $(foreach mode,$(TOP_SDC_MODES),$(EXCL)/sdc/pnrc_top_$(mode).sdc $(EXCL)/sdc/pnrc_top_$(mode).pass) $(EXCL)/lane_table.tsv
 
 ifeq ($(TOP_STAGES),yes)
-$(SPARE_VIEWS): spare-handoff-views ;
+$(EXCL_VIEWS): exclude-handoff-views ;
 endif
 
 $(HANDOFF_FILES):
@@ -397,7 +397,7 @@ spare-signoff: $(SPARE)/final.def spare-layout
 	$(SIGNOFF) run signoff/pnrc_top_spare.toml --out build/signoff-spare-full $(SIGNOFF_FLAGS)
 
 # release 1.5: the exclusion top, its own checks and its picture
--include checks/exclude.mk
+include checks/exclude.mk
 
 .PHONY: exclude-signoff exclude-image
 exclude-signoff: $(EXCL)/final.def exclude-layout

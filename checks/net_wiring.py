@@ -2,6 +2,8 @@ import argparse
 import re
 import sys
 
+from eco_nets import EcoError, read_net_list
+
 NAME = "wiring"
 QUOTED = re.compile(r'"[^"]*"|\S+')
 ORIENTS = ("N", "S", "E", "W", "FN", "FS", "FE", "FW")
@@ -352,21 +354,37 @@ def main():
     parser.add_argument("final")
     parser.add_argument("--new", default="spare_", help="prefix of the nets that the final layout may add")
     parser.add_argument("--lef", action="append", default=[], help="technology LEF, for wires that leave a via")
+    parser.add_argument("--eco", help="list of an ECO's nets, which alone may be new or wired anew")
     options = parser.parse_args()
 
     try:
+        listed = read_net_list(options.eco) if options.eco else {}
         start = read_wiring(options.start, Vias(options.lef))
         final = read_wiring(options.final, Vias(options.lef))
-    except (LayoutError, OSError) as error:
+    except (LayoutError, EcoError, OSError) as error:
         print(f"{NAME}: FAIL {error}")
         sys.exit(1)
 
     faults = []
     identical = 0
+    rewired = kept = 0
+    for name in sorted(listed):
+        if name not in final:
+            faults.append(f"net {name} is listed as {listed[name][0]} and is not in the final layout")
+        elif (listed[name][0] == "new") != (name not in start):
+            faults.append(f"net {name} is listed as {listed[name][0]} and is {'not ' if name not in start else ''}"
+                          "in the start layout")
     for name, net in start.items():
         other = final.get(name)
         if other is None:
-            faults.append(f"net {name} is not in the final layout")
+            if name not in listed:
+                faults.append(f"net {name} is not in the final layout")
+            continue
+        if name in listed:
+            if net.shapes != other.shapes or net.rule != other.rule:
+                rewired += 1
+            else:
+                kept += 1
             continue
         if net.rule != other.rule:
             faults.append(f"net {name} has rule {net.rule} at the start and {other.rule} at the end")
@@ -385,7 +403,10 @@ def main():
     new_nets = sorted(name for name in final if name not in start)
     segments = vias = 0
     for name in new_nets:
-        if not name.startswith(options.new):
+        if options.eco and name not in listed:
+            faults.append(f"net {name} is new and not on {options.eco}")
+            continue
+        if not options.eco and not name.startswith(options.new):
             faults.append(f"net {name} is new and does not begin with {options.new}")
             continue
         net_segments, net_vias = final[name].counts()
@@ -393,6 +414,9 @@ def main():
         vias += net_vias
         print(f"{NAME}: new net {name}, {net_segments} segments, {net_vias} vias")
 
+    if options.eco:
+        print(f"{NAME}: {plural(len(listed), 'net')} on {options.eco}, {rewired} of the start's wired anew and "
+              f"{kept} kept")
     print(f"{NAME}: {len(start)} nets compared, {identical} identical")
     print(f"{NAME}: {len(new_nets)} new nets, {segments} segments and {vias} vias")
     if faults:

@@ -373,29 +373,43 @@ def trace_chain(design, chain):
 
 
 # spare registers
+# A level that was changed in metal has a list with each output's net and the used spares marked.
 SPARE_COLUMNS = ["instance", "cell", "cluster", "x_um", "y_um", "orientation", "inputs"]
+USED_COLUMNS = SPARE_COLUMNS + ["output", "use"]
 TIE_CELL = "TIELOx1_ASAP7_75t_R"
 TIED_PINS = ("CLK", "D", "SE", "SI")
+
+
+def pin_nets(field, where):
+    nets = {}
+    if field != "-":
+        for entry in field.split(" "):
+            pin, equal, net = entry.partition("=")
+            if not pin or not equal or not net or pin in nets:
+                raise NetlistError(f"{where}: pin '{entry}' not understood")
+            nets[pin] = net
+    return nets
 
 
 def read_spare_list(path):
     with open(path) as source:
         lines = source.read().rstrip("\n").split("\n")
-    if len(lines) < 2 or not lines[0].startswith("#") or lines[1].split("\t") != SPARE_COLUMNS:
+    columns = lines[1].split("\t") if len(lines) > 1 else []
+    if not lines[0].startswith("#") or columns not in (SPARE_COLUMNS, USED_COLUMNS):
         raise NetlistError(f"{path} is not a spare list")
     rows = {}
     for number, line in enumerate(lines[2:], 3):
         fields = line.split("\t")
-        if len(fields) != len(SPARE_COLUMNS) or fields[0] in rows:
+        if len(fields) != len(columns) or fields[0] in rows:
             raise NetlistError(f"{path}:{number}: row not understood")
-        inputs = {}
-        if fields[6] != "-":
-            for entry in fields[6].split():
-                pin, equal, net = entry.partition("=")
-                if not equal or not net or pin in inputs:
-                    raise NetlistError(f"{path}:{number}: input '{entry}' not understood")
-                inputs[pin] = net
-        rows[fields[0]] = {"cell": fields[1], "cluster": fields[2], "inputs": inputs}
+        row = {"cell": fields[1], "cluster": fields[2], "inputs": pin_nets(fields[6], f"{path}:{number}"),
+               "outputs": {}, "use": "spare"}
+        if columns == USED_COLUMNS:
+            row["outputs"] = pin_nets(fields[7], f"{path}:{number}")
+            row["use"] = fields[8]
+            if row["use"] not in ("spare", "used"):
+                raise NetlistError(f"{path}:{number}: use '{fields[8]}' is neither spare nor used")
+        rows[fields[0]] = row
     if not rows:
         raise NetlistError(f"{path} lists no spares")
     return rows
@@ -405,6 +419,8 @@ def spare_fault(design, instance, prefix, rows):
     row = rows.get(instance[len(prefix):])
     if row is None:
         return "not listed as a spare"
+    if row["use"] == "used":
+        return "marked used, and a used spare register would have to be on a chain"
     cell_type, _, pins = design.cells[instance]
     if cell_type != row["cell"]:
         return f"a {cell_type}, listed as a {row['cell']}"
@@ -457,6 +473,40 @@ def check_spares(design, spare_lists, left_out, on_chains):
                     failing.append((prefix + name, "listed as a spare, not in the netlist"))
                 elif prefix + name in on_chains:
                     failing.append((prefix + name, "listed as a spare, but on a chain"))
+    return passed, failing
+
+
+def used_fault(design, instance, row):
+    if instance not in design.cells:
+        return "listed as a used spare, not in the netlist"
+    cell_type, _, pins = design.cells[instance]
+    if cell_type != row["cell"]:
+        return f"a {cell_type}, listed as a {row['cell']}"
+    prefix = instance[:len(instance) - len(instance.rpartition("/")[2])]
+    listed = {pin: prefix + net for pin, net in {**row["inputs"], **row["outputs"]}.items()}
+    for pin in sorted(set(listed) | set(pins)):
+        found = net_name(pins[pin]) if pin in pins else None
+        if found != listed.get(pin):
+            return f"{pin} is on {found or 'no net'}, the list names {listed.get(pin) or 'no net'}"
+    return None
+
+
+def check_used(design, spare_lists):
+    passed = 0
+    failing = []
+    for module, rows in spare_lists.items():
+        for name, row in rows.items():
+            if row["use"] != "used":
+                continue
+            # used registers are judged with the other spare registers
+            if design.cell_kind(row["cell"]) in ("register", "other register"):
+                continue
+            for prefix in design.prefixes.get(module, []):
+                reason = used_fault(design, prefix + name, row)
+                if reason:
+                    failing.append((prefix + name, reason))
+                else:
+                    passed += 1
     return passed, failing
 
 
@@ -525,6 +575,10 @@ def main():
             passed, failing = check_spares(design, spare_lists, left_out, all_on_chains)
             print(f"spares: {passed} listed spare registers off the chains, with D, SI, SE and CLK tied low "
                   "and QN open")
+            if any(row["use"] == "used" for rows in spare_lists.values() for row in rows.values()):
+                used, used_failing = check_used(design, spare_lists)
+                print(f"spares: {used} used spares on the nets that the list gives")
+                failing.extend(used_failing)
             for instance, reason in failing[:10]:
                 cell_type = design.cells[instance][0] if instance in design.cells else "missing"
                 print(f"not passed: {cell_type} {instance}, {reason}")

@@ -43,31 +43,46 @@ if {$status} {
 }
 
 # every endpoint constrained and every register clocked by what was read
+# A level changed in metal lists each spare's output nets too, and marks the used spares.
+proc pin_nets {field name} {
+  set nets {}
+  if {$field ne "-"} {
+    foreach entry [split $field " "] {
+      if {![regexp {^([^=]+)=(.+)$} $entry -> pin net] || [dict exists $nets $pin]} {
+        error "sdc: pin $entry of $name in $::env(SPARES) not understood"
+      }
+      dict set nets $pin $net
+    }
+  }
+  return $nets
+}
+
 set spares {}
+set marked 0
 if {[info exists ::env(SPARES)] && $::env(SPARES) ne ""} {
   set stream [open $::env(SPARES)]
   set lines [split [string trimright [read $stream] \n] \n]
   close $stream
-  set columns [join {instance cell cluster x_um y_um orientation inputs} \t]
-  if {![string match #* [lindex $lines 0]] || [lindex $lines 1] ne $columns} {
+  set columns {instance cell cluster x_um y_um orientation inputs}
+  set marked [expr {[lindex $lines 1] eq [join [concat $columns output use] \t]}]
+  if {![string match #* [lindex $lines 0]] || (!$marked && [lindex $lines 1] ne [join $columns \t])} {
     error "sdc: $::env(SPARES) is not a spare list"
   }
   foreach line [lrange $lines 2 end] {
     set fields [split $line \t]
-    if {[llength $fields] != 7} {
+    if {[llength $fields] != ($marked ? 9 : 7) || [dict exists $spares [lindex $fields 0]]} {
       error "sdc: row of $::env(SPARES) not understood: $line"
     }
     lassign $fields name cell cluster
-    set inputs {}
-    if {[lindex $fields 6] ne "-"} {
-      foreach entry [split [lindex $fields 6] " "] {
-        if {![regexp {^([^=]+)=(.+)$} $entry -> pin net]} {
-          error "sdc: input $entry of $name in $::env(SPARES) not understood"
-        }
-        dict set inputs $pin $net
+    set row [dict create cell $cell cluster $cluster inputs [pin_nets [lindex $fields 6] $name] outputs {} use spare]
+    if {$marked} {
+      dict set row outputs [pin_nets [lindex $fields 7] $name]
+      dict set row use [lindex $fields 8]
+      if {[lindex $fields 8] ni {spare used}} {
+        error "sdc: use [lindex $fields 8] of $name in $::env(SPARES) is neither spare nor used"
       }
     }
-    dict set spares $name [dict create cell $cell cluster $cluster inputs $inputs]
+    dict set spares $name $row
   }
   if {![dict size $spares]} {
     error "sdc: $::env(SPARES) lists no spares"
@@ -82,6 +97,9 @@ proc spare_fault {name} {
   set tie_cell TIELOx1_ASAP7_75t_R
   if {![dict exists $spares $name] || ![regexp {^SDF[HL]x} [dict get $spares $name cell]]} {
     return "not a listed spare register"
+  }
+  if {[dict get $spares $name use] eq "used"} {
+    return "a spare register marked used, which must be clocked and constrained"
   }
   set instance [get_cells -quiet $name]
   if {![llength $instance]} {
@@ -176,6 +194,46 @@ if {!$status && [dict size $spares]} {
     }
   }
   puts "sdc: $accepted lines of check_setup name pins of listed spare registers and are accepted"
+}
+
+# a used spare passes only on the nets that the list gives
+if {$marked} {
+  set used 0
+  dict for {name row} $spares {
+    if {[dict get $row use] ne "used"} {
+      continue
+    }
+    set instance [get_cells -quiet $name]
+    if {![llength $instance]} {
+      lappend faults "used spare $name is not in the netlist"
+      continue
+    }
+    if {[get_property $instance ref_name] ne [dict get $row cell]} {
+      lappend faults "used spare $name is a [get_property $instance ref_name], listed as a [dict get $row cell]"
+      continue
+    }
+    set listed [dict merge [dict get $row inputs] [dict get $row outputs]]
+    set wrong {}
+    foreach pin [get_pins -of_objects $instance] {
+      set pin_name [file tail [get_full_name $pin]]
+      set net [get_nets -quiet -of_objects $pin]
+      set found [expr {$net in {"" NULL} ? "no net" : [get_full_name $net]}]
+      set named [expr {[dict exists $listed $pin_name] ? [dict get $listed $pin_name] : "no net"}]
+      if {$found ne $named} {
+        lappend wrong "$pin_name is on $found, the list names $named"
+      }
+      dict unset listed $pin_name
+    }
+    foreach pin [dict keys $listed] {
+      lappend wrong "the list names pin $pin, which [dict get $row cell] lacks"
+    }
+    if {[llength $wrong]} {
+      lappend faults "used spare $name: [join $wrong {, }]"
+    } else {
+      incr used
+    }
+  }
+  puts "sdc: $used used spares on the nets that the list gives"
 }
 
 # Written again, the constraints as read must give back the file, line for line, so that none was
