@@ -95,7 +95,8 @@
    "+test=fclk_stop",
    "+test=lanes",
    "+test=mask",
-   "+test=mask_resets"
+   "+test=mask_resets",
+   "+test=exclude"
   ],
   "timescale": "1ns/1ps"
  },

@@ -33,4 +33,29 @@ max = 0
 # the nets on the ECO's list, flow/pnrc_top/exclude_nets.tsv
 [[goal]]
 figure = "nets_rerouted"
-max = 67
+max = 66
+
+# hand-made faults in the exclusion, planted in the patched copy that the bench reads
+[[fault]]
+patch = "checks/faults/exclude_underflow_left_out.patch"
+fails = "bench"
+
+[[fault]]
+patch = "checks/faults/exclude_status_term_left_out.patch"
+fails = "bench"
+
+[[fault]]
+patch = "checks/faults/exclude_phase_gating_left_out.patch"
+fails = "bench"
+
+[[fault]]
+patch = "checks/faults/exclude_other_channel.patch"
+fails = "bench"
+
+[[fault]]
+patch = "checks/faults/exclude_core_reset_seen.patch"
+fails = "bench"
+
+[[fault]]
+patch = "checks/faults/exclude_clear_ignored.patch"
+fails = "bench"
