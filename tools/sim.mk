@@ -25,3 +25,20 @@ bench-poppy:
 bench-poppy-random:
 	poppy sim -f tb/bench.f --top pnrc_tb --seed $(BENCH_SEED) --two-state=random:$(BENCH_SEED) \
 	  --two-state-module pnrc_top $(BENCH_ARGS)
+
+# the RELOCK run of the exclusion bench on release 1.4's RTL, where STICKY shows the spurious frame errors of
+# releases 1.0 to 1.4. The run's own checks fail there, so the target asks only that the run ends
+# make relock-erratum RELOCK_DIR=build/relock_erratum
+RELOCK_DIR ?= build/relock_erratum
+RELOCK_SOURCES = $(patsubst rtl/%,$(MASK_SRC)/rtl/%,$(filter-out model/% tb/%,$(shell cat tb/bench.f))) \
+  $(EXCL_SRC)/model/pnrc_model.sv $(EXCL_SRC)/tb/pnrc_tb.sv
+
+.PHONY: relock-erratum
+
+relock-erratum: mask-source exclude-source
+	verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
+	  --top-module pnrc_tb -Mdir $(RELOCK_DIR) $(RELOCK_SOURCES) > $(RELOCK_DIR).log 2>&1 \
+	  || (tail -20 $(RELOCK_DIR).log; exit 1)
+	$(RELOCK_DIR)/Vpnrc_tb +test=relock +seed=$(BENCH_SEED) +period_ns=$(BENCH_PERIOD) > $(RELOCK_DIR)/relock.log || true
+	grep -E "^(RELOCK|BENCH|checks)" $(RELOCK_DIR)/relock.log
+	grep -q "^checks" $(RELOCK_DIR)/relock.log
