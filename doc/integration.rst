@@ -486,6 +486,20 @@ driven two core cycles before s_axi_bvalid rises for the write
 core reset clears it. A chip that writes zeros to the unused CTRL bits, as
 for the release 1.1 block, sees no change.
 
+From release 1.5 a lane fault takes its channel out of the choice in the
+same way until software clears it. Any of STICKY.OVERFLOW[k], UNDERFLOW[k]
+and FRAME_ERROR[k] excludes channel k, and the channel rejoins once all
+three are clear (doc/interface.rst, STICKY). Software therefore clears
+STICKY after it has handled a lane fault, by writing ones to the channel's
+three bits, and once after bring-up, before step 8, if anything set a lane
+bit while the lanes came up. CTRL does not show the exclusion, and STICKY
+does. RELOCK, LANE_RESTART and a control reset leave STICKY, and a restart
+by software sets no lane bit, so a recalibration by RELOCK excludes no
+channel. In releases 1.0 to 1.4 a RELOCK under traffic could set
+FRAME_ERROR on running lanes (the Emmerich-PNRC specification, section
+Erratum of releases 1.0 to 1.4), so software of those releases should
+clear STICKY after a RELOCK before it reads it.
+
 Scan
 ----
 
@@ -644,7 +658,9 @@ its clock tree near the cluster, whose buffer is not behind a clock gate
 unless the register belongs to that gated group, and by joining it to its
 domain's scan chain at the nearest link, as the herald mask ECO did. A
 change that makes a short path is mended with the cluster's hold buffers.
-The used spares leave the committed spare list in the same change.
+The changed level keeps a spare list of its own, in which each used spare
+is marked used with the nets of its pins, and its scan, constraints and list
+checks read that list. The base level's list and checks stay as they are.
 
 The sign-off configuration of such a change holds a [frozen] table against
 the released layout with keep = ["base_layers", "pins", "pin_order",
@@ -654,12 +670,30 @@ chan-lanes-check, make top-lanes), flat timing at SS, TT and FF, the scan
 shift through the new chain lengths and the four-state reset check judge
 the result as they judge a release.
 
+Release 1.5 is such a change on the spare top (pnrc_top-exclude). It uses
+26 of the top's 352 spares in eight clusters (flow/pnrc_top/exclude_spares.tsv,
+marked used) and routes 66 nets again. Its merged GDS against the spare
+top's, layer by layer (make exclude-gds), differs only in these layers,
+which are the masks of the revision:
+
+.. list-table:: Masks of the release 1.5 revision
+   :header-rows: 1
+
+   * - Layers
+     - GDS layer numbers
+   * - M2, M3, M4, M5, M6 and M7
+     - 20, 30, 40, 50, 60 and 70
+   * - V1, V2, V3, V4, V5 and V6
+     - 21, 25, 35, 45, 55 and 65
+
+Every layer below M1, M1 itself, and M8, V8 and M9 are equal.
+
 Hand-off views
 --------------
 
 ``make handoff`` gathers the views in build/handoff, together with a
-manifest of them. The top's views come from the spare top
-(build/pnrc_top_spare), which is the released design. The partition's are
+manifest of them. The top's views come from the exclusion top
+(build/pnrc_top_exclude), which is the released design. The partition's are
 those of the partition with its spares, which has the same pins, pin order
 and size as the abstract that the tops were laid out with.
 
@@ -673,15 +707,15 @@ and size as the abstract that the tops were laid out with.
    * - GDS, with the partitions merged (the SRAMs are abstract cells)
      - pnrc_top.gds
      - one
-     - spare-layout
+     - exclude-layout
    * - LEF abstract of the top
      - pnrc_top.lef
      - one
-     - spare-handoff-views
+     - exclude-handoff-views
    * - Liberty timing model of the top
      - pnrc_top_ss.lib, pnrc_top_tt.lib, pnrc_top_ff.lib
      - SS, TT and FF, each written in a session of its own
-     - spare-handoff-views
+     - exclude-handoff-views
    * - LEF abstract of the partition
      - pnrc_chan.lef
      - one
@@ -693,24 +727,25 @@ and size as the abstract that the tops were laid out with.
    * - Verilog netlist, after routing
      - pnrc_top.v and pnrc_chan.v
      - one
-     - spare-final, chan-final
+     - exclude-final, chan-final
    * - SPEF
      - pnrc_top.spef and pnrc_chan.spef
      - one, extracted with the kit's rules and the platform's via
        resistances, as sign-off extracts
-     - spare-layout, chan-final
+     - exclude-layout, chan-final
    * - SDC
      - pnrc_top_func.sdc and pnrc_top_scan.sdc
      - func and scan, one file each
-     - spare-handoff-views
+     - exclude-handoff-views
    * - per-lane table at the top's pins
      - pnrc_top_lanes.tsv
      - every capture register at SS, TT and FF
-     - spare-layout
-   * - list of each level's spare cells
+     - exclude-layout
+   * - list of each level's spare cells, the top's with the used spares
+       marked
      - pnrc_top_spares.tsv and pnrc_chan_spares.tsv
      - one
-     - spare-lists
+     - exclude-lists, spare-lists
    * - manifest
      - MANIFEST.tsv
      - one

@@ -137,8 +137,9 @@ Herald word
 
 herald_word is zero in every cycle but one per time bin. It stays zero while
 core reset is active, while HERALD_EN is clear and before the release phase is
-locked. A bin gives its word whatever the herald mask, so a bin with every
-channel masked gives valid, sequence and class codes with hit and chosen at 0.
+locked. A bin gives its word whatever the herald mask and the lane faults, so a bin
+with every channel masked or excluded gives valid, sequence and class codes
+with hit and chosen at 0.
 
 .. list-table::
    :header-rows: 1
@@ -158,11 +159,12 @@ channel masked gives valid, sequence and class codes with hit and chosen at 0.
        window, else the photon number n plus 1
    * - 2
      - hit
-     - some channel with its HERALD_MASK bit clear has n = 1
+     - some channel with its HERALD_MASK bit clear and no lane fault (see
+       STICKY) has n = 1
    * - 1:0
      - chosen
-     - the lowest-numbered channel with n = 1 and its HERALD_MASK bit
-       clear, or 0 without a hit
+     - the lowest-numbered channel with n = 1, its HERALD_MASK bit clear
+       and no lane fault, or 0 without a hit
 
 Time bins
 ---------
@@ -413,6 +415,32 @@ STATUS
   CFG_VALID bit k is set by every completed configuration switch and cleared
   by core reset. EPOCH is the epoch in use by every channel once SWITCH_BUSY
   has cleared.
+
+STICKY
+  A lane fault of channel k is OVERFLOW[k], UNDERFLOW[k] or FRAME_ERROR[k].
+  While any of the three is set, channel k is out of the multiplexing choice
+  exactly as with its HERALD_MASK bit: it can neither set hit nor be chosen,
+  its class code in the herald word is unchanged, and its results are still
+  counted in its histogram. CORE_RESET_SEEN excludes nothing. A frame error
+  is counted only while the release phase is locked, in STICKY and in the
+  exclusion alike, so the frame check of a lane that RELOCK restarts sets no
+  bit. Writing a one clears a bit, and a bit whose event comes in the cycle
+  of the clear stays set. The channel rejoins once all three of its bits are
+  clear. Core reset clears them. Control reset, RELOCK and LANE_RESTART leave
+  them, and a restart by software sets no bit. CTRL shows the mask alone,
+  and software sees the exclusion here.
+
+  Let cycle r be the cycle in which a lane's read side acts on an overflow,
+  an underflow or a frame error (Restart, below). The top's status register
+  holds the event from cycle r + 2 and STICKY from r + 3. The herald word
+  driven in cycle c is decided with the bits held in cycle c - 1, so the
+  first herald word that excludes the channel is driven in cycle r + 4 after
+  an overflow or underflow. A frame error also excludes its channel from the
+  cycle in which the status register holds it, so after a frame error the
+  first excluded herald word is driven in cycle r + 3. For an accepted STICKY
+  write, with cycle a taken as for CTRL, the cleared bits read clear from
+  cycle a + 3, and the first herald word that can choose the channel again is
+  driven in cycle a + 4.
 
 COMMAND
   SWITCH requests a configuration switch. It is answered with SLVERR if

@@ -463,6 +463,15 @@ test, and are listed with that reason in the commit that makes them.
        0.046 mW, all clocked on every edge though their values change only at
        a switch, a template load or a result
 
+   * - 3e68b71
+     - each channel's lane fault (STICKY.OVERFLOW, UNDERFLOW and
+       FRAME_ERROR, and the status register's frame error) joins its mask at
+       the decision, and a frame error counts only while the release phase is
+       locked, made as an ECO: eco/exclude_rtl.patch after the mask's patches
+     - results already in the fit, binning and classifier pipeline when a
+       lane slips or runs off its rate can be classed n = 1 and steer the
+       switch; RELOCK set STICKY.FRAME_ERROR on running lanes (erratum below)
+
 The ECO of release 1.2 is built on the routed release 1.1 top, whose RTL,
 model and flow scripts stay as they are, so that make rebuilds it. Its own
 section below describes the change.
@@ -895,6 +904,158 @@ Spares are 1.5% to 3% of each level's standard cells, taps and fill aside,
 and the utilization limits (58% and 52%) hold with them. The top's registers
 in the lane rows under the partitions cannot be reached by any cluster, as
 the record of release 1.4 shows, and stay a listed miss.
+
+Lane-fault exclusion ECO (release 1.5)
+--------------------------------------
+
+A lane fault of channel k (STICKY.OVERFLOW[k], UNDERFLOW[k] or
+FRAME_ERROR[k]) takes the channel out of the multiplexing choice as its
+HERALD_MASK bit does, until software has cleared the three bits. The
+Emmerich-PNRC interface, section Registers, gives the function and its
+cycles. The change is made in metal alone on the spare top, so that a chip
+already in fabrication can take it as a metal revision: spare cells are
+rewired, and no cell is added, removed, moved or resized. The partition is
+not touched.
+
+The RTL change is eco/exclude_rtl.patch. make applies it after the herald
+mask's patches, with the model and testbench patches, to a copy in
+build/pnrc_top_exclude/src, and synthesizes the copy with the base script as
+the reference for equivalence. In u_core_registers the status register's
+frame error is counted only while the release phase is locked, both in the
+sticky set term and in the exclusion, and each channel's exclusion is its
+mask bit or its three sticky lane bits or its counted frame error. The
+decision reads the exclusion where it read the mask. CTRL still reads back
+the mask register alone, and software sees the exclusion in STICKY.
+
+The ECO stage (flow/pnrc_top/exclude_eco.tcl) reads the spare top's final
+DEF and the committed spare list, and finds by name each channel's sticky,
+status and mask registers, the phase lock register and the mask decision
+gate (mask_decision_k, an OR whose B input is the mask). From the status
+register's QN it follows the buffers to the first pins behind which there
+is logic alone and no scan input. These are the sticky logic's frame error
+inputs, which the counted frame error takes over, and the scan chain through
+the status register is left as it is. Any net of a register's buffer tree
+carries the register's value and may feed a spare. Hold buffers are not
+followed, so that no new path starts behind a hold fix of a scan input.
+
+.. list-table:: Spares used by the exclusion, for each channel
+   :header-rows: 1
+
+   * - Gate
+     - Spare
+     - Inputs
+     - Output
+   * - frame gate
+     - NOR2
+     - the status register's QN tree, the inverted phase lock
+     - the counted frame error
+   * - frame inverter
+     - INV
+     - the counted frame error
+     - the sticky logic's frame error pins
+   * - sticky bits
+     - NAND2
+     - OVERFLOW and UNDERFLOW QN
+     - either bit set
+   * - frame sticky and mask
+     - NAND2
+     - FRAME_ERROR QN and the mask register's QN
+     - either bit set
+   * - no fault
+     - NOR2
+     - both NAND2 outputs
+     - no sticky bit and no mask
+   * - exclusion
+     - OAI22, A2 on its tie net
+     - no fault, the status register's QN tree, the inverted phase lock
+     - herald_exclude_k, to the decision gate's B input
+
+Two BUFx4 spares carry the inverted phase lock, one beside the decision
+gates to the four OAI22 and one beside the lock register to the four frame
+gates. A first layout that took the lock straight from its buffer tree for
+the frame gates loaded the tree that feeds the partitions' cfg_phase_valid,
+and the lock's path into u_chan0 lost 34 ps of setup at SS (51.4 ps against
+85.8 ps).
+
+Each group of gates (the frame gate and inverter, the exclusion's four
+gates, each phase buffer) is aimed at the cluster with the least summed
+distance to the nets and pins that it joins, with the pins driven by an x1
+gate counted twice. Each gate then takes the nearest free spare of its cell
+whose output and used inputs have an open M2 landing in the held wiring,
+checked as the spare stage checks input pins, with every tie net left out
+of the held wiring because a used cluster's tie nets are routed again. Only
+the ECO's nets are routed: the new nets, the nets that gain or lose a pin
+and the tie nets that lose loads. Every other net is held as special wiring,
+as in the spare stage. A spare that the router cannot reach cleanly, or
+that stands nearest a violation, is listed as replaced and the stage runs
+again without it. The routed nets are spliced into the start DEF by the
+ECO's net list (flow/pnrc_top/exclude_nets.tsv, written by the stage and
+committed), which is read back as the final layout.
+
+The ECO has its own sign-off configuration, signoff/pnrc_top_exclude.toml
+(name pnrc_top-exclude), which becomes the released top. It includes the
+locked limits of the top unchanged and holds the base layers, clock tree,
+pins, pin order, outline and the M8 and M9 mesh to the spare top's final
+layout, with no exception. Its goals are no cell added, removed, moved or
+resized, and at most as many rerouted nets as the ECO's list names.
+
+Erratum of releases 1.0 to 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+RELOCK clears the release phase in the cycle in which it restarts the
+lanes. The partition registers cfg_phase, cfg_phase_valid and cfg_restart
+together, and in that cycle a lane that is still running checks its head
+beat against phase 0 before the restart and the unlock take effect. Its
+frame check in the run state is not qualified by the phase being valid, so
+it raises frame_error whenever the head's frame flag differs from
+frame_count == 0, and STICKY.FRAME_ERROR is set although RELOCK has no lane
+bit. The testbench's RELOCK sweep on release 1.4's sources (make
+relock-erratum) reads STICKY as 0x0F00, FRAME_ERROR on all four lanes: with
+release phase 6 the bits are set when the frame counter reads 0 or 6 at the
+partitions in the cycle the lanes restart, and not at 2 or 4, and with
+release phase 5 at 5 and not at 1, 3 or 7. The cause is in the partition,
+which this release does not change. The top now
+counts a frame error only while the phase is locked, and the 16-cycle hold
+after RELOCK keeps the phase unlocked past the spurious pulse.
+
+Slips against the exclusion
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A lost or gained beat shifts the samples that follow it by one, and the
+lane raises a frame error only when the misplaced frame beat reaches the
+head. Results whose fit window holds a slipped sample can already be in the
+fit, binning and classifier pipeline by then. Let f be the cycle in which
+the read side raises the frame error (the cycle r of the Emmerich-PNRC
+interface, section Registers, STICKY), and i the slip's position in the
+frame, counted from the frame beat. The earliest herald word that can carry
+such a result is the one whose bin has the channel's window last, with the
+result in its class register in the window's last cycle.
+
+.. list-table:: Earliest herald word with a slipped result
+   :header-rows: 1
+
+   * - Slip
+     - Head beat in cycle f
+     - Earliest herald word
+   * - lost beat, i = 0 or 7
+     - beat 8j or 8j + 7
+     - none, no slipped sample is delivered
+   * - lost beat, i = 1 to 6
+     - beat 8j + 7
+     - f + i + 3 (f + 4 to f + 9)
+   * - gained beat, i = 0
+     - beat 8j
+     - none, no slipped sample is delivered
+   * - gained beat, i = 1 to 7
+     - beat 8j + 8
+     - f + i + 2 (f + 3 to f + 9)
+
+STICKY alone excludes the channel from the herald word of cycle f + 4, which
+a gained beat at position 1 beats by one cycle. With the status register's
+term the first excluded herald word is that of cycle f + 3, so no slipped
+result can be chosen, and a gained beat at position 1 is excluded with no
+cycle to spare. The testbench asserts it for a lost and a gained beat at
+each position, with edges at samples 0 to 3 of the groups around it.
 
 Verification
 ------------
