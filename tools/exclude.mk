@@ -51,7 +51,7 @@ $(EXCL)/final.odb: $(EXCL)/final.hash
 	SPARE_ROUTED=$(EXCL)/eco_routed.def OUT=$(EXCL) EXTRA_LEFS="$(SPARE_LEFS)" THREADS=4 \
 	  $(PNR) -exit flow/spare_final.tcl > $(EXCL)/eco_final.log 2>&1 || (tail -30 $(EXCL)/eco_final.log; exit 1)
 
-$(EXCL)/final.def $(EXCL)/final.v $(EXCL)/eco_nets.tsv: $(EXCL)/final.odb ;
+$(EXCL)/final.def $(EXCL)/final.v $(EXCL)/eco_nets.tsv $(EXCL)/eco_cells.tsv: $(EXCL)/final.odb ;
 
 # GDS, extraction, flat timing, lane capture and utilization of the exclusion top
 exclude-layout: $(EXCL)/final.odb exclude-synth
