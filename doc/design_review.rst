@@ -523,3 +523,75 @@ found sound.
      - the spare lists hold only cells of the flow's libraries; flat timing
        at SS, TT and FF in func and scan mode and the models' correlation
        pass with the spares in
+
+Release 1.5 review
+------------------
+
+The plan for release 1.5, the lane-fault exclusion made in metal alone on
+the spare top, was worked through the released RTL, the spare stage and its
+records, the frozen table and the slip timing. Four faults held and were
+fixed in the plan. Setup and hold on the register-to-herald paths, the
+spares within reach of the mask registers and the decision gates, the
+frozen table with no register added, overflow and underflow, LANE_RESTART
+and CHAN_EN, the resets, a clear in the cycle of an event, the scan chains
+and equivalence were found sound.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - 34
+     - RELOCK clears the release phase in the cycle in which it restarts
+       the lanes, and a running lane then checks its frame beat against
+       phase 0, so STICKY.FRAME_ERROR is set on every lane in two of eight
+       cases. With the exclusion every channel would stay out of the choice
+       after a RELOCK.
+     - high
+     - The sticky set term and the exclusion's frame-error term are gated
+       by the locked phase, which the 16-cycle hold keeps low past the
+       pulse; the spurious bit is listed as an erratum of releases 1.0 to
+       1.4, with its cause in the partition.
+     - test=exclude, RELOCK at each of the eight frame-counter values with
+       release phases 5 and 6: STICKY clean, the first herald after
+       HERALD_EN sets hit; make relock-erratum on release 1.4's sources
+       reads STICKY 0x0F00; the fault without the gating fails test=exclude
+   * - 35
+     - A gained beat just after a frame beat gives a result in its class
+       register two cycles after the frame error is raised, and its herald
+       is decided before STICKY holds the error.
+     - medium
+     - The status register's frame error, gated like STICKY's term, joins
+       each channel's exclusion; the specification derives the earliest
+       slipped herald against the first excluded one at every position.
+     - test=exclude, a lost and a gained beat at each frame position with
+       edges at samples 0 to 3 and the window last in its bin: no slipped
+       result chosen; the fault without the status term fails it (herald
+       8c2007 chooses lane 3 at a gained beat at position 1)
+   * - 36
+     - The spare stage checked M2 access above input pins only, so a spare's
+       output can lie under held M2, and a metal-only change has no other
+       way round it.
+     - medium
+     - Each candidate's output and used inputs are checked against the held
+       M2 as the spare stage checks inputs, the nearest passing spare of
+       the same cell is taken, and a spare that the router cannot reach is
+       replaced by the next.
+     - the scan over all 352 top spares on pnrc_top-spare: 12 outputs and
+       no input under held M2 (build/pnrc_top_exclude/pin_access.tsv); the
+       ECO passes over them, replaces spare_c03_nand1 after a router
+       violation beside it, and routes clean; sign-off DRC and LVS pass
+   * - 37
+     - Marking used spares in the spare top's committed list breaks that
+       level's own list check, and the spread check fails a used spare.
+     - low
+     - pnrc_top-exclude has its own list with the used spares marked
+       (flow/pnrc_top/exclude_spares.tsv), read by its scan, constraints
+       and list checks; the spare top's list and checks stay.
+     - make spare-lists and make exclude-lists in the same make signoff;
+       the exclusion's list check fails on a layout copy with an unlisted
+       spare rewired
