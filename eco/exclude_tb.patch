@@ -34,7 +34,7 @@
    lane_stream streams [4];
    lane_model models [4];
  
-@@ -196,6 +216,16 @@
+@@ -196,6 +216,19 @@
    int ctrl_handshake;
    bit ctrl_accepts;
  
@@ -48,10 +48,13 @@
 +  int write_handshake;
 +  bit [7:0] slips_at_risk [2];
 +
++  // class codes read from boundary rows that were never loaded
++  int codes_unloaded;
++
    // AXI4-Lite master
    bit axi_busy;
    int axi_accept_cycle;
-@@ -286,6 +316,7 @@
+@@ -286,6 +319,7 @@
    // traffic
    bit lane_quiet [4];
    int photon_pattern;
@@ -59,7 +62,7 @@
  
    int next_marker;
  
-@@ -374,7 +405,28 @@
+@@ -374,7 +408,28 @@
      endfunction
  
      function real beat_time(int k, int beat);
@@ -89,7 +92,7 @@
      endfunction
  
      function real squeeze_of(int k, int beat);
-@@ -404,10 +456,55 @@
+@@ -404,10 +459,55 @@
        return mask;
      endfunction
  
@@ -145,7 +148,7 @@
        herald_expect_t entries [$];
        if ($isunknown(word)) begin
          if (core_rst_n === 1'b1 && herald_zero_strict)
-@@ -425,12 +522,17 @@
+@@ -425,12 +525,17 @@
        matched = 0;
        entries = herald_expect[now];
  
@@ -166,7 +169,7 @@
        end
        herald_seen[entries[0].bin] = word;
        foreach (entries[i]) begin
-@@ -532,6 +634,10 @@
+@@ -532,6 +637,10 @@
          if (ctrl_accepts)
            mask_since[ctrl_handshake + CTRL_TO_MASK] = value[11:8];
        end
@@ -177,7 +180,16 @@
        ctl_drive_point();
        drive_s_axi_awvalid = 1'b0;
        drive_s_axi_wvalid = 1'b0;
-@@ -1190,6 +1296,7 @@
+@@ -1139,6 +1248,8 @@
+         if (b >= 0 && at >= window_first(k, time_bins[b].marker) && at <= window_last(k, time_bins[b].marker)) begin
+           time_bins[b].code[k] = result.photons + 1;
+           time_bins[b].edge_sample[k] = result.edge_sample;
++          if (!bank_written[k][{result.epoch, 6'(result.abin)}])
++            codes_unloaded++;
+         end
+       end
+     endfunction
+@@ -1190,6 +1301,7 @@
          3: return (k == 1) ? 2 : 0;
          4: return 1;
          5: return ((time_bins.size() % 16) & (1 << k)) ? 1 : 2;
@@ -185,7 +197,7 @@
          2: return random_range(0, 4);
          default: return random_range(1, 4);
        endcase
-@@ -1320,6 +1427,11 @@
+@@ -1320,6 +1432,11 @@
      task reset_core_model();
        ctrl_value = '0;
        mask_since.delete();
@@ -197,7 +209,7 @@
        epoch = 1'b0;
        cfg_valid = '0;
        marker_count = 0;
-@@ -2948,7 +3060,7 @@
+@@ -2948,7 +3065,7 @@
      endtask
  
      // the first rising edge of lane k's fclk after a moment, as the number of the beat that it captures
@@ -206,7 +218,7 @@
        int beat;
        beat = int'($floor((moment - origin - lane_delay[k]) / period));
        if (beat < 2)
-@@ -2956,26 +3068,26 @@
+@@ -2956,26 +3073,26 @@
        beat -= beat % 2;
        while (beat_time(k, beat) <= moment)
          beat += 2;
@@ -238,7 +250,7 @@
          if (2 * j + 2 < seen)
            return j;
        end
-@@ -3382,6 +3494,594 @@
+@@ -3382,6 +3499,682 @@
        check_histograms(1'b0);
      endtask
  
@@ -554,11 +566,98 @@
 +      write_register(STICKY, 32'h0000_0FFF);
 +    endtask
 +
++    // rows that pulses of one or two photons reach, whole or with a beat lost or gained in any group
++    function void exclusion_rows(ref bit histogram [256], ref bit boundary [64]);
++      lane_stream scratch;
++      lane_model probe;
++      result_t results [$];
++      scratch = new(256);
++      probe = new(0, scratch);
++      probe.config_of_epoch[0] = config_of_set(SET_A);
++      probe.config_of_epoch[1] = config_of_set(SET_A);
++      for (int photons = 1; photons <= 2; photons++)
++        for (int step = -4; step <= 28; step++)
++          for (int group = 11; group < 26; group++)
++            for (int gained = 0; gained < 2; gained++) begin
++              foreach (scratch.samples[n])
++                scratch.samples[n] = 0;
++              for (int n = 0; n < 26; n++)
++                scratch.samples[64 + n] = byte'(pulse_value(real'(n) - step / 8.0, photons));
++              if (gained)
++                for (int n = 255; n >= 4 * group; n--)
++                  scratch.samples[n] = scratch.samples[n - 4];
++              else
++                for (int n = 4 * group; n < 252; n++)
++                  scratch.samples[n] = scratch.samples[n + 4];
++              probe.restart(0);
++              results.delete();
++              probe.advance(200, results);
++              foreach (results[i]) begin
++                histogram[histogram_row(results[i].abin, results[i].sbin)] = 1'b1;
++                for (int d = -1; d <= 1; d++)
++                  if (results[i].abin + d >= 0 && results[i].abin + d < 64)
++                    boundary[results[i].abin + d] = 1'b1;
++              end
++            end
++    endfunction
++
++    // a boundary write takes STAGE0 and STAGE1 alone, so they are written once for the four channels
++    task load_exclusion_bank(bit boundary [64]);
++      for (int abin = 0; abin < 64; abin++) begin
++        logic [63:0] data;
++        int row;
++        if (!boundary[abin])
++          continue;
++        data = boundary_of(SET_SINGLE, abin);
++        row = {~epoch, 6'(abin)};
++        for (int i = 0; i < 2; i++) begin
++          write_register(STAGE0 + 16'(4 * i), data[32 * i +: 32]);
++          stage_value[i] = data[32 * i +: 32];
++        end
++        for (int k = 0; k < 4; k++) begin
++          mem_addr_value = 32'((k << 8) | row);
++          write_register(MEM_ADDR, mem_addr_value);
++          write_expect(MEM_OP, 32'h2, OKAY);
++          bank_row[k][row] = data;
++          bank_written[k][row] = 1'b1;
++        end
++      end
++    endtask
++
++    // single photons give n = 1 on every row that the exclusion runs reach, slipped windows included, so that no
++    // class code depends on the SRAM's power-up contents
++    task exclusion_start(bit write_memories);
++      bit histogram [256];
++      bit boundary [64];
++      exclusion_rows(histogram, boundary);
++      if (write_memories)
++        write_set(SET_A);
++      for (int pass = 0; pass < 2; pass++) begin
++        for (int k = 0; k < 4; k++)
++          load_template(k, SET_A);
++        if (write_memories || pass == 0)
++          load_exclusion_bank(boundary);
++        quiet_switch();
++      end
++      ctrl_value = (ctrl_value & 32'h0000_0F00) | 32'(lanes_enabled);
++      write_register(CTRL, ctrl_value);
++      wait_status(8, 1'b1);
++      read_expect(STATUS, 32'h0000_0100 | 32'(lanes_enabled), 32'h0000_010F);
++      calibrate();
++      if (write_memories)
++        for (int k = 0; k < 4; k++)
++          for (int row = 0; row < 256; row++)
++            if (histogram[row] && !count_known[k][row])
++              histogram_access(k, row, 1'b1);
++      ctrl_value = (ctrl_value & 32'h0000_0F00) | 32'h10 | 32'(lanes_enabled);
++      write_register(CTRL, ctrl_value);
++      heralds_on = 1'b1;
++    endtask
++
 +    // lane faults under the sustained workload
 +    task test_exclude();
-+      start_up(1'b1);
++      exclusion_start(1'b1);
 +      herald_zero_strict = 1'b1;
-+      single_photon_banks();
 +
 +      // CORE_RESET_SEEN alone
 +      read_expect(STICKY, 32'h0000_1000);
@@ -634,6 +733,7 @@
 +      // RELOCK, and core reset alone
 +      relock_sweep();
 +      check_histograms(1'b0);
++      check(codes_unloaded == 0, $sformatf("%0d class codes from boundary rows never loaded", codes_unloaded));
 +    endtask
 +
 +    // frame counter at the partitions
@@ -788,7 +888,7 @@
 +      check_after_core_reset();
 +      for (int k = 0; k < 4; k++)
 +        models[k].restart(4 * (cycle + 8));
-+      start_up(1'b0);
++      exclusion_start(1'b0);
 +    endtask
 +
 +    // RELOCK at every frame-counter value
@@ -822,18 +922,18 @@
 +
 +    // the RELOCK sweep alone, for older releases
 +    task test_relock();
-+      start_up(1'b1);
++      exclusion_start(1'b1);
 +      herald_zero_strict = 1'b1;
-+      single_photon_banks();
 +      write_register(STICKY, 32'h0000_1FFF);
 +      relock_sweep();
 +      check_histograms(1'b0);
++      check(codes_unloaded == 0, $sformatf("%0d class codes from boundary rows never loaded", codes_unloaded));
 +    endtask
 +
    endclass
  
    bench testbench = new;
-@@ -3450,7 +4150,7 @@
+@@ -3450,7 +4243,7 @@
          if (!lane_stopped[k]) begin
            for (int i = 0; i < 4; i++)
              data[8 * i +: 8] = 8'(testbench.stream_sample(k, 4 * beat + i) + 128);
@@ -842,7 +942,7 @@
          end
          moment = testbench.beat_time(k, beat);
          if (moment > $realtime)
-@@ -3531,6 +4231,10 @@
+@@ -3531,6 +4324,10 @@
        squeeze_frames[k] = 0;
        squeeze_first[k] = STREAM_LENGTH;
        squeeze_last[k] = STREAM_LENGTH;
@@ -853,7 +953,7 @@
        streams[k] = new(STREAM_LENGTH);
        models[k] = new(k, streams[k]);
        lane_quiet[k] = 1'b0;
-@@ -3561,6 +4265,8 @@
+@@ -3561,6 +4358,8 @@
        "lanes": testbench.test_lanes();
        "mask": testbench.test_mask();
        "mask_resets": testbench.test_mask_resets();
