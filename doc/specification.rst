@@ -1138,6 +1138,20 @@ model. The partitions are tested where they stand, in the top's testbench.
        core reset alone
      - control reset and RELOCK leave the mask, core reset clears it, a
        refused write changes no field, CTRL reads back
+   * - test=exclude (exclusion bench)
+     - under sustained traffic with n = 1 on several channels: each lane
+       fault on each channel in mid-traffic and its clear, a clear in the
+       cycle of a new event, the exclusion with the mask, all four channels
+       excluded, each reset alone with the first access after it, RELOCK
+       at each of the eight frame-counter values with release phases 5 and
+       6, and a lost and a gained beat at each frame position with edges at
+       samples 0 to 3 and the channel's window last in its bin
+     - every herald word as the model gives with the lane bits held in the
+       cycle before the word; the first excluded word and the first after
+       the clear exactly; no result whose window holds a slipped sample
+       chosen; STICKY clean after RELOCK and the first herald after
+       HERALD_EN able to set hit; no class code from a boundary row that
+       was never loaded
 
 Every run passes in Verilator and in the four-state simulator at commit
 f365a6c, and test=resets also passes from a random start state. The workload

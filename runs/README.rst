@@ -474,3 +474,41 @@ something is in this folder.
      - none
      - 0 router markers; drc and lvs clean at every level
      - power 3.046 and 61.400 mW; the three start DEFs equal release 1.3's
+   * - the exclusion ECO on the spare top, the locked phase taken from its
+       buffer tree beside each frame gate, then sign-off of pnrc_top-exclude
+     - 1e1cc29
+     - spares rewired, the ECO's nets routed clean after one spare was
+       replaced, full sign-off (levels and record not yet run)
+     - +51.4 (u_frame_phase.locked into u_chan0, release 1.4 +85.8)
+     - 0
+     - +4.9 at FF
+     - none
+     - 0 router markers; drc and lvs clean
+     - 28 spares used, 67 nets routed again
+   * - the same with one spare buffer for the locked phase and the status
+       frame error taken from each frame gate
+     - working folder before 0e4472b
+     - routed clean after two spares were replaced, sign-off --only
+       slack,electrical
+     - -46.7 (u_frame_phase.locked to herald_word[2] through the frame
+       gates' long nets)
+     - -119.2
+     - +4.9 at FF
+     - none
+     - slew at SS over 320 ps at rebuffer640/A (334.2) and
+       spare_s00_inv1/Y (325.3)
+     - 29 spares used, 65 nets of the ECO
+   * - two spare buffers for the locked phase, the status frame error into
+       an OAI22 beside each decision gate, then sign-off of
+       pnrc_top-exclude
+     - 0e4472b
+     - routed clean after one spare was replaced, full sign-off; gatesim
+       failed on test=exclude (unloaded boundary rows, fixed in the bench
+       at a260888)
+     - +85.8
+     - 0
+     - +4.9 at FF
+     - none
+     - 0 router markers; drc and lvs clean
+     - 26 spares used, 66 nets routed again; new paths' worst setup +146.4
+       at SS, hold +70.4 at FF

@@ -304,3 +304,35 @@ signoff/pnrc_chan.toml --only bench`` (commit e1e4bfa):
   cannot be seen at the block's ports. It is kept because without it the
   partition alone would not load what it loaded before; the case stays a
   listed miss at the partition's ports.
+
+Release 1.5
+-----------
+
+The exclusion's patched copy (pnrc_top-exclude) was drawn twice, each with
+``signoff run signoff/pnrc_top_exclude.toml --only
+lock,design,bench,coverage,mutants`` on the final bench (commit a260888):
+
+- the default draw: 30 of 30 and 16 of 20 in control, leaving 93, 96, 104
+  and 109 as in release 1.1 (section Not observable);
+- a review draw with ``--seed 4``: 27 of 30, three more proved equivalent
+  and one set aside, and 19 of 20 in control. The survivors are 14 (bit 2
+  of channel 3's in-range slope held high: no test slope lies near a bin or
+  threshold edge), 16 (template address bit 7 held high: it aliases
+  consistently for the sets the bench uses), 29 (bit 6 of channel 3's
+  amplitude weight 5 held low: no unsaturated weight uses that bit) and 102
+  (local register accesses also start a core request, which nothing
+  observes). 14, 16 and 29 change results the specification defines for
+  slopes, templates and weights that the bench does not exercise; 102
+  changes nothing at the block's ports.
+
+No mutant of either draw fell in the exclusion (the sticky set term, the
+lane faults, the counted frame error, herald_exclude, hit or chosen), so
+no survivor there needed a better test. Six hand-made faults cover that
+logic as [[fault]] entries of pnrc_top-exclude, planted in the patched copy
+by the sign-off command, and each turns a passing bench into a failing one:
+UNDERFLOW left out, the status register's term left out, the phase gating
+left out, channels 1 and 2 swapping their OVERFLOW bits, CORE_RESET_SEEN
+excluding channel 2, and the exclusion ignoring the STICKY clear while
+STICKY reads back as cleared. test=exclude catches the first, second,
+third, fourth and sixth, and test=switch catches CORE_RESET_SEEN first
+(test=exclude catches it too).
