@@ -33,6 +33,23 @@ pnrc_top,setup_slack_ns,0.071118
 pnrc_top,synth_cells,7335
 pnrc_top,timed_endpoints,9626
 pnrc_top,wire_length_um,390411
+pnrc_top-exclude,bench_classified_per_kcycle,125
+pnrc_top-exclude,bench_latency_cycles,19
+pnrc_top-exclude,bench_sustained_from_ns,31134.8
+pnrc_top-exclude,bench_sustained_to_ns,32813.1
+pnrc_top-exclude,cell_area_um2,2422.74
+pnrc_top-exclude,core_area_um2,37579.1
+pnrc_top-exclude,die_area_um2,38635.8
+pnrc_top-exclude,excepted_endpoints,8
+pnrc_top-exclude,exceptions,6
+pnrc_top-exclude,hold_slack_ns,0.004926
+pnrc_top-exclude,max_delays_ns,0.8889
+pnrc_top-exclude,period_ns,0.8889
+pnrc_top-exclude,power_mw,61.405
+pnrc_top-exclude,setup_slack_ns,0.085793
+pnrc_top-exclude,synth_cells,7318
+pnrc_top-exclude,timed_endpoints,9642
+pnrc_top-exclude,wire_length_um,392989
 pnrc_top-mask,bench_classified_per_kcycle,125
 pnrc_top-mask,bench_latency_cycles,19
 pnrc_top-mask,bench_sustained_from_ns,31134.8
