@@ -623,8 +623,11 @@ of release 1.4).
 ``make handoff`` lists each level's spares in pnrc_chan_spares.tsv and
 pnrc_top_spares.tsv, written from the final layouts by flow/spare_list.py:
 instance, cell, cluster, place (lower-left corner, um), orientation, and the
-net of each input. The same lists are committed as flow/pnrc_chan/spares.tsv
-and flow/pnrc_top/spares.tsv, and the scan chain extraction, the
+net of each input. From release 1.5 the top's list is that of the
+exclusion top, with two more columns: the net of each connected output and
+use (spare or used). The same lists are committed as flow/pnrc_chan/spares.tsv
+and flow/pnrc_top/spares.tsv (flow/pnrc_top/exclude_spares.tsv for the
+exclusion top), and the scan chain extraction, the
 partition's final check and the constraints read-back pass an unchained or
 unclocked register only if it is listed there and tied low as listed.
 

@@ -512,3 +512,15 @@ something is in this folder.
      - 0 router markers; drc and lvs clean
      - 26 spares used, 66 nets routed again; new paths' worst setup +146.4
        at SS, hold +70.4 at FF
+   * - make signoff from a clean checkout for release 1.5, then the release
+       runs (runs/release_1.5.rst)
+     - a260888
+     - every level to GDS, full sign-off of the five with --record, own
+       checks, hand-off views, in 51 minutes
+     - pnrc_chan +36.6; pnrc_top-exclude +85.8; flat +35.7
+     - 0
+     - pnrc_chan +8.3, pnrc_top-exclude +4.9 at FF; flat +10.1 at FF
+     - none
+     - 0 router markers; drc and lvs clean at every level
+     - power 3.046 and 61.405 mW; the start DEFs equal release 1.4's; 26
+       spares used, 66 nets, cells 0 added, removed, moved or resized

@@ -403,3 +403,23 @@ Open
   more than 70 ps.
 - The partition's frame check that causes the erratum is not changed, since
   the partition is frozen; the top masks it.
+
+Release runs
+------------
+
+``signoff run signoff/NAME.toml --release`` on the clean run's layouts,
+after the recorded run:
+
+.. code-block:: text
+
+  SIGNOFF PASS pnrc_chan: 30 passed; not applicable: macros, antenna, levels, faults
+  SIGNOFF PASS pnrc_top: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+  SIGNOFF PASS pnrc_top-mask: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS pnrc_top-spare: 31 passed; not applicable: antenna, rebuilt, faults
+  SIGNOFF PASS pnrc_top-exclude: 32 passed; not applicable: antenna, rebuilt
+
+``make handoff`` then gathered 18 files from the exclusion top and the
+partition, with the top's spare list marking the 26 used spares. The clean
+run's make signoff took 51 minutes and exits 2 for the spare spread alone.
+A clean clone with an empty HOME passed .ci/run at the same commit in 28
+minutes, confined to four cores beside these runs.
