@@ -322,6 +322,24 @@ $(MASK_SRC)/applied: $(MASK_SRC)/applied.hash
 	for patch in $(ECO_PATCHES); do patch --no-backup-if-mismatch -s -p1 -d $(MASK_SRC) < $$patch || exit 1; done
 	cp $< $@
 
+# a speed grade with patches: its own copy of rtl/, model/ and tb/ with the patches that its
+# settings name, in order
+ifneq ($(strip $(GRADE_PATCHES)),)
+.PHONY: grade-source
+grade-source: $(GRADE_SRC)/applied
+
+$(GRADE_SRC)/applied.hash: $(GRADE_PATCHES) $(BASE_SOURCES) $(GRADE_SETTINGS) FORCE
+	$(hash)
+
+$(GRADE_SRC)/applied: $(GRADE_SRC)/applied.hash
+	rm -rf $(GRADE_SRC)/rtl $(GRADE_SRC)/model $(GRADE_SRC)/tb
+	cp -r rtl model tb $(GRADE_SRC)/
+	for patch in $(GRADE_PATCHES); do patch --no-backup-if-mismatch -s -p1 -d $(GRADE_SRC) < $$patch || exit 1; done
+	cp $< $@
+
+$(GRADE_SRC)/%: $(GRADE_SRC)/applied ;
+endif
+
 # release 1.5: the lane-fault exclusion, applied after the herald mask's patches to a copy of its own
 EXCL_PATCHES = $(ECO_PATCHES) eco/exclude_rtl.patch $(wildcard eco/exclude_model.patch) $(wildcard eco/exclude_tb.patch)
 

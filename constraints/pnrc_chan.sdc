@@ -1,3 +1,5 @@
+source flow/grade.tcl
+
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
@@ -8,8 +10,8 @@ if {$mode eq "scan"} {
   set core_period 5000.0
   set lane_period 5000.0
 } else {
-  set core_period 888.9
-  set lane_period 1777.8
+  set core_period $core_period_func
+  set lane_period $lane_period_func
 }
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]
@@ -64,19 +66,19 @@ if {$mode eq "scan"} {
 
   # core_clk configuration inputs and result outputs
   # each of these ports is registered next to its pin, so the top's register and its transport along
-  # the strip get 600 ps and the partition keeps the rest of the period
-  set_input_delay {*}$core_outside -max 600 $core_inputs
+  # the strip get the grade's port budget and the partition keeps the rest of the period
+  set_input_delay {*}$core_outside -max $partition_port_budget $core_inputs
   set_input_delay {*}$core_outside -min 0 $core_inputs
-  set_output_delay {*}$core_outside -max 600 $core_outputs
+  set_output_delay {*}$core_outside -max $partition_port_budget $core_outputs
   set_output_delay {*}$core_outside -min 0 $core_outputs
 
   # adc lane against the fclk pin, both edges
   # the top runs fclk and the lane straight up from its own pins, so the partition's pins see the
   # same window: data valid from 300 ps before to 300 ps after each edge
-  set_input_delay -clock fclk -max 588.9 $lane_inputs
-  set_input_delay -clock fclk -min 300 $lane_inputs
-  set_input_delay -clock fclk -clock_fall -max 588.9 -add_delay $lane_inputs
-  set_input_delay -clock fclk -clock_fall -min 300 -add_delay $lane_inputs
+  set_input_delay -clock fclk -max $lane_input_max $lane_inputs
+  set_input_delay -clock fclk -min $lane_input_min $lane_inputs
+  set_input_delay -clock fclk -clock_fall -max $lane_input_max -add_delay $lane_inputs
+  set_input_delay -clock fclk -clock_fall -min $lane_input_min -add_delay $lane_inputs
 
   # test ports at half the period of their chain's clock
   set_input_delay {*}$core_outside -max [expr {$core_period / 2}] [get_ports {scan_en test_mode scan_in[0]}]
@@ -94,14 +96,14 @@ if {$mode eq "scan"} {
 set pointer_sync [get_cells {u_buffer.u_write_pointer_sync.stage1* u_buffer.u_overflow_sync.stage1*}]
 # the write pointer is Gray coded and the overflow flag is a level, each into a two-stage
 # synchronizer. one core period keeps the pointer bits within one sample of each other
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks fclk] -to $pointer_sync
+set_max_delay $core_period_func -ignore_clock_latency -from [get_clocks fclk] -to $pointer_sync
 # no hold relation between the lane clock and core_clk
 set_false_path -hold -from [get_clocks fclk] -to $pointer_sync
 
 set buffer_words [get_cells u_buffer.g_entry*.word*]
 # a buffer word is written at least two core cycles before the synchronized write pointer shows it
 # to the read side, so one core period bounds its path into every core register that reads it
-set_max_delay 888.9 -ignore_clock_latency -from $buffer_words -to [get_clocks core_clk]
+set_max_delay $core_period_func -ignore_clock_latency -from $buffer_words -to [get_clocks core_clk]
 # no hold relation: the word is held until the read pointer has passed it
 set_false_path -hold -from $buffer_words -to [get_clocks core_clk]
 
@@ -109,6 +111,6 @@ set_false_path -hold -from $buffer_words -to [get_clocks core_clk]
 set lane_sync [get_cells {u_buffer.u_fclk_reset.stage1* u_buffer.u_read_pointer_sync.stage1*}]
 # the lane reset is a level and the read pointer is Gray coded, each into a two-stage synchronizer
 # on fclk. one core period is half an fclk period
-set_max_delay 888.9 -ignore_clock_latency -from [get_clocks core_clk] -to $lane_sync
+set_max_delay $core_period_func -ignore_clock_latency -from [get_clocks core_clk] -to $lane_sync
 # no hold relation between core_clk and the lane clock
 set_false_path -hold -from [get_clocks core_clk] -to $lane_sync

@@ -1,3 +1,5 @@
+source flow/grade.tcl
+
 set mode func
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set mode $::env(SIGNOFF_MODE)
@@ -10,9 +12,9 @@ if {$mode eq "scan"} {
   set ctl_period 5000.0
   set lane_period 5000.0
 } else {
-  set core_period 888.9
-  set ctl_period 1777.8
-  set lane_period 1777.8
+  set core_period $core_period_func
+  set ctl_period $ctl_period_func
+  set lane_period $lane_period_func
 }
 
 create_clock -name core_clk -period $core_period [get_ports core_clk]
@@ -101,10 +103,10 @@ if {$mode eq "scan"} {
   # data valid from 300 ps before to 300 ps after each edge
   foreach lane {0 1 2 3} {
     set lane_inputs [get_ports "adc${lane}_data\[*\] adc${lane}_frame"]
-    set_input_delay -clock fclk$lane -max 588.9 $lane_inputs
-    set_input_delay -clock fclk$lane -min 300 $lane_inputs
-    set_input_delay -clock fclk$lane -clock_fall -max 588.9 -add_delay $lane_inputs
-    set_input_delay -clock fclk$lane -clock_fall -min 300 -add_delay $lane_inputs
+    set_input_delay -clock fclk$lane -max $lane_input_max $lane_inputs
+    set_input_delay -clock fclk$lane -min $lane_input_min $lane_inputs
+    set_input_delay -clock fclk$lane -clock_fall -max $lane_input_max -add_delay $lane_inputs
+    set_input_delay -clock fclk$lane -clock_fall -min $lane_input_min -add_delay $lane_inputs
   }
 
   # test ports at half the period of their chain's clock
@@ -138,13 +140,13 @@ set_input_delay {*}$ctl_outside 0 [get_ports ctl_rst_n]
 set core_reset_sync [get_cells u_reset.u_core_sync.stage1*]
 # core_rst_n is asynchronous at the pin and enters only the two-stage synchronizer of the core
 # domain, so it is bounded to one core period and has no hold relation
-set_max_delay 888.9 -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_sync
+set_max_delay $core_period_func -ignore_clock_latency -from [get_ports core_rst_n] -to $core_reset_sync
 # no hold relation for an asynchronous pin
 set_false_path -hold -from [get_ports core_rst_n] -to $core_reset_sync
 
 set ctl_reset_sync [get_cells u_reset.u_ctl_sync.stage1*]
 # ctl_rst_n is asynchronous at the pin and enters only the two-stage synchronizer of the ctl
 # domain, so it is bounded to one core period and has no hold relation
-set_max_delay 888.9 -ignore_clock_latency -from [get_ports ctl_rst_n] -to $ctl_reset_sync
+set_max_delay $core_period_func -ignore_clock_latency -from [get_ports ctl_rst_n] -to $ctl_reset_sync
 # no hold relation for an asynchronous pin
 set_false_path -hold -from [get_ports ctl_rst_n] -to $ctl_reset_sync

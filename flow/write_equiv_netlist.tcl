@@ -1,6 +1,7 @@
 source flow/libraries.tcl
 set top $::env(DESIGN)
-read_db build/$top/placed.odb
+set build build/$top$build_suffix
+read_db $build/placed.odb
 set block [ord::get_db_block]
 
 # the RTL ties the scan outputs low, so they leave the compared netlist, which holds scan_en low
@@ -17,4 +18,4 @@ foreach master [[lindex [[ord::get_db] getLibs] 0] getMasters] {
     lappend physical [$master getName]
   }
 }
-write_verilog -remove_cells $physical build/$top/equiv/in/placed.v
+write_verilog -remove_cells $physical $build/equiv/in/placed.v

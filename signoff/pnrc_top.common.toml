@@ -8,14 +8,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "mux-D scan registers are swapped in after the floorplan and stitched after global placement"
 
-[[mode]]
-name = "func"
-sdc = ["constraints/pnrc_top.sdc"]
-
-[[mode]]
-name = "scan"
-sdc = ["constraints/pnrc_top.sdc"]
-
 [[macro]]
 name = "fakeram7_128x64"
 model = ["sim/fakeram7_128x64.sv"]
@@ -27,16 +19,6 @@ model = ["sim/fakeram_256x128.sv"]
 [[macro]]
 name = "fakeram_256x64"
 model = ["sim/fakeram_256x64.sv"]
-
-# the routed partition, whose DRC and LVS on this GDS stand in its own full run. The tops were laid
-# out with release 1.2's abstract, which has the same pins and size, and are timed with the routed
-# partition's own models
-[[macro]]
-name = "pnrc_chan"
-lef = "views/release_1.2/pnrc_chan.lef"
-lib = { slow = "build/pnrc_chan/views/pnrc_chan_ss.lib", typical = "build/pnrc_chan/views/pnrc_chan_tt.lib", fast = "build/pnrc_chan/views/pnrc_chan_ff.lib" }
-gds = "build/pnrc_chan/final.gds"
-report = "build/signoff-chan-full/report.json"
 
 # feed points at the planned bump positions, three on each M9 strap under a 16 um pad, as
 # flow/pnrc_top/bumps.tcl gives them from the floorplan

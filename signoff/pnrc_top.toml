@@ -1,4 +1,4 @@
-include = ["signoff/pnrc_top.limits.toml", "signoff/pnrc_top.common.toml"]
+include = ["signoff/pnrc_top.limits.toml", "signoff/pnrc_top.common.toml", "signoff/pnrc_top.1125.toml"]
 design = "design.json"
 
 [files]

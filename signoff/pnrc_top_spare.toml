@@ -1,4 +1,4 @@
-include = ["signoff/pnrc_top.limits.toml", "signoff/pnrc_top.common.toml"]
+include = ["signoff/pnrc_top.limits.toml", "signoff/pnrc_top.common.toml", "signoff/pnrc_top.1125.toml"]
 name = "pnrc_top-spare"
 design = "designs/pnrc_top_mask.json"
 

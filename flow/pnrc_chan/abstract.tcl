@@ -1,5 +1,5 @@
 source flow/pnrc_chan/settings.tcl
 set_thread_count $::env(THREADS)
 
-read_db build/$top/final.odb
-write_abstract_lef build/$top/views/$top.raw.lef
+read_db $build/final.odb
+write_abstract_lef $build/views/$top.raw.lef

@@ -2,7 +2,7 @@ source flow/libraries.tcl
 source flow/queries.tcl
 source flow/pnrc_chan/settings.tcl
 
-set layout build/$top/placed.odb
+set layout $build/placed.odb
 if {[info exists ::env(LAYOUT)]} {
   set layout $::env(LAYOUT)
 }

@@ -4,7 +4,7 @@ source flow/queries.tcl
 source flow/clock_branches.tcl
 set_thread_count $::env(THREADS)
 
-read_db build/$top/placed.odb
+read_db $build/placed.odb
 source flow/read_constraints.tcl
 source $platform/setRC.tcl
 set block [ord::get_db_block]
@@ -146,5 +146,5 @@ report_tns
 report_worst_slack -max
 report_worst_slack -min
 
-write_db build/$top/clock.odb
-write_def build/$top/clock.def
+write_db $build/clock.odb
+write_def $build/clock.def

@@ -3,7 +3,7 @@ source flow/queries.tcl
 source flow/pnrc_chan/settings.tcl
 set_thread_count $::env(THREADS)
 
-read_db build/$top/global.odb
+read_db $build/global.odb
 source flow/read_constraints.tcl
 source $platform/setRC.tcl
 set block [ord::get_db_block]
@@ -54,6 +54,6 @@ set core [$block getCoreArea]
 set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
 puts [format "placed: %d cells, %.1f um2, core %.1f um2, utilization %.1f%%" $cells $cell_area $core_area [expr {100 * $cell_area / $core_area}]]
 
-write_db build/$top/placed.odb
-write_def build/$top/placed.def
-write_verilog build/$top/placed.v
+write_db $build/placed.odb
+write_def $build/placed.def
+write_verilog $build/placed.v

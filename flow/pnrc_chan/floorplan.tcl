@@ -4,7 +4,7 @@ source flow/pnrc_chan/settings.tcl
 set_thread_count $::env(THREADS)
 
 read_physical_views
-read_verilog build/$top/synth.v
+read_verilog $build/synth.v
 link_design $top
 
 set block [ord::get_db_block]
@@ -223,5 +223,5 @@ source flow/read_constraints.tcl
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 
-write_db build/$top/floorplan.odb
-write_def build/$top/floorplan.def
+write_db $build/floorplan.odb
+write_def $build/floorplan.def

@@ -3,12 +3,12 @@ set timing_corners {slow SS fast FF}
 source flow/libraries.tcl
 read_physical_views
 
-set layout build/$top/final.def
+set layout $build/final.def
 if {[info exists ::env(LAYOUT)]} {
   set layout $::env(LAYOUT)
 }
 read_def $layout
-set spef build/$top/final.spef
+set spef $build/final.spef
 if {[info exists ::env(SPEF)]} {
   set spef $::env(SPEF)
 }

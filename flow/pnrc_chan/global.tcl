@@ -3,7 +3,7 @@ source flow/queries.tcl
 source flow/pnrc_chan/settings.tcl
 set_thread_count $::env(THREADS)
 
-read_db build/$top/floorplan.odb
+read_db $build/floorplan.odb
 source flow/read_constraints.tcl
 source $platform/setRC.tcl
 set block [ord::get_db_block]
@@ -12,5 +12,5 @@ global_placement -timing_driven -density $place_density
 
 source flow/scan_stitch.tcl
 
-write_db build/$top/global.odb
-write_def build/$top/global.def
+write_db $build/global.odb
+write_def $build/global.def

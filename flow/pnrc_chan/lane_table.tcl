@@ -5,7 +5,7 @@ source flow/libraries.tcl
 source flow/queries.tcl
 read_physical_views
 
-set layout build/$top/final.def
+set layout $build/final.def
 if {[info exists ::env(LAYOUT)]} {
   set layout $::env(LAYOUT)
 }
@@ -13,7 +13,7 @@ read_def $layout
 set block [ord::get_db_block]
 
 # extracted parasitics of the same layout
-set spef build/$top/final.spef
+set spef $build/final.spef
 if {[info exists ::env(SPEF)]} {
   set spef $::env(SPEF)
 }
@@ -46,7 +46,7 @@ proc check_times {pin kind scene} {
 }
 
 set ports [concat [lmap index [lsort -integer [lmap port [get_ports {adc_data[*]}] { regsub {.*\[([0-9]+)\]} [get_name $port] {\1} }]] { string cat "adc_data\[$index\]" }] adc_frame]
-set table [open build/$top/lane_table.tsv w]
+set table [open $build/lane_table.tsv w]
 puts $table [join {port register corner insertion_ps data_ps difference_ps setup_slack_ps hold_slack_ps} \t]
 set faults {}
 foreach scene [dict keys $timing_corners] {

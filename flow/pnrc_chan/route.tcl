@@ -3,7 +3,7 @@ source flow/libraries.tcl
 source flow/queries.tcl
 set_thread_count $::env(THREADS)
 
-read_db build/$top/clock.odb
+read_db $build/clock.odb
 set ::clock_tree_built 1
 source flow/read_constraints.tcl
 source $platform/setRC.tcl
@@ -80,7 +80,7 @@ puts "route: $listed blockages over the tops' own metal"
 
 # global route
 set_routing_layers -signal $signal_layers -clock $clock_layers
-global_route -verbose -congestion_report_file build/$top/congestion.rpt
+global_route -verbose -congestion_report_file $build/congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -165,7 +165,7 @@ puts "route: $blockages blockages over the tops' openings"
 # detailed route
 lassign [split $signal_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc build/$top/route_drc.rpt
+  -output_drc $build/route_drc.rpt
 check_wiring
 
 # antennas
@@ -178,5 +178,5 @@ check_placement -verbose
 global_connect
 source flow/check_supplies.tcl
 
-write_db build/$top/routed.odb
-write_def build/$top/routed.def
+write_db $build/routed.odb
+write_def $build/routed.def

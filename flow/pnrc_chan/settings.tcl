@@ -1,14 +1,16 @@
+source flow/grade.tcl
 set top pnrc_chan
+set build build/$top$build_suffix
 
 # floorplan
 # the core was sized at RTL freeze for 58% of the expected placed area: synthesized cells, their
 # scan twins and what the trees and repair add. the first routed pass measured 4.5% there, against
-# the 15% planned. the outline then froze at 279 rows
+# the 15% planned. the outline then froze, at the grade's number of rows
 set utilization 0.58
 set growth 1.045
 set core_margin 1.08
 set width_step 0.432
-set frozen_rows 279
+set frozen_rows $chan_rows
 
 # pins
 set south_layer M5

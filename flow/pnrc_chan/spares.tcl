@@ -4,8 +4,8 @@ source flow/spares.tcl
 set_thread_count $::env(THREADS)
 
 # release 1.3's final layout, read from its DEF for the routing session
-set start build/$top/base.def
-set out build/$top
+set start $build/base.def
+set out $build
 if {[info exists ::env(SPARE_START)]} {
   set start $::env(SPARE_START)
   set out $::env(SPARE_OUT)

@@ -4,13 +4,13 @@ set timing_corners [list view $kit_corner]
 source flow/libraries.tcl
 set_thread_count $::env(THREADS)
 
-read_db build/$top/final.odb
-read_spef build/$top/final.spef
+read_db $build/final.odb
+read_spef $build/final.spef
 
 # the driving cell names the slow library and would be counted into every arc of the model, so the
 # model is written from a copy of the constraints without it. the copy keeps the derates, which go
 # into the model's checks only: its delays are written without them, and the top derates those
-set views build/$top/views
+set views $build/views
 set name ${top}_[string tolower $kit_corner]
 set source [open constraints/$top.sdc]
 set lines [split [read $source] \n]

@@ -8,7 +8,7 @@ foreach master [list $histogram_master $boundary_master $template_master] {
   read_lef $platform/lef/$master.lef
 }
 read_lef $layout_views_dir/$partition_master.lef
-read_def build/$top/floorplan.def
+read_def $build/floorplan.def
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 set die [$block getDieArea]

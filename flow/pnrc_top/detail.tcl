@@ -4,7 +4,7 @@ source flow/pnrc_top/settings.tcl
 source flow/pnrc_top/timing_views.tcl
 set_thread_count $::env(THREADS)
 
-read_db build/$top/global.odb
+read_db $build/global.odb
 source flow/pnrc_top/read_constraints.tcl
 source $platform/setRC.tcl
 set block [ord::get_db_block]
@@ -264,6 +264,6 @@ set_pdnsim_source_settings -bump_dx $bump_pitch -bump_dy $bump_pitch -bump_size 
 analyze_power_grid -net VDD -source_type BUMPS
 analyze_power_grid -net VSS -source_type BUMPS
 
-write_db build/$top/placed.odb
-write_def build/$top/placed.def
-write_verilog build/$top/placed.v
+write_db $build/placed.odb
+write_def $build/placed.def
+write_verilog $build/placed.v

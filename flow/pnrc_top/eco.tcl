@@ -5,7 +5,7 @@ source flow/pnrc_top/settings.tcl
 source flow/pnrc_top/timing_views.tcl
 set_thread_count $::env(THREADS)
 
-read_db build/$top/routed.odb
+read_db $build/routed.odb
 set ::clock_tree_built 1
 source flow/pnrc_top/read_constraints.tcl
 source $platform/setRC.tcl
@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 
 # routed timing
 foreach scene [dict keys $timing_corners] {
-  read_spef -corner $scene build/$top/routed.spef
+  read_spef -corner $scene $build/routed.spef
 }
 report_tns
 report_worst_slack -max
@@ -70,7 +70,7 @@ global_route -end_incremental
 # detailed route of the touched nets
 lassign [split $routing_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc build/$top/eco_drc.rpt
+  -output_drc $build/eco_drc.rpt
 check_wiring
 check_antennas
 
@@ -80,6 +80,6 @@ check_placement -verbose
 global_connect
 source flow/check_supplies.tcl
 
-write_db build/$top/final.odb
-write_def build/$top/final.def
-write_verilog build/$top/final.v
+write_db $build/final.odb
+write_def $build/final.def
+write_verilog $build/final.v

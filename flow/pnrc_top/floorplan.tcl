@@ -9,7 +9,7 @@ foreach master [list $histogram_master $boundary_master $template_master] {
 }
 read_lef $layout_views_dir/$partition_master.lef
 source flow/pnrc_top/timing_views.tcl
-read_verilog build/$top/synth.v
+read_verilog $build/synth.v
 link_design $top
 
 set db [ord::get_db]
@@ -119,6 +119,10 @@ set area_height [expr {(($aspect + 1) * $margins + sqrt(pow(($aspect + 1) * $mar
 set area_rows [expr {int(ceil(($area_height - $margins) / $row_height))}]
 
 set core_rows [expr {max($least_rows, $column_rows, $area_rows)}]
+# a grade that drops into the released slot keeps the released core's rows
+if {$top_rows ne ""} {
+  set core_rows $top_rows
+}
 set core_height [expr {$core_rows * $row_height}]
 set die_height [expr {$core_height + $margins}]
 set core_width [expr {floor(($aspect * $die_height - $margins) / $x_grid) * $x_grid}]
@@ -449,5 +453,5 @@ source flow/check_supplies.tcl
 check_power_grid -net VDD -floorplanning
 check_power_grid -net VSS -floorplanning
 
-write_db build/$top/floorplan.odb
-write_def build/$top/floorplan.def
+write_db $build/floorplan.odb
+write_def $build/floorplan.def

@@ -4,7 +4,7 @@ source flow/pnrc_top/settings.tcl
 source flow/pnrc_top/timing_views.tcl
 set_thread_count $::env(THREADS)
 
-read_db build/$top/floorplan.odb
+read_db $build/floorplan.odb
 source flow/pnrc_top/read_constraints.tcl
 source $platform/setRC.tcl
 set block [ord::get_db_block]
@@ -14,5 +14,5 @@ global_placement -timing_driven -density $place_density
 
 source flow/scan_stitch.tcl
 
-write_db build/$top/global.odb
-write_def build/$top/global.def
+write_db $build/global.odb
+write_def $build/global.def

@@ -5,7 +5,7 @@ source flow/pnrc_top/settings.tcl
 source flow/pnrc_top/timing_views.tcl
 set_thread_count $::env(THREADS)
 
-read_db build/$top/clock.odb
+read_db $build/clock.odb
 set ::clock_tree_built 1
 source flow/pnrc_top/read_constraints.tcl
 source $platform/setRC.tcl
@@ -13,7 +13,7 @@ set block [ord::get_db_block]
 
 # global route
 set_routing_layers -signal $routing_layers -clock $clock_layers
-global_route -verbose -congestion_report_file build/$top/congestion.rpt
+global_route -verbose -congestion_report_file $build/congestion.rpt
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
@@ -41,7 +41,7 @@ report_worst_slack -min
 # detailed route
 lassign [split $routing_layers -] bottom_layer top_layer
 detailed_route -bottom_routing_layer $bottom_layer -top_routing_layer $top_layer \
-  -output_drc build/$top/route_drc.rpt
+  -output_drc $build/route_drc.rpt
 check_wiring
 check_antennas
 
@@ -51,5 +51,5 @@ check_placement -verbose
 global_connect
 source flow/check_supplies.tcl
 
-write_db build/$top/routed.odb
-write_def build/$top/routed.def
+write_db $build/routed.odb
+write_def $build/routed.def

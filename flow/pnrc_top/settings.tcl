@@ -1,12 +1,17 @@
+source flow/grade.tcl
 set top pnrc_top
+set build build/$top$build_suffix
 
 # partition views
-# Both tops were laid out with release 1.2's partition abstract and timing models, which stay the
-# layout stages' input so that their databases rebuild unchanged. Timing that is judged or handed
-# off reads the routed partition's own models, unless PARTITION_VIEWS names another folder.
+# The 1.125 GHz tops were laid out with release 1.2's partition abstract and timing models, which
+# stay the layout stages' input so that their databases rebuild unchanged. Timing that is judged or
+# handed off reads the routed partition's own models, unless PARTITION_VIEWS names another folder.
 set partition_master pnrc_chan
-set layout_views_dir views/release_1.2
-set views_dir build/pnrc_chan/views
+set layout_views_dir $partition_layout_views
+if {[info exists ::env(LAYOUT_VIEWS)] && $::env(LAYOUT_VIEWS) ne ""} {
+  set layout_views_dir $::env(LAYOUT_VIEWS)
+}
+set views_dir build/pnrc_chan$build_suffix/views
 if {[info exists ::env(PARTITION_VIEWS)] && $::env(PARTITION_VIEWS) ne ""} {
   set views_dir $::env(PARTITION_VIEWS)
 }

@@ -1,0 +1,31 @@
+# 1.25 GHz grade
+set grade_name 1250
+set build_suffix _1250
+
+# clocks and budgets, in ps
+set core_period_func 800.0
+set ctl_period_func 1600.0
+set lane_period_func 1600.0
+set lane_input_max 500.0
+set lane_input_min 300
+# the 1.125 GHz grade's share of the period: 600 of 888.9 ps
+set partition_port_budget 540
+
+# design sources: rtl/, model/ and tb/ with the herald mask's and the lane-fault exclusion's
+# patches, in order
+set source_patches {
+  eco/rtl.patch eco/model.patch eco/tb.patch
+  eco/exclude_rtl.patch eco/exclude_model.patch eco/exclude_tb.patch
+}
+
+# libraries
+set library_vts {LVT RVT}
+
+# partition outline: the most rows that the fixed top outline holds (4,400 um2)
+set chan_rows 296
+
+# top outline: the released die and core, 393.12 x 98.28 um with 356 rows
+set top_rows 356
+
+# the top is laid out with this grade's partition views
+set partition_layout_views build/pnrc_chan_1250/views
