@@ -1,17 +1,15 @@
 lassign $argv top out sdc
 set sources [lrange $argv 3 end]
 
+# libraries of the grade's threshold voltages, registers from LVT alone
+source flow/grade.tcl
 set lib_dir $::env(PLATFORM_DIR)/lib/NLDM
-set libs [list \
-  $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib \
-  $lib_dir/asap7sc7p5t_INVBUF_LVT_SS_nldm_220122.lib.gz \
-  $lib_dir/asap7sc7p5t_SIMPLE_LVT_SS_nldm_211120.lib.gz \
-  $lib_dir/asap7sc7p5t_AO_LVT_SS_nldm_211120.lib.gz \
-  $lib_dir/asap7sc7p5t_OA_LVT_SS_nldm_211120.lib.gz \
-  $lib_dir/asap7sc7p5t_INVBUF_RVT_SS_nldm_220122.lib.gz \
-  $lib_dir/asap7sc7p5t_SIMPLE_RVT_SS_nldm_211120.lib.gz \
-  $lib_dir/asap7sc7p5t_AO_RVT_SS_nldm_211120.lib.gz \
-  $lib_dir/asap7sc7p5t_OA_RVT_SS_nldm_211120.lib.gz]
+set libs [list $lib_dir/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib]
+foreach vt $library_vts {
+  foreach group {INVBUF SIMPLE AO OA} {
+    lappend libs [lindex [lsort [glob $lib_dir/asap7sc7p5t_${group}_${vt}_SS_nldm_*.lib*]] 0]
+  }
+}
 foreach macro $::env(SYNTH_MACRO_LIBS) {
   lappend libs $macro
 }

@@ -5,14 +5,33 @@ SYNTH = gatesyn
 PNR = laypnr
 EQUIV = eqcheck
 
-CHAN = build/pnrc_chan
-CHAN_SOURCES = rtl/pnrc_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/chan/*.sv))
+# speed grade: the released 1.125 GHz grade unless GRADE names another of flow/grades/. Every
+# setting that differs between grades is read from its file, by make as by the scripts
+GRADE ?= 1125
+export GRADE
+GRADE_SETTINGS = flow/grade.tcl flow/grades/$(GRADE).tcl
+grade_value = $(shell printf 'source flow/grade.tcl\nputs [set %s]\n' $(1) | GRADE=$(GRADE) tclsh)
+BUILD_SUFFIX := $(call grade_value,build_suffix)
+GRADE_PATCHES := $(call grade_value,source_patches)
+
+# a grade with patches builds from its own patched copy of rtl/, model/ and tb/
+GRADE_SRC = build/pnrc_top$(BUILD_SUFFIX)/src
+ifeq ($(strip $(GRADE_PATCHES)),)
+RTL_DIR = rtl
+SOURCES_READY =
+else
+RTL_DIR = $(GRADE_SRC)/rtl
+SOURCES_READY = $(GRADE_SRC)/applied
+endif
+
+CHAN = build/pnrc_chan$(BUILD_SUFFIX)
+CHAN_SOURCES := $(RTL_DIR)/pnrc_pkg.sv $(patsubst rtl/%,$(RTL_DIR)/%,$(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/chan/*.sv)))
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 empty =
 space = $(empty) $(empty)
 comma = ,
 CHAN_FLOW = flow/libraries.tcl flow/queries.tcl flow/read_constraints.tcl flow/check_supplies.tcl \
-  flow/pnrc_chan/settings.tcl constraints/pnrc_chan.sdc
+  flow/pnrc_chan/settings.tcl constraints/pnrc_chan.sdc $(GRADE_SETTINGS)
 SS_LIBS = $(foreach group,SEQ_LVT INVBUF_LVT SIMPLE_LVT AO_LVT OA_LVT INVBUF_RVT SIMPLE_RVT AO_RVT OA_RVT,$(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_SS_nldm_*.lib*)))
 
 # a stage reruns only when the content of its inputs changes: each stage depends on a hash file
@@ -34,7 +53,7 @@ FORCE:
 # synthesis
 chan-synth: $(CHAN)/synth.v
 
-$(CHAN)/synth.hash: tools/synth.tcl constraints/pnrc_chan.sdc $(CHAN_SOURCES) FORCE
+$(CHAN)/synth.hash: tools/synth.tcl constraints/pnrc_chan.sdc $(GRADE_SETTINGS) $(SOURCES_READY) $(CHAN_SOURCES) FORCE
 	$(hash)
 
 $(CHAN)/synth.v: $(CHAN)/synth.hash

@@ -1,23 +1,25 @@
-TOP = build/pnrc_top
+TOP = build/pnrc_top$(BUILD_SUFFIX)
 # the layout that the checks and views read; make TOP=build/pnrc_top_mask TOP_STAGES=no runs them on
 # the ECO's top without the stages that build the release 1.1 top
 TOP_STAGES ?= yes
 export LAYOUT_DIR = $(TOP)
 TOP_SDC ?= constraints/pnrc_top.sdc
 VIEWS = $(CHAN)/views
-# release 1.2's partition views, which the tops' layout stages and the mask ECO read
-LAYOUT_VIEWS = views/release_1.2
+# the partition views that the top's layout stages read: release 1.2's for the 1.125 GHz tops and
+# the mask ECO, the grade's own partition otherwise
+LAYOUT_VIEWS := $(call grade_value,partition_layout_views)
 TIMING_VIEWS = $(foreach corner,ss tt ff,$(VIEWS)/pnrc_chan_$(corner).lib)
-TOP_SOURCES = rtl/pnrc_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)) rtl/chan/pnrc_chan.sv
+TOP_SOURCES = $(RTL_DIR)/pnrc_pkg.sv $(patsubst rtl/%,$(RTL_DIR)/%,$(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))) \
+  $(RTL_DIR)/chan/pnrc_chan.sv
 MACRO_LIBS = $(foreach macro,fakeram7_128x64 fakeram_256x128 fakeram_256x64,$(LIB_DIR)/$(macro).lib)
-TOP_FLOW = flow/libraries.tcl flow/queries.tcl flow/check_supplies.tcl flow/pnrc_top/settings.tcl \
+TOP_FLOW = $(GRADE_SETTINGS) flow/libraries.tcl flow/queries.tcl flow/check_supplies.tcl flow/pnrc_top/settings.tcl \
   flow/pnrc_top/read_constraints.tcl flow/pnrc_top/timing_views.tcl flow/pnrc_top/scan_repeaters.tcl $(TOP_SDC) $(LAYOUT_VIEWS)/pnrc_chan_ss.lib $(LAYOUT_VIEWS)/pnrc_chan_ff.lib
 
 # top stage THREADS SCRIPT LOG
 # The placement stages keep the test pins held, so that repair works on functional paths and not on
 # scan_en and the scan outputs at the functional clock.
 define top_stage
-	SDC_FILE=$(TOP_SDC) PARTITION_VIEWS=$(LAYOUT_VIEWS) THREADS=$(1) $(PNR) -exit $(2) > $(3) 2>&1 || (tail -30 $(3); exit 1)
+	SDC_FILE=$(TOP_SDC) PARTITION_VIEWS=$(LAYOUT_VIEWS) LAYOUT_VIEWS=$(LAYOUT_VIEWS) THREADS=$(1) $(PNR) -exit $(2) > $(3) 2>&1 || (tail -30 $(3); exit 1)
 endef
 
 .PHONY: top-views top-synth top-floorplan top-global top-placed top-clock top-routed top-final top-flat top-lanes \
@@ -30,7 +32,7 @@ ifeq ($(TOP_STAGES),yes)
 # synthesis with the partitions as black boxes
 top-synth: $(TOP)/synth.v
 
-$(TOP)/synth.hash: tools/synth.tcl $(TOP_SDC) $(TOP_SOURCES) FORCE
+$(TOP)/synth.hash: tools/synth.tcl $(TOP_SDC) $(GRADE_SETTINGS) $(SOURCES_READY) $(TOP_SOURCES) FORCE
 	$(hash)
 
 $(TOP)/synth.v: $(TOP)/synth.hash
