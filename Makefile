@@ -22,13 +22,23 @@ CI_OUT = build/ci
 PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_init -no_splash -exit
 OPENROAD = openroad -no_init -no_splash -exit
 
-.PHONY: chan-image top-image top-early top all test function function-top function-chan function-mask function-exclude early early-chan \
+.PHONY: chan-image top-image top-early top all test function function-top function-chan function-mask function-exclude function-1250 early early-chan \
   early-top lock
 
 all: chan-placed chan-check top handoff
 
 # what CI runs at every landing
-test: lock function chan-placed chan-check chan-equiv early
+# The two grades' layouts run side by side, each through the partition's placement, its floorplan
+# and scan check, equivalence and both levels' early checks, then the benches
+test: lock
+	$(MAKE) -j2 test-layout test-layout-1250
+	$(MAKE) function
+
+.PHONY: test-layout test-layout-1250
+test-layout: chan-placed chan-check chan-equiv early-chan early-top
+
+test-layout-1250:
+	$(GRADE_MAKE) chan-placed chan-check chan-equiv early-chan early-top
 
 lock:
 	$(SIGNOFF) validate signoff/pnrc_top.limits.toml
@@ -36,9 +46,11 @@ lock:
 	$(SIGNOFF) validate signoff/pnrc_top_mask.toml
 	$(SIGNOFF) validate signoff/pnrc_top_spare.toml
 	$(SIGNOFF) validate signoff/pnrc_top_exclude.toml
+	$(SIGNOFF) validate signoff/pnrc_chan_1250.toml
+	$(SIGNOFF) validate signoff/pnrc_top_1250.toml
 
-# testbench and mutants on the RTL, the ECO's patched copy included
-function: function-top function-chan function-mask function-exclude
+# testbench and mutants on the RTL, the ECOs' patched copies and the 1.25 GHz grade's copy included
+function: function-top function-chan function-mask function-exclude function-1250
 
 function-top:
 	$(SIGNOFF) run signoff/pnrc_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/pnrc_top-function
@@ -52,14 +64,21 @@ function-mask: mask-source
 function-exclude: exclude-source
 	$(SIGNOFF) run signoff/pnrc_top_exclude.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/pnrc_top_exclude-function
 
+# the grade's bench runs at its own periods
+function-1250:
+	$(GRADE_MAKE) grade-source
+	$(SIGNOFF) run signoff/pnrc_top_1250.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/pnrc_top_1250-function
+	$(SIGNOFF) run signoff/pnrc_chan_1250.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/pnrc_chan_1250-function
+
 # constraints and taps before routing
 early: early-chan early-top
+	$(GRADE_MAKE) early-chan early-top
 
 early-chan: $(CHAN)/placed.def
-	$(SIGNOFF) run signoff/pnrc_chan.toml --early $(CHAN)/placed.def --out $(CI_OUT)/pnrc_chan-early
+	$(SIGNOFF) run signoff/pnrc_chan$(BUILD_SUFFIX).toml --early $(CHAN)/placed.def --out $(CI_OUT)/pnrc_chan$(BUILD_SUFFIX)-early
 
 early-top: $(TOP)/synth.v top-views
-	$(SIGNOFF) run signoff/pnrc_top.toml --early $(TOP)/synth.v --out $(CI_OUT)/pnrc_top-early
+	$(SIGNOFF) run signoff/pnrc_top$(BUILD_SUFFIX).toml --early $(TOP)/synth.v --out $(CI_OUT)/pnrc_top$(BUILD_SUFFIX)-early
 
 # picture of the placed partition
 chan-image: runs/pnrc_chan_placed.png
@@ -100,9 +119,11 @@ $(TOP)/routed.spef $(TOP)/final.spef: $(TOP)/%.spef: $(TOP)/%.def $(LAYOUT_VIEWS
 	grep "^extract:" $(TOP)/extract_$*.log
 
 # picture of the routed partition
-chan-final-image: runs/pnrc_chan_final.png
+CHAN_FINAL_IMAGE = runs/pnrc_chan_final$(BUILD_SUFFIX).png
 
-runs/pnrc_chan_final.png: $(CHAN)/final.def flow/picture.tcl
+chan-final-image: $(CHAN_FINAL_IMAGE)
+
+$(CHAN_FINAL_IMAGE): $(CHAN)/final.def flow/picture.tcl
 	DESIGN=pnrc_chan STAGE=final IMAGE=$@ $(PICTURE) flow/picture.tcl > $(CHAN)/picture_final.log 2>&1 \
 	  || (tail -20 $(CHAN)/picture_final.log; exit 1)
 
@@ -154,10 +175,10 @@ $(CHAN)/lane_table.tsv: $(CHAN)/final.def $(CHAN)/final.spef flow/libraries.tcl 
 SIGNOFF_FLAGS ?=
 
 chan-signoff: $(CHAN)/final.def $(CHAN)/final.gds chan-views
-	$(SIGNOFF) run signoff/pnrc_chan.toml --out build/signoff-chan-full $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/pnrc_chan$(BUILD_SUFFIX).toml --out build/signoff-chan$(subst _,-,$(BUILD_SUFFIX))-full $(SIGNOFF_FLAGS)
 
 # scan shift and reset checks on the netlists, run by tools/checks.mk
-CHECKS = build/checks
+CHECKS = build/checks$(BUILD_SUFFIX)
 CHAN_NETLISTS = $(CHAN)/final.v
 TOP_NETLISTS = $(TOP)/final.v $(CHAN)/final.v
 CHECK_CELLS = $(CHECKS)/cells/liberty_cells.v $(CHECKS)/cells/other_cells.v
@@ -181,8 +202,8 @@ $(CHECKS)/cells/other_cells.v: checks/cell_models.py
 
 # chain lengths, inversion and shift latency traced from the netlists. a register on no chain passes
 # only as a listed spare, tied low
-CHAN_SPARES = flow/pnrc_chan/spares.tsv
-TOP_SPARES ?=
+CHAN_SPARES = flow/pnrc_chan/spares$(BUILD_SUFFIX).tsv
+TOP_SPARES ?= $(if $(BUILD_SUFFIX),flow/pnrc_top/spares$(BUILD_SUFFIX).tsv)
 
 $(CHECKS)/pnrc_chan/chains.args: $(CHECK_CELLS) checks/scan_chains.py FORCE
 	$(call netlists_present,$(CHAN_NETLISTS),scan shift pnrc_chan)
@@ -218,29 +239,33 @@ top-utilization: $(TOP)/final.def flow/pnrc_top/settings.tcl flow/pnrc_top/check
 	  grep "^utilization:" $(TOP)/utilization.log; exit $$status
 
 # picture of the final top
-top-final-image: runs/pnrc_top_final.png
+TOP_FINAL_IMAGE = runs/pnrc_top_final$(BUILD_SUFFIX).png
 
-runs/pnrc_top_final.png: $(TOP)/final.def flow/pnrc_top/settings.tcl flow/pnrc_top/picture.tcl
+top-final-image: $(TOP_FINAL_IMAGE)
+
+$(TOP_FINAL_IMAGE): $(TOP)/final.def flow/pnrc_top/settings.tcl flow/pnrc_top/picture.tcl
 	STAGE=final IMAGE=$@ $(PICTURE) flow/pnrc_top/picture.tcl > $(TOP)/picture_final.log 2>&1 \
 	  || (tail -20 $(TOP)/picture_final.log; exit 1)
 
 # full sign-off of the top, which reads the partition's own run
 top-signoff: $(TOP)/final.def $(TOP)/final.gds
-	$(SIGNOFF) run signoff/pnrc_top.toml --out build/signoff-top-full $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/pnrc_top$(BUILD_SUFFIX).toml --out build/signoff-top$(subst _,-,$(BUILD_SUFFIX))-full $(SIGNOFF_FLAGS)
 
 # every level to GDS, the full sign-off runs and the project's own checks
 .PHONY: signoff
 # The top's runs read the partition's report, so the runs go one after the other. The release 1.1
 # top, the mask top and the spare top are judged against their records as the starts of the next
-# releases, and the exclusion top is the released design.
-signoff: chan chan-final-image top-layout mask-layout mask-image spare-layout spare-images exclude-layout exclude-image
+# releases, the exclusion top is the released design, and the 1.25 GHz grade's two levels follow.
+signoff: chan chan-final-image top-layout mask-layout mask-image spare-layout spare-images exclude-layout exclude-image \
+  grade-layout
 	$(MAKE) chan-signoff
 	$(MAKE) top-signoff
 	$(MAKE) mask-signoff
 	$(MAKE) spare-signoff
 	$(MAKE) exclude-signoff
+	$(MAKE) grade-signoff
 	$(MAKE) -k checks chan-correlation top-correlation spare-checks chan-interface spare-own exclude-checks exclude-paths \
-	  exclude-own
+	  exclude-own grade-checks
 
 # picture of the ECO's top with its new cells and the moved frame stage marked
 .PHONY: mask-image
@@ -264,6 +289,15 @@ HANDOFF_VIEWS = pnrc_top.gds:exclude-layout pnrc_top.lef:exclude-handoff-views \
   pnrc_top.v:exclude-final pnrc_chan.v:chan-final pnrc_top.spef:exclude-layout pnrc_chan.spef:chan-final \
   $(foreach mode,$(TOP_SDC_MODES),pnrc_top_$(mode).sdc:exclude-handoff-views) pnrc_top_lanes.tsv:exclude-layout \
   pnrc_top_spares.tsv:exclude-lists pnrc_chan_spares.tsv:spare-lists
+# the 1.25 GHz grade's views beside them, each named with the grade
+GRADE_TOP = build/pnrc_top_1250
+GRADE_CHAN = build/pnrc_chan_1250
+HANDOFF_VIEWS += pnrc_top_1250.gds:grade-layout pnrc_top_1250.lef:grade-handoff-views \
+  $(foreach corner,$(TOP_VIEW_CORNERS),pnrc_top_1250_$(corner).lib:grade-handoff-views) \
+  pnrc_chan_1250.lef:grade-handoff-views $(foreach corner,$(VIEW_CORNERS),pnrc_chan_1250_$(corner).lib:grade-handoff-views) \
+  pnrc_top_1250.v:grade-layout pnrc_chan_1250.v:grade-layout pnrc_top_1250.spef:grade-layout pnrc_chan_1250.spef:grade-layout \
+  $(foreach mode,$(TOP_SDC_MODES),pnrc_top_1250_$(mode).sdc:grade-handoff-views) pnrc_top_1250_lanes.tsv:grade-handoff-views \
+  pnrc_top_1250_spares.tsv:grade-checks pnrc_chan_1250_spares.tsv:grade-checks
 HANDOFF_FILES = $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF)/$(firstword $(subst :, ,$(view))))
 
 .PHONY: handoff
@@ -282,6 +316,36 @@ $(foreach mode,$(TOP_SDC_MODES),$(HANDOFF)/pnrc_top_$(mode).sdc): $(HANDOFF)/%.s
 $(HANDOFF)/pnrc_top_lanes.tsv: $(EXCL)/lane_table.tsv
 $(HANDOFF)/pnrc_top_spares.tsv: $(EXCL)/spares.tsv
 $(HANDOFF)/pnrc_chan_spares.tsv: $(CHAN)/spares.tsv
+
+$(HANDOFF)/pnrc_top_1250.gds: $(GRADE_TOP)/final.gds
+$(HANDOFF)/pnrc_top_1250.lef: $(GRADE_TOP)/views/pnrc_top.lef
+$(foreach corner,$(TOP_VIEW_CORNERS),$(HANDOFF)/pnrc_top_1250_$(corner).lib): $(HANDOFF)/pnrc_top_1250_%.lib: $(GRADE_TOP)/views/pnrc_top_%.lib
+$(HANDOFF)/pnrc_chan_1250.lef: $(GRADE_CHAN)/views/pnrc_chan.lef
+$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/pnrc_chan_1250_$(corner).lib): $(HANDOFF)/pnrc_chan_1250_%.lib: $(GRADE_CHAN)/views/pnrc_chan_%.lib
+$(HANDOFF)/pnrc_top_1250.v: $(GRADE_TOP)/final.v
+$(HANDOFF)/pnrc_chan_1250.v: $(GRADE_CHAN)/final.v
+$(HANDOFF)/pnrc_top_1250.spef: $(GRADE_TOP)/final.spef
+$(HANDOFF)/pnrc_chan_1250.spef: $(GRADE_CHAN)/final.spef
+$(foreach mode,$(TOP_SDC_MODES),$(HANDOFF)/pnrc_top_1250_$(mode).sdc): $(HANDOFF)/pnrc_top_1250_%.sdc: $(GRADE_TOP)/sdc/pnrc_top_%.sdc \
+  $(GRADE_TOP)/sdc/pnrc_top_%.pass
+$(HANDOFF)/pnrc_top_1250_lanes.tsv: $(GRADE_TOP)/lane_table.tsv
+$(HANDOFF)/pnrc_top_1250_spares.tsv: $(GRADE_TOP)/spares.tsv
+$(HANDOFF)/pnrc_chan_1250_spares.tsv: $(GRADE_CHAN)/spares.tsv
+
+# the grade's views, built by the make of the grade
+GRADE_VIEWS = $(GRADE_TOP)/final.gds $(GRADE_TOP)/final.v $(GRADE_TOP)/final.spef $(GRADE_CHAN)/final.v $(GRADE_CHAN)/final.spef \
+  $(GRADE_TOP)/views/pnrc_top.lef $(foreach corner,$(TOP_VIEW_CORNERS),$(GRADE_TOP)/views/pnrc_top_$(corner).lib) \
+  $(GRADE_CHAN)/views/pnrc_chan.lef $(foreach corner,$(VIEW_CORNERS),$(GRADE_CHAN)/views/pnrc_chan_$(corner).lib) \
+  $(foreach mode,$(TOP_SDC_MODES),$(GRADE_TOP)/sdc/pnrc_top_$(mode).sdc $(GRADE_TOP)/sdc/pnrc_top_$(mode).pass) \
+  $(GRADE_TOP)/lane_table.tsv $(GRADE_TOP)/spares.tsv $(GRADE_CHAN)/spares.tsv
+
+ifeq ($(BUILD_SUFFIX),)
+$(GRADE_VIEWS): grade-views ;
+endif
+
+.PHONY: grade-views
+grade-views:
+	$(GRADE_MAKE) $(GRADE_VIEWS)
 
 # the exclusion top's views, built by the make on its folder
 EXCL_VIEWS = $(EXCL)/final.gds $(EXCL)/final.spef $(EXCL)/views/pnrc_top.lef \
@@ -427,3 +491,44 @@ runs/pnrc_top_exclude.png: exclude-layout $(EXCL)/eco_cells.tsv flow/pnrc_top/ex
 	klayout -zz -rd gds=$(EXCL)/final.gds -rd layout_def=$(EXCL)/final.def -rd cells=$(EXCL)/eco_cells.tsv -rd nets=$(EXCL_NETS) \
 	  -rd out=$@ -r flow/pnrc_top/exclude_picture.py > $(EXCL)/picture.log 2>&1 || (tail -20 $(EXCL)/picture.log; exit 1)
 	grep "^picture:" $(EXCL)/picture.log
+
+# release 1.6: the 1.25 GHz grade, built by the same rules and scripts in a make of its own that
+# reads the grade's settings
+GRADE_MAKE = $(MAKE) GRADE=1250
+.PHONY: grade-layout grade-signoff grade-checks grade-own grade-spares grade-handoff-views
+
+# both grade levels to GDS with their own checks, pictures and views
+grade-layout:
+	$(GRADE_MAKE) chan chan-final-image
+	$(GRADE_MAKE) top-layout
+
+grade-signoff:
+	$(GRADE_MAKE) chan-signoff
+	$(GRADE_MAKE) top-signoff
+
+# scan shift, four-state reset, the models' correlation, constraints read back in both modes and the
+# spares of both grade levels
+grade-checks:
+	$(GRADE_MAKE) -k checks chan-correlation top-correlation top-handoff-sdc grade-spares
+
+grade-handoff-views:
+	$(GRADE_MAKE) chan-views top-handoff-views top-handoff-sdc top-lanes
+
+ifneq ($(BUILD_SUFFIX),)
+GRADE_TOP_LEFS = $(CHAN_LEFS) $(LAYOUT_VIEWS)/pnrc_chan.lef \
+  $(foreach macro,fakeram7_128x64 fakeram_256x128 fakeram_256x64,$(PLATFORM_DIR)/lef/$(macro).lef)
+
+$(TOP)/spares.tsv: $(TOP)/final.def flow/spare_list.py
+	python3 flow/spare_list.py $< $(GRADE_TOP_LEFS) $@
+
+# each level's spares against its committed list, every start net's wiring against the repaired
+# layout, and the clusters' contents, share and places
+grade-spares: $(CHAN)/spares.tsv $(TOP)/spares.tsv $(CHAN)/base.def $(TOP)/base.def
+	cmp $(CHAN)/spares.tsv $(CHAN_SPARES) || (echo "spares: the partition's spares differ from $(CHAN_SPARES)"; exit 1)
+	cmp $(TOP)/spares.tsv $(TOP_SPARES) || (echo "spares: the top's spares differ from $(TOP_SPARES)"; exit 1)
+	python3 checks/net_wiring.py $(CHAN)/base.def $(CHAN)/final.def --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+	python3 checks/net_wiring.py $(TOP)/base.def $(TOP)/final.def --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+	python3 checks/spare_spread.py --level chan $(CHAN)/final.def $(CHAN_LEFS)
+	python3 checks/spare_spread.py --level top $(TOP)/final.def $(GRADE_TOP_LEFS)
+endif
+

@@ -17,9 +17,12 @@ module reset_tb;
   localparam string SOURCE = "RTL";
 `endif
 
-  localparam real CORE_PERIOD = 0.8889;
+`ifndef CORE_PERIOD_NS
+`define CORE_PERIOD_NS 0.8889
+`endif
+  localparam real CORE_PERIOD = `CORE_PERIOD_NS;
   localparam real CTL_PERIOD = 2 * CORE_PERIOD;
-  localparam real LANE_PERIOD = 1.7778;
+  localparam real LANE_PERIOD = 2 * CORE_PERIOD;
   localparam int CORE_RESET_CYCLES = 40;
   localparam int CTL_RESET_CYCLES = 8;
   localparam int CHECK_CYCLES = 100;

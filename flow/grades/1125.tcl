@@ -27,3 +27,6 @@ set top_rows ""
 
 # top layout reads release 1.2's partition abstract and models
 set partition_layout_views views/release_1.2
+
+# the top's repaired layout is final: its spares are the spare top's ECO
+set top_repair_layout final

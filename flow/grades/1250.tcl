@@ -21,11 +21,15 @@ set source_patches {
 # libraries
 set library_vts {LVT RVT}
 
-# partition outline: the most rows that the fixed top outline holds (4,400 um2)
-set chan_rows 296
+# partition outline at 58%, from the trial at 800 ps: 2,251 um2 after the clock stage, 1.7% more
+# for the routed repair and 35 um2 of spares as in the 1.125 GHz grade, 2,324 um2 in 289 rows
+set chan_rows 289
 
 # top outline: the released die and core, 393.12 x 98.28 um with 356 rows
 set top_rows 356
 
 # the top is laid out with this grade's partition views
 set partition_layout_views build/pnrc_chan_1250/views
+
+# the top's repaired layout is the start of its spare stage, which writes the final layout
+set top_repair_layout base

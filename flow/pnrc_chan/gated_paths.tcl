@@ -1,6 +1,7 @@
 set top pnrc_chan
 set timing_corners {slow SS fast FF}
 source flow/libraries.tcl
+set build build/$top$build_suffix
 read_physical_views
 
 set layout $build/final.def

@@ -2,6 +2,7 @@ package require json
 set top pnrc_chan
 set timing_corners {slow SS typical TT fast FF}
 source flow/libraries.tcl
+set build build/$top$build_suffix
 source flow/queries.tcl
 read_physical_views
 

@@ -80,6 +80,7 @@ check_placement -verbose
 global_connect
 source flow/check_supplies.tcl
 
-write_db $build/final.odb
-write_def $build/final.def
-write_verilog $build/final.v
+# the repaired layout is final, or the spare stage's start where the grade places its spares here
+write_db $build/$top_repair_layout.odb
+write_def $build/$top_repair_layout.def
+write_verilog $build/$top_repair_layout.v
