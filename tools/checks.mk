@@ -4,6 +4,8 @@
 
 CHECK_TIMEOUT ?= 1800
 CHECK_SIM = poppy sim --threads 4 --seed 1
+# the reset check's clocks at the grade's periods
+RESET_PERIOD = -D CORE_PERIOD_NS=$(CORE_PERIOD_NS)
 CHECK_TOP_RTL ?= $(CHAN_SOURCES) $(filter-out $(CHAN_SOURCES),$(TOP_SOURCES))
 CHECK_RTL = $(CHECK_TOP_RTL) $(sort $(wildcard sim/*.sv))
 CHECK_MACROS = $(filter-out sim/kit_cells.sv,$(sort $(wildcard sim/*.sv)))
@@ -29,9 +31,9 @@ check-reset: check-reset-chan check-reset-top-rtl check-reset-top
 # a netlist runs from the unknown state with cell models from the kit's Liberty
 SCAN_CHAN_RUN = $(CHECK_SIM) --top scan_shift_tb $$(cat $<) checks/scan_shift_tb.sv $(CHAN_NETLISTS) $(CHECK_CELLS)
 SCAN_TOP_RUN = $(CHECK_SIM) --top scan_shift_tb -D TOP_LEVEL $$(cat $<) checks/scan_shift_tb.sv $(TOP_NETLISTS) $(CHECK_MACROS) $(CHECK_CELLS)
-RESET_CHAN_RUN = $(CHECK_SIM) --top reset_tb -D NETLIST checks/reset_tb.sv $(CHAN_NETLISTS) $(CHECK_CELLS)
-RESET_TOP_RTL_RUN = $(CHECK_SIM) --top reset_tb -D TOP_LEVEL checks/reset_tb.sv $(CHECK_RTL)
-RESET_TOP_RUN = $(CHECK_SIM) --top reset_tb -D TOP_LEVEL -D NETLIST checks/reset_tb.sv $(TOP_NETLISTS) $(CHECK_MACROS) $(CHECK_CELLS)
+RESET_CHAN_RUN = $(CHECK_SIM) --top reset_tb $(RESET_PERIOD) -D NETLIST checks/reset_tb.sv $(CHAN_NETLISTS) $(CHECK_CELLS)
+RESET_TOP_RTL_RUN = $(CHECK_SIM) --top reset_tb $(RESET_PERIOD) -D TOP_LEVEL checks/reset_tb.sv $(CHECK_RTL)
+RESET_TOP_RUN = $(CHECK_SIM) --top reset_tb $(RESET_PERIOD) -D TOP_LEVEL -D NETLIST checks/reset_tb.sv $(TOP_NETLISTS) $(CHECK_MACROS) $(CHECK_CELLS)
 
 check-scan-chan: $(CHECKS)/pnrc_chan/chains.args $(CHECK_CELLS)
 	$(call run_check,scan shift pnrc_chan,$(CHECKS)/pnrc_chan/scan.log,$(SCAN_CHAN_RUN))

@@ -13,6 +13,7 @@ GRADE_SETTINGS = flow/grade.tcl flow/grades/$(GRADE).tcl
 grade_value = $(shell printf 'source flow/grade.tcl\nputs [set %s]\n' $(1) | GRADE=$(GRADE) tclsh)
 BUILD_SUFFIX := $(call grade_value,build_suffix)
 GRADE_PATCHES := $(call grade_value,source_patches)
+CORE_PERIOD_NS := $(shell printf 'source flow/grade.tcl\nputs [expr {$$core_period_func / 1000.0}]\n' | GRADE=$(GRADE) tclsh)
 
 # a grade with patches builds from its own patched copy of rtl/, model/ and tb/
 GRADE_SRC = build/pnrc_top$(BUILD_SUFFIX)/src
@@ -53,7 +54,7 @@ FORCE:
 # synthesis
 chan-synth: $(CHAN)/synth.v
 
-$(CHAN)/synth.hash: tools/synth.tcl constraints/pnrc_chan.sdc $(GRADE_SETTINGS) $(SOURCES_READY) $(CHAN_SOURCES) FORCE
+$(CHAN)/synth.hash: tools/synth.tcl constraints/pnrc_chan.sdc $(GRADE_SETTINGS) $(CHAN_SOURCES) FORCE | $(SOURCES_READY)
 	$(hash)
 
 $(CHAN)/synth.v: $(CHAN)/synth.hash

@@ -32,7 +32,7 @@ ifeq ($(TOP_STAGES),yes)
 # synthesis with the partitions as black boxes
 top-synth: $(TOP)/synth.v
 
-$(TOP)/synth.hash: tools/synth.tcl $(TOP_SDC) $(GRADE_SETTINGS) $(SOURCES_READY) $(TOP_SOURCES) FORCE
+$(TOP)/synth.hash: tools/synth.tcl $(TOP_SDC) $(GRADE_SETTINGS) $(TOP_SOURCES) FORCE | $(SOURCES_READY)
 	$(hash)
 
 $(TOP)/synth.v: $(TOP)/synth.hash
@@ -91,15 +91,38 @@ $(TOP)/routed.odb: $(TOP)/routed.hash
 $(TOP)/routed.def: $(TOP)/routed.odb ;
 
 # repair of the last violations on the routed database
+# the repaired layout is final, or base where the grade places the top's spares on it
+TOP_REPAIRED := $(call grade_value,top_repair_layout)
+
 top-final: $(TOP)/final.odb
 
-$(TOP)/final.hash: $(TOP)/routed.odb $(TOP)/routed.spef $(TOP_FLOW) flow/pnrc_top/eco.tcl FORCE
+$(TOP)/$(TOP_REPAIRED).hash: $(TOP)/routed.odb $(TOP)/routed.spef $(TOP_FLOW) flow/pnrc_top/eco.tcl FORCE
+	$(hash)
+
+$(TOP)/$(TOP_REPAIRED).odb: $(TOP)/$(TOP_REPAIRED).hash
+	$(call top_stage,8,flow/pnrc_top/eco.tcl,$(TOP)/eco.log)
+
+$(TOP)/$(TOP_REPAIRED).def $(TOP)/$(TOP_REPAIRED).v: $(TOP)/$(TOP_REPAIRED).odb ;
+
+ifeq ($(TOP_REPAIRED),base)
+# spare cells on the repaired top, placed and routed in a session of their own with every other net
+# held, spliced into the repaired DEF and read back, as on the spare top
+TOP_SPARE_LEFS = $(foreach macro,fakeram_256x128 fakeram7_128x64 fakeram_256x64,$(PLATFORM_DIR)/lef/$(macro).lef) $(LAYOUT_VIEWS)/pnrc_chan.lef
+
+$(TOP)/final.hash: $(TOP)/base.def $(SPARE_STAGE) $(LAYOUT_VIEWS)/pnrc_chan.lef flow/pnrc_top/settings.tcl \
+  flow/pnrc_top/spares.tcl $(GRADE_SETTINGS) FORCE
 	$(hash)
 
 $(TOP)/final.odb: $(TOP)/final.hash
-	$(call top_stage,8,flow/pnrc_top/eco.tcl,$(TOP)/eco.log)
+	SPARE_START=$(TOP)/base.def SPARE_OUT=$(TOP) LAYOUT_VIEWS=$(LAYOUT_VIEWS) TEST_PINS_FREE=1 THREADS=8 \
+	  $(PNR) -exit flow/pnrc_top/spares.tcl > $(TOP)/spares.log 2>&1 || (tail -30 $(TOP)/spares.log; exit 1)
+	grep "^spares: [0-9]" $(TOP)/spares.log
+	python3 flow/splice_nets.py $(TOP)/base.def $(TOP)/spares_scratch.def $(TOP)/spares_routed.def
+	SPARE_ROUTED=$(TOP)/spares_routed.def OUT=$(TOP) EXTRA_LEFS="$(TOP_SPARE_LEFS)" THREADS=4 \
+	  $(PNR) -exit flow/spare_final.tcl > $(TOP)/spares_final.log 2>&1 || (tail -30 $(TOP)/spares_final.log; exit 1)
 
 $(TOP)/final.def $(TOP)/final.v: $(TOP)/final.odb ;
+endif
 
 endif
 
