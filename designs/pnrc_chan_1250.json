@@ -66,7 +66,8 @@
    "+test=workload_clear",
    "+test=resets",
    "+test=fclk_stop",
-   "+test=lanes"
+   "+test=lanes",
+   "+test=lane_skew"
   ],
   "instance": "dut.u_chan0",
   "timescale": "1ns/1ps"

@@ -96,7 +96,8 @@
    "+test=lanes",
    "+test=mask",
    "+test=mask_resets",
-   "+test=exclude"
+   "+test=exclude",
+   "+test=lane_skew"
   ],
   "timescale": "1ns/1ps"
  },

@@ -30,3 +30,6 @@ set partition_layout_views views/release_1.2
 
 # the top's repaired layout is final: its spares are the spare top's ECO
 set top_repair_layout final
+
+# the top's lane stages may move in the routing stage's legalization, as in the released layout
+set hold_lane_stages 0

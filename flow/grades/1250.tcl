@@ -15,7 +15,7 @@ set partition_port_budget 540
 # patches, in order
 set source_patches {
   eco/rtl.patch eco/model.patch eco/tb.patch
-  eco/exclude_rtl.patch eco/exclude_model.patch eco/exclude_tb.patch
+  eco/exclude_rtl.patch eco/exclude_model.patch eco/exclude_tb.patch eco/grade_1250_tb.patch
 }
 
 # libraries
@@ -33,3 +33,7 @@ set partition_layout_views build/pnrc_chan_1250/views
 
 # the top's repaired layout is the start of its spare stage, which writes the final layout
 set top_repair_layout base
+
+# the top's lane stages stay where the clock stage put them: on the first layout two delay cells of
+# adc1 were legalized 33 um away, and the lane's spread at SS rose to 111.5 ps
+set hold_lane_stages 1

@@ -14,8 +14,8 @@ foreach master [list $histogram_master $boundary_master $template_master] {
 
 set top_netlist $layout_dir/final.v
 set top_spef $layout_dir/final.spef
-set partition_netlist build/$partition_master/final.v
-set partition_spef build/$partition_master/final.spef
+set partition_netlist $partition_build/final.v
+set partition_spef $partition_build/final.spef
 foreach name {TOP_NETLIST TOP_SPEF PARTITION_NETLIST PARTITION_SPEF} {
   if {[info exists ::env($name)]} {
     set [string tolower $name] $::env($name)

@@ -12,7 +12,7 @@ foreach master [list $histogram_master $boundary_master $template_master] {
   read_liberty $lib_dir/$master.lib
 }
 
-read_verilog build/$partition_master/final.v
+read_verilog $partition_build/final.v
 read_verilog $layout_dir/final.v
 link_design $top
 set block [ord::get_db_block]
@@ -20,7 +20,7 @@ set block [ord::get_db_block]
 read_spef $layout_dir/final.spef
 set partitions [lsort [lmap cell [get_cells -filter "ref_name == $partition_master"] { get_full_name $cell }]]
 foreach partition $partitions {
-  read_spef -path $partition build/$partition_master/final.spef
+  read_spef -path $partition $partition_build/final.spef
 }
 
 # functional constraints behind the trees

@@ -16,13 +16,13 @@ if {$view eq "flat"} {
   foreach master [list $histogram_master $boundary_master $template_master] {
     read_liberty $lib_dir/$master.lib
   }
-  read_verilog build/$partition_master/final.v
+  read_verilog $partition_build/final.v
   read_verilog $layout_dir/final.v
   link_design $top
   read_spef $layout_dir/final.spef
   set partitions [lsort [lmap cell [get_cells -filter "ref_name == $partition_master"] { get_full_name $cell }]]
   foreach partition $partitions {
-    read_spef -path $partition build/$partition_master/final.spef
+    read_spef -path $partition $partition_build/final.spef
   }
 } elseif {$view eq "partition"} {
   set timing_corners [list view $kit_corner]

@@ -11,6 +11,21 @@ source flow/pnrc_top/read_constraints.tcl
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 
+# lane stages
+# A grade that asks for it holds every lane pin's port buffer and delay cell where the clock stage
+# balanced it, so that legalizing the repair's buffers in the crowded rows under the partitions
+# moves none of them away from its bit.
+if {$hold_lane_stages} {
+  set held 0
+  foreach inst [$block getInsts] {
+    if {[string match lane_stage* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+      incr held
+    }
+  }
+  puts "route: $held lane stage cells held in place"
+}
+
 # global route
 set_routing_layers -signal $routing_layers -clock $clock_layers
 global_route -verbose -congestion_report_file $build/congestion.rpt

@@ -11,7 +11,8 @@ set layout_views_dir $partition_layout_views
 if {[info exists ::env(LAYOUT_VIEWS)] && $::env(LAYOUT_VIEWS) ne ""} {
   set layout_views_dir $::env(LAYOUT_VIEWS)
 }
-set views_dir build/pnrc_chan$build_suffix/views
+set partition_build build/pnrc_chan$build_suffix
+set views_dir $partition_build/views
 if {[info exists ::env(PARTITION_VIEWS)] && $::env(PARTITION_VIEWS) ne ""} {
   set views_dir $::env(PARTITION_VIEWS)
 }
