@@ -18,7 +18,90 @@
    // run settings
    string test_name;
    int unsigned seed;
-@@ -4165,6 +4176,102 @@
+@@ -188,6 +199,9 @@
+   int squeeze_first [4];
+   int squeeze_last [4];
+ 
++  // extra shift of a ramped lane, on top of its quarter periods
++  real ramp_offset [4];
++
+   // markers
+   bit marker_at [int];
+   int marker_count;
+@@ -416,9 +430,9 @@
+       quarters = beat - stretch_first[k];
+       if (beat > stretch_back[k])
+         quarters = stretch_back[k] - stretch_first[k] - 2 * (beat - stretch_back[k]);
+-      if (quarters < 0)
++      if (quarters <= 0)
+         return 0.0;
+-      return 0.25 * period * quarters;
++      return 0.25 * period * quarters + ramp_offset[k];
+     endfunction
+ 
+     // frame bit after a slip
+@@ -434,6 +448,7 @@
+ 
+     function real squeeze_of(int k, int beat);
+       int quarters;
++      real shift;
+       if (beat >= squeeze_last[k])
+         return 0.0;
+       quarters = beat - squeeze_first[k];
+@@ -441,7 +456,10 @@
+         quarters = 0;
+       if (quarters > SQUEEZE_BEATS)
+         quarters = SQUEEZE_BEATS;
+-      return 0.25 * period * quarters + FRAME_BEATS * period * squeeze_frames[k];
++      shift = 0.25 * period * quarters;
++      if (quarters > 0)
++        shift += ramp_offset[k];
++      return shift + FRAME_BEATS * period * squeeze_frames[k];
+     endfunction
+ 
+     // a marker high at the pin in cycle m - 1 opens its bin in cycle m
+@@ -3602,7 +3620,14 @@
+       return -1;
+     endfunction
+ 
++    function int lane_ramp(int k, int kind, int target);
++      if (kind == OVERFLOW)
++        return overflow_ramp(k, target - class_lead[k] - 8);
++      return underflow_ramp(k, target - class_lead[k] - 16);
++    endfunction
++
+     function void lane_timing_nominal(int k);
++      ramp_offset[k] = 0.0;
+       squeeze_first[k] = STREAM_LENGTH;
+       squeeze_last[k] = STREAM_LENGTH;
+       stretch_first[k] = STREAM_LENGTH;
+@@ -3632,11 +3657,20 @@
+       // event about three bins on
+       target = first + 28 + offset_value[k];
+       j = (target - class_lead[k] + HEAD_TO_CLASS) / FRAME_BEATS;
+-      case (kind)
+-        FRAME_ERROR: event_cycle = slip_error(k, j, position, gained);
+-        OVERFLOW: event_cycle = overflow_ramp(k, target - class_lead[k] - 8);
+-        default: event_cycle = underflow_ramp(k, target - class_lead[k] - 16);
+-      endcase
++      if (kind == FRAME_ERROR)
++        event_cycle = slip_error(k, j, position, gained);
++      else
++        event_cycle = lane_ramp(k, kind, target);
++
++      // a lane delay on a quarter point of the period puts some fclk edge of every ramp on a core edge. The ramp is
++      // then tried again with an eighth of a period added to the lane's shift, which puts its edges half-way between
++      // the quarter points.
++      if (kind != FRAME_ERROR && event_cycle < 0) begin
++        ramp_offset[k] = period / 8.0;
++        event_cycle = lane_ramp(k, kind, target);
++        $display("lane %0d at %0.3f ns: %s ramp moved %0.3f ns off the quarter points", k, lane_delay[k],
++                 fault_name(kind), ramp_offset[k]);
++      end
+       check(event_cycle > 0, $sformatf("lane %0d: no ramp gives a lane event with clear timing", k));
+       excluded_from = event_cycle + EVENT_TO_STATUS + ((kind == FRAME_ERROR) ? 1 : STATUS_TO_STICKY + 1);
+ 
+@@ -4165,6 +4199,102 @@
        stop_traffic();
      endtask
  
@@ -121,7 +204,15 @@
      // the RELOCK sweep alone, for older releases
      task test_relock();
        exclusion_start(1'b1);
-@@ -4360,6 +4467,7 @@
+@@ -4324,6 +4454,7 @@
+       squeeze_frames[k] = 0;
+       squeeze_first[k] = STREAM_LENGTH;
+       squeeze_last[k] = STREAM_LENGTH;
++      ramp_offset[k] = 0.0;
+       slip_first[k] = STREAM_LENGTH;
+       slip_last[k] = STREAM_LENGTH;
+       stretch_first[k] = STREAM_LENGTH;
+@@ -4360,6 +4491,7 @@
        "mask_resets": testbench.test_mask_resets();
        "exclude": testbench.test_exclude();
        "relock": testbench.test_relock();

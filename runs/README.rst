@@ -524,3 +524,58 @@ something is in this folder.
      - 0 router markers; drc and lvs clean at every level
      - power 3.046 and 61.405 mW; the start DEFs equal release 1.4's; 26
        spares used, 66 nets, cells 0 added, removed, moved or resized
+   * - trial placement of the 1.25 GHz grade, both levels at 800 ps with
+       the released settings (runs/release_1.6.rst)
+     - 7696698
+     - clock stage, estimated wires
+     - pnrc_chan +17.8; pnrc_top +30.3 (placed with ideal clocks: +10.7
+       and -49.1)
+     - 0
+     - +9.7 and +10.0 at FF
+     - not routed
+     - not run
+     - partition 296 rows, 54.8% after the clock stage; top 47.3% placed
+   * - pnrc_chan-1250 at 289 rows, to GDS, then its sign-off
+     - da45234
+     - GDS, full sign-off
+     - +29.1
+     - 0
+     - +9.3 at FF
+     - none
+     - 0 router violations; drc and lvs pass
+     - 53.568 x 80.190 um, 55.5% with spares; 3.525 mW; only the record
+       check failed (no row yet)
+   * - pnrc_top-1250, first route on the grade partition's abstract
+     - 7cc1ace and the working tree after it
+     - routed, repaired
+     - +14.8 (repair stage)
+     - 0
+     - +10.1
+     - none at global route
+     - 912 router violations after four rounds, 652 after the repair
+       stage: vias dropped onto the partitions' east pins through the
+       abstract's obstructions, and two clusters beside them
+     - the abstract wrote the partition's routing blockages as
+       obstructions
+   * - pnrc_top-1250 on the abstract without the partition's blockages
+     - da45234
+     - GDS, flat timing, lanes
+     - flat -53.2 at SS (the released partition's netlist); +23.2 with the
+       grade's
+     - -12,083.6, then 0
+     - flat +10.0 at FF
+     - none
+     - 0 router violations
+     - lane adc1 spread 111.5 ps at SS (two delay cells legalized 33 um
+       away in the routing stage)
+   * - pnrc_top-1250 with its lane stages held through the routing stage,
+       then both grade sign-offs and the grade's own checks
+     - bf81b86
+     - GDS, full sign-off, own checks
+     - pnrc_top-1250 +39.0; flat +28.1
+     - 0
+     - +10.3 at FF; flat +10.1 at FF
+     - none
+     - 0 router violations; drc and lvs pass
+     - lanes at most 37.6 ps at SS; 51.4% outside the partitions; 69.55
+       mW; spare reach missed by 151 registers in the lane rows

@@ -12,7 +12,7 @@ set lane_input_min 300
 set partition_port_budget 540
 
 # design sources: rtl/, model/ and tb/ with the herald mask's and the lane-fault exclusion's
-# patches, in order
+# patches, then the grade's own testbench patch, in order
 set source_patches {
   eco/rtl.patch eco/model.patch eco/tb.patch
   eco/exclude_rtl.patch eco/exclude_model.patch eco/exclude_tb.patch eco/grade_1250_tb.patch

@@ -134,6 +134,14 @@ if {$mode eq "func"} {
   }
 }
 
+# the north ports' paths: the herald registers to herald_word and pump_marker to its first registers
+if {$mode eq "func"} {
+  set herald [get_ports {herald_word[*]}]
+  set marker [get_ports pump_marker]
+  puts [format "flat: ports %s herald setup %s hold %s marker setup %s hold %s" $kit_corner \
+    [worst_of max -to $herald] [worst_of min -to $herald] [worst_of max -from $marker] [worst_of min -from $marker]]
+}
+
 puts [format "flat: %s %s setup %.1f ps (total %.1f ps), hold %.1f ps, core_clk at %d registers from %.1f to %.1f ps, skew %.1f ps" \
   $mode $kit_corner $setup $setup_total $hold [llength $arrivals] $earliest $latest $skew]
 set faults {}
