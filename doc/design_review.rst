@@ -595,3 +595,88 @@ and equivalence were found sound.
      - make spare-lists and make exclude-lists in the same make signoff;
        the exclusion's list check fails on a layout copy with an unlisted
        spare rewired
+
+Release 1.6 review
+------------------
+
+The plan for release 1.6, a second speed grade at 1.25 GHz beside the
+released design, was checked by recomputing the grade's budgets from release
+1.5's records, its constraints, the hand-off models and the grade's limits,
+and by working the testbench and scan through the grade's periods. Three
+faults held and were fixed in the plan, and a fourth was a derivation that
+the plan lacked. Each level's setup gap at 800 ps, lane capture, the
+crossings and their bounds at 800 ps, the 2:1 handshake, the SRAM paths
+(thin but positive estimates), hold with the port registers on the ordinary
+tree, power, IR, latency (22 cycles is 17.6 ns), the testbench at
++period_ns=0.8 and scan at 5 ns were found sound. The covering runs are
+those of the release 1.6 run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - 38
+     - The plan counted the herald's 413 ps and the marker's 373 ps from the
+       core_clk pin and put the top's port registers on a short branch.
+       Port budgets count from the mean arrival at the registers, and
+       release 1.5's herald path from the pin is 570.8 ps at SS and passes.
+       A branch about 158 ps shorter gives a core_clk skew near 210 ps
+       against 100, port registers about 150 ps from the mean where the
+       clock check allows 40 ps, about -100 ps on the phase-lock path into
+       the herald register, herald_word hold at FF near zero and the marker
+       about +20 ps.
+     - high
+     - Both budgets count beyond the mean arrival at the registers. The
+       port registers stay on the ordinary tree within 40 ps of the mean,
+       with no short branch.
+     - sign-off of pnrc_top-1250: port registers at most 12.0 ps from the
+       mean at SS, setup +39.0 ps, hold +10.3 ps; make top-flat: herald
+       +206.2 / +60.4 ps and marker +66.9 / +117.3 ps (setup / hold) at
+       SS, +312.0 / +25.8 and +226.8 / +50.4 ps at FF, core_clk skew 60.7,
+       49.6 and 44.2 ps at SS, TT and FF
+   * - 39
+     - The grade's partition was held to the released 4,151 um2 outline, at
+       55.9% with spares against the 58% target. That left 81 um2, about
+       220 scan registers' worth, for upsizing, hold buffers at FF,
+       retiming registers and spares, where the same RTL at 888.9 ps had
+       already filled the outline to 58.4% before the clock gates of release
+       1.1.
+     - medium
+     - The grade's partition is sized at 58% from its first placement at
+       800 ps, at most 4,400 um2, which the fixed top outline holds with the
+       top's cells at 52%. The top keeps its die, core and pins.
+     - the partition size table of the specification, from the trial at
+       800 ps (289 rows, 53.568 x 80.190 um); utilization of pnrc_chan-1250
+       and pnrc_top-1250, 55.5% and 51.4%; die_area at sign-off 4,295.6 and
+       38,636 um2
+   * - 40
+     - The interface lets frame beats reach the pins 1.5 core cycles
+       (1.33 ns) apart. Read in cycles at 800 ps that is 1.20 ns, so a board
+       built to the released 1.33 ns no longer fits, and the locked
+       testbench draws lane delays up to 1.3 ns (1.625 cycles), outside the
+       interface's own rule.
+     - medium
+     - The grade keeps 1.33 ns (1.67 cycles). The specification derives the
+       release phase and the buffer fill again, which hold with the margins
+       of the 1.125 GHz grade while the lanes' writes stay less than 2 core
+       cycles apart.
+     - a testbench run at +period_ns=0.8 with the frame beats 1.33 ns apart
+       at the pins, added without changing a locked run: test=lane_skew,
+       eight orders of the lanes, release two counts after the latest
+       arrival, passes at both grade levels; every run at +period_ns=0.8
+       with the random lane delays passes, the exclusion run after the
+       grade's bench fix for a lane on a quarter point of the period
+   * - 41
+     - The grade's limits raise the requirements' SRAM power for IR analysis
+       (3 and 6 mW per macro) to 3.34 and 6.67 mW without a written reason.
+     - low
+     - Kept. The stated figures belong to the 1.125 GHz access rate and SRAM
+       power scales with it, which is the conservative side for power and
+       IR. The specification gives the derivation.
+     - IR and power of pnrc_top-1250 with 3.34 and 6.67 mW per macro
+       (0.99% on VDD, 1.22% on VSS; 69.55 mW at TT)

@@ -108,7 +108,8 @@ ADC receive strip to these pins must keep the bits of one lane matched to its
 fclk. The data valid window of 300 ps either side of each fclk edge applies
 at the block's pins. The frame beats of the four lanes must reach the pins
 within the lane-to-lane skew given in the Emmerich-PNRC interface, section
-Lane format (1.5 core cycles). A larger skew is not supported.
+Lane format (1.33 ns, which is 1.5 core cycles at 1.125 GHz). A larger skew
+is not supported.
 
 .. list-table:: Pin timing budgets
    :header-rows: 1
@@ -821,3 +822,139 @@ of margin on every path through it, which both correlation checks hold. The
 largest difference is hold at the top's AXI and scan inputs, where a driver
 into the model's lumped pin capacitance is slower than into the extracted
 net, so that the model shows more hold slack than flat timing.
+
+1.25 GHz speed grade
+--------------------
+
+Emmerich-PNRC is also delivered in a 1.25 GHz grade for a 5.0 GS/s ADC. It
+has the function, registers and software sequence of the 1.125 GHz block,
+and it drops into the same slot. The die, the pins with their shapes, edges,
+positions and order, the routing layers, the M8 and M9 mesh and the bump
+positions are those given above. Only the layout inside differs. Its
+partitions are 80.190 um high, 2.7 um more than the 1.125 GHz grade's, and
+stand at the same x, so each lane's pins stay where they are. The
+Emmerich-PNRC specification, section Speed grades (release 1.6), derives
+the grade's sizes and budgets.
+
+.. list-table:: Clocks at the pins by grade
+   :header-rows: 1
+
+   * - Clock
+     - 1.125 GHz grade
+     - 1.25 GHz grade
+   * - core_clk
+     - 1.125 GHz
+     - 1.25 GHz
+   * - ctl_clk
+     - 562.5 MHz
+     - 625 MHz
+   * - fclk0 to fclk3, both edges used
+     - 562.5 MHz
+     - 625 MHz
+   * - every clock pin in scan shift
+     - 200 MHz
+     - 200 MHz
+
+The clocks are related as in the 1.125 GHz grade. ctl_clk is synchronous
+to core_clk with rising edges aligned at the pins, and each fclk runs at
+exactly half the core_clk frequency with a fixed and unknown phase. The
+limits on core_clk insertion (595 ps), core_clk skew (100 ps), fclk
+insertion (350 ps) and lane spread (60 ps) are unchanged. The minimum reset
+lengths stay 40 core_clk cycles and 8 ctl_clk cycles, which are 32.0 ns and
+12.8 ns in this grade.
+
+.. list-table:: Clock insertion of the 1.25 GHz grade
+   :header-rows: 1
+
+   * - Quantity
+     - Measured at SS, TT and FF
+   * - core_clk at every register of the top and the partitions, SS, TT
+       and FF
+     - 332.6 to 393.3, 241.1 to 290.6 and 190.7 to 234.9 ps
+   * - core_clk skew over those registers (limit 100 ps)
+     - 60.7, 49.6 and 44.2 ps
+   * - core_clk and ctl_clk, mean at the port registers
+     - core_clk 333.8, 248.8 and 202.2 ps; ctl_clk 368.7, 274.3 and
+       221.9 ps
+   * - fclk at the capture registers, all four lanes (limit 350 ps)
+     - 113.4 to 149.6, 82.0 to 108.5 and 64.4 to 85.9 ps
+
+The budgets at the pins are the same in both grades, because they belong to
+the neighbours. Each counts from the mean clock arrival at the block's own
+registers, and the grade keeps its port registers within 40 ps of that mean.
+The shorter cycle is taken from the block's own share.
+
+.. list-table:: Pin timing budgets by grade
+   :header-rows: 1
+
+   * - Pins
+     - Clock
+     - Budget at the pin, both grades
+     - Left inside, 1.125 GHz
+     - Left inside, 1.25 GHz
+   * - adc*_data, adc*_frame
+     - fclkk, both edges
+     - valid from 300 ps before to 300 ps after each edge
+     - 300 ps either side less the register's setup or hold
+     - 300 ps either side less the register's setup or hold
+   * - pump_marker
+     - core_clk
+     - input delay 400 ps
+     - 461.9 ps
+     - 373 ps
+   * - herald_word[23:0]
+     - core_clk
+     - output delay 360 ps
+     - 501.9 ps
+     - 413 ps
+   * - s_axi_*
+     - ctl_clk
+     - input and output delay 890 ps
+     - 860.8 ps
+     - 683 ps
+
+The frame beats of the four lanes must reach the pins within 1.33 ns of each
+other in both grades, which is 1.67 core cycles at 1.25 GHz. A larger skew
+is not supported.
+
+At the full rate the grade's power goal is 75.5 mW a block, the same energy
+per cycle as the 1.125 GHz grade, or about 1.21 W for the controller's 16
+copies. The IR analysis takes the SRAMs' stated power scaled to the faster
+access rate, 3.34 mW for a 128x64 or 256x64 SRAM and 6.67 mW for a 256x128.
+The grade measures 69.55 mW at TT over the sustained window, and a static
+IR drop of 0.99% on VDD and 1.22% on VSS at the top, with 0.51% and 0.43%
+inside the partition.
+
+``make handoff`` builds the views of both grades in build/handoff. The
+grade's files carry _1250 in their names; the macros inside keep the names
+pnrc_top and pnrc_chan. The grade's set holds the same views as the 1.125 GHz set, taken from
+pnrc_top-1250 and pnrc_chan-1250, and its SDC files carry the grade's
+periods. The grade's top was laid out with its own partition's abstract and
+models, so every consumer of the grade reads that partition's own views and
+none reads views/release_1.2. A partition of one grade does not fit the
+other grade's slots, and the two grades' timing models must not be mixed.
+
+.. list-table:: Hand-off views of the 1.25 GHz grade
+   :header-rows: 1
+
+   * - View
+     - File in build/handoff
+   * - GDS, with the partitions merged
+     - pnrc_top_1250.gds
+   * - LEF abstract and Liberty models (SS, TT, FF) of the top
+     - pnrc_top_1250.lef, pnrc_top_1250_ss.lib, pnrc_top_1250_tt.lib,
+       pnrc_top_1250_ff.lib
+   * - LEF abstract and Liberty models (SS, TT, FF) of the partition
+     - pnrc_chan_1250.lef, pnrc_chan_1250_ss.lib, pnrc_chan_1250_tt.lib,
+       pnrc_chan_1250_ff.lib
+   * - Verilog netlists and SPEF of the top and the partition, after routing
+     - pnrc_top_1250.v, pnrc_chan_1250.v, pnrc_top_1250.spef,
+       pnrc_chan_1250.spef
+   * - SDC, func and scan
+     - pnrc_top_1250_func.sdc, pnrc_top_1250_scan.sdc
+   * - per-lane table at the top's pins
+     - pnrc_top_1250_lanes.tsv
+   * - spare lists of both levels
+     - pnrc_top_1250_spares.tsv, pnrc_chan_1250_spares.tsv
+   * - manifest
+     - MANIFEST.tsv, one for both grades' files

@@ -7,6 +7,12 @@ written from it alone. Sizes are given for the default package setting of the
 filter length (``pnrc_pkg::TAPS``). Cycle numbers count rising edges of
 core_clk unless a clock is named.
 
+The block comes in two speed grades with the same ports, registers and cycle
+behaviour. The 1.125 GHz grade runs core_clk at 1.125 GHz and ctl_clk and
+each fclk at 562.5 MHz. The 1.25 GHz grade runs them at 1.25 GHz and 625 MHz.
+Times in nanoseconds below are those of the 1.125 GHz grade, except where both
+are given.
+
 Top-level ports
 ---------------
 
@@ -123,11 +129,12 @@ Lane format
 Each lane carries one beat on every edge of its fclk. A beat holds four 8-bit
 samples in offset binary (sample 0 in bits 7:0 is the earliest in time) and the
 frame bit. The ADC sets the frame bit on one beat in every eight, so frames are
-32 samples (7.11 ns) apart, and it sets it at the same sampling instant on all
+32 samples (7.11 ns, or 6.4 ns in the 1.25 GHz grade) apart, and it sets it at the same sampling instant on all
 four lanes. At the pins, data and frame are valid from 300 ps before to 300 ps
 after each fclk edge. Every fclk runs at exactly half the core_clk frequency
 with an unknown and fixed phase. The four lanes' frame beats must reach the
-pins within 1.5 core cycles (1.33 ns) of each other.
+pins within 1.33 ns of each other in both grades, which is 1.5 core cycles at
+1.125 GHz and 1.67 core cycles at 1.25 GHz.
 
 The partition subtracts 128 from every sample after capture, so the datapath
 works on signed samples x[n] from -128 to 127.
@@ -544,13 +551,13 @@ Resets
      - Resets
      - Leaves
    * - core_rst_n
-     - 40 core_clk cycles (35.6 ns)
+     - 40 core_clk cycles (35.6 ns, or 32.0 ns in the 1.25 GHz grade)
      - every core_clk register of the top and the partitions, every lane's
        fclk logic whose fclk runs, the handshake
      - the SRAM contents, the partitions' coefficient buffers, the ctl-domain
        registers (LOAD_SEL, STAGE, MEM_ADDR)
    * - ctl_rst_n
-     - 8 ctl_clk cycles (14.2 ns)
+     - 8 ctl_clk cycles (14.2 ns, or 12.8 ns in the 1.25 GHz grade)
      - the AXI slave, the ctl-domain registers, the handshake
      - every core-domain register, the channels keep classifying
 

@@ -1057,6 +1057,369 @@ result can be chosen, and a gained beat at position 1 is excluded with no
 cycle to spare. The testbench asserts it for a lost and a gained beat at
 each position, with edges at samples 0 to 3 of the groups around it.
 
+Speed grades (release 1.6)
+--------------------------
+
+The block is built in two speed grades from the same sources by the same
+stage scripts. The 1.125 GHz grade is the released design described above.
+The 1.25 GHz grade serves a 5.0 GS/s ADC, whose lanes carry four samples a
+beat on both edges of a 625 MHz fclk. It has the function of release 1.5,
+the same outline and the same top-level pins in the same places, and the same
+energy per cycle, so it drops into the same slot of the controller.
+
+.. list-table:: Clocks by grade
+   :header-rows: 1
+
+   * - Clock
+     - 1.125 GHz grade
+     - 1.25 GHz grade
+   * - core_clk
+     - 1.125 GHz (888.9 ps)
+     - 1.25 GHz (800.0 ps)
+   * - ctl_clk
+     - 562.5 MHz (1777.8 ps)
+     - 625 MHz (1600.0 ps)
+   * - fclk0 to fclk3, both edges
+     - 562.5 MHz (1777.8 ps)
+     - 625 MHz (1600.0 ps)
+   * - every clock pin in scan shift
+     - 200 MHz (5.0 ns)
+     - 200 MHz (5.0 ns)
+
+Everything that differs between the grades is set in one settings file per
+grade, flow/grades/1125.tcl and flow/grades/1250.tcl. The constraints, the
+synthesis and every stage script read the file that GRADE names (make
+GRADE=1250), and no stage script is copied for the grade.
+
+.. list-table:: Settings by grade
+   :header-rows: 1
+
+   * - Setting
+     - 1.125 GHz grade
+     - 1.25 GHz grade
+   * - core_clk, ctl_clk and fclk periods
+     - 888.9, 1777.8 and 1777.8 ps
+     - 800.0, 1600.0 and 1600.0 ps
+   * - lane input delay against each fclk edge, max and min
+     - 588.9 and 300 ps
+     - 500.0 and 300 ps
+   * - the partition's core_clk port budget
+     - 600 ps
+     - 540 ps
+   * - source patches
+     - none, the released tops apply theirs as ECOs
+     - the herald mask's and the exclusion's RTL, model and testbench
+       patches, in that order
+   * - threshold-voltage libraries
+     - LVT and RVT
+     - LVT and RVT
+   * - partition rows
+     - 279
+     - 289
+   * - top rows
+     - sized by the floorplan (356)
+     - 356, the released core
+   * - partition views that the top is laid out with
+     - release 1.2's (views/release_1.2)
+     - the grade's own (build/pnrc_chan_1250/views)
+   * - the top's final layout
+     - the repair stage's, with the spares on the herald mask ECO's layout
+       as a level of their own (pnrc_top-spare)
+     - the spare stage's, on the repair stage's layout
+   * - the top's lane port buffers and delay cells in the routing stage
+     - legalized with the other cells, as released
+     - held where the clock stage balanced them
+
+The grade's levels are pnrc_chan-1250 and pnrc_top-1250. They are
+configured in signoff/pnrc_chan_1250.toml and signoff/pnrc_top_1250.toml,
+each of which includes only its own limits, and built in
+build/pnrc_chan_1250 and build/pnrc_top_1250. The patched sources are
+copied to build/pnrc_top_1250/src. Module, instance, port, clock and mode
+names are those of the released design. The testbench runs at the grade's
+period (+period_ns=0.8) in every run, with ctl_clk and fclk at twice the
+period, so the latency bound of 22 cycles (17.6 ns) and the goal of 125
+results per 1,000 cycles per channel are judged in the grade's cycles.
+
+Port budgets
+~~~~~~~~~~~~
+
+The budgets at the pins belong to the neighbours, so the grade keeps them in
+absolute time. Lane data is valid from 300 ps before to 300 ps after each
+fclk edge, pump_marker has an input delay of 400 ps, herald_word an output
+delay of 360 ps and the AXI ports 890 ps each way. The uncertainty stays
+27 ps for setup and 8 ps for hold, with 5% OCV. Every budget counts from the
+mean arrival of its clock at the block's registers (at_mean_arrival in the
+constraints), not from the clock pin.
+
+.. list-table:: Port budgets by grade
+   :header-rows: 1
+
+   * - Ports
+     - At the pins
+     - Left to the block, 1.125 GHz
+     - Left to the block, 1.25 GHz
+   * - herald_word (core_clk)
+     - output delay 360 ps
+     - 888.9 - 360 - 27 = 501.9 ps
+     - 800 - 360 - 27 = 413 ps
+   * - pump_marker (core_clk)
+     - input delay 400 ps
+     - 888.9 - 400 - 27 = 461.9 ps
+     - 800 - 400 - 27 = 373 ps
+   * - s_axi_* (ctl_clk)
+     - input and output delay 890 ps
+     - 1777.8 - 890 - 27 = 860.8 ps
+     - 1600 - 890 - 27 = 683 ps
+   * - adc*_data, adc*_frame (fclkk, both edges)
+     - valid 300 ps either side of each edge
+     - input delay max 588.9 ps, min 300 ps
+     - input delay max 500.0 ps, min 300 ps
+   * - the partition's core_clk ports (cfg_*, core_rst_n, res_*, sts_*)
+     - 0.675 of the period for the top's register and the strip
+     - 600 ps, the partition keeps 288.9 ps
+     - 540 ps, the partition keeps 260 ps
+
+The herald registers have 413 ps beyond the mean arrival for their
+clock-to-output delay and the wire to the north pins, and the marker's first
+registers 373 ps for the wire from the pin and their setup. The lane input
+delay is half the fclk period less 300 ps (800 - 300 = 500 ps) at most and
+300 ps at least. Lane capture is centre-aligned, so each capture register
+keeps 300 ps on either side of the edge less its own setup or hold time, in
+both grades alike. The partition's port budget keeps the 1.125 GHz grade's
+share of the period, 600 / 888.9 = 0.675, which is 540 ps of 800.
+
+The top's port registers stay on the ordinary core_clk tree, within 40 ps
+(5% of the period) of the mean arrival, as the clock check of sign-off
+requires. In the released top they are clocked at 295.5 ps at SS, among the
+295.0 to 349.2 ps of all registers. A short branch that clocks them early is
+not used. About 158 ps shorter, it would raise the core_clk skew to about
+210 ps against the limit of 100 ps, put the port registers about 150 ps from
+the mean, and leave the phase-lock path into the herald register about
+100 ps short of setup and the hold of herald_word at FF near zero (estimated
+from release 1.5's timing).
+
+Lane skew
+~~~~~~~~~
+
+The frame beats of the four lanes may reach the pins up to 1.33 ns apart
+(the Emmerich-PNRC interface, section Lane format). The grade keeps that
+time, which is 1.67 cycles at 800 ps against 1.5 cycles at 888.9 ps. The
+release depends on the skew D between the lanes' frame entry writes as each
+partition's core_clk sees them. That is the skew at the pins, plus the
+difference in fclk insertion between the lanes, plus the core_clk skew
+between the partitions' write-pointer synchronizers. The four partitions are
+one layout, and in the released lane table the lanes' fclk insertions agree
+within 0.5 ps at SS. With the core_clk skew at its limit of 100 ps, D is at
+most 1333.3 + 0.5 + 100 = 1434 ps, or 1.79 cycles at 800 ps. In the grade's
+layout the lanes' fclk insertions at SS start within 0.9 ps of each other
+(113.4 to 114.3 ps) and the flat core_clk skew is 60.7 ps, so D is at most
+1333.3 + 0.9 + 60.7 = 1395 ps, or 1.74 cycles.
+
+The lane start follows from the elastic buffer of the Emmerich-PNRC
+interface, section Elastic buffer, and the release rule of section Lane start
+and release phase. Counted in core cycles from the rising fclk edge w at
+which a lane writes its frame entry (the frame beat and the beat after it):
+
+- The synchronized write pointer shows the entry to the read side in cycle v,
+  which lies after w + 1 and no later than w + 2, or w + 3 when the
+  synchronizer resolves one edge late.
+- The read side starts reading in the cycle after it arms and reads one beat
+  a cycle, so it runs one beat behind the pointer. The frame beat reaches the
+  head in cycle v + 1, and the frame counter there is the lane's arrival.
+- Arrivals therefore differ by at most 2 cycles for D below 2 cycles, or
+  3 with one late synchronizer. The top compares them as signed 3-bit
+  offsets (-4 to +3) from the lowest-numbered enabled lane, which holds a
+  spread of 3 whichever lane that is.
+- Every lane is released in the cycle R of the latest arrival plus two. The
+  latest lane holds its frame beat at the head for 2 cycles, and the
+  earliest for 2 cycles plus the spread of the arrivals, which is 3 or 4
+  cycles for frame beats 1.33 ns apart.
+- From its frame entry's write to R, the latest lane waits r = R - w of 4 to
+  5 cycles and the earliest 4 + D to 5 + D, which is 5.67 to 6.67 cycles
+  for frame beats 1.33 ns apart. A late report of the latest arrival adds a
+  cycle to both.
+
+The write side counts an entry as unread until the third rising fclk edge
+after its second beat has entered the read register, so a running lane's
+count settles at 3 + floor(r / 2) entries. It overflows at 8.
+
+.. list-table:: Buffer at release, frame beats 1.33 ns apart at 800 ps
+   :header-rows: 1
+
+   * - Quantity
+     - Latest lane
+     - Earliest lane
+   * - frame beat held at the head
+     - 2 cycles
+     - 3 or 4 cycles
+   * - entries written and unread in cycle R
+     - 3 (6 beats)
+     - 3 or 4 (6 to 8 beats)
+   * - of which the read side sees
+     - 2
+     - 3
+   * - write side's count while running
+     - 5
+     - 5 or 6
+   * - the same with both synchronizers one edge late
+     - at most 7
+     - at most 7
+   * - margin against overflow (8 entries)
+     - 3 entries, 1 with both late
+     - 2 entries, 1 with both late
+   * - cycles between the pointer showing an entry and the read of its first
+       beat
+     - 3, 2 with a late synchronizer
+     - 4 or 5
+   * - fewest unread beats that the read side sees while running
+     - 4
+     - 5 or 6
+
+A lane underflows only when an entry is shown after the cycle in which its
+first beat is due, so the latest lane keeps 3 cycles of margin, and 2 with a
+late synchronizer. Both limits hold while D stays below 2 cycles. Beyond
+that, one late synchronizer can make the spread of arrivals 4, which the
+signed comparison takes for -4, and the earliest lane's r can reach 8, which
+brings the count to 8 with a late read-pointer synchronizer. At 800 ps this
+leaves 1600 - 1333.3 = 266.7 ps for the lanes' fclk insertion difference and
+the core_clk skew together, against 444.4 ps at 888.9 ps. The grade
+therefore takes frame beats 1.33 ns apart with the buffer counts and margins
+of the 1.125 GHz grade, which are the same because both grades keep D below
+2 cycles.
+
+Partition size
+~~~~~~~~~~~~~~
+
+The released partition fills 55.9% of its core with its spares, which leaves
+2.1% (about 81 um2) below 58% for the upsizing, hold buffers at FF and
+retiming registers that 800 ps may need. The grade's partition is therefore
+sized at 58% from its first full placement at 800 ps, as the released one
+was at RTL freeze. The trial placed the
+partition in 296 rows, the most that the fixed top outline allows.
+
+.. list-table:: Partition size at 800 ps
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - synthesized cells
+     - 12,518 cells
+     - 1,870.9 um2
+   * - scan registers
+     - flops swapped for their scan twins
+     - + 178.5 um2
+   * - placed, with repair
+     - 13,014 cells (trial)
+     - 2,051.3 um2
+   * - after the clock stage
+     - trial, 54.8% of its 296-row core of 4,108.5 um2
+     - 2,251 um2
+   * - routed repair
+     - x 1.017, as in the 1.125 GHz grade (2,095 um2 after the clock stage,
+       2,130 um2 routed, before spares)
+     - 2,289 um2
+   * - spares
+     - as in the 1.125 GHz grade
+     - + 35 um2, 2,324 um2 in all
+   * - core at 58%
+     - 2,324 / 0.58 = 4,007 um2, and 4,007 / 51.408 um (952 sites) =
+       77.95 um, rounded up to 289 rows (78.030 um)
+     - 4,011.4 um2, 57.9% planned
+   * - outline
+     - core with a 1.08 um margin on each side
+     - 53.568 x 80.190 um, 4,295.6 um2
+   * - largest outline
+     - four partitions leave the top's cells and SRAMs at 52% of the rest
+       of the fixed core
+     - 4,400 um2
+   * - 1.125 GHz partition
+     - 279 rows
+     - 53.568 x 77.490 um, 4,151 um2
+   * - placed and routed utilization
+     - measured on the grade's final layout
+     - 55.5% routed with the spares
+
+Four grade partitions take 17,182 um2 of the top's 37,579 um2 core and leave
+20,397 um2, which release 1.5's 10,320 um2 of top cells and SRAMs fill to
+50.6% (49.2% with the 1.125 GHz partitions). Partitions of the largest
+outline would leave 19,979 um2 and 51.7%.
+
+Top and slot
+~~~~~~~~~~~~
+
+The grade's top keeps pnrc_top-exclude's die (393.12 x 98.28 um), its core
+of 356 rows, and its pin shapes, pin edges and pin order, which the sign-off
+configuration holds against that layout. Each slot takes the taller partition
+at the same x as before, 10 rows above the core's south edge, so every lane's
+pins stay where they are. Above the partitions, 13.2 um of rows remain for
+the core_clk trunk, the partitions' feeds and the result repeaters
+(97.2 - 3.792 - 80.190 um), against 15.9 um in the 1.125 GHz grade. The
+M8 and M9 mesh and the bump positions are those of the 1.125 GHz grade. Both
+levels of the grade carry spare clusters in their base layers, placed and
+checked by the rules of release 1.4, with lists of their own.
+
+SRAM power
+~~~~~~~~~~
+
+The requirements state the SRAMs' power for IR analysis at the 1.125 GHz
+access rate. SRAM power follows the access rate, so the grade scales it by
+1.25 / 1.125, which is the conservative side for both the power figure and
+the IR analysis. The limits round 3 x 1.25 / 1.125 = 3.33 mW up to 3.34 mW
+and 6 x 1.25 / 1.125 = 6.667 mW up to 6.67 mW.
+
+.. list-table:: SRAM power for IR analysis, 1.25 GHz grade
+   :header-rows: 1
+
+   * - Macro
+     - Count
+     - Each at 1.125 GHz
+     - Each at 1.25 GHz
+     - Total at 1.25 GHz
+   * - fakeram7_128x64
+     - 4
+     - 3 mW
+     - 3.34 mW
+     - 13.36 mW
+   * - fakeram_256x64
+     - 1
+     - 3 mW
+     - 3.34 mW
+     - 3.34 mW
+   * - fakeram_256x128
+     - 4
+     - 6 mW
+     - 6.67 mW
+     - 26.68 mW
+   * - all SRAMs
+     - 9
+     -
+     -
+     - 43.38 mW (39 mW at 1.125 GHz)
+
+The power goals keep the 1.125 GHz grade's energy per cycle. Scaled by
+1.25 / 1.125, 3.80 mW becomes 4.22 mW for the partition and 68.0 mW becomes
+75.6 mW for the top, and the limits hold them at 4.20 mW and 75.5 mW. The IR
+limits stay 1% inside the partition and 2% at the top.
+
+Trial and results
+~~~~~~~~~~~~~~~~~
+
+At 800 ps the released layouts would miss setup at SS by 52.3 ps in the
+partition, 3.1 ps at the top and 53.2 ps in flat timing (their slacks of
++36.6, +85.8 and +35.7 ps less 88.9 ps). The grade's trial synthesized both
+levels at 800 ps with the released settings and placed them with scan
+registers, clock gates, OCV and uncertainty in (the release 1.6 run
+record). Two classes of the placed top failed, the SRAM write data
+into u_hist3 and the lane inputs, and the clock stage met both, as it does in
+the 1.125 GHz grade. After the clock stage no class failed at either level.
+The partition's worst path was in u_fit at +17.8 ps and the top's was the
+SRAM write data at +30.3 ps. No SLVT cell, placement region, useful skew or
+RTL change was needed, so the grade keeps the released settings and RTL.
+
+The measured figures of both grades are compared, level by level, in the
+release 1.6 run record, and the README gives them against the targets.
+
 Verification
 ------------
 
@@ -1152,6 +1515,19 @@ model. The partitions are tested where they stand, in the top's testbench.
        chosen; STICKY clean after RELOCK and the first herald after
        HERALD_EN able to set hit; no class code from a boundary row that
        was never loaded
+   * - test=lane_skew (1.25 GHz grade's bench)
+     - eight trials with the lanes' frame beats 0, 0.443, 0.887 and
+       1.33 ns apart at the pins in a new order each, starting an eighth
+       of a cycle later each time, each after a RELOCK, with 24 bins of
+       traffic
+     - the phase locked with the release two counts after the latest
+       arrival, each lane's arrival within a count of its delay, every
+       herald word and class code as the model gives, STICKY and the
+       status free of lane faults, latency within 22 cycles
+
+The grade's bench runs every test at +period_ns=0.8. Where a lane's random
+delay puts every quarter-period ramp of test=exclude on a core edge, the
+grade's bench tries the ramp once more an eighth of a period further on.
 
 Every run passes in Verilator and in the four-state simulator at commit
 f365a6c, and test=resets also passes from a random start state. The workload

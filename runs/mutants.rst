@@ -336,3 +336,24 @@ excluding channel 2, and the exclusion ignoring the STICKY clear while
 STICKY reads back as cleared. test=exclude catches the first, second,
 third, fourth and sixth, and test=switch catches CORE_RESET_SEEN first
 (test=exclude catches it too).
+
+Release 1.6
+-----------
+
+The 1.25 GHz grade's copy (the exclusion's sources with the grade's bench
+patch) was drawn with the default seed by ``signoff run
+signoff/pnrc_top_1250.toml --only lock,design,bench,coverage,mutants`` and
+the same for signoff/pnrc_chan_1250.toml, every run at +period_ns=0.8
+(commit f9347ca's patch):
+
+- pnrc_top-1250: 30 of 30 and 16 of 20 in control, leaving 93, 96, 104 and
+  109 as in release 1.1 (section Not observable);
+- pnrc_chan-1250: 29 of 30 and 20 of 20 in control, the survivor being
+  res_amplitude[15] inverted, as in release 1.3.
+
+Coverage is 99.76% of lines and 99.02% of branches at the top and 100% and
+98.55% in the partition. A hand-made fault outside any draw passes: lane 3's
+overflow reported one cycle late in the top's status register passes
+test=exclude at seeds 1 to 3 and test=lanes at seed 1, because the locked
+test checks lane 3's overflow only with the herald before the first
+excluded one. It is a weakness of the locked test and stays listed.

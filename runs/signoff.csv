@@ -16,6 +16,23 @@ pnrc_chan,setup_slack_ns,0.036635
 pnrc_chan,synth_cells,11754
 pnrc_chan,timed_endpoints,9954
 pnrc_chan,wire_length_um,59460.5
+pnrc_chan-1250,bench_classified_per_kcycle,125
+pnrc_chan-1250,bench_latency_cycles,19
+pnrc_chan-1250,bench_sustained_from_ns,28022
+pnrc_chan-1250,bench_sustained_to_ns,29532.4
+pnrc_chan-1250,cell_area_um2,2202.94
+pnrc_chan-1250,core_area_um2,4011.37
+pnrc_chan-1250,die_area_um2,4295.62
+pnrc_chan-1250,excepted_endpoints,256
+pnrc_chan-1250,exceptions,8
+pnrc_chan-1250,hold_slack_ns,0.009264
+pnrc_chan-1250,max_delays_ns,0.8
+pnrc_chan-1250,period_ns,0.8
+pnrc_chan-1250,power_mw,3.52501
+pnrc_chan-1250,setup_slack_ns,0.029142
+pnrc_chan-1250,synth_cells,12518
+pnrc_chan-1250,timed_endpoints,9954
+pnrc_chan-1250,wire_length_um,59449.7
 pnrc_top,bench_classified_per_kcycle,125
 pnrc_top,bench_latency_cycles,19
 pnrc_top,bench_sustained_from_ns,31134.8
@@ -33,6 +50,23 @@ pnrc_top,setup_slack_ns,0.071118
 pnrc_top,synth_cells,7335
 pnrc_top,timed_endpoints,9626
 pnrc_top,wire_length_um,390411
+pnrc_top-1250,bench_classified_per_kcycle,125
+pnrc_top-1250,bench_latency_cycles,19
+pnrc_top-1250,bench_sustained_from_ns,28022
+pnrc_top-1250,bench_sustained_to_ns,29532.4
+pnrc_top-1250,cell_area_um2,2583.47
+pnrc_top-1250,core_area_um2,37579.1
+pnrc_top-1250,die_area_um2,38635.8
+pnrc_top-1250,excepted_endpoints,8
+pnrc_top-1250,exceptions,6
+pnrc_top-1250,hold_slack_ns,0.010306
+pnrc_top-1250,max_delays_ns,0.8
+pnrc_top-1250,period_ns,0.8
+pnrc_top-1250,power_mw,69.5465
+pnrc_top-1250,setup_slack_ns,0.039029
+pnrc_top-1250,synth_cells,7332
+pnrc_top-1250,timed_endpoints,9642
+pnrc_top-1250,wire_length_um,419064
 pnrc_top-exclude,bench_classified_per_kcycle,125
 pnrc_top-exclude,bench_latency_cycles,19
 pnrc_top-exclude,bench_sustained_from_ns,31134.8
