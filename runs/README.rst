@@ -579,3 +579,15 @@ something is in this folder.
      - 0 router violations; drc and lvs pass
      - lanes at most 37.6 ps at SS; 51.4% outside the partitions; 69.55
        mW; spare reach missed by 151 registers in the lane rows
+   * - make signoff from a clean checkout for release 1.6, then the release
+       runs (runs/release_1.6.rst)
+     - a2a42b4
+     - all seven levels to GDS, full sign-off with --record, own checks of
+       both grades, hand-off views of both, in 65 minutes
+     - pnrc_chan-1250 +29.1; pnrc_top-1250 +39.0; flat +28.1 at 800 ps
+     - 0
+     - pnrc_chan-1250 +9.3, pnrc_top-1250 +10.3 at FF; flat +10.1 at FF
+     - none
+     - 0 router markers; drc and lvs clean at every level
+     - the 1.125 GHz levels' final DEFs equal release 1.5's; grade power
+       3.525 and 69.55 mW, IR 1.22% at worst, 55.5% and 51.4%

@@ -181,7 +181,10 @@ The grades compared
 Every figure below comes from one ``make signoff SIGNOFF_FLAGS=--record``
 from a clean checkout of commit a2a42b4 with an empty build folder (65
 minutes), followed by ``make handoff``. It gave SIGNOFF PASS on all seven
-levels. The five 1.125 GHz levels' final DEFs equal release 1.5's (SHA-256
+levels, and ``signoff run --release`` then passed on all seven on the same
+layouts (pnrc_chan 30, pnrc_top 30, pnrc_top-mask 31, pnrc_top-spare 31,
+pnrc_top-exclude 32, pnrc_chan-1250 29 and pnrc_top-1250 31 checks). The
+five 1.125 GHz levels' final DEFs equal release 1.5's (SHA-256
 4eba18b3, 3394ec37, 90e45293, b64a9c94 and 99bc9229 for the partition and
 the four tops), and the grade's DEFs equal those of the working folder from
 which the fixes above were judged (pnrc_chan-1250 e61b02c7, pnrc_top-1250
