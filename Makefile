@@ -4,6 +4,9 @@ SHELL := /bin/bash
 include tools/tools.mk
 include tools/top.mk
 include tools/sim.mk
+include tools/fault_check.mk
+include tools/late_sync.mk
+include tools/area.mk
 # release 1.2 builds in its own folder
 MASK = build/pnrc_top_mask
 MASK_SRC = $(MASK)/src
@@ -28,17 +31,21 @@ OPENROAD = openroad -no_init -no_splash -exit
 all: chan-placed chan-check top handoff
 
 # what CI runs at every landing
-# The two grades' layouts run side by side, each through the partition's placement, its floorplan
-# and scan check, equivalence and both levels' early checks, then the benches
+# Only the main partition is laid out: through placement, its floorplan and scan check, equivalence
+# and the early checks of it and of the released top, which reads its routed views. The derived
+# partitions get the early checks on their synthesized netlists. The benches run side by side.
 test: lock
-	$(MAKE) -j2 test-layout test-layout-1250
-	$(MAKE) function
+	$(MAKE) -j4 test-layout test-early-derived function
 
-.PHONY: test-layout test-layout-1250
+.PHONY: test-layout test-early-derived early-chan-synth
 test-layout: chan-placed chan-check chan-equiv early-chan early-top
 
-test-layout-1250:
-	$(GRADE_MAKE) chan-placed chan-check chan-equiv early-chan early-top
+test-early-derived:
+	$(GRADE_MAKE) early-chan-synth
+	$(COMPACT_MAKE) early-chan-synth
+
+early-chan-synth: $(CHAN)/synth.v
+	$(SIGNOFF) run signoff/pnrc_chan$(BUILD_SUFFIX).toml --early $(CHAN)/synth.v --out $(CI_OUT)/pnrc_chan$(BUILD_SUFFIX)-synth-early
 
 lock:
 	$(SIGNOFF) validate signoff/pnrc_top.limits.toml
@@ -48,8 +55,12 @@ lock:
 	$(SIGNOFF) validate signoff/pnrc_top_exclude.toml
 	$(SIGNOFF) validate signoff/pnrc_chan_1250.toml
 	$(SIGNOFF) validate signoff/pnrc_top_1250.toml
+	$(SIGNOFF) validate signoff/pnrc_chan_compact.toml
+	$(SIGNOFF) validate signoff/pnrc_top_compact.toml
 
 # testbench and mutants on the RTL, the ECOs' patched copies and the 1.25 GHz grade's copy included
+# The compact derivative's sources are the 1.25 GHz grade's copy, run at the 1.125 GHz periods; its
+# bench, coverage and mutants run in make signoff.
 function: function-top function-chan function-mask function-exclude function-1250
 
 function-top:
@@ -73,6 +84,7 @@ function-1250:
 # constraints and taps before routing
 early: early-chan early-top
 	$(GRADE_MAKE) early-chan early-top
+	$(COMPACT_MAKE) early-chan early-top
 
 early-chan: $(CHAN)/placed.def
 	$(SIGNOFF) run signoff/pnrc_chan$(BUILD_SUFFIX).toml --early $(CHAN)/placed.def --out $(CI_OUT)/pnrc_chan$(BUILD_SUFFIX)-early
@@ -238,6 +250,15 @@ top-utilization: $(TOP)/final.def flow/pnrc_top/settings.tcl flow/pnrc_top/check
 	$(OPENROAD) flow/pnrc_top/check_utilization.tcl > $(TOP)/utilization.log 2>&1; status=$$?; \
 	  grep "^utilization:" $(TOP)/utilization.log; exit $$status
 
+# the lane rows under the partitions, where the grade reserves them, at placement and on the final
+# layout
+.PHONY: top-lane-rows
+top-lane-rows: $(TOP)/placed.def $(TOP)/final.def flow/pnrc_top/settings.tcl flow/pnrc_top/check_lane_rows.tcl
+	for stage in placed final; do \
+	  STAGE=$$stage $(OPENROAD) flow/pnrc_top/check_lane_rows.tcl > $(TOP)/lane_rows_$$stage.log 2>&1; status=$$?; \
+	  grep "^lane rows:" $(TOP)/lane_rows_$$stage.log; test $$status = 0 || exit 1; \
+	done
+
 # picture of the final top
 TOP_FINAL_IMAGE = runs/pnrc_top_final$(BUILD_SUFFIX).png
 
@@ -255,17 +276,18 @@ top-signoff: $(TOP)/final.def $(TOP)/final.gds
 .PHONY: signoff
 # The top's runs read the partition's report, so the runs go one after the other. The release 1.1
 # top, the mask top and the spare top are judged against their records as the starts of the next
-# releases, the exclusion top is the released design, and the 1.25 GHz grade's two levels follow.
+# releases, the exclusion top is the released design, and the 1.25 GHz grade's and the compact derivative's levels follow.
 signoff: chan chan-final-image top-layout mask-layout mask-image spare-layout spare-images exclude-layout exclude-image \
-  grade-layout
+  grade-layout compact-layout
 	$(MAKE) chan-signoff
 	$(MAKE) top-signoff
 	$(MAKE) mask-signoff
 	$(MAKE) spare-signoff
 	$(MAKE) exclude-signoff
 	$(MAKE) grade-signoff
+	$(MAKE) compact-signoff
 	$(MAKE) -k checks chan-correlation top-correlation spare-checks chan-interface spare-own exclude-checks exclude-paths \
-	  exclude-own grade-checks
+	  exclude-own grade-checks compact-checks
 
 # picture of the ECO's top with its new cells and the moved frame stage marked
 .PHONY: mask-image
@@ -289,15 +311,15 @@ HANDOFF_VIEWS = pnrc_top.gds:exclude-layout pnrc_top.lef:exclude-handoff-views \
   pnrc_top.v:exclude-final pnrc_chan.v:chan-final pnrc_top.spef:exclude-layout pnrc_chan.spef:chan-final \
   $(foreach mode,$(TOP_SDC_MODES),pnrc_top_$(mode).sdc:exclude-handoff-views) pnrc_top_lanes.tsv:exclude-layout \
   pnrc_top_spares.tsv:exclude-lists pnrc_chan_spares.tsv:spare-lists
-# the 1.25 GHz grade's views beside them, each named with the grade
-GRADE_TOP = build/pnrc_top_1250
-GRADE_CHAN = build/pnrc_chan_1250
-HANDOFF_VIEWS += pnrc_top_1250.gds:grade-layout pnrc_top_1250.lef:grade-handoff-views \
-  $(foreach corner,$(TOP_VIEW_CORNERS),pnrc_top_1250_$(corner).lib:grade-handoff-views) \
-  pnrc_chan_1250.lef:grade-handoff-views $(foreach corner,$(VIEW_CORNERS),pnrc_chan_1250_$(corner).lib:grade-handoff-views) \
-  pnrc_top_1250.v:grade-layout pnrc_chan_1250.v:grade-layout pnrc_top_1250.spef:grade-layout pnrc_chan_1250.spef:grade-layout \
-  $(foreach mode,$(TOP_SDC_MODES),pnrc_top_1250_$(mode).sdc:grade-handoff-views) pnrc_top_1250_lanes.tsv:grade-handoff-views \
-  pnrc_top_1250_spares.tsv:grade-checks pnrc_chan_1250_spares.tsv:grade-checks
+# the 1.25 GHz grade's and the compact derivative's views beside them, each named with its build.
+# derived_views NAME PREFIX: the files of build/pnrc_*_NAME, each with the target that builds it
+derived_views = pnrc_top_$(1).gds:$(2)-layout pnrc_top_$(1).lef:$(2)-handoff-views \
+  $(foreach corner,$(TOP_VIEW_CORNERS),pnrc_top_$(1)_$(corner).lib:$(2)-handoff-views) \
+  pnrc_chan_$(1).lef:$(2)-handoff-views $(foreach corner,$(VIEW_CORNERS),pnrc_chan_$(1)_$(corner).lib:$(2)-handoff-views) \
+  pnrc_top_$(1).v:$(2)-layout pnrc_chan_$(1).v:$(2)-layout pnrc_top_$(1).spef:$(2)-layout pnrc_chan_$(1).spef:$(2)-layout \
+  $(foreach mode,$(TOP_SDC_MODES),pnrc_top_$(1)_$(mode).sdc:$(2)-handoff-views) pnrc_top_$(1)_lanes.tsv:$(2)-handoff-views \
+  pnrc_top_$(1)_spares.tsv:$(2)-checks pnrc_chan_$(1)_spares.tsv:$(2)-checks
+HANDOFF_VIEWS += $(call derived_views,1250,grade) $(call derived_views,compact,compact)
 HANDOFF_FILES = $(foreach view,$(HANDOFF_VIEWS),$(HANDOFF)/$(firstword $(subst :, ,$(view))))
 
 .PHONY: handoff
@@ -317,35 +339,43 @@ $(HANDOFF)/pnrc_top_lanes.tsv: $(EXCL)/lane_table.tsv
 $(HANDOFF)/pnrc_top_spares.tsv: $(EXCL)/spares.tsv
 $(HANDOFF)/pnrc_chan_spares.tsv: $(CHAN)/spares.tsv
 
-$(HANDOFF)/pnrc_top_1250.gds: $(GRADE_TOP)/final.gds
-$(HANDOFF)/pnrc_top_1250.lef: $(GRADE_TOP)/views/pnrc_top.lef
-$(foreach corner,$(TOP_VIEW_CORNERS),$(HANDOFF)/pnrc_top_1250_$(corner).lib): $(HANDOFF)/pnrc_top_1250_%.lib: $(GRADE_TOP)/views/pnrc_top_%.lib
-$(HANDOFF)/pnrc_chan_1250.lef: $(GRADE_CHAN)/views/pnrc_chan.lef
-$(foreach corner,$(VIEW_CORNERS),$(HANDOFF)/pnrc_chan_1250_$(corner).lib): $(HANDOFF)/pnrc_chan_1250_%.lib: $(GRADE_CHAN)/views/pnrc_chan_%.lib
-$(HANDOFF)/pnrc_top_1250.v: $(GRADE_TOP)/final.v
-$(HANDOFF)/pnrc_chan_1250.v: $(GRADE_CHAN)/final.v
-$(HANDOFF)/pnrc_top_1250.spef: $(GRADE_TOP)/final.spef
-$(HANDOFF)/pnrc_chan_1250.spef: $(GRADE_CHAN)/final.spef
-$(foreach mode,$(TOP_SDC_MODES),$(HANDOFF)/pnrc_top_1250_$(mode).sdc): $(HANDOFF)/pnrc_top_1250_%.sdc: $(GRADE_TOP)/sdc/pnrc_top_%.sdc \
-  $(GRADE_TOP)/sdc/pnrc_top_%.pass
-$(HANDOFF)/pnrc_top_1250_lanes.tsv: $(GRADE_TOP)/lane_table.tsv
-$(HANDOFF)/pnrc_top_1250_spares.tsv: $(GRADE_TOP)/spares.tsv
-$(HANDOFF)/pnrc_chan_1250_spares.tsv: $(GRADE_CHAN)/spares.tsv
+# derived_build NAME TARGET: the hand-off copies of a derived build's files, and the make of that
+# build that writes them
+define derived_build
+$(1)_TOP = build/pnrc_top_$(1)
+$(1)_CHAN = build/pnrc_chan_$(1)
+$$(HANDOFF)/pnrc_top_$(1).gds: $$($(1)_TOP)/final.gds
+$$(HANDOFF)/pnrc_top_$(1).lef: $$($(1)_TOP)/views/pnrc_top.lef
+$$(foreach corner,$$(TOP_VIEW_CORNERS),$$(HANDOFF)/pnrc_top_$(1)_$$(corner).lib): $$(HANDOFF)/pnrc_top_$(1)_%.lib: $$($(1)_TOP)/views/pnrc_top_%.lib
+$$(HANDOFF)/pnrc_chan_$(1).lef: $$($(1)_CHAN)/views/pnrc_chan.lef
+$$(foreach corner,$$(VIEW_CORNERS),$$(HANDOFF)/pnrc_chan_$(1)_$$(corner).lib): $$(HANDOFF)/pnrc_chan_$(1)_%.lib: $$($(1)_CHAN)/views/pnrc_chan_%.lib
+$$(HANDOFF)/pnrc_top_$(1).v: $$($(1)_TOP)/final.v
+$$(HANDOFF)/pnrc_chan_$(1).v: $$($(1)_CHAN)/final.v
+$$(HANDOFF)/pnrc_top_$(1).spef: $$($(1)_TOP)/final.spef
+$$(HANDOFF)/pnrc_chan_$(1).spef: $$($(1)_CHAN)/final.spef
+$$(foreach mode,$$(TOP_SDC_MODES),$$(HANDOFF)/pnrc_top_$(1)_$$(mode).sdc): $$(HANDOFF)/pnrc_top_$(1)_%.sdc: $$($(1)_TOP)/sdc/pnrc_top_%.sdc \
+  $$($(1)_TOP)/sdc/pnrc_top_%.pass
+$$(HANDOFF)/pnrc_top_$(1)_lanes.tsv: $$($(1)_TOP)/lane_table.tsv
+$$(HANDOFF)/pnrc_top_$(1)_spares.tsv: $$($(1)_TOP)/spares.tsv
+$$(HANDOFF)/pnrc_chan_$(1)_spares.tsv: $$($(1)_CHAN)/spares.tsv
 
-# the grade's views, built by the make of the grade
-GRADE_VIEWS = $(GRADE_TOP)/final.gds $(GRADE_TOP)/final.v $(GRADE_TOP)/final.spef $(GRADE_CHAN)/final.v $(GRADE_CHAN)/final.spef \
-  $(GRADE_TOP)/views/pnrc_top.lef $(foreach corner,$(TOP_VIEW_CORNERS),$(GRADE_TOP)/views/pnrc_top_$(corner).lib) \
-  $(GRADE_CHAN)/views/pnrc_chan.lef $(foreach corner,$(VIEW_CORNERS),$(GRADE_CHAN)/views/pnrc_chan_$(corner).lib) \
-  $(foreach mode,$(TOP_SDC_MODES),$(GRADE_TOP)/sdc/pnrc_top_$(mode).sdc $(GRADE_TOP)/sdc/pnrc_top_$(mode).pass) \
-  $(GRADE_TOP)/lane_table.tsv $(GRADE_TOP)/spares.tsv $(GRADE_CHAN)/spares.tsv
+$(1)_VIEWS = $$($(1)_TOP)/final.gds $$($(1)_TOP)/final.v $$($(1)_TOP)/final.spef $$($(1)_CHAN)/final.v $$($(1)_CHAN)/final.spef \
+  $$($(1)_TOP)/views/pnrc_top.lef $$(foreach corner,$$(TOP_VIEW_CORNERS),$$($(1)_TOP)/views/pnrc_top_$$(corner).lib) \
+  $$($(1)_CHAN)/views/pnrc_chan.lef $$(foreach corner,$$(VIEW_CORNERS),$$($(1)_CHAN)/views/pnrc_chan_$$(corner).lib) \
+  $$(foreach mode,$$(TOP_SDC_MODES),$$($(1)_TOP)/sdc/pnrc_top_$$(mode).sdc $$($(1)_TOP)/sdc/pnrc_top_$$(mode).pass) \
+  $$($(1)_TOP)/lane_table.tsv $$($(1)_TOP)/spares.tsv $$($(1)_CHAN)/spares.tsv
 
-ifeq ($(BUILD_SUFFIX),)
-$(GRADE_VIEWS): grade-views ;
+ifeq ($$(BUILD_SUFFIX),)
+$$($(1)_VIEWS): $(2) ;
 endif
 
-.PHONY: grade-views
-grade-views:
-	$(GRADE_MAKE) $(GRADE_VIEWS)
+.PHONY: $(2)
+$(2):
+	$$(MAKE) GRADE=$(1) $$($(1)_VIEWS)
+endef
+
+$(eval $(call derived_build,1250,grade-views))
+$(eval $(call derived_build,compact,compact-views))
 
 # the exclusion top's views, built by the make on its folder
 EXCL_VIEWS = $(EXCL)/final.gds $(EXCL)/final.spef $(EXCL)/views/pnrc_top.lef \
@@ -514,6 +544,24 @@ grade-checks:
 grade-handoff-views:
 	$(GRADE_MAKE) chan-views top-handoff-views top-handoff-sdc top-lanes
 
+# release 1.7: the compact derivative, built by the same rules in a make that reads its settings
+COMPACT_MAKE = $(MAKE) GRADE=compact
+.PHONY: compact-layout compact-signoff compact-checks compact-handoff-views
+
+compact-layout:
+	$(COMPACT_MAKE) chan chan-final-image
+	$(COMPACT_MAKE) top-layout
+
+compact-signoff:
+	$(COMPACT_MAKE) chan-signoff
+	$(COMPACT_MAKE) top-signoff
+
+compact-checks:
+	$(COMPACT_MAKE) -k checks chan-correlation top-correlation top-handoff-sdc grade-spares top-lane-rows
+
+compact-handoff-views:
+	$(COMPACT_MAKE) chan-views top-handoff-views top-handoff-sdc top-lanes
+
 ifneq ($(BUILD_SUFFIX),)
 GRADE_TOP_LEFS = $(CHAN_LEFS) $(LAYOUT_VIEWS)/pnrc_chan.lef \
   $(foreach macro,fakeram7_128x64 fakeram_256x128 fakeram_256x64,$(PLATFORM_DIR)/lef/$(macro).lef)
@@ -523,11 +571,15 @@ $(TOP)/spares.tsv: $(TOP)/final.def flow/spare_list.py
 
 # each level's spares against its committed list, every start net's wiring against the repaired
 # layout, and the clusters' contents, share and places
-grade-spares: $(CHAN)/spares.tsv $(TOP)/spares.tsv $(CHAN)/base.def $(TOP)/base.def
+# Spares placed with the design have no start layout, so their wiring is not compared.
+SPARE_STARTS = $(if $(filter base,$(CHAN_REPAIRED)),$(CHAN)/base.def) $(if $(filter base,$(TOP_REPAIRED)),$(TOP)/base.def)
+
+grade-spares: $(CHAN)/spares.tsv $(TOP)/spares.tsv $(SPARE_STARTS)
 	cmp $(CHAN)/spares.tsv $(CHAN_SPARES) || (echo "spares: the partition's spares differ from $(CHAN_SPARES)"; exit 1)
 	cmp $(TOP)/spares.tsv $(TOP_SPARES) || (echo "spares: the top's spares differ from $(TOP_SPARES)"; exit 1)
-	python3 checks/net_wiring.py $(CHAN)/base.def $(CHAN)/final.def --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-	python3 checks/net_wiring.py $(TOP)/base.def $(TOP)/final.def --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+	$(if $(SPARE_STARTS),python3 checks/net_wiring.py $(CHAN)/base.def $(CHAN)/final.def --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef,\
+	  @echo "spares: placed with the design and routed with it, no start layout to compare wiring against")
+	$(if $(SPARE_STARTS),python3 checks/net_wiring.py $(TOP)/base.def $(TOP)/final.def --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef)
 	python3 checks/spare_spread.py --level chan $(CHAN)/final.def $(CHAN_LEFS)
 	python3 checks/spare_spread.py --level top $(TOP)/final.def $(GRADE_TOP_LEFS)
 endif

@@ -3,4 +3,19 @@ set grade 1125
 if {[info exists ::env(GRADE)] && $::env(GRADE) ne ""} {
   set grade $::env(GRADE)
 }
+
+# repair and placement settings that a grade may change; the released layouts use these
+set place_keep_resize 1.0
+set top_area_per_period 20
+set spend_slack 0
+set top_max_wire_length 0
+set chan_recover_power 0
+set reserve_lane_rows 0
+set top_west_rows 3.28
+set top_recover_power 0
+set top_recover_margin 15
+set top_hold_margin 10
+set spares_designed_in 0
+set chan_repair_layout base
+
 source flow/grades/$grade.tcl

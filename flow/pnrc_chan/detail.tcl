@@ -16,6 +16,9 @@ buffer_ports -inputs -outputs
 # repair
 estimate_parasitics -placement
 repair_design
+if {$spend_slack} {
+  set_opt_config -spend_slack 1
+}
 repair_timing -setup
 
 # legal placement

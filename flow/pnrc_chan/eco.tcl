@@ -71,6 +71,7 @@ check_placement -verbose
 global_connect
 source flow/check_supplies.tcl
 
-write_db $build/base.odb
-write_def $build/base.def
-write_verilog $build/base.v
+# the repaired layout is the spare stage's start, or final where the spares were placed with the design
+write_db $build/$chan_repair_layout.odb
+write_def $build/$chan_repair_layout.def
+write_verilog $build/$chan_repair_layout.v

@@ -8,7 +8,7 @@ source flow/read_constraints.tcl
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 
-global_placement -timing_driven -density $place_density
+global_placement -timing_driven -density $place_density -keep_resize_below_overflow $place_keep_resize
 
 source flow/scan_stitch.tcl
 

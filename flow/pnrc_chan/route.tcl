@@ -3,7 +3,12 @@ source flow/libraries.tcl
 source flow/queries.tcl
 set_thread_count $::env(THREADS)
 
-read_db $build/clock.odb
+# spares placed with the design stand on the clock stage's layout
+if {$spares_designed_in} {
+  read_db $build/spared.odb
+} else {
+  read_db $build/clock.odb
+}
 set ::clock_tree_built 1
 source flow/read_constraints.tcl
 source $platform/setRC.tcl
@@ -89,6 +94,9 @@ report_worst_slack -min
 global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $setup_margin
+if {$chan_recover_power > 0} {
+  repair_timing -recover_power $chan_recover_power
+}
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental

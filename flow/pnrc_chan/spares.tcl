@@ -10,8 +10,12 @@ if {[info exists ::env(SPARE_START)]} {
   set start $::env(SPARE_START)
   set out $::env(SPARE_OUT)
 }
-read_physical_views
-read_def $start
+if {$spares_designed_in} {
+  read_db $build/clock.odb
+} else {
+  read_physical_views
+  read_def $start
+}
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -58,7 +62,14 @@ for {set j 0} {$j < $rows} {incr j} {
 set missed [cover_registers $registers $cover $reach no_region]
 least_share $registers $spare_least_share $standard_cells $reach no_region
 
-set removed [spare_finish $out $signal_layers $fill_cells]
+# spares placed with the design are routed with it, so the stage ends with the clusters in place
+if {$spares_designed_in} {
+  set removed 0
+  write_db $build/spared.odb
+  write_def $build/spared.def
+} else {
+  set removed [spare_finish $out $signal_layers $fill_cells]
+}
 puts "spares: [llength $missed] registers without a cluster within $spare_cover um"
 puts [format "spares: %d clusters, %d cells (%d tie cells), %.2f%% of %d standard cells, %d fill cells taken out" \
   [llength $spare_clusters] [llength $spare_cells] [expr {2 * [llength $spare_clusters]}] \

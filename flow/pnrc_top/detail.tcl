@@ -11,6 +11,7 @@ set block [ord::get_db_block]
 set_dont_use $repair_dont_use
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 
+
 # lane ports
 # Each lane port drives its partition pin through a port buffer in the first row under the
 # partition, and each data and frame pin through the delay cells in the rows above it. All are kept
@@ -47,8 +48,12 @@ foreach inst [$block getInsts] {
       lappend held [$iterm getNet]
       incr row
     }
+    set group [$block findGroup lanes_[$inst getName]]
     foreach stage $stages {
       set_dont_touch $stage
+      if {$group ne "NULL"} {
+        $group addInst [$block findInst [get_full_name $stage]]
+      }
     }
     foreach held_net $held {
       set_dont_touch [get_nets [$held_net getName]]
@@ -197,15 +202,28 @@ foreach port [get_ports {scan_in[*] scan_out[*]}] {
 
 # repair
 estimate_parasitics -placement
-repair_design
+if {$top_max_wire_length > 0} {
+  repair_design -max_wire_length $top_max_wire_length
+} else {
+  repair_design
+}
 # Repair may spend more area for each step of slack than by default, since the top's rows are
 # mostly empty.
-set_opt_config -area_per_period 20 -close_reachable 1
+set_opt_config -area_per_period $top_area_per_period -close_reachable 1 -spend_slack $spend_slack
 repair_timing -setup
 
 # legal placement
 detailed_placement
 check_placement -verbose
+
+# A grade that reserves the lane rows holds the lane stages on their legal sites from here on.
+if {$reserve_lane_rows} {
+  foreach inst [$block getInsts] {
+    if {[string match lane_stage* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+    }
+  }
+}
 
 # supplies and constraints
 global_connect

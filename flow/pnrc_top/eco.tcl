@@ -47,6 +47,12 @@ set before [net_pins]
 global_route -start_incremental
 set_dont_use $repair_dont_use
 repair_timing -setup -setup_margin $setup_margin
+# A grade that trades slack for area gives what the margin leaves back, and repairs again any end
+# that the trade took under the margin.
+if {$top_recover_power > 0} {
+  repair_timing -recover_power $top_recover_power -setup_margin $top_recover_margin
+  repair_timing -setup -setup_margin $setup_margin
+}
 unset_case_analysis [get_ports {scan_en test_mode}]
 unset_dont_use $repair_dont_use
 set_dont_use $hold_dont_use

@@ -125,7 +125,7 @@ if {$top_rows ne ""} {
 }
 set core_height [expr {$core_rows * $row_height}]
 set die_height [expr {$core_height + $margins}]
-set core_width [expr {floor(($aspect * $die_height - $margins) / $x_grid) * $x_grid}]
+set core_width [expr {floor(($aspect * $die_height - $margins) / $x_grid + 1e-6) * $x_grid}]
 set die_width [expr {$core_width + $margins}]
 puts [format "floorplan: top cells %.1f um2 expected %.1f um2, SRAMs %.1f um2, partition %.3f x %.3f um" \
   $cell_area [expr {$cell_area * $growth}] $sram_area $partition_width $partition_height]
@@ -392,6 +392,21 @@ foreach partition $partitions histogram $histograms {
   }
   puts "floorplan: [llength $cone] cells of histogram engine $lane held beside [$histogram getName]"
   incr lane
+}
+
+# lane rows
+# A grade that reserves them keeps the rows under each partition for its lane stages, which join the
+# region's group when they are placed. Every lane net crosses these rows, and a cell legalized among
+# the stages moves them off their bits.
+if {$reserve_lane_rows} {
+  foreach partition $partitions {
+    set box [$partition getBBox]
+    set name lanes_[$partition getName]
+    set region [odb::dbRegion_create $block $name]
+    odb::dbBox_create $region [$box xMin] [[$block getCoreArea] yMin] [$box xMax] [$box yMin]
+    odb::dbGroup_create $region $name
+  }
+  puts "floorplan: lane rows under [llength $partitions] partitions reserved for their lane stages"
 }
 
 # control domain

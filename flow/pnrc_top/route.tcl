@@ -5,7 +5,12 @@ source flow/pnrc_top/settings.tcl
 source flow/pnrc_top/timing_views.tcl
 set_thread_count $::env(THREADS)
 
-read_db $build/clock.odb
+# spares placed with the design stand on the clock stage's layout
+if {$spares_designed_in} {
+  read_db $build/spared.odb
+} else {
+  read_db $build/clock.odb
+}
 set ::clock_tree_built 1
 source flow/pnrc_top/read_constraints.tcl
 source $platform/setRC.tcl

@@ -33,7 +33,7 @@ set core_margin 1.08
 set row_height 0.27
 
 # least widths of the strips of rows beside the macros, and the rows under the partitions
-set west_rows 3.28
+set west_rows $top_west_rows
 set engine_rows 6.0
 set decision_rows 17.04
 set lane_rows 10
@@ -144,7 +144,7 @@ set sram_feed_offset 3.5
 set sram_neighbourhood 40
 set hold_dont_use {*x1p*_ASAP7*}
 set setup_margin 15
-set hold_margin 10
+set hold_margin $top_hold_margin
 # The placement estimate put a scan enable net 12% under the slew that sign-off extracted.
 set slew_margin 25
 set scan_enable_buffer BUFx6f_ASAP7_75t_L
@@ -180,3 +180,38 @@ set spare_cover 18.0
 set spare_net_halo 0.0
 set spare_search 5.0
 set spare_least_share 0.017
+
+# region members by place
+# The legalizer keeps every cell outside a region out of it, and moves a cell that the global placer
+# or a repair left there to the nearest free rows outside, which are the lane rows. A grade that
+# reserves those has each such cell join the group of the region where it stands first.
+proc join_regions {} {
+  set block [ord::get_db_block]
+  set joined 0
+  foreach inst [$block getInsts] {
+    if {[$inst getGroup] ne "NULL" || [[$inst getMaster] isBlock] || [$inst isFixed]} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    foreach region [$block getRegions] {
+      if {[string match lanes_* [$region getName]]} {
+        continue
+      }
+      set box [lindex [$region getBoundaries] 0]
+      if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+        [lindex [$region getGroups] 0] addInst $inst
+        incr joined
+        break
+      }
+    }
+  }
+  return $joined
+}
+
+if {$reserve_lane_rows && [info commands detailed_placement] ne "" && [info commands legalize_cells] eq ""} {
+  rename detailed_placement legalize_cells
+  proc detailed_placement {args} {
+    puts "legalize: [join_regions] cells join the region where they stand"
+    legalize_cells {*}$args
+  }
+}

@@ -1,0 +1,52 @@
+# compact derivative of the 1.125 GHz block, in a smaller 4:1 outline with its spares designed in
+set grade_name compact
+set build_suffix _compact
+
+# clocks and budgets, in ps: the released grade's
+set core_period_func 888.9
+set ctl_period_func 1777.8
+set lane_period_func 1777.8
+set lane_input_max 588.9
+set lane_input_min 300
+set partition_port_budget 600
+
+# design sources: rtl/, model/ and tb/ with the herald mask's and the lane-fault exclusion's patches,
+# then the 1.25 GHz grade's testbench patch for its skewed-lane test. No RTL patch of its own
+set source_patches {
+  eco/rtl.patch eco/model.patch eco/tb.patch
+  eco/exclude_rtl.patch eco/exclude_model.patch eco/exclude_tb.patch eco/grade_1250_tb.patch
+}
+
+# libraries
+set library_vts {LVT RVT}
+
+# partition outline: 268 rows at the released 952-site width, 53.568 x 74.520 um
+set chan_rows 268
+
+# top outline: 346 rows at 4:1, 382.32 x 95.58 um
+set top_rows 346
+
+# the top is laid out with the derivative's partition views
+set partition_layout_views build/pnrc_chan_compact/views
+
+# the top's repaired layout is final: its spares are placed with the design, before routing
+set top_repair_layout final
+
+# the top's lane stages stay where the clock stage put them, as in the 1.25 GHz grade
+set hold_lane_stages 1
+
+# area: global placement keeps none of its trial repairs, and repair pays for slack in area
+set place_keep_resize 0
+set top_area_per_period 3
+set spend_slack 1
+set top_max_wire_length 1000
+set chan_recover_power 50
+
+# the lane rows under each partition hold only the lane stages
+set reserve_lane_rows 1
+
+# spares are placed after the clock stage and routed with the design, and the partition's repaired
+# layout is final
+set spares_designed_in 1
+set chan_repair_layout final
+set lane_rows_overflow 0.03
