@@ -100,10 +100,23 @@ $(CHAN)/clock.hash: $(CHAN)/placed.odb $(CHAN_FLOW) flow/pnrc_chan/clock.tcl flo
 $(CHAN)/clock.odb: $(CHAN)/clock.hash
 	$(call pnr_stage,4,flow/pnrc_chan/clock.tcl,$(CHAN)/clock.log)
 
+# spares placed with the design, where the grade asks for it, on the clock stage's layout
+SPARE_STAGE = flow/libraries.tcl flow/spares.tcl flow/splice_nets.py flow/spare_final.tcl flow/check_supplies.tcl
+SPARES_DESIGNED_IN := $(call grade_value,spares_designed_in)
+ROUTE_START = $(if $(filter 1,$(SPARES_DESIGNED_IN)),spared,clock)
+CHAN_REPAIRED := $(call grade_value,chan_repair_layout)
+
+$(CHAN)/spared.hash: $(CHAN)/clock.odb $(SPARE_STAGE) $(CHAN_FLOW) flow/pnrc_chan/spares.tcl FORCE
+	$(hash)
+
+$(CHAN)/spared.odb: $(CHAN)/spared.hash
+	$(call pnr_stage,8,flow/pnrc_chan/spares.tcl,$(CHAN)/spares.log)
+	grep "^spares: [0-9]" $(CHAN)/spares.log
+
 # global and detailed routing, antennas and fill
 chan-routed: $(CHAN)/routed.odb
 
-$(CHAN)/routed.hash: $(CHAN)/clock.odb $(CHAN_FLOW) flow/pnrc_chan/route.tcl flow/pnrc_chan/top_metal.tsv FORCE
+$(CHAN)/routed.hash: $(CHAN)/$(ROUTE_START).odb $(CHAN_FLOW) flow/pnrc_chan/route.tcl flow/pnrc_chan/top_metal.tsv FORCE
 	$(hash)
 
 $(CHAN)/routed.odb: $(CHAN)/routed.hash
@@ -112,21 +125,21 @@ $(CHAN)/routed.odb: $(CHAN)/routed.hash
 $(CHAN)/routed.def: $(CHAN)/routed.odb ;
 
 # repair of the last violations on the routed database: release 1.3's final layout
-chan-base: $(CHAN)/base.odb
+chan-base: $(CHAN)/$(CHAN_REPAIRED).odb
 
-$(CHAN)/base.hash: $(CHAN)/routed.odb $(CHAN)/routed.spef $(CHAN_FLOW) flow/pnrc_chan/eco.tcl FORCE
+$(CHAN)/$(CHAN_REPAIRED).hash: $(CHAN)/routed.odb $(CHAN)/routed.spef $(CHAN_FLOW) flow/pnrc_chan/eco.tcl FORCE
 	$(hash)
 
-$(CHAN)/base.odb: $(CHAN)/base.hash
+$(CHAN)/$(CHAN_REPAIRED).odb: $(CHAN)/$(CHAN_REPAIRED).hash
 	$(call pnr_stage,8,flow/pnrc_chan/eco.tcl,$(CHAN)/eco.log)
 
-$(CHAN)/base.def $(CHAN)/base.v: $(CHAN)/base.odb ;
+$(CHAN)/$(CHAN_REPAIRED).def $(CHAN)/$(CHAN_REPAIRED).v: $(CHAN)/$(CHAN_REPAIRED).odb ;
 
 # spare cells on release 1.3's layout: placed and their tie nets routed in a session of their own
 # with every other net held, then spliced into the start DEF and read back as the final layout
-SPARE_STAGE = flow/libraries.tcl flow/spares.tcl flow/splice_nets.py flow/spare_final.tcl flow/check_supplies.tcl
-
 chan-final: $(CHAN)/final.odb
+
+ifeq ($(CHAN_REPAIRED),base)
 
 $(CHAN)/final.hash: $(CHAN)/base.def $(SPARE_STAGE) flow/pnrc_chan/settings.tcl flow/pnrc_chan/spares.tcl FORCE
 	$(hash)
@@ -139,6 +152,7 @@ $(CHAN)/final.odb: $(CHAN)/final.hash
 	  $(call pnr_stage,4,flow/spare_final.tcl,$(CHAN)/spares_final.log)
 
 $(CHAN)/final.def $(CHAN)/final.v: $(CHAN)/final.odb ;
+endif
 
 # views for the top: the abstract, and a timing model of each corner in a session of its own, since
 # with several corners loaded every model would take the slow clock-to-output. the models keep the

@@ -79,10 +79,18 @@ $(TOP)/clock.hash: $(TOP)/placed.odb $(TOP_FLOW) flow/pnrc_top/clock.tcl flow/ch
 $(TOP)/clock.odb: $(TOP)/clock.hash
 	$(call top_stage,4,flow/pnrc_top/clock.tcl,$(TOP)/clock.log)
 
+# spares placed with the design, where the grade asks for it, on the clock stage's layout
+$(TOP)/spared.hash: $(TOP)/clock.odb $(SPARE_STAGE) $(TOP_FLOW) flow/pnrc_top/spares.tcl FORCE
+	$(hash)
+
+$(TOP)/spared.odb: $(TOP)/spared.hash
+	$(call top_stage,8,flow/pnrc_top/spares.tcl,$(TOP)/spares.log)
+	grep "^spares: [0-9]" $(TOP)/spares.log
+
 # global and detailed routing, antennas and fill
 top-routed: $(TOP)/routed.odb
 
-$(TOP)/routed.hash: $(TOP)/clock.odb $(TOP_FLOW) flow/pnrc_top/route.tcl FORCE
+$(TOP)/routed.hash: $(TOP)/$(ROUTE_START).odb $(TOP_FLOW) flow/pnrc_top/route.tcl FORCE
 	$(hash)
 
 $(TOP)/routed.odb: $(TOP)/routed.hash
