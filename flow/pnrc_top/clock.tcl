@@ -292,6 +292,11 @@ foreach pair $sram_gates {
   set gate_clock [get_pins [[$gate_pin getInst] getName]/CLK]
   set own [get_pins [$inst getName]/clk]
   set around [expr {[llength $near] ? [mean_arrival $near core_clk] : $target}]
+  # A grade may clock the histogram SRAMs later than the registers around them, since their outputs
+  # have far more slack than the write data from the centre, which crosses half the strip.
+  if {[[$inst getMaster] getName] eq $histogram_master} {
+    set around [expr {$around + $histogram_clock_delay}]
+  }
   lengthen $name $gate_clock $location $around $own core_clk $branch_step
 }
 puts "clock: [llength $sram_gates] SRAM clock pins fed through their gates"
