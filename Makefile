@@ -287,7 +287,7 @@ signoff: chan chan-final-image top-layout mask-layout mask-image spare-layout sp
 	$(MAKE) grade-signoff
 	$(MAKE) compact-signoff
 	$(MAKE) -k checks chan-correlation top-correlation spare-checks chan-interface spare-own exclude-checks exclude-paths \
-	  exclude-own grade-checks compact-checks
+	  exclude-own grade-checks compact-checks fault-check fault-check-planted
 
 # picture of the ECO's top with its new cells and the moved frame stage marked
 .PHONY: mask-image
@@ -577,9 +577,12 @@ SPARE_STARTS = $(if $(filter base,$(CHAN_REPAIRED)),$(CHAN)/base.def) $(if $(fil
 grade-spares: $(CHAN)/spares.tsv $(TOP)/spares.tsv $(SPARE_STARTS)
 	cmp $(CHAN)/spares.tsv $(CHAN_SPARES) || (echo "spares: the partition's spares differ from $(CHAN_SPARES)"; exit 1)
 	cmp $(TOP)/spares.tsv $(TOP_SPARES) || (echo "spares: the top's spares differ from $(TOP_SPARES)"; exit 1)
-	$(if $(SPARE_STARTS),python3 checks/net_wiring.py $(CHAN)/base.def $(CHAN)/final.def --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef,\
-	  @echo "spares: placed with the design and routed with it, no start layout to compare wiring against")
-	$(if $(SPARE_STARTS),python3 checks/net_wiring.py $(TOP)/base.def $(TOP)/final.def --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef)
+ifeq ($(strip $(SPARE_STARTS)),)
+	@echo "spares: placed with the design and routed with it, so no start layout to compare their wiring against"
+else
+	python3 checks/net_wiring.py $(CHAN)/base.def $(CHAN)/final.def --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+	python3 checks/net_wiring.py $(TOP)/base.def $(TOP)/final.def --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+endif
 	python3 checks/spare_spread.py --level chan $(CHAN)/final.def $(CHAN_LEFS)
 	python3 checks/spare_spread.py --level top $(TOP)/final.def $(GRADE_TOP_LEFS)
 endif

@@ -15,6 +15,7 @@ set top_west_rows 3.28
 set top_recover_power 0
 set top_recover_margin 15
 set histogram_clock_delay 0
+set clock_max_wire_length 0
 set top_hold_margin 10
 set spares_designed_in 0
 set chan_repair_layout base

@@ -49,12 +49,16 @@ set reserve_lane_rows 1
 # layout is final
 set spares_designed_in 1
 set chan_repair_layout final
+# the global placer runs down to 3% overflow, so that few cells are left over the partitions
 set lane_rows_overflow 0.03
 
-# the routed top gives the slack beyond 25 ps back for area, and its histogram SRAMs are clocked
+# the routed top gives the slack beyond 40 ps back for area, and its histogram SRAMs are clocked
 # 40 ps after the registers around them: the software write data from the centre to u_hist3 missed
 # setup at SS by 11.9 ps with the SRAM clocked 70 ps before the launching register, while the SRAM's
 # outputs kept over 290 ps
 set top_recover_power 50
-set top_recover_margin 25
+set top_recover_margin 40
 set histogram_clock_delay 40
+
+# the clock stage cuts the test_mode net into lengths of at most 100 um
+set clock_max_wire_length 100

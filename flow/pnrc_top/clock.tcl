@@ -387,6 +387,26 @@ source flow/pnrc_top/scan_repeaters.tcl
 set_dont_use $repair_dont_use
 unset_case_analysis [get_ports {scan_en test_mode}]
 repair_design -slew_margin $slew_margin
+
+# test_mode
+# The test_mode net reaches every partition and clock gate straight from its pin, and the placement
+# estimate puts its slew at 75 ps, where sign-off found 2.1 ns. A grade that asks for it cuts that
+# net alone into lengths, with every other net held.
+if {$clock_max_wire_length > 0} {
+  set held {}
+  set test_net [[$block findBTerm test_mode] getNet]
+  foreach net [$block getNets] {
+    if {$net ne $test_net && ![$net isDoNotTouch] && [$net getSigType] eq "SIGNAL"} {
+      $net setDoNotTouch 1
+      lappend held $net
+    }
+  }
+  repair_design -slew_margin $slew_margin -max_wire_length $clock_max_wire_length
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  puts "clock: test_mode cut into lengths of at most $clock_max_wire_length um"
+}
 source flow/pnrc_top/read_constraints.tcl
 
 # scan enable tree

@@ -48,10 +48,29 @@ global_route -start_incremental
 set_dont_use $repair_dont_use
 repair_timing -setup -setup_margin $setup_margin
 # A grade that trades slack for area gives what the margin leaves back, and repairs again any end
-# that the trade took under the margin.
+# that the trade took under the margin. The buffer trees of the held test pins carry no slew and are
+# kept out of the trade, which took the test_mode tree down to slews of 2.1 ns.
 if {$top_recover_power > 0} {
+  set test_tree {}
+  set nets [lmap port {scan_en test_mode} { [$block findBTerm $port] getNet }]
+  while {[llength $nets]} {
+    set net [lindex $nets end]
+    set nets [lrange $nets 0 end-1]
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+        lappend test_tree $inst
+        $inst setDoNotTouch 1
+        lappend nets [[lindex [lmap out [$inst getITerms] { expr {[$out isOutputSignal] ? $out : [continue]} }] 0] getNet]
+      }
+    }
+  }
   repair_timing -recover_power $top_recover_power -setup_margin $top_recover_margin
   repair_timing -setup -setup_margin $setup_margin
+  foreach inst $test_tree {
+    $inst setDoNotTouch 0
+  }
+  puts "eco: [llength $test_tree] cells of the test pins' trees kept out of the trade"
 }
 unset_case_analysis [get_ports {scan_en test_mode}]
 unset_dont_use $repair_dont_use
