@@ -680,3 +680,85 @@ those of the release 1.6 run record.
        IR. The specification gives the derivation.
      - IR and power of pnrc_top-1250 with 3.34 and 6.67 mW per macro
        (0.99% on VDD, 1.22% on VSS; 69.55 mW at TT)
+
+Release 1.7 review
+------------------
+
+The plan for release 1.7, a compact derivative of the 1.125 GHz block in a
+smaller 4:1 outline, was checked by recomputing its outline, goals, channels,
+lane rows, spare share and reach, clock, IR, power and latency from release
+1.5's and 1.6's records, the floorplan scripts and the derivative's limits.
+Five faults held and were fixed in the plan. The outline table's arithmetic,
+the columns of partitions and SRAMs (370.9 um in a 380.16 um core), the
+boundary SRAM stack with its halo (89.84 um in a 93.42 um core), the shorter
+clock trunk, the supply bumps, IR and power were found sound. The covering
+runs are those of the release 1.7 run record.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 32 8 32 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covering test or run
+   * - 42
+     - The plan let an RTL patch spend 3 cycles of latency, counted from the
+       workload's 19. With the lanes 1.33 ns apart the earliest lane waits
+       4 + D to 5 + D cycles (D = 1.56 at 888.9 ps) and release 1.6 measured
+       20 cycles, so a patch adding 3 cycles passes the workload at 22 and
+       fails the bound at 23, with no skewed-lane run in the derivative's
+       bench to see it.
+     - medium
+     - An RTL patch may add at most one cycle, and the derivative's bench
+       runs test=lane_skew at 888.9 ps against the 22-cycle bound. The
+       derivative made no RTL patch.
+     - test=lane_skew in pnrc_top-compact's sign-off at 888.9 ps: passes on the
+       RTL and on the synthesized and final netlists from three random
+       starts and from all ones, worst latency 20 cycles against 22
+   * - 43
+     - Spare clusters in the lane rows under the partitions, with the lane
+       stages free to be legalized in routing, put the 60 ps lane spread at
+       risk. Each lane stage is a column of delay cells under its pin with
+       1.24 um gaps, every lane net crosses the rows above, and in release
+       1.6 a lane stage moved 33 um took adc1 to 111.5 ps.
+     - medium
+     - The lane rows under each partition hold only the lane stages, which
+       stay on their sites from placement on. No other cell and no cluster
+       is placed there.
+     - make top-lane-rows at placement and on the final layout of
+       pnrc_top-compact: 928 lane stage cells, taps and fill only, each
+       stage cell within 0.135 um of its pin (it fails on pnrc_top-exclude,
+       2,123 other cells); make top-lanes: spread 4.3, 3.4 and 7.1 ps at
+       SS, TT and FF
+   * - 44
+     - With clusters in the lane rows, each 53.568 um strip needs two
+       clusters to bring every register within 20 um, about 30 clusters and
+       480 cells, over the spare check's 3% once the top's repeaters are cut.
+     - low
+     - Falls with finding 43: no register stands in the lane rows.
+     - make compact-checks (spare spread): the top has 31 clusters, 496
+       cells, 2.76% of its standard cells, every register within 17.5 um;
+       the partition 18 clusters, 2.12%, every core_clk register within
+       9.0 um, with 47 cells of its three lowest clusters within 1 um of the
+       fclk tree (listed in signoff/pending)
+   * - 45
+     - The plan placed the trial at 348 rows with 269-row partitions, an
+       outline that already fails both die goals, and put the top's budget
+       at 2,380 um2 where 346 rows leave 0.52 x 19,547 - 7,764.8 = 2,400 um2.
+       The 952-site partition makes 3,991.9 um2 at 268 rows, not 4,000.
+     - low
+     - The trial is placed at the goal outline, 346 rows with 268-row
+       partitions, and the cuts are stated there.
+     - the trial's utilization in the release 1.7 run record (57.9% and
+       52.4% before spares); die_area at sign-off 3,991.9 and 36,542 um2;
+       utilization 57.9% and 51.7%
+   * - 46
+     - CI rose from 28 to 38 minutes with the 1.25 GHz grade, and a third
+       partition flow, equivalence run and early checks would raise it
+       again.
+     - low
+     - CI lays out only the main partition, runs the early checks on the
+       other partitions' synthesized netlists and the benches side by side.
+     - CI on a clean clone at commit 6b7cf0a: 1,868 s on four shared cores beside the clean sign-off run (release 1.6: 2,274 s), over the 20 minutes aimed at

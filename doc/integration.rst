@@ -958,3 +958,112 @@ other grade's slots, and the two grades' timing models must not be mixed.
      - pnrc_top_1250_spares.tsv, pnrc_chan_1250_spares.tsv
    * - manifest
      - MANIFEST.tsv, one for both grades' files
+
+Compact derivative
+------------------
+
+The compact derivative, pnrc_top-compact, has the function, registers,
+clocks, pin budgets and software sequence of the 1.125 GHz block in a
+smaller outline, so it needs a slot of its own. Its die is 382.32 x 95.58 um
+(36,542 um2) with a core of 380.16 x 93.42 um inside a 1.08 um margin,
+against 393.12 x 98.28 um. The partitions are 53.568 x 74.520 um and stand
+10 rows above the core's south edge. The Emmerich-PNRC specification,
+section Compact derivative (release 1.7), derives the outline.
+
+The pins keep their edges, layers, shapes and order, and move with the
+outline. Each lane's pins lie under its partition in lane order, the herald
+and marker pins on the north edge above the decision logic, and the AXI and
+test pins on the west edge.
+
+.. list-table:: Pins of the compact derivative (die corner at 0, 0, in um)
+   :header-rows: 1
+
+   * - Pins
+     - Edge and layer
+     - Position
+   * - adc0_data[31:0], adc0_frame, fclk0
+     - south, M5
+     - x 26.460 to 76.380, fclk0 at 50.652
+   * - adc1_data[31:0], adc1_frame, fclk1
+     - south, M5
+     - x 106.380 to 156.300, fclk1 at 130.572
+   * - adc2_data[31:0], adc2_frame, fclk2
+     - south, M5
+     - x 223.452 to 273.372, fclk2 at 247.644
+   * - adc3_data[31:0], adc3_frame, fclk3
+     - south, M5
+     - x 303.372 to 353.292, fclk3 at 327.564
+   * - scan_in[7:0], scan_out[7:0], four beside each partition
+     - south, M5
+     - x 79.692 to 81.420, 159.612 to 161.340, 276.684 to 278.412 and
+       356.604 to 358.332
+   * - core_clk, core_rst_n, pump_marker, herald_word[23:0]
+     - north, M5
+     - x 204.732 to 219.708, core_clk at 212.220
+   * - ctl_clk, ctl_rst_n, s_axi_*
+     - west, M4
+     - y 7.020 to 94.140, ctl_clk at 94.140
+   * - scan_en, test_mode, scan_in[9:8], scan_out[9:8]
+     - west, M4
+     - y 2.700 to 6.300
+   * - VDD, VSS
+     - M8 and M9 mesh
+     - straps as on the 1.125 GHz block; bump rows at y = 22.79 and 72.79,
+       VDD at x = 17.5 + 50n (n = 0 to 7), VSS 25 um east of them, and one
+       more of each rail at each SRAM column's centre, VDD at y = 35.29 and
+       VSS at y = 60.29
+
+The per-pin positions are in the derivative's LEF abstract,
+pnrc_top_compact.lef. The clocks, their relations, the reset lengths, the
+pin budgets and the lane skew rule are those of the 1.125 GHz block.
+
+.. list-table:: Clock insertion of the compact derivative
+   :header-rows: 1
+
+   * - Quantity
+     - Measured at SS, TT and FF
+   * - core_clk at every register of the top and the partitions
+     - 318.1 to 366.4, 231.6 to 269.9 and 183.4 to 220.9 ps
+   * - core_clk skew over those registers (limit 100 ps)
+     - 48.3, 38.3 and 37.5 ps
+   * - fclk at the capture registers, all four lanes (limit 350 ps)
+     - 113.7 to 147.4, 82.5 to 106.6 and 64.8 to 84.2 ps
+   * - lane spread at the block's pins (limit 60 ps)
+     - 4.3, 3.4 and 7.1 ps
+
+The power goal is 68.0 mW a block, as for the 1.125 GHz block. The derivative measures 61.97 mW at TT over the sustained window with its partitions' own figures (3.089 mW each) and the stated SRAM power, and a static IR drop of 0.99% on VDD at the top and 0.42% in the partition, from bumps at the positions above.
+
+``make handoff`` builds the derivative's views beside the released and the
+grade's, with _compact in their names; the macros inside keep the names
+pnrc_top and pnrc_chan. The set holds the same views as the 1.125 GHz set,
+taken from pnrc_top-compact and pnrc_chan-compact. The derivative's top was
+laid out with its own partition's abstract and models, so every consumer of
+it reads those. A partition of the derivative fits neither of the other
+slots.
+
+.. list-table:: Hand-off views of the compact derivative
+   :header-rows: 1
+
+   * - View
+     - File in build/handoff
+   * - GDS, with the partitions merged
+     - pnrc_top_compact.gds
+   * - LEF abstract and Liberty models (SS, TT, FF) of the top
+     - pnrc_top_compact.lef, pnrc_top_compact_ss.lib, pnrc_top_compact_tt.lib,
+       pnrc_top_compact_ff.lib
+   * - LEF abstract and Liberty models of the partition
+     - pnrc_chan_compact.lef, pnrc_chan_compact_ss.lib,
+       pnrc_chan_compact_tt.lib, pnrc_chan_compact_ff.lib
+   * - final netlists and extractions
+     - pnrc_top_compact.v, pnrc_chan_compact.v, pnrc_top_compact.spef,
+       pnrc_chan_compact.spef
+   * - constraints of each mode
+     - pnrc_top_compact_func.sdc, pnrc_top_compact_scan.sdc
+   * - lane table at the block's pins
+     - pnrc_top_compact_lanes.tsv
+   * - spare lists
+     - pnrc_top_compact_spares.tsv, pnrc_chan_compact_spares.tsv
+
+The derivative's spares are placed with the design and routed with it, as
+the specification describes. A later metal-only change uses them as on the
+released top, with the lists above.

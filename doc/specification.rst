@@ -472,6 +472,11 @@ test, and are listed with that reason in the commit that makes them.
        lane slips or runs off its rate can be classed n = 1 and steer the
        switch; RELOCK set STICKY.FRAME_ERROR on running lanes (erratum below)
 
+Release 1.7's compact derivative adds no RTL change. Its area table shows
+logic and registers within 2% of release 1.5's at both levels, so no logic
+that the function does not need was found (section Compact derivative
+(release 1.7)).
+
 The ECO of release 1.2 is built on the routed release 1.1 top, whose RTL,
 model and flow scripts stay as they are, so that make rebuilds it. Its own
 section below describes the change.
@@ -1419,6 +1424,292 @@ RTL change was needed, so the grade keeps the released settings and RTL.
 
 The measured figures of both grades are compared, level by level, in the
 release 1.6 run record, and the README gives them against the targets.
+
+Compact derivative (release 1.7)
+--------------------------------
+
+The controller carries 16 copies of the block, so every um2 of its outline
+is paid sixteen times. The compact derivative lays the 1.125 GHz block out
+again in a smaller 4:1 outline, with the function, clocks, ports, port
+budgets, uncertainty, OCV, routing layers, IR limits and power goals of the
+released design. Its levels are pnrc_chan-compact and pnrc_top-compact,
+configured in signoff/pnrc_chan_compact.toml and
+signoff/pnrc_top_compact.toml, each of which includes only its own limits,
+and built in build/pnrc_chan_compact and build/pnrc_top_compact. Module,
+instance, port, clock and mode names are the released ones. Every released
+level and the 1.25 GHz grade are built as before, with final layouts equal
+to release 1.6's.
+
+Everything that differs is set in flow/grades/compact.tcl, read by the same
+synthesis, constraint and stage scripts as the grades' files (make
+GRADE=compact). Its sources are rtl/, model/ and tb/ with the herald mask's
+and the exclusion's patches and then the 1.25 GHz grade's testbench patch,
+which adds test=lane_skew and changes no locked run. The derivative has no
+RTL patch of its own.
+
+.. list-table:: Settings of the derivative
+   :header-rows: 1
+
+   * - Setting
+     - 1.125 GHz grade
+     - Compact derivative
+   * - partition rows
+     - 279 (53.568 x 77.490 um)
+     - 268 (53.568 x 74.520 um)
+   * - top rows
+     - 356 (393.12 x 98.28 um)
+     - 346 (382.32 x 95.58 um)
+   * - lane rows under the partitions
+     - open to every cell
+     - held for the lane stages, which stay on their sites from placement
+       on
+   * - spares
+     - placed on the routed layouts, levels of their own
+     - placed after the clock stage and routed with the design
+   * - trial repairs of global placement
+     - kept
+     - none kept
+   * - price of slack in area during repair
+     - 20% of area for 1% of period at the top
+     - 3%, and slack beyond the target given back at both levels
+   * - slack that the routed top gives back for area
+     - none
+     - beyond 40 ps, with the test pins' trees kept
+   * - test_mode net
+     - as repair leaves it
+     - cut into lengths of at most 100 um in the clock stage
+   * - histogram SRAM clocks
+     - with the registers around them
+     - 40 ps later than the registers around them
+
+Outline
+~~~~~~~
+
+Sized at RTL freeze's rules from release 1.5's routed areas, with nothing
+recovered, the derivative would need 269 partition rows and a die of 348
+rows (36,956 um2). The outline is set instead at the goals, 268 rows at the
+released 952-site width and a 4:1 die of 346 rows, and the area is
+recovered to fit it.
+
+.. list-table:: Outline of the derivative
+   :header-rows: 1
+
+   * - Quantity
+     - Derivation
+     - Value
+   * - partition cells and spares, release 1.5
+     - 55.9% of its 3,872.6 um2 core
+     - 2,165 um2
+   * - partition core at 58%, nothing recovered
+     - 51.408 um wide, 269 rows
+     - 3,733.8 um2
+   * - partition core at the goal
+     - 268 rows of 0.27 um
+     - 51.408 x 72.360 um, 3,719.9 um2
+   * - partition outline
+     - 1.08 um margin
+     - 53.568 x 74.520 um, 3,991.9 um2
+   * - partition cells and spares, derivative
+     - routed, measured by make chan-check-final
+     - 2,152.3 um2, 57.9%
+   * - top cells, taps, spares and SRAMs, release 1.5
+     - 49.2% of 20,975 um2
+     - 10,320 um2
+   * - die at 4:1, nothing recovered
+     - 10,320 / 0.52 outside the partitions, whole rows
+     - 348 rows, 384.48 x 96.12 um, 36,956 um2
+   * - die at the goal
+     - 346 rows, 4:1
+     - 382.32 x 95.58 um, 36,542 um2
+   * - core outside the partitions
+     - 380.16 x 93.42 um less four partitions
+     - 19,547.0 um2
+   * - budget at 52%
+     - 0.52 x 19,547.0 - 7,764.8 um2 of SRAMs
+     - 2,399.6 um2 of cells, taps and spares
+   * - top cells, taps and spares, derivative
+     - routed, measured by make top-utilization
+     - 2,349.0 um2, 51.7%
+
+The nine SRAMs stand on the south edge in the released order. The
+partitions, SRAMs and halos take 370.9 um of the 380.16 um core, so each
+strip of rows beside them (the west strip, the four histogram engines and
+the decision strip) gets 1.54 um more than its least width, against 3.34 um
+in the released top. The boundary SRAM stack with its halo is 89.84 um tall
+in the 93.42 um core. Each partition stands 10 rows above the core's south
+edge, as released, with its lane pins above the block's, and 16.2 um of
+rows remain above the partitions for the trunk and the result repeaters.
+
+Area by class
+~~~~~~~~~~~~~
+
+The table gives the standard-cell area by class of release 1.5's routed
+layouts and of the derivative's, from make area-table
+(flow/area_classes.tcl). A repeater is counted with the net class that it
+drives. Logic cells carry no unit in the flat netlist, so each takes the unit
+of the registers that it feeds.
+
+.. list-table:: Partition standard-cell area by class (um2)
+   :header-rows: 1
+
+   * - Class
+     - Release 1.5
+     - Derivative
+   * - logic, other units
+     - 168.2
+     - 170.8
+   * - logic, matched filter
+     - 446.7
+     - 449.6
+   * - logic, fit
+     - 418.4
+     - 407.8
+   * - registers and clock gates
+     - 932.4
+     - 935.7
+   * - repeaters, configuration
+     - 4.6
+     - 4.5
+   * - repeaters, lane stages
+     - 3.4
+     - 3.4
+   * - repeaters, other
+     - 17.3
+     - 16.3
+   * - repeaters, partition crossing
+     - 4.6
+     - 4.4
+   * - repeaters, scan
+     - 20.6
+     - 12.8
+   * - hold cells
+     - 57.4
+     - 53.8
+   * - clock tree
+     - 32.3
+     - 35.2
+   * - taps
+     - 23.8
+     - 22.9
+   * - spares
+     - 34.9
+     - 34.9
+   * - total
+     - 2164.5
+     - 2152.3
+
+.. list-table:: Top standard-cell area by class (um2)
+   :header-rows: 1
+
+   * - Class
+     - Release 1.5
+     - Derivative
+   * - logic, classifiers
+     - 47.8
+     - 48.4
+   * - logic, histogram engines
+     - 179.0
+     - 182.0
+   * - logic, other units
+     - 141.3
+     - 143.8
+   * - logic, bin tracker and decision
+     - 117.0
+     - 119.5
+   * - logic, memory access
+     - 100.6
+     - 104.4
+   * - registers and clock gates
+     - 639.2
+     - 648.1
+   * - repeaters, configuration
+     - 147.9
+     - 86.7
+   * - repeaters, herald and decision
+     - 17.6
+     - 5.9
+   * - repeaters, lane stages
+     - 67.7
+     - 67.7
+   * - repeaters, memory access
+     - 407.0
+     - 245.1
+   * - repeaters, other
+     - 53.5
+     - 32.7
+   * - repeaters, partition crossing
+     - 47.4
+     - 32.5
+   * - repeaters, scan
+     - 52.1
+     - 36.1
+   * - repeaters, SRAM bus
+     - 215.9
+     - 172.3
+   * - hold cells
+     - 46.5
+     - 125.3
+   * - clock tree
+     - 99.5
+     - 114.2
+   * - taps
+     - 128.2
+     - 124.2
+   * - ties
+     - 0.1
+     - 0.0
+   * - spares
+     - 42.7
+     - 60.1
+   * - total
+     - 2550.9
+     - 2349.1
+
+Logic and registers stay within 2% of release 1.5's, so no logic that the
+function does not need was found, and no RTL patch was made. The top's
+recovery came from repeaters. Release 1.5's top kept the buffers of the
+global placer's trial repairs, placed before the cells were spread, and
+paid 20% of area for each 1% of period. The derivative keeps none of them
+and pays 3%, so repair buffers only what the legal placement needs. It also
+gives the routed top's slack beyond 40 ps back for area. Hold cells rose
+from 46.5 to 125.3 um2, because the recovered paths are faster at FF and the
+histogram SRAMs are clocked later.
+
+Lane rows and spares
+~~~~~~~~~~~~~~~~~~~~
+
+Each partition's lane stages (a port buffer in the first row under each lane
+pin and six delay cells above it) form a column under the pin, with 1.24 um
+gaps between columns. In the derivative the ten rows under each partition
+are a placement region that holds only these stages. The global placer is
+kept out of them by a blockage while it runs, every cell that it or a
+repair leaves in another region joins that region's group before it is
+legalized, and the stages are held on their sites from the placement stage
+on. make top-lane-rows checks, at placement and on the final layout, that
+the rows hold the 928 stage cells, taps and fill and nothing else, and that
+every stage cell lies within 0.6 um of its pin.
+
+The spares are placed by release 1.4's rules and mix on the clock stage's
+layout, before routing, and their tie nets are routed with the design. The
+partition has 18 clusters of 16 cells (288 cells, 2.12% of its standard
+cells) and the top 31 clusters (496 cells, 2.76%). No cluster stands in the
+lane rows. Every core_clk register of the partition has a cluster within
+9.0 um (15 um allowed) and every register of the top one within 17.5 um
+(20 um allowed). The partition's three lowest clusters miss the spare
+check's 1 um clearance from the fclk tree, which is routed after them (47
+cells, listed as open). The lists are flow/pnrc_chan/spares_compact.tsv
+and flow/pnrc_top/spares_compact.tsv.
+
+Histogram SRAM clocks
+~~~~~~~~~~~~~~~~~~~~~
+
+Each SRAM's clock gate is lengthened until the SRAM is clocked with the
+registers within 40 um of it. In the narrower strip the software write data
+from u_memory_access in the centre to u_hist3 missed setup at SS by 11.9 ps
+in flat timing, with the SRAM clocked 70 ps before its launching register,
+while the SRAM's output paths kept over 290 ps. The derivative clocks the
+four histogram SRAMs 40 ps after the registers around them. Hold at their
+inputs stays positive at FF.
 
 Verification
 ------------

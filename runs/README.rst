@@ -591,3 +591,37 @@ something is in this folder.
      - 0 router markers; drc and lvs clean at every level
      - the 1.125 GHz levels' final DEFs equal release 1.5's; grade power
        3.525 and 69.55 mW, IR 1.22% at worst, 55.5% and 51.4%
+   * - the compact derivative's trial at the goal outline with the released
+       settings (make GRADE=compact_trial; runs/release_1.7.rst)
+     - 6b7cf0a
+     - both levels routed, area and path tables by class
+     - placed: partition +33.8 (u_fit), top -20.5 (lane inputs)
+     - top 131 endpoints placed
+     - not run
+     - none
+     - 0 router violations
+     - partition 57.9% with spares, top 52.4% before spares (2,476.4 um2)
+   * - the compact top through its fixes, working runs in order
+       (runs/release_1.7.rst)
+     - not committed
+     - routed, flat timing, utilization, one sign-off
+     - flat -23.7 to +21.6 as the fixes came in
+     - -66.3 at worst
+     - flat +18.2 to +27.7 at SS
+     - none
+     - 0 router violations
+     - 52.6% to 51.7%; test_mode slew 2.1 ns at sign-off, then 377 ps
+   * - make signoff from a clean checkout for release 1.7, then the release
+       runs (runs/release_1.7.rst)
+     - 6b7cf0a
+     - all nine levels to GDS, full sign-off with --record, own checks of
+       every level, hand-off views of the three builds, in 110 minutes
+       beside the release runs and CI
+     - pnrc_chan-compact +21.9; pnrc_top-compact +13.8; flat +16.1
+     - 0
+     - pnrc_chan-compact +10.1, pnrc_top-compact +9.6 at FF; flat +9.1 at FF
+     - none
+     - 0 router markers; drc and lvs clean at every level
+     - the seven released levels' final DEFs equal release 1.6's;
+       derivative 3,991.9 and 36,542 um2, 57.9% and 51.7%, 3.09 and
+       61.97 mW, IR 0.99% at worst

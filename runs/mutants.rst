@@ -357,3 +357,16 @@ overflow reported one cycle late in the top's status register passes
 test=exclude at seeds 1 to 3 and test=lanes at seed 1, because the locked
 test checks lane 3's overflow only with the herald before the first
 excluded one. It is a weakness of the locked test and stays listed.
+
+Release 1.7's compact derivative runs the same draws on its own sources,
+the exclusion's copy with the 1.25 GHz grade's testbench patch, at
++period_ns=0.8889, in the clean sign-off at commit 6b7cf0a:
+
+- pnrc_top-compact: 30 of 30 and 16 of 20 in control, the same four
+  survivors as released;
+- pnrc_chan-compact: 29 of 30 and 20 of 20 in control, the survivor being
+  res_amplitude[15] inverted.
+
+Coverage is 99.76% of lines and 99.02% of branches at the top and 100% and
+98.55% in the partition.
+

@@ -33,6 +33,23 @@ pnrc_chan-1250,setup_slack_ns,0.029142
 pnrc_chan-1250,synth_cells,12518
 pnrc_chan-1250,timed_endpoints,9954
 pnrc_chan-1250,wire_length_um,59449.7
+pnrc_chan-compact,bench_classified_per_kcycle,125
+pnrc_chan-compact,bench_latency_cycles,19
+pnrc_chan-compact,bench_sustained_from_ns,31134.8
+pnrc_chan-compact,bench_sustained_to_ns,32813.1
+pnrc_chan-compact,cell_area_um2,2129.41
+pnrc_chan-compact,core_area_um2,3719.88
+pnrc_chan-compact,die_area_um2,3991.89
+pnrc_chan-compact,excepted_endpoints,256
+pnrc_chan-compact,exceptions,8
+pnrc_chan-compact,hold_slack_ns,0.010068
+pnrc_chan-compact,max_delays_ns,0.8889
+pnrc_chan-compact,period_ns,0.8889
+pnrc_chan-compact,power_mw,3.08937
+pnrc_chan-compact,setup_slack_ns,0.021887
+pnrc_chan-compact,synth_cells,11754
+pnrc_chan-compact,timed_endpoints,9954
+pnrc_chan-compact,wire_length_um,56237.9
 pnrc_top,bench_classified_per_kcycle,125
 pnrc_top,bench_latency_cycles,19
 pnrc_top,bench_sustained_from_ns,31134.8
@@ -67,6 +84,23 @@ pnrc_top-1250,setup_slack_ns,0.039029
 pnrc_top-1250,synth_cells,7332
 pnrc_top-1250,timed_endpoints,9642
 pnrc_top-1250,wire_length_um,419064
+pnrc_top-compact,bench_classified_per_kcycle,125
+pnrc_top-compact,bench_latency_cycles,19
+pnrc_top-compact,bench_sustained_from_ns,31134.8
+pnrc_top-compact,bench_sustained_to_ns,32813.1
+pnrc_top-compact,cell_area_um2,2224.82
+pnrc_top-compact,core_area_um2,35514.5
+pnrc_top-compact,die_area_um2,36542.1
+pnrc_top-compact,excepted_endpoints,8
+pnrc_top-compact,exceptions,6
+pnrc_top-compact,hold_slack_ns,0.009575
+pnrc_top-compact,max_delays_ns,0.8889
+pnrc_top-compact,period_ns,0.8889
+pnrc_top-compact,power_mw,61.9699
+pnrc_top-compact,setup_slack_ns,0.013781
+pnrc_top-compact,synth_cells,7318
+pnrc_top-compact,timed_endpoints,9642
+pnrc_top-compact,wire_length_um,425095
 pnrc_top-exclude,bench_classified_per_kcycle,125
 pnrc_top-exclude,bench_latency_cycles,19
 pnrc_top-exclude,bench_sustained_from_ns,31134.8
