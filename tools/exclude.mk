@@ -1,8 +1,8 @@
 # release 1.5: the lane-fault exclusion, rewired from spares on the spare top, included by the top Makefile
 # make exclude-synth exclude-final exclude-layout exclude-checks
 
-EXCL_SOURCES = $(patsubst %,$(EXCL_SRC)/%,rtl/pnrc_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)) rtl/chan/pnrc_chan.sv)
-EXCL_CHECK_RTL = $(patsubst %,$(EXCL_SRC)/%,$(CHAN_SOURCES) $(filter-out rtl/chan/pnrc_chan.sv,$(filter rtl/%,$(TOP_SOURCES))))
+EXCL_SOURCES = $(patsubst %,$(EXCL_SRC)/%,$(TOP_RTL))
+EXCL_CHECK_RTL = $(patsubst %,$(EXCL_SRC)/%,$(CHAN_RTL) $(filter-out rtl/chan/pnrc_chan.sv,$(TOP_RTL)))
 # the level's own spare list, with the used spares marked
 EXCL_SPARES = flow/pnrc_top/exclude_spares.tsv
 # the ECO's nets, written by the stage

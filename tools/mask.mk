@@ -2,8 +2,8 @@
 # make mask-synth mask-final mask-layout mask-checks
 
 BASE_TOP = build/pnrc_top
-MASK_SOURCES = $(patsubst %,$(MASK_SRC)/%,rtl/pnrc_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)) rtl/chan/pnrc_chan.sv)
-MASK_CHECK_RTL = $(patsubst %,$(MASK_SRC)/%,$(CHAN_SOURCES) $(filter-out rtl/chan/pnrc_chan.sv,$(filter rtl/%,$(TOP_SOURCES))))
+MASK_SOURCES = $(patsubst %,$(MASK_SRC)/%,$(TOP_RTL))
+MASK_CHECK_RTL = $(patsubst %,$(MASK_SRC)/%,$(CHAN_RTL) $(filter-out rtl/chan/pnrc_chan.sv,$(TOP_RTL)))
 
 # the checks and views of the top, run on the ECO's top in a make of their own
 MASK_MAKE = $(MAKE) TOP=$(MASK) TOP_STAGES=no CHECKS=$(MASK)/checks CHECK_TOP_RTL="$(MASK_CHECK_RTL)"

@@ -26,7 +26,8 @@ SOURCES_READY = $(GRADE_SRC)/applied
 endif
 
 CHAN = build/pnrc_chan$(BUILD_SUFFIX)
-CHAN_SOURCES := $(RTL_DIR)/pnrc_pkg.sv $(patsubst rtl/%,$(RTL_DIR)/%,$(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/chan/*.sv)))
+CHAN_RTL := rtl/pnrc_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/chan/*.sv))
+CHAN_SOURCES := $(patsubst rtl/%,$(RTL_DIR)/%,$(CHAN_RTL))
 LIB_DIR = $(PLATFORM_DIR)/lib/NLDM
 empty =
 space = $(empty) $(empty)

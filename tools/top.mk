@@ -9,8 +9,8 @@ VIEWS = $(CHAN)/views
 # the mask ECO, the grade's own partition otherwise
 LAYOUT_VIEWS := $(call grade_value,partition_layout_views)
 TIMING_VIEWS = $(foreach corner,ss tt ff,$(VIEWS)/pnrc_chan_$(corner).lib)
-TOP_SOURCES = $(RTL_DIR)/pnrc_pkg.sv $(patsubst rtl/%,$(RTL_DIR)/%,$(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv))) \
-  $(RTL_DIR)/chan/pnrc_chan.sv
+TOP_RTL = rtl/pnrc_pkg.sv $(sort $(wildcard rtl/common/*.sv)) $(sort $(wildcard rtl/top/*.sv)) rtl/chan/pnrc_chan.sv
+TOP_SOURCES = $(patsubst rtl/%,$(RTL_DIR)/%,$(TOP_RTL))
 MACRO_LIBS = $(foreach macro,fakeram7_128x64 fakeram_256x128 fakeram_256x64,$(LIB_DIR)/$(macro).lib)
 TOP_FLOW = $(GRADE_SETTINGS) flow/libraries.tcl flow/queries.tcl flow/check_supplies.tcl flow/pnrc_top/settings.tcl \
   flow/pnrc_top/read_constraints.tcl flow/pnrc_top/timing_views.tcl flow/pnrc_top/scan_repeaters.tcl $(TOP_SDC) $(LAYOUT_VIEWS)/pnrc_chan_ss.lib $(LAYOUT_VIEWS)/pnrc_chan_ff.lib
