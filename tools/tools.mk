@@ -37,11 +37,11 @@ CHAN_FLOW = flow/libraries.tcl flow/queries.tcl flow/read_constraints.tcl flow/c
 SS_LIBS = $(foreach group,SEQ_LVT INVBUF_LVT SIMPLE_LVT AO_LVT OA_LVT INVBUF_RVT SIMPLE_RVT AO_RVT OA_RVT,$(firstword $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_SS_nldm_*.lib*)))
 
 # a stage reruns only when the content of its inputs changes: each stage depends on a hash file
-# that is rewritten only when the hash differs
+# that is rewritten only when the hash differs. the scratch file is named by the shell's process, so
+# that makes running side by side never share one
 define hash
 	@mkdir -p $(@D)
-	@sha256sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+	@sha256sum $(filter-out FORCE,$^) > $@.new.$$$$ && if cmp -s $@.new.$$$$ $@; then rm $@.new.$$$$; else mv $@.new.$$$$ $@; fi
 endef
 
 # stage THREADS SCRIPT LOG
@@ -117,7 +117,9 @@ $(CHAN)/spared.odb: $(CHAN)/spared.hash
 # global and detailed routing, antennas and fill
 chan-routed: $(CHAN)/routed.odb
 
-$(CHAN)/routed.hash: $(CHAN)/$(ROUTE_START).odb $(CHAN_FLOW) flow/pnrc_chan/route.tcl flow/pnrc_chan/top_metal.tsv FORCE
+PARTITION_TOP_METAL := $(call grade_value,partition_top_metal)
+
+$(CHAN)/routed.hash: $(CHAN)/$(ROUTE_START).odb $(CHAN_FLOW) flow/pnrc_chan/route.tcl $(PARTITION_TOP_METAL) FORCE
 	$(hash)
 
 $(CHAN)/routed.odb: $(CHAN)/routed.hash
