@@ -5,6 +5,8 @@ include tools/tools.mk
 include tools/top.mk
 include tools/sim.mk
 include tools/fault_check.mk
+include tools/lane_arm.mk
+include tools/histogram_window.mk
 include tools/late_sync.mk
 include tools/area.mk
 # release 1.2 builds in its own folder
@@ -35,7 +37,14 @@ all: chan-placed chan-check top handoff
 # and the early checks of it and of the released top, which reads its routed views. The derived
 # partitions get the early checks on their synthesized netlists. The benches run side by side.
 test: lock
+	$(MAKE) sources
 	$(MAKE) -j4 test-layout test-early-derived function
+
+# every level's patched copy of the sources, made one after the other before parallel runs read them
+.PHONY: sources
+sources: grade-source mask-source exclude-source
+	$(GRADE_MAKE) grade-source
+	$(COMPACT_MAKE) grade-source
 
 .PHONY: test-layout test-early-derived early-chan-synth
 test-layout: chan-placed chan-check chan-equiv early-chan early-top
@@ -63,10 +72,10 @@ lock:
 # bench, coverage and mutants run in make signoff.
 function: function-top function-chan function-mask function-exclude function-1250
 
-function-top:
+function-top: $(SOURCES_READY)
 	$(SIGNOFF) run signoff/pnrc_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/pnrc_top-function
 
-function-chan:
+function-chan: $(SOURCES_READY)
 	$(SIGNOFF) run signoff/pnrc_chan.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/pnrc_chan-function
 
 function-mask: mask-source
@@ -139,29 +148,32 @@ $(CHAN_FINAL_IMAGE): $(CHAN)/final.def flow/picture.tcl
 	DESIGN=pnrc_chan STAGE=final IMAGE=$@ $(PICTURE) flow/picture.tcl > $(CHAN)/picture_final.log 2>&1 \
 	  || (tail -20 $(CHAN)/picture_final.log; exit 1)
 
-# the routed partition against release 1.2's abstract and lane table, which the tops were laid out
-# with, and its wires against the tops' openings
+# the routed partition against the abstract and lane table that its frozen tops were laid out with
+# (release 1.2's for the 1.125 GHz tops, the grade's own release for the others), and its wires
+# against those tops' openings
 .PHONY: chan-interface chan-pins chan-lanes-check chan-edges
 RELEASE_12 = views/release_1.2
 
 chan-interface: chan-pins chan-lanes-check chan-edges chan-clearance top-metal
 
-# the tops' metal over the partitions, which the partition's route stage keeps clear of, is listed
-# in flow/pnrc_chan/top_metal.tsv; the list is written again from both tops' GDS and must not differ
+# the frozen tops' metal over the partitions, which the partition's route stage keeps clear of, is
+# listed in the grade's list; the list is written again from the tops' GDS and must not differ
 .PHONY: chan-clearance top-metal
-chan-clearance: $(CHAN)/final.gds $(CHAN)/views/pnrc_chan.lef
-	python3 checks/partition_clearance.py $< flow/pnrc_chan/top_metal.tsv $(CHAN)/views/pnrc_chan.lef
+TOP_METAL_GDS = $(TOP)/final.gds $(if $(BUILD_SUFFIX),,$(MASK)/final.gds)
 
-top-metal: $(TOP)/final.gds $(MASK)/final.gds flow/pnrc_chan/top_metal.py
-	python3 flow/pnrc_chan/top_metal.py $(CHAN)/top_metal.tsv $(RELEASE_12)/pnrc_chan.lef $(TOP)/final.gds $(MASK)/final.gds
-	tail -n +2 $(CHAN)/top_metal.tsv | cmp - <(tail -n +2 flow/pnrc_chan/top_metal.tsv) \
-	  || (echo "top-metal: the tops' metal over the partitions differs from flow/pnrc_chan/top_metal.tsv"; exit 1)
+chan-clearance: $(CHAN)/final.gds $(CHAN)/views/pnrc_chan.lef
+	python3 checks/partition_clearance.py $< $(PARTITION_TOP_METAL) $(CHAN)/views/pnrc_chan.lef
+
+top-metal: $(TOP_METAL_GDS) flow/pnrc_chan/top_metal.py
+	python3 flow/pnrc_chan/top_metal.py $(CHAN)/top_metal.tsv $(LAYOUT_VIEWS)/pnrc_chan.lef $(TOP_METAL_GDS)
+	tail -n +2 $(CHAN)/top_metal.tsv | cmp - <(tail -n +2 $(PARTITION_TOP_METAL)) \
+	  || (echo "top-metal: the tops' metal over the partitions differs from $(PARTITION_TOP_METAL)"; exit 1)
 
 chan-pins: $(CHAN)/views/pnrc_chan.lef
-	python3 checks/partition_pins.py $< $(RELEASE_12)/pnrc_chan.lef
+	python3 checks/partition_pins.py $< $(LAYOUT_VIEWS)/pnrc_chan.lef
 
 chan-lanes-check: $(CHAN)/lane_table.tsv
-	python3 checks/lane_compare.py $< $(RELEASE_12)/pnrc_chan_lanes.tsv
+	python3 checks/lane_compare.py $< $(LAYOUT_VIEWS)/pnrc_chan_lanes.tsv
 
 chan-edges: $(CHAN)/final.def
 	python3 checks/partition_edges.py $< --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -274,20 +286,17 @@ top-signoff: $(TOP)/final.def $(TOP)/final.gds
 
 # every level to GDS, the full sign-off runs and the project's own checks
 .PHONY: signoff
-# The top's runs read the partition's report, so the runs go one after the other. The release 1.1
-# top, the mask top and the spare top are judged against their records as the starts of the next
-# releases, the exclusion top is the released design, and the 1.25 GHz grade's and the compact derivative's levels follow.
+# The tops' runs read their partition's report, so the three partitions' runs go first, side by
+# side, and the six tops' runs after them, three at a time. The release 1.1 top, the mask top and the
+# spare top are judged against their records as the starts of the next releases, the exclusion top
+# is the released design, and the 1.25 GHz grade's and the compact derivative's levels follow.
 signoff: chan chan-final-image top-layout mask-layout mask-image spare-layout spare-images exclude-layout exclude-image \
   grade-layout compact-layout
-	$(MAKE) chan-signoff
-	$(MAKE) top-signoff
-	$(MAKE) mask-signoff
-	$(MAKE) spare-signoff
-	$(MAKE) exclude-signoff
-	$(MAKE) grade-signoff
-	$(MAKE) compact-signoff
+	$(MAKE) -j3 chan-signoff grade-chan-signoff compact-chan-signoff
+	$(MAKE) -j3 top-signoff mask-signoff spare-signoff exclude-signoff grade-top-signoff compact-top-signoff
 	$(MAKE) -k checks chan-correlation top-correlation spare-checks chan-interface spare-own exclude-checks exclude-paths \
-	  exclude-own grade-checks compact-checks fault-check fault-check-planted
+	  exclude-own grade-checks compact-checks fault-check fault-check-planted lane-arm-before histogram-window \
+  histogram-window-planted
 
 # picture of the ECO's top with its new cells and the moved frame stage marked
 .PHONY: mask-image
@@ -401,19 +410,22 @@ $(HANDOFF)/MANIFEST.tsv: $(HANDOFF_FILES) flow/handoff_manifest.tcl FORCE
 # release 1.2: the herald mask, as an ECO on the release 1.1 top
 # The RTL, model and testbench changes stand as patches in eco/, applied to a copy of rtl/, model/
 # and tb/ in build/, so that rtl/ and model/ keep building the release 1.1 layouts.
+# Every level's copy takes the patches common to all levels last.
 ECO_PATCHES = eco/rtl.patch $(wildcard eco/model.patch) $(wildcard eco/tb.patch)
+COMMON_PATCHES := $(call grade_value,common_patches)
+MASK_PATCHES = $(ECO_PATCHES) $(COMMON_PATCHES)
 BASE_SOURCES = $(sort $(wildcard rtl/*.sv rtl/*/*.sv model/*.sv tb/*))
 
 .PHONY: mask-source
 mask-source: $(MASK_SRC)/applied
 
-$(MASK_SRC)/applied.hash: $(ECO_PATCHES) $(BASE_SOURCES) FORCE
+$(MASK_SRC)/applied.hash: $(MASK_PATCHES) $(BASE_SOURCES) FORCE
 	$(hash)
 
 $(MASK_SRC)/applied: $(MASK_SRC)/applied.hash
 	rm -rf $(MASK_SRC)/rtl $(MASK_SRC)/model $(MASK_SRC)/tb
 	cp -r rtl model tb $(MASK_SRC)/
-	for patch in $(ECO_PATCHES); do patch --no-backup-if-mismatch -s -p1 -d $(MASK_SRC) < $$patch || exit 1; done
+	for patch in $(MASK_PATCHES); do patch --no-backup-if-mismatch -s -p1 -d $(MASK_SRC) < $$patch || exit 1; done
 	cp $< $@
 
 # a speed grade with patches: its own copy of rtl/, model/ and tb/ with the patches that its
@@ -435,7 +447,8 @@ $(GRADE_SRC)/%: $(GRADE_SRC)/applied ;
 endif
 
 # release 1.5: the lane-fault exclusion, applied after the herald mask's patches to a copy of its own
-EXCL_PATCHES = $(ECO_PATCHES) eco/exclude_rtl.patch $(wildcard eco/exclude_model.patch) $(wildcard eco/exclude_tb.patch)
+EXCL_PATCHES = $(ECO_PATCHES) eco/exclude_rtl.patch $(wildcard eco/exclude_model.patch) $(wildcard eco/exclude_tb.patch) \
+  $(COMMON_PATCHES)
 
 .PHONY: exclude-source
 exclude-source: $(EXCL_SRC)/applied
@@ -459,16 +472,17 @@ SPARE_TOP_LEFS = $(CHAN_LEFS) $(LAYOUT_VIEWS)/pnrc_chan.lef \
 
 spare-own: start-layouts spare-lists spare-wiring spare-spread
 
-# release 1.3's final layouts, from its clean run at e1e4bfa, are the spare stages' starts
-RELEASE_13_DEFS = d3e22a68d46762d58c853a7e7361b8655e47291011c2836326c705e6e1f955de:$(CHAN)/base.def \
-  3394ec374ff0e73018506abb0a80fea8bd815c604738d97914a699e8a8c2cd74:$(BASE_TOP)/final.def \
-  90e45293334ca598d5e7df46b40028aaca015f11ed224e630955239ebf938479:$(MASK)/final.def
+# the spare stages' starts: release 1.8's repaired partition, with the lane arming mend, and release
+# 1.3's final top layouts from its clean run at e1e4bfa
+START_DEFS = 523ab6c21337d6179ed3a380fa9d5b9b6a34e00ce17b04494e910c3d9df56455:$(CHAN)/base.def:release-1.8 \
+  3394ec374ff0e73018506abb0a80fea8bd815c604738d97914a699e8a8c2cd74:$(BASE_TOP)/final.def:release-1.3 \
+  90e45293334ca598d5e7df46b40028aaca015f11ed224e630955239ebf938479:$(MASK)/final.def:release-1.3
 
 start-layouts: $(CHAN)/base.def $(BASE_TOP)/final.def $(MASK)/final.def
-	@status=0; for entry in $(RELEASE_13_DEFS); do \
-	  sum=$${entry%%:*}; file=$${entry#*:}; got=$$(sha256sum $$file | cut -d' ' -f1); \
-	  if [ "$$got" = "$$sum" ]; then echo "start: $$file equals release 1.3's, SHA-256 $$got"; \
-	  else echo "start: FAIL $$file has SHA-256 $$got, release 1.3's is $$sum"; status=1; fi; \
+	@status=0; for entry in $(START_DEFS); do \
+	  sum=$${entry%%:*}; rest=$${entry#*:}; file=$${rest%%:*}; start=$${rest#*:}; got=$$(sha256sum $$file | cut -d' ' -f1); \
+	  if [ "$$got" = "$$sum" ]; then echo "start: $$file equals the $$start start, SHA-256 $$got"; \
+	  else echo "start: FAIL $$file has SHA-256 $$got, the $$start start has $$sum"; status=1; fi; \
 	done; exit $$status
 
 $(CHAN)/spares.tsv: $(CHAN)/final.def flow/spare_list.py
@@ -532,14 +546,20 @@ grade-layout:
 	$(GRADE_MAKE) chan chan-final-image
 	$(GRADE_MAKE) top-layout
 
-grade-signoff:
+grade-signoff: grade-chan-signoff
+	$(MAKE) grade-top-signoff
+
+.PHONY: grade-chan-signoff grade-top-signoff
+grade-chan-signoff:
 	$(GRADE_MAKE) chan-signoff
+
+grade-top-signoff:
 	$(GRADE_MAKE) top-signoff
 
 # scan shift, four-state reset, the models' correlation, constraints read back in both modes and the
 # spares of both grade levels
 grade-checks:
-	$(GRADE_MAKE) -k checks chan-correlation top-correlation top-handoff-sdc grade-spares
+	$(GRADE_MAKE) -k checks chan-correlation top-correlation top-handoff-sdc grade-spares chan-interface
 
 grade-handoff-views:
 	$(GRADE_MAKE) chan-views top-handoff-views top-handoff-sdc top-lanes
@@ -552,12 +572,18 @@ compact-layout:
 	$(COMPACT_MAKE) chan chan-final-image
 	$(COMPACT_MAKE) top-layout
 
-compact-signoff:
+compact-signoff: compact-chan-signoff
+	$(MAKE) compact-top-signoff
+
+.PHONY: compact-chan-signoff compact-top-signoff
+compact-chan-signoff:
 	$(COMPACT_MAKE) chan-signoff
+
+compact-top-signoff:
 	$(COMPACT_MAKE) top-signoff
 
 compact-checks:
-	$(COMPACT_MAKE) -k checks chan-correlation top-correlation top-handoff-sdc grade-spares top-lane-rows
+	$(COMPACT_MAKE) -k checks chan-correlation top-correlation top-handoff-sdc grade-spares top-lane-rows chan-interface
 
 compact-handoff-views:
 	$(COMPACT_MAKE) chan-views top-handoff-views top-handoff-sdc top-lanes

@@ -93,9 +93,10 @@ if {$mode eq "scan"} {
 }
 
 # fclk to core_clk
-set pointer_sync [get_cells {u_buffer.u_write_pointer_sync.stage1* u_buffer.u_overflow_sync.stage1*}]
-# the write pointer is Gray coded and the overflow flag is a level, each into a two-stage
-# synchronizer. one core period keeps the pointer bits within one sample of each other
+set pointer_sync [get_cells {u_buffer.u_write_pointer_sync.stage1* u_buffer.u_overflow_sync.stage1* \
+  u_buffer.u_write_reset_sync.stage1*}]
+# the write pointer is Gray coded, and the overflow flag and the write side's reset are levels, each
+# into a two-stage synchronizer. one core period keeps the pointer bits within one sample of each other
 set_max_delay $core_period_func -ignore_clock_latency -from [get_clocks fclk] -to $pointer_sync
 # no hold relation between the lane clock and core_clk
 set_false_path -hold -from [get_clocks fclk] -to $pointer_sync

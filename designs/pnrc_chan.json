@@ -1,19 +1,19 @@
 {
  "top": "pnrc_chan",
  "files": [
-  "rtl/pnrc_pkg.sv",
-  "rtl/common/pnrc_clock_gate.sv",
-  "rtl/common/pnrc_reset_sync.sv",
-  "rtl/common/pnrc_sync.sv",
-  "rtl/chan/pnrc_binning.sv",
-  "rtl/chan/pnrc_chan.sv",
-  "rtl/chan/pnrc_coefficients.sv",
-  "rtl/chan/pnrc_edge_detector.sv",
-  "rtl/chan/pnrc_elastic_buffer.sv",
-  "rtl/chan/pnrc_fit.sv",
-  "rtl/chan/pnrc_lane_capture.sv",
-  "rtl/chan/pnrc_matched_filter.sv",
-  "rtl/chan/pnrc_window_select.sv"
+  "build/pnrc_top/src/rtl/pnrc_pkg.sv",
+  "build/pnrc_top/src/rtl/common/pnrc_clock_gate.sv",
+  "build/pnrc_top/src/rtl/common/pnrc_reset_sync.sv",
+  "build/pnrc_top/src/rtl/common/pnrc_sync.sv",
+  "build/pnrc_top/src/rtl/chan/pnrc_binning.sv",
+  "build/pnrc_top/src/rtl/chan/pnrc_chan.sv",
+  "build/pnrc_top/src/rtl/chan/pnrc_coefficients.sv",
+  "build/pnrc_top/src/rtl/chan/pnrc_edge_detector.sv",
+  "build/pnrc_top/src/rtl/chan/pnrc_elastic_buffer.sv",
+  "build/pnrc_top/src/rtl/chan/pnrc_fit.sv",
+  "build/pnrc_top/src/rtl/chan/pnrc_lane_capture.sv",
+  "build/pnrc_top/src/rtl/chan/pnrc_matched_filter.sv",
+  "build/pnrc_top/src/rtl/chan/pnrc_window_select.sv"
  ],
  "inc": [],
  "clocks": [
@@ -36,24 +36,24 @@
  "bench": {
   "top": "pnrc_tb",
   "files": [
-   "rtl/top/pnrc_axi_slave.sv",
-   "rtl/top/pnrc_bin_tracker.sv",
-   "rtl/top/pnrc_boundary_ram.sv",
-   "rtl/top/pnrc_classifier.sv",
-   "rtl/top/pnrc_core_registers.sv",
-   "rtl/top/pnrc_ctl_registers.sv",
-   "rtl/top/pnrc_frame_phase.sv",
-   "rtl/top/pnrc_handshake.sv",
-   "rtl/top/pnrc_histogram.sv",
-   "rtl/top/pnrc_histogram_ram.sv",
-   "rtl/top/pnrc_memory_access.sv",
-   "rtl/top/pnrc_reset_control.sv",
-   "rtl/top/pnrc_switch_scheduler.sv",
-   "rtl/top/pnrc_template_loader.sv",
-   "rtl/top/pnrc_template_ram.sv",
-   "rtl/top/pnrc_top.sv",
-   "model/pnrc_model.sv",
-   "tb/pnrc_tb.sv"
+   "build/pnrc_top/src/rtl/top/pnrc_axi_slave.sv",
+   "build/pnrc_top/src/rtl/top/pnrc_bin_tracker.sv",
+   "build/pnrc_top/src/rtl/top/pnrc_boundary_ram.sv",
+   "build/pnrc_top/src/rtl/top/pnrc_classifier.sv",
+   "build/pnrc_top/src/rtl/top/pnrc_core_registers.sv",
+   "build/pnrc_top/src/rtl/top/pnrc_ctl_registers.sv",
+   "build/pnrc_top/src/rtl/top/pnrc_frame_phase.sv",
+   "build/pnrc_top/src/rtl/top/pnrc_handshake.sv",
+   "build/pnrc_top/src/rtl/top/pnrc_histogram.sv",
+   "build/pnrc_top/src/rtl/top/pnrc_histogram_ram.sv",
+   "build/pnrc_top/src/rtl/top/pnrc_memory_access.sv",
+   "build/pnrc_top/src/rtl/top/pnrc_reset_control.sv",
+   "build/pnrc_top/src/rtl/top/pnrc_switch_scheduler.sv",
+   "build/pnrc_top/src/rtl/top/pnrc_template_loader.sv",
+   "build/pnrc_top/src/rtl/top/pnrc_template_ram.sv",
+   "build/pnrc_top/src/rtl/top/pnrc_top.sv",
+   "build/pnrc_top/src/model/pnrc_model.sv",
+   "build/pnrc_top/src/tb/pnrc_tb.sv"
   ],
   "inc": [],
   "data": [],
@@ -66,13 +66,14 @@
    "+test=workload_clear",
    "+test=resets",
    "+test=fclk_stop",
+   "+test=fclk_resume",
    "+test=lanes"
   ],
   "instance": "dut.u_chan0",
   "timescale": "1ns/1ps"
  },
  "spec": "doc/specification.rst",
- "model": "model/pnrc_model.sv",
+ "model": "build/pnrc_top/src/model/pnrc_model.sv",
  "macros": [],
  "platform": "asap7",
  "flow": {

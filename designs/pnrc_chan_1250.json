@@ -66,6 +66,7 @@
    "+test=workload_clear",
    "+test=resets",
    "+test=fclk_stop",
+   "+test=fclk_resume",
    "+test=lanes",
    "+test=lane_skew"
   ],

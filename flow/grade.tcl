@@ -19,5 +19,11 @@ set clock_max_wire_length 0
 set top_hold_margin 10
 set spares_designed_in 0
 set chan_repair_layout base
+# the frozen tops' own metal over the partition, which the partition's router keeps clear of
+set partition_top_metal flow/pnrc_chan/top_metal.tsv
+
+# applied last to every level's copy of the sources: the lane arming mend of the elastic buffer
+# and the testbench's checks for it and for the histogram read window
+set common_patches {eco/lane_arm_rtl.patch eco/lane_arm_tb.patch eco/histogram_window_tb.patch}
 
 source flow/grades/$grade.tcl

@@ -31,6 +31,11 @@ from = ["u_buffer.lane_reset_n*"]
 reason = "the lane reset is asserted and released through its own synchronizer on fclk"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_buffer.u_fclk_reset.stage2*"]
+reason = "the write side's reset, as its fclk synchronizer drives it, into a two-stage synchronizer on core_clk; the read side arms only after seeing it asserted"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_buffer.g_entry*.word*"]
 reason = "a buffer word is read on core_clk only once the synchronized write pointer shows it written"

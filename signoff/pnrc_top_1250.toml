@@ -24,10 +24,11 @@ name = "scan"
 sdc = ["constraints/pnrc_top.sdc"]
 vars = { GRADE = "1250" }
 
-# the grade's routed partition, laid out and timed by its own views
+# the grade's routed partition, timed by its own models; the top was laid out with release 1.6's
+# abstract of it, which the partition keeps to
 [[macro]]
 name = "pnrc_chan"
-lef = "build/pnrc_chan_1250/views/pnrc_chan.lef"
+lef = "views/release_1.6_1250/pnrc_chan.lef"
 lib = { slow = "build/pnrc_chan_1250/views/pnrc_chan_ss.lib", typical = "build/pnrc_chan_1250/views/pnrc_chan_tt.lib", fast = "build/pnrc_chan_1250/views/pnrc_chan_ff.lib" }
 gds = "build/pnrc_chan_1250/final.gds"
 report = "build/signoff-chan-1250-full/report.json"

@@ -19,10 +19,11 @@ name = "scan"
 sdc = ["constraints/pnrc_top.sdc"]
 vars = { GRADE = "compact" }
 
-# the derivative's routed partition, laid out and timed by its own views
+# the derivative's routed partition, timed by its own models; the top was laid out with release 1.7's
+# abstract of it, which the partition keeps to
 [[macro]]
 name = "pnrc_chan"
-lef = "build/pnrc_chan_compact/views/pnrc_chan.lef"
+lef = "views/release_1.7_compact/pnrc_chan.lef"
 lib = { slow = "build/pnrc_chan_compact/views/pnrc_chan_ss.lib", typical = "build/pnrc_chan_compact/views/pnrc_chan_tt.lib", fast = "build/pnrc_chan_compact/views/pnrc_chan_ff.lib" }
 gds = "build/pnrc_chan_compact/final.gds"
 report = "build/signoff-chan-compact-full/report.json"

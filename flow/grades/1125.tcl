@@ -13,8 +13,9 @@ set lane_input_min 300
 # the partition's core_clk ports leave 600 ps to the top's register and the transport along the strip
 set partition_port_budget 600
 
-# design sources: rtl/ as it stands. the released tops apply their own patches as ECOs
-set source_patches {}
+# design sources: rtl/ with the patches common to every level. the released tops apply their
+# own patches as ECOs before them
+set source_patches $common_patches
 
 # libraries
 set library_vts {LVT RVT}

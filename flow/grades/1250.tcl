@@ -12,11 +12,11 @@ set lane_input_min 300
 set partition_port_budget 540
 
 # design sources: rtl/, model/ and tb/ with the herald mask's and the lane-fault exclusion's
-# patches, then the grade's own testbench patch, in order
-set source_patches {
+# patches, then the grade's own testbench patch and the patches common to every level, in order
+set source_patches [concat {
   eco/rtl.patch eco/model.patch eco/tb.patch
   eco/exclude_rtl.patch eco/exclude_model.patch eco/exclude_tb.patch eco/grade_1250_tb.patch
-}
+} $common_patches]
 
 # libraries
 set library_vts {LVT RVT}
@@ -28,8 +28,10 @@ set chan_rows 289
 # top outline: the released die and core, 393.12 x 98.28 um with 356 rows
 set top_rows 356
 
-# the top is laid out with this grade's partition views
-set partition_layout_views build/pnrc_chan_1250/views
+# the top is laid out with release 1.6's views of this grade's partition, and the partition's router
+# keeps clear of that top's own metal over it
+set partition_layout_views views/release_1.6_1250
+set partition_top_metal flow/pnrc_chan/top_metal_1250.tsv
 
 # the top's repaired layout is the start of its spare stage, which writes the final layout
 set top_repair_layout base

@@ -11,11 +11,12 @@ set lane_input_min 300
 set partition_port_budget 600
 
 # design sources: rtl/, model/ and tb/ with the herald mask's and the lane-fault exclusion's patches,
-# then the 1.25 GHz grade's testbench patch for its skewed-lane test. No RTL patch of its own
-set source_patches {
+# then the 1.25 GHz grade's testbench patch for its skewed-lane test and the patches common to every
+# level. No RTL patch of its own
+set source_patches [concat {
   eco/rtl.patch eco/model.patch eco/tb.patch
   eco/exclude_rtl.patch eco/exclude_model.patch eco/exclude_tb.patch eco/grade_1250_tb.patch
-}
+} $common_patches]
 
 # libraries
 set library_vts {LVT RVT}
@@ -26,8 +27,10 @@ set chan_rows 268
 # top outline: 346 rows at 4:1, 382.32 x 95.58 um
 set top_rows 346
 
-# the top is laid out with the derivative's partition views
-set partition_layout_views build/pnrc_chan_compact/views
+# the top is laid out with release 1.7's views of the derivative's partition, and the partition's
+# router keeps clear of that top's own metal over it
+set partition_layout_views views/release_1.7_compact
+set partition_top_metal flow/pnrc_chan/top_metal_compact.tsv
 
 # the top's repaired layout is final: its spares are placed with the design, before routing
 set top_repair_layout final

@@ -54,7 +54,7 @@ set blockages 0
 # track beside the top's wires into that pin as in release 1.2, so the list is cut at the strips.
 # each blockage keeps the width of its shape
 set listed 0
-set top_metal [open flow/pnrc_chan/top_metal.tsv]
+set top_metal [open $partition_top_metal]
 foreach line [split [read $top_metal] \n] {
   if {$line eq "" || [string index $line 0] eq "#" || [string match layer* $line]} {
     continue
@@ -79,7 +79,7 @@ foreach line [split [read $top_metal] \n] {
 }
 close $top_metal
 if {$listed == 0} {
-  error "route: no shapes read from flow/pnrc_chan/top_metal.tsv"
+  error "route: no shapes read from $partition_top_metal"
 }
 puts "route: $listed blockages over the tops' own metal"
 

@@ -7,8 +7,9 @@ foreach partition $partitions {
     error "crossings: $partition/fclk carries [llength $lane_clocks] clocks, not one"
   }
   set lane [get_name [lindex $lane_clocks 0]]
-  set pointer_sync [get_cells "$partition/u_buffer.u_write_pointer_sync.stage1* $partition/u_buffer.u_overflow_sync.stage1*"]
-  # Gray-coded write pointer and the overflow level into two-stage synchronizers
+  set pointer_sync [get_cells "$partition/u_buffer.u_write_pointer_sync.stage1* $partition/u_buffer.u_overflow_sync.stage1* \
+    $partition/u_buffer.u_write_reset_sync.stage1*"]
+  # Gray-coded write pointer, the overflow level and the write side's reset into two-stage synchronizers
   set_max_delay $core_period_func -ignore_clock_latency -from [get_clocks $lane] -to $pointer_sync
   # no hold relation between the lane clock and core_clk
   set_false_path -hold -from [get_clocks $lane] -to $pointer_sync
