@@ -61,13 +61,19 @@ it passes, as run at commit f365a6c.
        read side starts at 0, sees a fill of five and replays stale or scan
        data, which can give a false hit.
      - high
-     - The read side arms only after the synchronized write pointer has
-       been seen at zero under reset and then advancing, and the lane
-       reports down until then. The edge detector stays disarmed for
-       TAPS + 8 new samples after each restart.
+     - On every restart and under core reset the read side holds the lane
+       reset for 16 cycles. It arms only when the count is done, the write
+       side's reset, synchronized into core_clk, has been seen during the
+       hold, and the synchronized write pointer then reads zero, so a zero
+       left by a resuming write side is not taken. A stopped fclk is never
+       seen in reset, and the lane stays in the hold and reports down until
+       its clock runs. The lane searches once the pointer advances. The edge
+       detector stays disarmed for TAPS + 8 new samples after each restart.
      - testbench run test=fclk_stop: fclk2 stopped at each write-pointer value,
        then each reset, channel 2 gives no result and reports down
-       (passes)
+       (passes), and test=fclk_resume: fclk stopped after the write that
+       leaves the pointer at 0 with a frame entry, and at 15, on a running
+       lane and before a lock
    * - 5
      - After an odd number of accesses, core_rst_n alone lets the core see
        a new toggle and repeat a bank swap. ctl_rst_n alone starts an access

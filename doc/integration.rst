@@ -418,9 +418,11 @@ A lane without fclk reports down and comes up once its clock runs.
 
 While either domain is in reset the AXI slave holds its ready outputs low,
 and while core reset is active every lane drops its samples and herald_word
-is zero. An access that the slave had accepted but not completed when a
-reset came ends with SLVERR and has no effect. After core_rst_n the software
-start-up sequence must be run again.
+is zero. An access that the slave has accepted when core_rst_n is asserted
+completes with its true response before the core domain is reset. Under
+ctl_rst_n the slave gives no response, and the access takes effect once or
+not at all (the Emmerich-PNRC interface, section Where requests meet). After
+core_rst_n the software start-up sequence must be run again.
 
 Software start-up
 -----------------
@@ -472,9 +474,11 @@ inactive boundary bank is bank 1.
 
 Online recalibration repeats steps 1 to 4 while the heralds stay enabled,
 with the inactive bank given by the opposite of STATUS.EPOCH. The offsets
-can only be written while HERALD_EN is clear. Before a RELOCK, software
-clears HERALD_EN and afterwards repeats steps 6 to 8, because the release
-phase and with it the channel delays can change.
+can only be written while HERALD_EN is clear. A new offset applies at once to
+the bins already open, so HERALD_EN is set again only after the wait that the
+Emmerich-PNRC interface gives in section Registers, OFFSETk. Before a RELOCK,
+software clears HERALD_EN and afterwards repeats steps 6 to 8, because the
+release phase and with it the channel delays can change.
 
 To take a source out of the multiplexing choice while its switch path is
 recalibrated or has failed, software sets its bit in CTRL.HERALD_MASK and
@@ -482,16 +486,16 @@ writes CHAN_EN and HERALD_EN with their current values in the same word. The
 channel keeps classifying and counting, and its class code stays in every
 herald word, but it never sets hit and is never chosen. The write is accepted
 while HERALD_EN is set. The first herald word that uses the new mask is
-driven two core cycles before s_axi_bvalid rises for the write
-(doc/interface.rst, CTRL). A RELOCK and a control reset keep the mask, and a
-core reset clears it. A chip that writes zeros to the unused CTRL bits, as
+driven two core cycles before s_axi_bvalid rises for the write (the
+Emmerich-PNRC interface, section CTRL). A RELOCK and a control reset keep the
+mask, and a core reset clears it. A chip that writes zeros to the unused CTRL bits, as
 for the release 1.1 block, sees no change.
 
 From release 1.5 a lane fault takes its channel out of the choice in the
 same way until software clears it. Any of STICKY.OVERFLOW[k], UNDERFLOW[k]
 and FRAME_ERROR[k] excludes channel k, and the channel rejoins once all
-three are clear (doc/interface.rst, STICKY). Software therefore clears
-STICKY after it has handled a lane fault, by writing ones to the channel's
+three are clear (the Emmerich-PNRC interface, section STICKY). Software
+therefore clears STICKY after it has handled a lane fault, by writing ones to the channel's
 three bits, and once after bring-up, before step 8, if anything set a lane
 bit while the lanes came up. CTRL does not show the exclusion, and STICKY
 does. RELOCK, LANE_RESTART and a control reset leave STICKY, and a restart
@@ -929,9 +933,12 @@ inside the partition.
 grade's files carry _1250 in their names; the macros inside keep the names
 pnrc_top and pnrc_chan. The grade's set holds the same views as the 1.125 GHz set, taken from
 pnrc_top-1250 and pnrc_chan-1250, and its SDC files carry the grade's
-periods. The grade's top was laid out with its own partition's abstract and
-models, so every consumer of the grade reads that partition's own views and
-none reads views/release_1.2. A partition of one grade does not fit the
+periods. The grade's top was laid out with release 1.6's abstract and
+models of the grade's partition, which stand in views/release_1.6_1250 and
+are not handed off. As for the 1.125 GHz tops, only the steps that build or
+redraw the top's layout and its sign-off's LEF read them, and everything
+judged or handed off reads the routed partition's own views. None reads
+views/release_1.2. A partition of one grade does not fit the
 other grade's slots, and the two grades' timing models must not be mixed.
 
 .. list-table:: Hand-off views of the 1.25 GHz grade
@@ -1037,8 +1044,8 @@ The power goal is 68.0 mW a block, as for the 1.125 GHz block. The derivative me
 grade's, with _compact in their names; the macros inside keep the names
 pnrc_top and pnrc_chan. The set holds the same views as the 1.125 GHz set,
 taken from pnrc_top-compact and pnrc_chan-compact. The derivative's top was
-laid out with its own partition's abstract and models, so every consumer of
-it reads those. A partition of the derivative fits neither of the other
+laid out with release 1.7's abstract and models of its partition, which
+stand in views/release_1.7_compact and are read only as the grade's are. A partition of the derivative fits neither of the other
 slots.
 
 .. list-table:: Hand-off views of the compact derivative

@@ -204,17 +204,18 @@ Edge
   y[n] is computed with the coefficient set of sample n's group, and both
   sides of the crossing are compared with the threshold of sample n's group. After an
   edge at n0, the samples n0 + 1 to n0 + L - 1 are inside the lockout, where L
-  is the lockout length (24 to 32 samples, values outside that range are
-  taken as 24 or 32). A crossing inside the lockout is lost, and a filter
-  output that is still above T when the lockout ends gives no edge.
+  is the lockout length of the edge's sample group (24 to 32 samples, values
+  outside that range are taken as 24 or 32). A crossing inside the lockout is
+  lost, and a filter output that is still above T when the lockout ends gives
+  no edge.
 
 Arming
-  After every lane restart the detector is disarmed until TAPS + 8 samples of
-  the new stream have entered the filter. The new stream starts with the
-  frame beat that is released at the release phase; beats read before the
-  release are discarded. Only samples from that point on can
-  be edges, and y[n - 1] of the first armed sample is taken from the new
-  stream.
+  After every lane restart the detector is disarmed while the first TAPS + 8
+  samples of the new stream enter the filter. The new stream starts with the
+  frame beat that is released at the release phase, and beats read before the
+  release are discarded. With the frame beat's sample 0 counted as sample 0,
+  the first sample that can be an edge is sample TAPS + 8, and its y[n - 1]
+  is taken from the new stream.
 
 Window and fit
   The fit window is x[n0 - 4] to x[n0 + 3]. The slope sum is
@@ -400,20 +401,29 @@ CTRL
 
   Let cycle a be the core cycle that begins at the ctl_clk edge at which
   s_axi_awvalid and s_axi_awready are both high for an accepted CTRL write
-  (the core domain idle, no memory operation waiting). The new mask is held
-  from cycle a + 3, and the herald word driven in cycle c is decided with the
-  mask held in cycle c - 1, so the first herald word that uses it is driven in
-  cycle a + 4. s_axi_bvalid rises in cycle a + 6.
+  (the core domain idle, no memory operation waiting). The new mask and
+  HERALD_EN are held from cycle a + 3, and the herald word driven in cycle c
+  is decided with the values held in cycle c - 1, so the first herald word
+  that they govern is driven in cycle a + 4. s_axi_bvalid rises in cycle
+  a + 6.
 
 OFFSETk
-  A write while HERALD_EN is set is answered with SLVERR, so the windows of
-  open bins never move.
+  A write while HERALD_EN is set is answered with SLVERR. An accepted write
+  is held from cycle a + 3, with cycle a taken as for CTRL, and applies at
+  once to every open bin as well as to later ones, because each bin's windows
+  and closing cycle are compared with the offsets held in every cycle. A bin
+  opened before cycle a + 3 can therefore miss a result that lay in the
+  window of the offset held at its marker. Software sets HERALD_EN only once
+  every such bin has given its word. The last of these words is driven no
+  later than cycle a + 35, 32 cycles after the new offset is first held, so
+  the CTRL write that sets HERALD_EN is accepted in cycle a + 32 or later.
 
 DELAYk
   DELAY is the number of cycles from the cycle in which the latest marker was
   registered (m) to the cycle in which channel k's latest class result was
-  valid, saturated at 63. SEEN is set by the first class result after core
-  reset. Offsets are calibrated with it: one pulse on every channel, then
+  valid, saturated at 63. A marker registered in the same cycle as the result
+  counts, and DELAY is then 0. SEEN is set by the first class result after
+  core reset. Offsets are calibrated with it: one pulse on every channel, then
   OFFSETk.OFFSET is set to DELAY, or to DELAY - 1 with WIDE set to allow one
   cycle of lane uncertainty.
 
@@ -438,8 +448,10 @@ STICKY
   and software sees the exclusion here.
 
   Let cycle r be the cycle in which a lane's read side acts on an overflow,
-  an underflow or a frame error (Restart, below). The top's status register
-  holds the event from cycle r + 2 and STICKY from r + 3. The herald word
+  an underflow or a frame error (Restart, below). For a frame error, r is the
+  cycle in which the faulty beat is at the head of the buffer, the cycle
+  before it would enter the read register. The top's status register holds
+  the event from cycle r + 2 and STICKY from r + 3. The herald word
   driven in cycle c is decided with the bits held in cycle c - 1, so the
   first herald word that excludes the channel is driven in cycle r + 4 after
   an overflow or underflow. A frame error also excludes its channel from the
@@ -479,7 +491,7 @@ been done in the core domain.
      - Operations
    * - 0 to 3
      - boundary SRAM of channel TARGET
-     - ROW[6] bank, ROW[5:0] amplitude bin
+     - ROW[6] bank, ROW[5:0] amplitude bin, ROW[7] ignored
      - STAGE0 and STAGE1 (thresholds t0 to t3); read clears STAGE2 and STAGE3
      - read; write to the inactive bank while SWITCH_BUSY is clear
    * - 4 to 7
@@ -507,8 +519,10 @@ Where requests meet
    * - Requests
      - Outcome
    * - histogram update and software read of the same row
-     - the read returns the row after every update whose result reached the
-       top before the MEM_OP write was answered
+     - the read returns the row as it stood in one cycle between the MEM_OP
+       write's handshake and its answer, with every update whose result
+       reached the top (res_valid at the partition's pin) before that cycle
+       and none after it
    * - histogram update and software write of the same row
      - an update in flight is written first, then the software row; counts
        of later results add to the software row
@@ -521,15 +535,19 @@ Where requests meet
      - each result uses the epoch of its edge's sample group; the switch
        takes effect at channel k on the first sample group whose results can
        fall in the window of the first bin that opens after the request
+       (marker cycle m), except that for OFFSETk.OFFSET below 12 the results
+       in that bin's window before cycle m + 12 still use the old epoch
    * - configuration switch and boundary writes or template loads
      - refused with SLVERR from the request until the last old-epoch result
        has been classified and counted (SWITCH_BUSY)
    * - template load and switch request
      - a switch request while a load runs is refused with SLVERR
-   * - AXI write and read in the same cycle
-     - the slave serves one transaction at a time; when both are offered in
-       one cycle the write is served first, so the read returns the written
-       value
+   * - AXI write and read
+     - The slave serves one access at a time. An idle slave takes the write
+       when s_axi_awvalid and s_axi_wvalid are both high, and otherwise a read
+       if s_axi_arvalid is high, and raises the ready outputs of the access
+       it took one ctl_clk cycle later. An access offered while another is
+       being served waits.
    * - AXI write address and write data
      - both are accepted in the same cycle, once both are valid
    * - software access and core reset
@@ -607,27 +625,44 @@ Lane start and release phase
 ----------------------------
 
 A shared 3-bit frame counter in the top counts core cycles from core reset and
-is sent to every partition. After a lane restart, the lane's read side arms
-once its synchronized write pointer has been seen at zero and then advancing.
-It then reads beats as they arrive and reports the counter value at which a
-frame beat reaches the head of the buffer (ARRIVALk, FRAME_SEEN bit k).
+is sent to every partition. On every lane restart and under core reset, the
+lane's read side holds the lane reset for at least 16 cycles (see Restart).
+The write side takes this reset only through its reset
+synchronizer on fclk, whose output passes a two-stage synchronizer back into
+core_clk. The read side arms, ending the hold, only when its count is done,
+the write side has been seen in reset in a cycle of this hold, and the
+synchronized write pointer reads zero in a later cycle. A zero that a
+resuming write side writes before its reset synchronizer asserts (a pointer
+at 15 wraps to 0) therefore does not arm the lane. Once the synchronized
+pointer advances, the read side reads beats as they arrive and reports the
+counter value at which a frame beat reaches the head of the buffer (ARRIVALk,
+FRAME_SEEN bit k).
 
 A lane whose fclk has stopped never reports, so it holds the lock of the
 others while it is enabled. When every enabled lane has reported, the top
-sets the release phase to the
-latest arrival plus two, modulo eight: one cycle covers the synchronizer's
-uncertainty and one is margin. Arrivals are compared as signed offsets from
-the lowest-numbered enabled channel. Every lane then holds its next frame beat
-at the head until the counter equals the release phase, and from then on reads
-one beat per cycle, so frame beats leave on that phase on every lane and after
-every restart. The phase stays locked until core reset or RELOCK.
+sets the release phase to the latest arrival plus two, modulo eight. One
+cycle covers the synchronizer's uncertainty and one is margin. With no lane
+enabled, the phase stays unlocked. Arrivals are compared as signed offsets
+from the lowest-numbered enabled channel. Every lane then holds its next
+frame beat at the head until the counter equals the release phase, and from
+then on reads one beat per cycle, so frame beats leave on that phase on every
+lane and after every restart. The frame beat is taken into the read register
+at the end of the cycle in which the counter equals the release phase, so the
+read register holds it in the next cycle. The phase stays locked until core
+reset or RELOCK.
 
 A lane restarts on overflow (see Elastic buffer), underflow
 (read side finds it empty), a frame beat off the release phase or a missing
 one (FRAME_ERROR), LANE_RESTART, RELOCK, or its enable being cleared. A
 restart sets the matching STICKY bit, clears LANE_UP and disarms the edge
-detector. A lane whose fclk has stopped never arms, reports down and gives no
-result.
+detector.
+
+A lane whose fclk stops while its write side runs is never seen in reset, so
+after its restart it stays in the hold, reports down, gives no result and
+cannot replay an old entry, not even one captured before the stop. Once its
+clock runs, its write side is reset, the reset is seen, and the lane arms on
+the zero that the reset wrote, so its first report is the arrival that a
+restart with a running clock gives.
 
 Elastic buffer
 --------------
@@ -682,28 +717,35 @@ Restart
      - 1
    * - fclk reset synchronizer and pointer reset (three fclk edges)
      - 6
-   * - write pointer's synchronizer into core_clk
+   * - write pointer's synchronizer into core_clk (the write side's reset
+       crosses beside it through a synchronizer of its own)
      - 2
    * - margin
      - 7
    * - Total
      - 16
 
-The hold ends only once the read side has also seen the write pointer at
-zero. Edges are counted here for clocks whose edges do not coincide. In
-silicon a synchronizer can take one edge more.
+The hold ends only once the read side has also seen the write side in reset
+and then the write pointer at zero. With a running fclk both are seen well
+within the count, and the hold ends at r + 17 as above. Edges are counted here
+for clocks whose edges do not coincide. In silicon a synchronizer can take
+one edge more.
 
 Configuration switch
 --------------------
 
-A SWITCH request reaches the core domain after the COMMAND write has been
-accepted and before it is answered. The top then waits for the next marker,
-registered in cycle m after the request has arrived; a marker registered in
-the same cycle as the request's arrival does not count. It sends channel k its switch in cycle max(m + OFFSETk.OFFSET - 11, m + 1),
-which makes the first sample group whose result can reach that bin's window
-use the new epoch. When every channel has switched and the last result of the
-old epoch has been classified and counted, EPOCH toggles, CFG_VALID is set for
-every channel and SWITCH_BUSY clears.
+A SWITCH request reaches the core domain in cycle a + 2, with cycle a taken
+as for CTRL. The switch applies at the bin of the first marker registered in
+cycle a + 3 or later, in cycle m. A marker registered in cycle a + 2, as the
+request arrives, does not count. The top sends channel k its switch in cycle
+max(m + OFFSETk.OFFSET - 11, m + 1). For OFFSETk.OFFSET of 12 or more, this
+makes the first sample group whose result can reach that bin's window use
+the new epoch. For a smaller offset the switch is sent in cycle m + 1, the
+sample groups read from cycle m + 3 on use the new epoch and their results
+are classed from cycle m + 12, so results in that bin's window before cycle
+m + 12 still use the old epoch. When every channel has switched and the last
+result of the old epoch has been classified and counted, EPOCH toggles,
+CFG_VALID is set for every channel and SWITCH_BUSY clears.
 
 Partition pnrc_chan
 -------------------

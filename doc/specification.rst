@@ -97,9 +97,18 @@ eight-entry elastic buffer with Gray-coded pointers. The core side reads one
 beat per cycle, which matches the write rate because fclk runs at half the
 core frequency.
 
-A lane is armed only after the synchronized write pointer has been seen at
-zero under reset and then advancing. A lane with a stopped fclk therefore
-stays down and cannot replay old entries. Once armed, the lane releases its
+On every restart and under core reset, the read side holds the lane reset
+for 16 cycles. The write side takes that reset only through its reset
+synchronizer on fclk, whose output passes a two-stage synchronizer back into
+core_clk. The lane is armed only when the count is done, the write side has
+been seen in reset during the hold, and the synchronized write pointer then
+reads zero, so a zero left by a resuming write side before its reset took
+hold (a pointer at 15 wraps to 0) is not taken. The lane starts searching
+once the synchronized pointer advances. A lane with a stopped fclk is never
+seen in reset, so it stays in the hold, reports down and cannot replay old
+entries, not even one captured before the stop. When its clock runs, its
+write side is reset and the lane arms on the zero that the reset wrote, as
+after a restart with the clock running. Once armed, the lane releases its
 frame beats on a common phase of a 3-bit frame counter that the top shares
 with all partitions, so the latency from the pins is the same on all lanes
 and after each restart. Overflow, underflow and a misplaced or missing frame
@@ -127,10 +136,12 @@ Coefficient sets and boundary banks are double-buffered and switch together
 under a one-bit epoch. A switch is scheduled for a bin boundary and sent to
 each partition ahead of time by the channel's offset less the partition's
 depth, so that it applies from the first sample group whose result can fall
-in that bin. Each pulse carries the epoch of its edge group through each
-stage and out on res_epoch, and the classifier selects the boundary bank from
-it. A pulse is therefore processed with one complete configuration even when
-every stage holds a pulse. Software writes only the inactive bank and the
+in that bin. An offset too short for that lead leaves the first results in
+the bin's window on the old epoch (the Emmerich-PNRC interface, section
+Configuration switch). Each pulse carries the epoch of its edge group through
+each stage and out on res_epoch, and the classifier selects the boundary bank
+from it. A pulse is therefore processed with one complete configuration even
+when every stage holds a pulse. Software writes only the inactive bank and the
 inactive coefficient buffer, and the top refuses such writes while a switch
 is pending or old-epoch results are still in flight (the Emmerich-PNRC
 interface, section Configuration switch).
@@ -471,6 +482,16 @@ test, and are listed with that reason in the commit that makes them.
      - results already in the fit, binning and classifier pipeline when a
        lane slips or runs off its rate can be classed n = 1 and steer the
        switch; RELOCK set STICKY.FRAME_ERROR on running lanes (erratum below)
+   * - 8831c57
+     - the elastic buffer's read side synchronizes the write side's reset
+       into core_clk and leaves its hold only once that reset has been seen
+       and the synchronized write pointer then reads zero, made as
+       eco/lane_arm_rtl.patch, applied to every level
+     - test=fclk_resume: an fclk stopped after the write that leaves the
+       write pointer at 0 with a frame entry captured set
+       STICKY.FRAME_ERROR on a running lane when the clock ran again, and
+       before a lock the stopped lane's ARRIVAL came from the stale entry,
+       three cycles late, or from a pointer wrapped from 15, one cycle early
 
 Release 1.7's compact derivative adds no RTL change. Its area table shows
 logic and registers within 2% of release 1.5's at both levels, so no logic
@@ -770,7 +791,7 @@ HERALD_MASK (CTRL bits 11:8) takes a channel out of the multiplexing choice
 while its detector stays under watch. It is added as an ECO on the routed
 release 1.1 top, because that top's timing, clock trees and power grid are
 signed off and the change is four registers and a few gates. The partitions
-are not touched. doc/interface.rst gives the function and the cycle in which
+are not touched. The Emmerich-PNRC interface gives the function and the cycle in which
 a write takes effect.
 
 The RTL change is eco/rtl.patch. make applies it, with the model and
@@ -1126,7 +1147,8 @@ GRADE=1250), and no stage script is copied for the grade.
      - 356, the released core
    * - partition views that the top is laid out with
      - release 1.2's (views/release_1.2)
-     - the grade's own (build/pnrc_chan_1250/views)
+     - release 1.6's views of the grade's own partition
+       (views/release_1.6_1250)
    * - the top's final layout
      - the repair stage's, with the spares on the herald mask ECO's layout
        as a level of their own (pnrc_top-spare)
@@ -1436,16 +1458,15 @@ released design. Its levels are pnrc_chan-compact and pnrc_top-compact,
 configured in signoff/pnrc_chan_compact.toml and
 signoff/pnrc_top_compact.toml, each of which includes only its own limits,
 and built in build/pnrc_chan_compact and build/pnrc_top_compact. Module,
-instance, port, clock and mode names are the released ones. Every released
-level and the 1.25 GHz grade are built as before, with final layouts equal
-to release 1.6's.
+instance, port, clock and mode names are the released ones.
 
 Everything that differs is set in flow/grades/compact.tcl, read by the same
 synthesis, constraint and stage scripts as the grades' files (make
 GRADE=compact). Its sources are rtl/, model/ and tb/ with the herald mask's
-and the exclusion's patches and then the 1.25 GHz grade's testbench patch,
-which adds test=lane_skew and changes no locked run. The derivative has no
-RTL patch of its own.
+and the exclusion's patches, then the 1.25 GHz grade's testbench patch,
+which adds test=lane_skew and changes no locked run, and last the patches
+common to every level (section Lane arming mend (release 1.8)). The
+derivative has no RTL patch of its own.
 
 .. list-table:: Settings of the derivative
    :header-rows: 1
@@ -1711,6 +1732,41 @@ while the SRAM's output paths kept over 290 ps. The derivative clocks the
 four histogram SRAMs 40 ps after the registers around them. Hold at their
 inputs stays positive at FF.
 
+Lane arming mend (release 1.8)
+------------------------------
+
+Release 1.8 makes every level arm its lanes by the rule of section Channel
+pipeline. The change is eco/lane_arm_rtl.patch, which adds to the elastic
+buffer a two-stage synchronizer of the write side's reset into core_clk, a
+flag register and one term of the hold's exit condition, three registers
+per lane. It stands with the testbench's two patches in flow/grade.tcl as
+the patches common to every level, which make applies last to each level's
+copy of rtl/, model/ and tb/, after the level's own, so rtl/ stays as it
+was frozen. The released 1.125 GHz levels build from that copy in
+build/pnrc_top/src.
+
+The change lies inside the partition, whose ports, pin shapes, pin places,
+pin order, outline and port budgets stay as they were. The three
+partitions, pnrc_chan, pnrc_chan-1250 and pnrc_chan-compact, are
+synthesized and laid out again by their own flows. No top is laid out
+again. The 1.125 GHz tops read release 1.2's partition views as before,
+and the grade's and the derivative's tops read the views of their own
+partitions as releases 1.6 and 1.7 built them, committed in
+views/release_1.6_1250 and views/release_1.7_compact, so make rebuilds all
+six top layouts with the final DEFs of their releases. Each partition's
+router keeps clear of its frozen tops' own metal over it, listed from the
+tops' GDS by flow/pnrc_chan/top_metal.py in flow/pnrc_chan/top_metal.tsv
+for the 1.125 GHz tops and in top_metal_1250.tsv and top_metal_compact.tsv
+for the others, and each partition is held to its tops' abstract and lane
+table (make chan-interface, with GRADE for the others). Sign-off of the
+tops, flat timing, the lanes at the block's pins, power and the hand-off
+read each new partition's own views, netlist and extraction.
+
+The new crossing is bounded as the overflow flag's is, by one core period
+with no hold relation, in constraints/pnrc_chan.sdc and in the flat
+timing's partition crossings, and each partition's sign-off configuration
+lists it as a synchronizer.
+
 Verification
 ------------
 
@@ -1755,8 +1811,12 @@ model. The partitions are tested where they stand, in the top's testbench.
        each position of the sample group
      - results in the model's bins, counts stop at 65535
    * - test=workload_clear
-     - read-and-clear of rows in a loop under sustained load
-     - counts read plus final contents equal the model's
+     - read-and-clear of rows in a loop under sustained load, then 16 reads
+       and read-and-clears with the MEM_OP handshake 0 to 7 cycles after a
+       result on the row reached the top
+     - counts read plus final contents equal the model's; every read holds
+       each result that reached the partition's res_valid pin before the
+       handshake cycle and none that reached it after the answer
    * - test=resets
      - random traffic, then both resets together at minimum length, ctl_rst_n
        alone at 24 offsets of an access, core_rst_n alone and with ctl_rst_n
@@ -1769,6 +1829,16 @@ model. The partitions are tested where they stand, in the top's testbench.
        clock restarted
      - channel 2 reports down and gives nothing, then returns at the same
        latency
+   * - test=fclk_resume
+     - an fclk stopped low right after the write that leaves the write
+       pointer at 0 with a frame entry captured: on lane 3 running in
+       traffic, on lane 1 before a RELOCK and on lane 2 before a core reset
+       and start-up; and on lane 0 at pointer 15 before a RELOCK; each
+       clock resumed on its old grid
+     - STICKY shows the underflow alone and the running lane returns by
+       itself, with heralds and counts as the model gives; after a lock
+       formed while a clock was stopped, PHASE (every ARRIVALk and
+       RELEASE_PHASE) equals that of a RELOCK with every clock running
    * - test=lanes
      - lane phases swept across a core edge with 1,100 restarts, a lane run
        fast and slow into overflow and underflow, and on every lane a run
