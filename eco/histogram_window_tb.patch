@@ -56,7 +56,7 @@
            ;
          else
            kept.push_back(entry);
-@@ -2247,6 +2256,46 @@
+@@ -2247,6 +2256,59 @@
          wait_cycle(time_bins[time_bins.size() - 1].herald_cycle + 4);
      endtask
  
@@ -72,12 +72,25 @@
 +      photon_pattern = 4;
 +      for (int trial = 0; trial < 16; trial++) begin
 +        int k;
++        int planned;
 +        bit clear;
 +        k = trial % 4;
 +        clear = trial / 8;
++        planned = cycle;
 +        traffic_into_one_row(k, row, first);
 +        if (row < 0)
 +          return;
++
++        // the handshake falls on a ctl_clk edge, so pulses whose phase cannot give this trial's offset run
++        // out unread and the traffic is planned again one cycle later
++        if ((first + trial) % 2 != 0) begin
++          wait_cycle(time_bins[time_bins.size() - 1].herald_cycle + 4);
++          if ((cycle - planned) % 2 == 0)
++            wait_cycles(1);
++          traffic_into_one_row(k, row, first);
++          if (row < 0)
++            return;
++        end
 +        mem_addr_value = 32'(((TARGET_HISTOGRAM + k) << 8) | row);
 +        write_register(MEM_ADDR, mem_addr_value);
 +
@@ -103,7 +116,7 @@
      // workload with software read-and-clear of the counted rows
      task test_workload_clear();
        int rows [$];
-@@ -2262,6 +2311,7 @@
+@@ -2262,6 +2324,7 @@
          foreach (rows[i])
            histogram_access(rows[i] / 256, rows[i] % 256, 1'b1);
        stop_traffic();
@@ -111,7 +124,7 @@
        check_histograms(1'b0);
      endtask
  
-@@ -2545,7 +2595,7 @@
+@@ -2545,7 +2608,7 @@
        events = count_events[k * 256 + row];
        at_risk = 0;
        foreach (events[i])
@@ -120,7 +133,7 @@
            at_risk++;
        check(at_risk > 0, $sformatf("no count of histogram %0d row %0d falls between the answer and the release", k,
                                     row));
-@@ -2624,7 +2674,7 @@
+@@ -2624,7 +2687,7 @@
        events = count_events[k * 256 + row];
        at_risk = 0;
        foreach (events[i])
