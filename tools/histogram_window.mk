@@ -29,18 +29,31 @@ $(HISTOGRAM_WINDOW_VERILATOR) -Mdir $(1)/obj \
   > $(1)/build.log 2>&1 || (tail -20 $(1)/build.log; exit 1)
 endef
 
-# the copy's bench with the tightened count check or without it
-histogram_window_tightened = grep -q before_handshake $(1)/tb/pnrc_tb.sv || \
-  (echo "histogram-window: FAIL the count check in $(1) is not the tightened one"; exit 1)
-histogram_window_present = ! grep -q before_handshake $(1)/tb/pnrc_tb.sv || \
-  (echo "histogram-window: FAIL the count check in $(1) is the tightened one"; exit 1)
+# the copy's bench with the tightened count check
+histogram_window_tightened = \
+  test $$(grep -c -e 'return entry.cycle - 2 < accept + 1;$$' -e 'return entry.cycle - 2 > answer - 1;$$' \
+  $(1)/tb/pnrc_tb.sv) -eq 2 || (echo "histogram-window: FAIL the count check in $(1) is not the tightened one"; exit 1)
 
-# the engine takes a software access in the capture cycle of an update in flight, one cycle before the update's write
+# the locked bench's bounds put back into a copy of the tightened one, which keeps its read sweep
+define histogram_window_present
+sed -i -e 's/return entry.cycle - 2 < accept + 1;$$/return entry.cycle < accept;/' \
+  -e 's/return entry.cycle - 2 > answer - 1;$$/return entry.cycle > answer + 3;/' $(1)/tb/pnrc_tb.sv
+test $$(grep -c -e 'return entry.cycle < accept;$$' -e 'return entry.cycle > answer + 3;$$' $(1)/tb/pnrc_tb.sv) -eq 2 && \
+  ! grep -q 'return entry.cycle - 2 ' $(1)/tb/pnrc_tb.sv || \
+  (echo "histogram-window: FAIL the locked bounds were not put back in $(1)"; exit 1)
+endef
+
+# the histogram engine takes its results through five registers, so a read can miss a result that reached the
+# pin in the cycle before the MEM_OP write's handshake. Four or fewer keep every read inside the documented
+# window, because the engine takes the access three cycles after the handshake at the earliest
 define histogram_window_plant
-sed -i 's/ && !reading && !capturing && !updating / \&\& !reading \&\& !updating /' $(1)/rtl/top/pnrc_histogram.sv
-test $$(grep -c 'access_accept = access_request && !res_valid && !reading && !updating && !clearing;' \
-  $(1)/rtl/top/pnrc_histogram.sv) -eq 1 || (echo "histogram-window: the fault was not planted in $(1)"; exit 1)
-grep -n "assign access_accept" $(1)/rtl/top/pnrc_histogram.sv
+sed -i -e '/^  logic         input_clk;$$/,$$ s/\bres_\(valid\|abin\|sbin\)\b/late_\1/g' \
+  -e "s/^  logic \[127:0\] incremented;$$/&\n  logic [4:0]   valid_line;\n  logic [54:0]  bin_line;\n  logic         late_valid;\n  logic [5:0]   late_abin;\n  logic [4:0]   late_sbin;\n\n  always_ff @(posedge core_clk) begin\n    valid_line <= core_reset_n ? {valid_line[3:0], res_valid} : '0;\n    bin_line <= {bin_line[43:0], res_abin, res_sbin};\n  end\n\n  assign late_valid = valid_line[4];\n  assign {late_abin, late_sbin} = bin_line[54:44];/" \
+  $(1)/rtl/top/pnrc_histogram.sv
+test $$(grep -c -w -e res_valid -e res_abin -e res_sbin $(1)/rtl/top/pnrc_histogram.sv) -eq 5 && \
+  test $$(grep -c -w late_valid $(1)/rtl/top/pnrc_histogram.sv) -eq 5 || \
+  (echo "histogram-window: the fault was not planted in $(1)"; exit 1)
+grep -n -w -e valid_line -e bin_line -e late_valid $(1)/rtl/top/pnrc_histogram.sv
 endef
 
 # a run passes on the bench's pass line last with no failure
@@ -62,15 +75,15 @@ histogram_window_caught = \
     grep -m5 "^BENCH FAIL" $$log; status=1; \
   fi;
 
-# runs as copy:test:period: $(call histogram_window_runs,runs,verdict)
+# runs as copy:test:period, each with every seed given: $(call histogram_window_runs,runs,seeds,verdict)
 define histogram_window_runs
-(status=0; for run in $(1); do \
+(status=0; for run in $(1); do for seed in $(2); do \
   copy=$${run%%:*}; rest=$${run#*:}; test=$${rest%%:*}; period=$${rest#*:}; \
-  log=$(HISTOGRAM_WINDOW)/$$copy/$$test-$$period.log; name="$$copy test=$$test $$period ns"; \
-  $(HISTOGRAM_WINDOW)/$$copy/obj/Vpnrc_tb +test=$$test +seed=1 +period_ns=$$period > $$log 2>&1; code=$$?; \
+  log=$(HISTOGRAM_WINDOW)/$$copy/$$test-$$period-$$seed.log; name="$$copy test=$$test seed=$$seed $$period ns"; \
+  $(HISTOGRAM_WINDOW)/$$copy/obj/Vpnrc_tb +test=$$test +seed=$$seed +period_ns=$$period > $$log 2>&1; code=$$?; \
   last=$$(grep -v '^- ' $$log | tail -1); \
-  $(2) \
-done; exit $$status)
+  $(3) \
+done; done; exit $$status)
 endef
 
 .PHONY: histogram-window histogram-window-planted
@@ -86,21 +99,30 @@ histogram-window:
 	$(call histogram_window_copy,$(HISTOGRAM_WINDOW)/1250,$(HISTOGRAM_WINDOW_GRADE_PATCHES))
 	$(call histogram_window_tightened,$(HISTOGRAM_WINDOW)/1250)
 	$(call histogram_window_build,$(HISTOGRAM_WINDOW)/1250)
-	@$(call histogram_window_runs,$(HISTOGRAM_WINDOW_RUNS),$(histogram_window_passed))
+	@$(call histogram_window_runs,$(HISTOGRAM_WINDOW_RUNS),1,$(histogram_window_passed))
 
-# the planted fault on the exclusion's sources: the tightened check must catch it, while the present one passes
-HISTOGRAM_WINDOW_PLANTED_RUNS = planted:workload_clear:0.8889 planted_present:workload_clear:0.8889
+# the planted fault on the exclusion's sources: the tightened check must catch it, the same bench with the
+# locked bounds must pass on it, and the tightened bench must pass without it
+HISTOGRAM_WINDOW_PLANTED_SEEDS = 1 2 3
+HISTOGRAM_WINDOW_PLANTED_CAUGHT = planted:workload_clear:0.8889
+HISTOGRAM_WINDOW_PLANTED_PASSED = planted_present:workload_clear:0.8889 unplanted:workload_clear:0.8889
 
 histogram-window-planted:
 	$(call histogram_window_copy,$(HISTOGRAM_WINDOW)/planted,$(EXCL_PATCHES))
 	$(call histogram_window_tightened,$(HISTOGRAM_WINDOW)/planted)
 	$(call histogram_window_plant,$(HISTOGRAM_WINDOW)/planted)
 	$(call histogram_window_build,$(HISTOGRAM_WINDOW)/planted)
-	$(call histogram_window_copy,$(HISTOGRAM_WINDOW)/planted_present,$(filter-out eco/histogram_window_tb.patch,$(EXCL_PATCHES)))
+	$(call histogram_window_copy,$(HISTOGRAM_WINDOW)/planted_present,$(EXCL_PATCHES))
+	$(call histogram_window_tightened,$(HISTOGRAM_WINDOW)/planted_present)
 	$(call histogram_window_present,$(HISTOGRAM_WINDOW)/planted_present)
 	$(call histogram_window_plant,$(HISTOGRAM_WINDOW)/planted_present)
 	$(call histogram_window_build,$(HISTOGRAM_WINDOW)/planted_present)
+	$(call histogram_window_copy,$(HISTOGRAM_WINDOW)/unplanted,$(EXCL_PATCHES))
+	$(call histogram_window_tightened,$(HISTOGRAM_WINDOW)/unplanted)
+	$(call histogram_window_build,$(HISTOGRAM_WINDOW)/unplanted)
 	@status=0; \
-	$(call histogram_window_runs,$(word 1,$(HISTOGRAM_WINDOW_PLANTED_RUNS)),$(histogram_window_caught)) || status=1; \
-	$(call histogram_window_runs,$(word 2,$(HISTOGRAM_WINDOW_PLANTED_RUNS)),$(histogram_window_passed)) || status=1; \
+	$(call histogram_window_runs,$(HISTOGRAM_WINDOW_PLANTED_CAUGHT),$(HISTOGRAM_WINDOW_PLANTED_SEEDS),$(histogram_window_caught)) \
+	  || status=1; \
+	$(call histogram_window_runs,$(HISTOGRAM_WINDOW_PLANTED_PASSED),$(HISTOGRAM_WINDOW_PLANTED_SEEDS),$(histogram_window_passed)) \
+	  || status=1; \
 	exit $$status
