@@ -93,7 +93,6 @@
    "+test=workload_clear",
    "+test=resets",
    "+test=fclk_stop",
-   "+test=fclk_resume",
    "+test=lanes"
   ],
   "timescale": "1ns/1ps"

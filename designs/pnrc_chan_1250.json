@@ -66,7 +66,6 @@
    "+test=workload_clear",
    "+test=resets",
    "+test=fclk_stop",
-   "+test=fclk_resume",
    "+test=lanes",
    "+test=lane_skew"
   ],

@@ -93,7 +93,6 @@
    "+test=workload_clear",
    "+test=resets",
    "+test=fclk_stop",
-   "+test=fclk_resume",
    "+test=lanes",
    "+test=mask",
    "+test=mask_resets",

@@ -1,6 +1,15 @@
 --- a/tb/pnrc_tb.sv
 +++ b/tb/pnrc_tb.sv
-@@ -2779,6 +2779,222 @@
+@@ -2705,6 +2705,8 @@
+     // stopped lane clock
+     task test_fclk_stop();
+       logic [31:0] value;
++      // the resumed clocks' cases first, from the start state, in the same run
++      test_fclk_resume();
+       start_up(1'b1);
+       herald_zero_strict = 1'b1;
+       photon_pattern = 0;
+@@ -2779,6 +2781,222 @@
        check_histograms(1'b0);
      endtask
  
@@ -223,7 +232,7 @@
      // release phase from the reported arrivals, each within a spread of the lowest-numbered enabled lane
      task check_phase(int spread);
        logic [31:0] value;
-@@ -3360,6 +3576,7 @@
+@@ -3360,6 +3578,7 @@
        "registers": testbench.test_registers();
        "bins": testbench.test_bins();
        "workload_clear": testbench.test_workload_clear();
