@@ -71,9 +71,11 @@ it passes, as run at commit f365a6c.
        detector stays disarmed for TAPS + 8 new samples after each restart.
      - testbench run test=fclk_stop: fclk2 stopped at each write-pointer value,
        then each reset, channel 2 gives no result and reports down
-       (passes), and test=fclk_resume: fclk stopped after the write that
-       leaves the pointer at 0 with a frame entry, and at 15, on a running
-       lane and before a lock
+       (passes); test=fclk_resume, run first in the run of test=fclk_stop,
+       at commit bedc381: fclk stopped after the
+       write that leaves the pointer at 0 with a frame entry, and at 15, on
+       a running lane and before a lock (passes; fails in all four cases
+       without the mend, make lane-arm-before)
    * - 5
      - After an odd number of accesses, core_rst_n alone lets the core see
        a new toggle and repeat a bank swap. ctl_rst_n alone starts an access

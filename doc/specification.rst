@@ -1829,7 +1829,7 @@ model. The partitions are tested where they stand, in the top's testbench.
        clock restarted
      - channel 2 reports down and gives nothing, then returns at the same
        latency
-   * - test=fclk_resume
+   * - test=fclk_resume, also run first in the run of test=fclk_stop
      - an fclk stopped low right after the write that leaves the write
        pointer at 0 with a frame entry captured: on lane 3 running in
        traffic, on lane 1 before a RELOCK and on lane 2 before a core reset
