@@ -39,8 +39,9 @@ LATE_SYNC_CYCLES ?= 1
 LATE_SYNC_RUNS ?= $(foreach period,0.8889 0.8,$(foreach seed,1 2 3,lane_skew:$(period):$(seed)) workload:$(period):1)
 LATE_SYNC_OUT = $(LATE_SYNC)/probability_$(LATE_SYNC_PROBABILITY)_cycles_$(LATE_SYNC_CYCLES)
 
-# four lanes with a synchronizer for each pointer and one for the overflow flag
-LATE_SYNC_INSTANCES = 12
+# four lanes with a synchronizer for each pointer, one for the overflow flag and one for the write side's
+# reset
+LATE_SYNC_INSTANCES = 16
 
 # A run passes on the bench's pass line with no failure, a worst latency read from the log and a report from
 # every synchronizer. Some change must be taken late unless the probability is 0, and every change at 1.
