@@ -625,3 +625,38 @@ something is in this folder.
      - the seven released levels' final DEFs equal release 1.6's;
        derivative 3,991.9 and 36,542 um2, 57.9% and 51.7%, 3.09 and
        61.97 mW, IR 0.99% at worst
+   * - layouts with the lane arming mend, before its crossing was
+       constrained (runs/release_1.8.rst)
+     - 08cb263 and eco/lane_arm_rtl.patch
+     - the three partitions and the 1.125 GHz and derivative tops routed,
+       flat timing
+     - partitions as released
+     - 0
+     - flat hold at SS -63.0 (1.125 GHz top), -90.5 (derivative top), on the
+       new synchronizer's first stage
+     - none
+     - 0 router violations
+     - the derivative's top laid out with the new partition's views: 53.8%
+       outside the partitions against 52%
+   * - the grade's and the derivative's partitions routed against the
+       1.125 GHz tops' metal list (runs/release_1.8.rst)
+     - 8831c57's flow, with the 1.125 GHz list for the grades' lists
+     - routed
+     - as released
+     - 0
+     - as released
+     - none
+     - 27 and 15 shapes over their own tops' metal (partition_clearance)
+     - both pass once routed against their own tops' lists
+   * - make signoff from a clean checkout for release 1.8
+       (runs/release_1.8.rst)
+     - ccd01f8
+     - all nine levels to GDS, full sign-off with --record, own checks,
+       hand-off, in 6,593 s beside CI
+     - pnrc_chan +35.2; pnrc_top-exclude +85.5; flat +35.1
+     - 0
+     - pnrc_chan +10.0, pnrc_top-exclude +5.6 at FF; flat +10.0 at FF
+     - none
+     - 0 router markers; drc and lvs clean at every level
+     - the six tops' final DEFs equal their releases'; partitions 55.6%,
+       56.3% and 57.4%; 3.04, 3.57 and 3.00 mW

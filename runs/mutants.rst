@@ -370,3 +370,25 @@ the exclusion's copy with the 1.25 GHz grade's testbench patch, at
 Coverage is 99.76% of lines and 99.02% of branches at the top and 100% and
 98.55% in the partition.
 
+
+Release 1.8
+-----------
+
+The lane arming mend adds a reset-seen flag to the elastic buffer, and the
+draw of every partition level takes one control mutant there: 94 (control),
+rtl/chan/pnrc_elastic_buffer.sv:250, the condition that sets the flag
+(state == LANE_RESET && !fclk_rst_core_n) stuck at 1. With the flag always
+set the read side arms on a stale or wrapped zero as before the mend, so
+the mutant survived the locked bench (sign-off of pnrc_chan on the working
+tree before the testbench patches) and is caught by test=fclk_resume's
+cases, which run first in the run of test=fclk_stop. In the clean run at
+commit ccd01f8:
+
+- pnrc_chan, pnrc_chan-1250 and pnrc_chan-compact: 29 of 30 and 20 of 20 in
+  control, the survivor being res_amplitude[15] inverted, as in release 1.3;
+- pnrc_top, pnrc_top-mask, pnrc_top-spare, pnrc_top-exclude, pnrc_top-1250
+  and pnrc_top-compact: 30 of 30 and 16 of 20 in control, the same four
+  survivors as released.
+
+Coverage is 99.76% of lines and 99.03% of branches at the tops and 100% and
+98.59% in each partition.
