@@ -7,8 +7,9 @@ LANE_ARM_SEEDS = 1 2 3
 LANE_ARM_VERILATOR = verilator --binary --timing -j 4 -Wno-fatal -Wno-lint -Wno-style -Wno-TIMESCALEMOD -Wno-ZERODLY \
   --top-module pnrc_tb
 
-# the exclusion level's patches without the mend, the test's patch last
-LANE_ARM_PATCHES = $(filter-out eco/lane_arm_rtl.patch eco/lane_arm_tb.patch,$(EXCL_PATCHES)) eco/lane_arm_tb.patch
+# the exclusion level's patches without the mend and the stop mend that builds on it, the test's patch last
+LANE_ARM_PATCHES = $(filter-out eco/lane_arm_rtl.patch eco/lane_arm_tb.patch eco/lane_stop_rtl.patch eco/lane_stop_tb.patch,$(EXCL_PATCHES)) \
+  eco/lane_arm_tb.patch
 
 # the cases of test=fclk_resume as its failure lines name them, separated by colons
 LANE_ARM_CASES = lane 3 stopped at pointer 0 in traffic:lane 1 stopped at pointer 0 before RELOCK
