@@ -6,6 +6,7 @@ include tools/top.mk
 include tools/sim.mk
 include tools/fault_check.mk
 include tools/lane_arm.mk
+include tools/lane_stop.mk
 include tools/histogram_window.mk
 include tools/late_sync.mk
 include tools/area.mk
@@ -151,10 +152,10 @@ $(CHAN_FINAL_IMAGE): $(CHAN)/final.def flow/picture.tcl
 # the routed partition against the abstract and lane table that its frozen tops were laid out with
 # (release 1.2's for the 1.125 GHz tops, the grade's own release for the others), and its wires
 # against those tops' openings
-.PHONY: chan-interface chan-pins chan-lanes-check chan-edges
+.PHONY: chan-interface chan-pins chan-lanes-check chan-insertion-check chan-edges
 RELEASE_12 = views/release_1.2
 
-chan-interface: chan-pins chan-lanes-check chan-edges chan-clearance top-metal
+chan-interface: chan-pins chan-lanes-check chan-insertion-check chan-edges chan-clearance top-metal
 
 # the frozen tops' metal over the partitions, which the partition's route stage keeps clear of, is
 # listed in the grade's list; the list is written again from the tops' GDS and must not differ
@@ -174,6 +175,11 @@ chan-pins: $(CHAN)/views/pnrc_chan.lef
 
 chan-lanes-check: $(CHAN)/lane_table.tsv
 	python3 checks/lane_compare.py $< $(LAYOUT_VIEWS)/pnrc_chan_lanes.tsv
+
+# core_clk insertion at the clock pin in the models, against the models that the tops were balanced to
+chan-insertion-check: $(CHAN)/views/pnrc_chan_ss.lib $(CHAN)/views/pnrc_chan_ff.lib
+	python3 checks/clock_insertion.py slow=$(CHAN)/views/pnrc_chan_ss.lib:$(LAYOUT_VIEWS)/pnrc_chan_ss.lib \
+	  fast=$(CHAN)/views/pnrc_chan_ff.lib:$(LAYOUT_VIEWS)/pnrc_chan_ff.lib
 
 chan-edges: $(CHAN)/final.def
 	python3 checks/partition_edges.py $< --tech-lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
@@ -295,7 +301,7 @@ signoff: chan chan-final-image top-layout mask-layout mask-image spare-layout sp
 	$(MAKE) -j3 chan-signoff grade-chan-signoff compact-chan-signoff
 	$(MAKE) -j3 top-signoff mask-signoff spare-signoff exclude-signoff grade-top-signoff compact-top-signoff
 	$(MAKE) -k checks chan-correlation top-correlation spare-checks chan-interface spare-own exclude-checks exclude-paths \
-	  exclude-own grade-checks compact-checks fault-check fault-check-planted lane-arm-before histogram-window \
+	  exclude-own grade-checks compact-checks fault-check fault-check-planted lane-arm-before lane-stop-before histogram-window \
   histogram-window-planted
 
 # picture of the ECO's top with its new cells and the moved frame stage marked

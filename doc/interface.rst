@@ -652,17 +652,52 @@ read register holds it in the next cycle. The phase stays locked until core
 reset or RELOCK.
 
 A lane restarts on overflow (see Elastic buffer), underflow
-(read side finds it empty), a frame beat off the release phase or a missing
-one (FRAME_ERROR), LANE_RESTART, RELOCK, or its enable being cleared. A
-restart sets the matching STICKY bit, clears LANE_UP and disarms the edge
-detector.
+(read side finds it empty, or no new entry while it searches), a frame beat
+off the release phase or a missing one (FRAME_ERROR), LANE_RESTART, RELOCK,
+its enable being cleared, or a late first entry after the arm. A restart sets
+the matching STICKY bit, where the cause has one, clears LANE_UP and disarms
+the edge detector.
 
-A lane whose fclk stops while its write side runs is never seen in reset, so
-after its restart it stays in the hold, reports down, gives no result and
-cannot replay an old entry, not even one captured before the stop. Once its
-clock runs, its write side is reset, the reset is seen, and the lane arms on
-the zero that the reset wrote, so its first report is the arrival that a
-restart with a running clock gives.
+While the lane is armed and while it searches, the read side counts the core
+cycles since the synchronized write pointer last moved. A running fclk moves
+it within eight cycles of the arm (eleven if each synchronizer takes an edge
+more) and then at least every third cycle, since an entry takes two. An entry
+that arrives only after 14 or more cycles in the armed state may hold beats
+captured before a stop, so the lane restarts without a STICKY bit. A searching lane whose synchronized write pointer has
+not moved for four cycles restarts as an underflow.
+
+An fclk that stops leaves its last two beats in the capture registers, and
+its write side cannot be reset until the clock runs again. The lane's state
+when the clock stops decides what follows.
+
+.. list-table:: Stopped fclk
+   :header-rows: 1
+
+   * - Lane state at the stop
+     - While the clock is stopped
+     - STICKY
+   * - hold (after any restart or core reset)
+     - stays in the hold, since its write side is not seen in reset
+     - none from the stop
+   * - armed, no entry of the new stream seen
+     - stays armed; when the clock runs, its first entry restarts the lane
+     - none from the stop
+   * - searching, before or after its report
+     - restarts four cycles after the last entry and stays in the hold,
+       FRAME_SEENk cleared
+     - UNDERFLOWk
+   * - released (LANE_UPk set)
+     - restarts once the buffer is empty and stays in the hold
+     - UNDERFLOWk
+
+In every case the lane reports down and gives no result while the clock is
+stopped, and no beat captured before the stop reaches the stream. Once the
+clock runs, the write side is reset, the reset is seen and the lane arms on
+the zero that the reset wrote, so its next report is the arrival that a
+restart with a running clock gives. A lock that had formed stays, and the
+lane is released at its phase. FRAME_ERRORk is never set by a stop. A stop
+that ends before the count of its state runs out is not recognized, and the
+beats after it reach the read side late by the length of the stop.
 
 Elastic buffer
 --------------

@@ -24,6 +24,6 @@ set partition_top_metal flow/pnrc_chan/top_metal.tsv
 
 # applied last to every level's copy of the sources: the lane arming mend of the elastic buffer
 # and the testbench's checks for it and for the histogram read window
-set common_patches {eco/lane_arm_rtl.patch eco/lane_arm_tb.patch eco/histogram_window_tb.patch}
+set common_patches {eco/lane_arm_rtl.patch eco/lane_stop_rtl.patch eco/lane_arm_tb.patch eco/histogram_window_tb.patch eco/lane_stop_tb.patch}
 
 source flow/grades/$grade.tcl
