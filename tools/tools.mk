@@ -118,6 +118,7 @@ $(CHAN)/spared.odb: $(CHAN)/spared.hash
 chan-routed: $(CHAN)/routed.odb
 
 PARTITION_TOP_METAL := $(call grade_value,partition_top_metal)
+CHAN_REFERENCE_VIEWS := $(call grade_value,partition_layout_views)
 
 $(CHAN)/routed.hash: $(CHAN)/$(ROUTE_START).odb $(CHAN_FLOW) flow/pnrc_chan/route.tcl $(PARTITION_TOP_METAL) FORCE
 	$(hash)
@@ -130,7 +131,8 @@ $(CHAN)/routed.def: $(CHAN)/routed.odb ;
 # repair of the last violations on the routed database: release 1.3's final layout
 chan-base: $(CHAN)/$(CHAN_REPAIRED).odb
 
-$(CHAN)/$(CHAN_REPAIRED).hash: $(CHAN)/routed.odb $(CHAN)/routed.spef $(CHAN_FLOW) flow/pnrc_chan/eco.tcl FORCE
+$(CHAN)/$(CHAN_REPAIRED).hash: $(CHAN)/routed.odb $(CHAN)/routed.spef $(CHAN_FLOW) flow/pnrc_chan/eco.tcl flow/pnrc_chan/trim.tcl \
+  $(CHAN_REFERENCE_VIEWS)/pnrc_chan_lanes.tsv $(CHAN_REFERENCE_VIEWS)/pnrc_chan_ss.lib $(CHAN_REFERENCE_VIEWS)/pnrc_chan_ff.lib FORCE
 	$(hash)
 
 $(CHAN)/$(CHAN_REPAIRED).odb: $(CHAN)/$(CHAN_REPAIRED).hash
