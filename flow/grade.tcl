@@ -19,6 +19,8 @@ set clock_max_wire_length 0
 set top_hold_margin 10
 set spares_designed_in 0
 set chan_repair_layout base
+# a cell ahead of the partition's core_clk root, which holds its insertion to the tops' models
+set core_clock_trim_cell ""
 # the frozen tops' own metal over the partition, which the partition's router keeps clear of
 set partition_top_metal flow/pnrc_chan/top_metal.tsv
 

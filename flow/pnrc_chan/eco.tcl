@@ -39,6 +39,7 @@ proc net_pins {} {
 remove_fillers
 set before [net_pins]
 global_route -start_incremental
+source flow/pnrc_chan/trim.tcl
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 # only the ends that miss the margin get hold cells, so that the patch stays small
