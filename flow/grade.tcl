@@ -19,8 +19,11 @@ set clock_max_wire_length 0
 set top_hold_margin 10
 set spares_designed_in 0
 set chan_repair_layout base
-# a cell ahead of the partition's core_clk root, which holds its insertion to the tops' models
-set core_clock_trim_cell ""
+# the partition's core_clk root cell on the routed layout, which holds its insertion to the tops'
+# models; empty keeps the tree builder's
+set core_clock_root_cell ""
+# options of the partition's tree builder beyond the cells
+set chan_tree_options {}
 # the frozen tops' own metal over the partition, which the partition's router keeps clear of
 set partition_top_metal flow/pnrc_chan/top_metal.tsv
 

@@ -39,3 +39,8 @@ set top_repair_layout base
 # the top's lane stages stay where the clock stage put them: on the first layout two delay cells of
 # adc1 were legalized 33 um away, and the lane's spread at SS rose to 111.5 ps
 set hold_lane_stages 1
+
+# the partition laid out for the stop mend reached core_clk up to 10.4 ps earlier than release 1.6's
+# models at SS, and a BUFx16f root brought that to 8.4 ps. A BUFx10 root or the RVT BUFx12f, about
+# 5 and 8 ps slower, moved the models' entries at the largest input slew by 13 and 27 ps
+set core_clock_root_cell BUFx16f_ASAP7_75t_L

@@ -1,7 +1,7 @@
 # trim to the tops' references
 # The frozen tops were balanced to the partition's reference models and lane table, and a new layout
 # moves the core_clk insertion and the lane's capture times by a few ps. On the routed layout, with
-# its own extraction, the grade's core_clk trim cell goes ahead of the core_clk root, the fclk tree's
+# its own extraction, the core_clk root takes the grade's cell, the fclk tree's
 # buffers are resized so that the capture registers keep the slacks of the lane table, and a lane
 # bit still off the table gets another of the delay cells that fit its slot.
 set reference_views $partition_layout_views
@@ -45,16 +45,20 @@ proc lane_errors {pins references} {
 
 # core_clk root
 # the driving cell of the constraints stands in the insertion that the session measures but not in
-# the models, so the trim cell is a grade setting, set from the models' comparison (make
+# the models, so the root's cell is a grade setting, set from the models' comparison (make
 # chan-insertion-check)
-if {$core_clock_trim_cell ne ""} {
-  set pin_box [lindex [[lindex [[$block findBTerm core_clk] getBPins] 0] getBoxes] 0]
-  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
-  set y [expr {[$pin_box yMin] / double($dbu) - 2.0}]
-  set delay [insert_buffer -net core_clk -buffer_cell $core_clock_trim_cell -location [list $x $y] \
-    -buffer_name core_clk_trim -net_name core_clk_trimmed]
-  set_dont_touch $delay
-  puts "trim: core_clk root behind $core_clock_trim_cell"
+if {$core_clock_root_cell ne ""} {
+  set root ""
+  foreach iterm [[[$block findBTerm core_clk] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [string match clkbuf_0_* [[$iterm getInst] getName]]} {
+      set root [$iterm getInst]
+    }
+  }
+  if {$root eq ""} {
+    error "trim: no root buffer on core_clk"
+  }
+  replace_cell [get_cells [$root getName]] $core_clock_root_cell
+  puts "trim: core_clk root [$root getName] to $core_clock_root_cell"
 }
 
 # lane bits
