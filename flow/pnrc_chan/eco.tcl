@@ -43,7 +43,7 @@ source flow/pnrc_chan/trim.tcl
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 # only the ends that miss the margin get hold cells, so that the patch stays small
-repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+repair_timing -hold -hold_margin $hold_margin -setup_margin $setup_margin -hold_missed_only
 detailed_placement
 set after [net_pins]
 set touched 0

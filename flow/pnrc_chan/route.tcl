@@ -18,10 +18,9 @@ set block [ord::get_db_block]
 # Both tops were routed against release 1.2's abstract and are not routed again, so the partition
 # keeps its own wires out of the places where a top may have metal: the pin layer's strip along
 # each edge, outside the track of each pin, and the column beside each supply pin. A pin's track stays
-# open one least spacing wide on either side, so that no other net fits on the tracks beside it. The
-# strip blockages are given the least width, or the router would keep the spacing of wide metal
-# from them and close the pin's own track. The strips alone cover the ends of the supply columns, so
-# that a pin beside a column keeps its track.
+# open three least spacings wide on either side, the spacing of wide metal, which the router keeps
+# from a blockage, and the strips alone cover the ends of the supply columns, so that a pin beside
+# a column keeps its track.
 proc gaps {spans from to} {
   set open {}
   set reach $from
@@ -109,23 +108,23 @@ report_worst_slack -min
 # the strips and columns
 # they are blocked only after global routing, since on its coarse grid they take the whole M5
 # capacity of the tiles along the edges and would send the lane pins' wires down to M3 at the pin,
-# where release 1.2 ran them up on M5. Each opening ends a least spacing behind its pin, since
-# another net could otherwise take the rest of the pin's track inside the strip, so a pin's own
-# wire leaves it by a via.
-proc block_strip {layer x0 y0 x1 y1 width} {
+# where release 1.2 ran them up on M5. Within each opening, blockages of the least width close the
+# tracks beside the pin and the pin's own track behind it, where other nets were routed, so a pin's
+# own wire leaves it by a via. Being narrow, they need only the least spacing.
+proc block {layer x0 y0 x1 y1} {
   global block
   if {$x1 <= $x0 || $y1 <= $y0} {
     return 0
   }
-  set obstruction [odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1]
-  $obstruction setEffectiveWidth $width
+  odb::dbObstruction_create $block $layer $x0 $y0 $x1 $y1
   return 1
 }
 
 foreach {edge layer_name} $edges {
   set layer [$tech findLayer $layer_name]
-  set spacing [$layer getSpacing]
-  set least_width [$layer getWidth]
+  set spacing [expr {3 * [$layer getSpacing]}]
+  set width [$layer getWidth]
+  set pitch [$layer getPitch]
   set tracks {}
   foreach term [$block getBTerms] {
     foreach pin [$term getBPins] {
@@ -133,20 +132,39 @@ foreach {edge layer_name} $edges {
         if {[$box getTechLayer] ne $layer} {
           continue
         }
-        set low [expr {[$box xMin] - $spacing}]
-        set high [expr {[$box xMax] + $spacing}]
         if {$edge eq "east" && [$box xMax] == [$die xMax]} {
           lappend tracks [list [expr {[$box yMin] - $spacing}] [expr {[$box yMax] + $spacing}]]
-          incr blockages [block_strip $layer [expr {[$die xMax] - $strip}] [lindex $tracks end 0] \
-            [expr {[$box xMin] - $spacing}] [lindex $tracks end 1] $least_width]
-        } elseif {$edge eq "south" && [$box yMin] == [$die yMin]} {
-          lappend tracks [list $low $high]
-          incr blockages [block_strip $layer $low [expr {[$box yMax] + $spacing}] $high \
-            [expr {[$die yMin] + $strip}] $least_width]
-        } elseif {$edge eq "north" && [$box yMax] == [$die yMax]} {
-          lappend tracks [list $low $high]
-          incr blockages [block_strip $layer $low [expr {[$die yMax] - $strip}] $high \
-            [expr {[$box yMin] - $spacing}] $least_width]
+          set center [expr {([$box yMin] + [$box yMax]) / 2}]
+          set x0 [expr {[$die xMax] - $strip}]
+          foreach offset [list -$pitch $pitch] {
+            set low [expr {$center + $offset - $width / 2}]
+            incr blockages [block $layer $x0 $low [$die xMax] [expr {$low + $width}]]
+          }
+          set low [expr {$center - $width / 2}]
+          incr blockages [block $layer $x0 $low [expr {[$box xMin] - $spacing}] [expr {$low + $width}]]
+        } elseif {$edge in {south north} && ([$box yMin] == [$die yMin] || [$box yMax] == [$die yMax])} {
+          if {($edge eq "south") != ([$box yMin] == [$die yMin])} {
+            continue
+          }
+          lappend tracks [list [expr {[$box xMin] - $spacing}] [expr {[$box xMax] + $spacing}]]
+          set center [expr {([$box xMin] + [$box xMax]) / 2}]
+          if {$edge eq "south"} {
+            set y0 [$die yMin]
+            set y1 [expr {[$die yMin] + $strip}]
+            set behind_low [expr {[$box yMax] + $spacing}]
+            set behind_high $y1
+          } else {
+            set y0 [expr {[$die yMax] - $strip}]
+            set y1 [$die yMax]
+            set behind_low $y0
+            set behind_high [expr {[$box yMin] - $spacing}]
+          }
+          foreach offset [list -$pitch $pitch] {
+            set low [expr {$center + $offset - $width / 2}]
+            incr blockages [block $layer $low $y0 [expr {$low + $width}] $y1]
+          }
+          set low [expr {$center - $width / 2}]
+          incr blockages [block $layer $low $behind_low [expr {$low + $width}] $behind_high]
         }
       }
     }
@@ -154,17 +172,13 @@ foreach {edge layer_name} $edges {
   if {$edge eq "east"} {
     foreach gap [gaps $tracks [$die yMin] [$die yMax]] {
       lassign $gap low high
-      set obstruction [odb::dbObstruction_create $block $layer [expr {[$die xMax] - $strip}] $low [$die xMax] $high]
-      $obstruction setEffectiveWidth $least_width
-      incr blockages
+      incr blockages [block $layer [expr {[$die xMax] - $strip}] $low [$die xMax] $high]
     }
   } else {
     set y0 [expr {$edge eq "south" ? [$die yMin] : [$die yMax] - $strip}]
     foreach gap [gaps $tracks [$die xMin] [$die xMax]] {
       lassign $gap low high
-      set obstruction [odb::dbObstruction_create $block $layer $low $y0 $high [expr {$y0 + $strip}]]
-      $obstruction setEffectiveWidth $least_width
-      incr blockages
+      incr blockages [block $layer $low $y0 $high [expr {$y0 + $strip}]]
     }
   }
   puts "route: [llength $tracks] pin tracks open in the $edge strip on $layer_name"
