@@ -65,17 +65,26 @@ it passes, as run at commit f365a6c.
        reset for 16 cycles. It arms only when the count is done, the write
        side's reset, synchronized into core_clk, has been seen during the
        hold, and the synchronized write pointer then reads zero, so a zero
-       left by a resuming write side is not taken. A stopped fclk is never
-       seen in reset, and the lane stays in the hold and reports down until
-       its clock runs. The lane searches once the pointer advances. The edge
-       detector stays disarmed for TAPS + 8 new samples after each restart.
+       left by a resuming write side is not taken. The lane searches once
+       the pointer advances. An armed lane whose first entry comes only
+       after 14 cycles restarts without a STICKY bit, and a searching lane
+       whose pointer stays still for four cycles restarts as an underflow,
+       so an fclk that stops in the hold, armed, searching or released
+       leaves the lane in the hold, reporting down and never seen in reset,
+       until its clock runs; the lane then arms on the zero that the reset
+       wrote, and no beat captured before the stop enters the stream. The
+       edge detector stays disarmed for TAPS + 8 new samples after each
+       restart.
      - testbench run test=fclk_stop: fclk2 stopped at each write-pointer value,
        then each reset, channel 2 gives no result and reports down
        (passes); test=fclk_resume, run first in the run of test=fclk_stop,
        at commit bedc381: fclk stopped after the
        write that leaves the pointer at 0 with a frame entry, and at 15, on
        a running lane and before a lock (passes; fails in all four cases
-       without the mend, make lane-arm-before)
+       without the mend, make lane-arm-before), and from commit afa2d92
+       after RELOCKs at the entry of the first and second frame beat,
+       armed and searching (passes; fails in all four cases without the
+       still count, make lane-stop-before)
    * - 5
      - After an odd number of accesses, core_rst_n alone lets the core see
        a new toggle and repeat a bank swap. ctl_rst_n alone starts an access

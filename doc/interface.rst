@@ -661,7 +661,11 @@ the edge detector.
 While the lane is armed and while it searches, the read side counts the core
 cycles since the synchronized write pointer last moved. A running fclk moves
 it within eight cycles of the arm (eleven if each synchronizer takes an edge
-more) and then at least every third cycle, since an entry takes two. An entry
+more) and then at least every third cycle, since an entry takes two, also
+across trim steps of the ADC that each delay the lane's clock by up to one
+core period and come at least one fclk period apart. Such steps restart no
+lane, and a searching lane reports the arrival of its frame beat as it comes.
+An entry
 that arrives only after 14 or more cycles in the armed state may hold beats
 captured before a stop, so the lane restarts without a STICKY bit. A searching lane whose synchronized write pointer has
 not moved for four cycles restarts as an underflow.

@@ -104,11 +104,17 @@ core_clk. The lane is armed only when the count is done, the write side has
 been seen in reset during the hold, and the synchronized write pointer then
 reads zero, so a zero left by a resuming write side before its reset took
 hold (a pointer at 15 wraps to 0) is not taken. The lane starts searching
-once the synchronized pointer advances. A lane with a stopped fclk is never
-seen in reset, so it stays in the hold, reports down and cannot replay old
-entries, not even one captured before the stop. When its clock runs, its
-write side is reset and the lane arms on the zero that the reset wrote, as
-after a restart with the clock running. Once armed, the lane releases its
+once the synchronized pointer advances. Because an fclk that stops keeps its
+last two beats in the capture registers, the read side also counts the
+cycles since the synchronized write pointer last moved. An armed lane whose
+first entry comes only after 14 cycles restarts without a STICKY bit, and a
+searching lane whose pointer stays still for four cycles restarts as an
+underflow. A lane whose fclk stops in any state therefore reports down and
+waits in the hold, never seen in reset, until its clock runs. Its write side
+is then reset and the lane arms on the zero that the reset wrote, so no beat
+captured before the stop enters the stream and the lane reports the arrival
+that a restart with a running clock gives (Emmerich-PNRC interface, section
+Lane start and release phase, table Stopped fclk). Once armed, the lane releases its
 frame beats on a common phase of a 3-bit frame counter that the top shares
 with all partitions, so the latency from the pins is the same on all lanes
 and after each restart. Overflow, underflow and a misplaced or missing frame
@@ -492,6 +498,17 @@ test, and are listed with that reason in the commit that makes them.
        STICKY.FRAME_ERROR on a running lane when the clock ran again, and
        before a lock the stopped lane's ARRIVAL came from the stale entry,
        three cycles late, or from a pointer wrapped from 15, one cycle early
+   * - afa2d92
+     - the read side counts the cycles since the synchronized write pointer
+       last moved; a first entry after 14 cycles in LANE_ARM restarts the
+       lane without a STICKY bit, and four still cycles in LANE_SEARCH
+       restart it as an underflow, made as eco/lane_stop_rtl.patch, applied
+       to every level after the arming mend
+     - test=fclk_resume: an fclk stopped after the falling edge that
+       completes the entry of the first or second frame beat after a RELOCK
+       handed that entry to the stream when the clock ran again, which gave
+       a wrong ARRIVAL and RELEASE_PHASE before the lane's report and
+       FRAME_ERROR after it
 
 Release 1.7's compact derivative adds no RTL change. Its area table shows
 logic and registers within 2% of release 1.5's at both levels, so no logic
@@ -1767,6 +1784,29 @@ with no hold relation, in constraints/pnrc_chan.sdc and in the flat
 timing's partition crossings, and each partition's sign-off configuration
 lists it as a synchronizer.
 
+Lane stop mend (release 1.9)
+----------------------------
+
+Release 1.9 adds to every level the read side's count of still cycles in
+the armed and searching states (section Channel pipeline). The change is
+eco/lane_stop_rtl.patch, a four-bit count and a copy of the synchronized
+write pointer per lane, which flow/grade.tcl lists after the arming mend
+among the patches common to every level, with the testbench's patch
+eco/lane_stop_tb.patch. It adds no crossing. The three partitions are laid
+out again, and no top is, as in release 1.8.
+
+Each new partition is held to its tops' views, the abstract, lane table and
+timing models that the tops were laid out with, by make chan-interface
+(chan-pins, chan-lanes-check, chan-insertion-check, chan-edges,
+chan-clearance). The route stage's openings in the edge strips are one least
+spacing wide beside each pin and end one spacing behind it, so that no other
+net takes a pin's track inside the strip. On the routed layout a trim step
+(flow/pnrc_chan/trim.tcl) sets the core_clk root to the grade's cell, resizes
+the buffers between the fclk pin and the capture registers, one at a time,
+where that brings the capture slacks nearer the lane table, and gives a
+lane bit still more than 3 ps off the table another delay cell that fits its
+slot. The derivative's tree builder makes fclk leaves of at most 20 um.
+
 Verification
 ------------
 
@@ -1833,12 +1873,26 @@ model. The partitions are tested where they stand, in the top's testbench.
      - an fclk stopped low right after the write that leaves the write
        pointer at 0 with a frame entry captured: on lane 3 running in
        traffic, on lane 1 before a RELOCK and on lane 2 before a core reset
-       and start-up; and on lane 0 at pointer 15 before a RELOCK; each
-       clock resumed on its old grid
+       and start-up; and on lane 0 at pointer 15 before a RELOCK; then,
+       after RELOCKs timed so that the stream's first frame beat lies in
+       entry 0 (lane 2) or 2 (lane 0) and its second in entry 4 (lane 3) or
+       7 (lane 1), the clock stopped low after that entry's falling edge for
+       90 to 156 edge times; each clock resumed on its old grid
      - STICKY shows the underflow alone and the running lane returns by
        itself, with heralds and counts as the model gives; after a lock
        formed while a clock was stopped, PHASE (every ARRIVALk and
-       RELEASE_PHASE) equals that of a RELOCK with every clock running
+       RELEASE_PHASE) equals that of a RELOCK with every clock running; a
+       stop after a RELOCK gives no STICKY bit while the lane is armed
+       (entry 0) and UNDERFLOWk alone while it searches, and PHASE equals
+       that of a RELOCK with every clock running
+   * - test=fclk_resume, trim steps
+     - on each lane, LANE_RESTARTs with two steps of the lane's clock, each
+       one core period and four cycles apart, 19, 23 or 27 cycles after the
+       restart, so that some fall while the lane searches and its head runs
+       empty; the delay then taken back a quarter period a cycle while the
+       lane runs
+     - every lane comes up, STICKY stays clear, and RELEASE_PHASE and LOCKED
+       stay as they were
    * - test=lanes
      - lane phases swept across a core edge with 1,100 restarts, a lane run
        fast and slow into overflow and underflow, and on every lane a run

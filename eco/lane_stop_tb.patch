@@ -1,6 +1,6 @@
 --- a/tb/pnrc_tb.sv
 +++ b/tb/pnrc_tb.sv
-@@ -3034,6 +3034,91 @@
+@@ -3034,6 +3034,150 @@
        stop_traffic();
      endtask
  
@@ -89,10 +89,69 @@
 +      stop_traffic();
 +    endtask
 +
++    // lane k's clock is delayed by one core period in cycle r + offset after a LANE_RESTART in cycle r, and again
++    // four cycles later. Each step falls in its own fclk period, so the write pointer still moves at least every
++    // third cycle and the lane must come up without a STICKY bit. It takes two steps to empty the head in the
++    // search, because the search starts a beat behind the write pointer.
++    task trim_in_search(int k, int offset);
++      string name;
++      logic [31:0] locked;
++      logic [31:0] value;
++      real delay;
++      real moment;
++      int first;
++      int restart;
++      int entries [2];
++      name = $sformatf("lane %0d trimmed twice from cycle %0d after LANE_RESTART", k, offset);
++      read_register(PHASE, locked);
++      write_register(STICKY, 32'h0000_0FFF);
++      lane_quiet[k] = 1'b1;
++      delay = lane_delay[k];
++
++      // the first frame beat in entry 3, after six beats that the search reads
++      aligned_restart(name, k, 2, first);
++      restart = axi_accept_cycle + 5;
++
++      // each step half-way through a core cycle, clear of the lane's data changes, so that the simulator's order
++      // cannot decide which edge it delays. Edges less than half a period ahead are already scheduled.
++      for (int step = 0; step < 2; step++) begin
++        moment = origin + (restart + offset + 4 * step + 0.5) * period;
++        check(moment > $realtime, $sformatf("%s: step %0d planned for %0.3f ns, passed", name, step, moment));
++        wait_until(moment);
++        entries[step] = (rising_beat_after(k, moment + period / 2) - first - 2) / 2;
++        lane_delay[k] += period;
++      end
++      $display("%s: the steps delay the writes from entries %0d and %0d on, the frame beat is in entry 3", name,
++               entries[0], entries[1]);
++
++      // up by itself at the locked phase, the others untouched
++      poll_register(name, STATUS, 32'hF, 32'hF, value);
++      wait_cycles(16);
++      read_register(STICKY, value);
++      check((value & 32'h0000_0FFF) === 32'h0, $sformatf("%s: STICKY %h, expected none", name, value));
++      read_register(PHASE, value);
++      check(value[3:0] === locked[3:0] && value[20 + k] === 1'b1,
++            $sformatf("%s: PHASE %h, %h before the restart", name, value, locked));
++
++      // the delay back a quarter period a cycle with the lane running, since a whole period at once would give
++      // a zero-width fclk phase
++      for (int quarter = 0; quarter < 8; quarter++) begin
++        lane_delay[k] -= 0.25 * period;
++        @(posedge core_clk);
++      end
++      lane_delay[k] = delay;
++      wait_cycles(16);
++      read_register(STATUS, value);
++      check(value[3:0] === 4'hF, $sformatf("%s: STATUS %h once the delay is back", name, value));
++      read_register(STICKY, value);
++      check((value & 32'h0000_0FFF) === 32'h0, $sformatf("%s: STICKY %h once the delay is back", name, value));
++      lane_quiet[k] = 1'b0;
++    endtask
++
      // stopped and resumed lane clock, the write pointer at 0 or 15
      task test_fclk_resume();
        // fclk edges kept clear of core edges, where the simulator's order would decide the synchronizers
-@@ -3054,6 +3139,12 @@
+@@ -3054,6 +3198,17 @@
        resume_before_lock(1, 1'b0, 0, 0, 6);
        resume_before_lock(2, 1'b1, 0, 0, 6);
        resume_before_lock(0, 1'b0, 15, 2, 4);
@@ -102,6 +161,11 @@
 +      stop_at_frame_beat(0, 4, 1, 4);
 +      stop_at_frame_beat(3, 0, 2, 0);
 +      stop_at_frame_beat(1, 2, 2, 6);
++
++      // trim steps from the arm to the release, on every lane
++      for (int offset = 19; offset < 30; offset += 4)
++        for (int k = 0; k < 4; k++)
++          trim_in_search(k, offset);
        traffic_on = 1'b1;
        wait_cycles(100);
        stop_traffic();
