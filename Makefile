@@ -478,9 +478,9 @@ SPARE_TOP_LEFS = $(CHAN_LEFS) $(LAYOUT_VIEWS)/pnrc_chan.lef \
 
 spare-own: start-layouts spare-lists spare-wiring spare-spread
 
-# the spare stages' starts: release 1.8's repaired partition, with the lane arming mend, and release
+# the spare stages' starts: release 1.9's repaired partition, with the lane stop mend, and release
 # 1.3's final top layouts from its clean run at e1e4bfa
-START_DEFS = 523ab6c21337d6179ed3a380fa9d5b9b6a34e00ce17b04494e910c3d9df56455:$(CHAN)/base.def:release-1.8 \
+START_DEFS = 50a701e6098468bd59e323c9d26a5f9eb69dfc26b0e5acf36d96112486f2dc9c:$(CHAN)/base.def:release-1.9 \
   3394ec374ff0e73018506abb0a80fea8bd815c604738d97914a699e8a8c2cd74:$(BASE_TOP)/final.def:release-1.3 \
   90e45293334ca598d5e7df46b40028aaca015f11ed224e630955239ebf938479:$(MASK)/final.def:release-1.3
 
