@@ -22,8 +22,6 @@ set chan_repair_layout base
 # the partition's core_clk root cell on the routed layout, which holds its insertion to the tops'
 # models; empty keeps the tree builder's
 set core_clock_root_cell ""
-# options of the partition's tree builder beyond the cells
-set chan_tree_options {}
 # the frozen tops' own metal over the partition, which the partition's router keeps clear of
 set partition_top_metal flow/pnrc_chan/top_metal.tsv
 

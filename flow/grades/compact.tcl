@@ -65,8 +65,3 @@ set histogram_clock_delay 40
 
 # the clock stage cuts the test_mode net into lengths of at most 100 um
 set clock_max_wire_length 100
-
-# fclk leaves of at most 20 um: with the tree builder's own clusters, the partition laid out for the
-# stop mend had two western leaves of 17 and 21 registers, and fclk reached the capture rows 3.5 ps
-# later than in release 1.7's lane table
-set chan_tree_options {-sink_clustering_max_diameter 20}

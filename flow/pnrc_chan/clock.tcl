@@ -14,7 +14,7 @@ set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
 # the trees are routed on the upper layers, so their wires are estimated on M5 and not with the
 # platform's mean of all layers, which is over twice as resistive
 set_wire_rc -clock -layer $clock_wire_layer
-clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_buffer_cell {*}$chan_tree_options
+clock_tree_synthesis -buf_list $clock_buffers -root_buf $clock_buffer_cell
 report_clock_skew
 
 # gated branches
