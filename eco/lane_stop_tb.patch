@@ -1,6 +1,6 @@
 --- a/tb/pnrc_tb.sv
 +++ b/tb/pnrc_tb.sv
-@@ -3034,6 +3034,150 @@
+@@ -3034,6 +3034,244 @@
        stop_traffic();
      endtask
  
@@ -148,10 +148,104 @@
 +      lane_quiet[k] = 1'b0;
 +    endtask
 +
++    // lane k restarts with its first written beat two beats into a frame and a pulse whose edge is the first sample
++    // of the last beat that the search drops. A search that passed its dropped beats to the filter would arm the
++    // detector on the four beats before that one and classify the pulse. Those beats run unbroken only where the
++    // frame beat waits two cycles for the release, as on the latest lane, so an earlier lane is first delayed by
++    // whole core periods.
++    task pulse_before_frame(int k);
++      string name;
++      chan_config_t cfg;
++      lane_stream scratch;
++      lane_model probe;
++      result_t results [$];
++      logic [127:0] contents;
++      logic [31:0] locked;
++      logic [31:0] value;
++      real delay;
++      int steps;
++      int rise;
++      int row;
++      int lane_of_count;
++      int first;
++      int frame;
++      int edge_sample;
++      int accept;
++      int answer;
++      int counted;
++      name = $sformatf("lane %0d pulsed before its first frame beat after LANE_RESTART", k);
++
++      // row of an isolated pulse
++      cfg = models[k].config_of_epoch[epoch];
++      rise = edge_offset(cfg);
++      scratch = new(256);
++      probe = new(k, scratch);
++      probe.config_of_epoch[0] = cfg;
++      probe.config_of_epoch[1] = cfg;
++      for (int n = 0; n < 22; n++)
++        scratch.samples[64 + n] = byte'(pulse_value(real'(n), 1));
++      probe.advance(200, results);
++      row = histogram_row(results[0].abin, results[0].sbin);
++      lane_of_count = histogram_lane(results[0].sbin);
++      histogram_access(k, row, !count_known[k][row]);
++
++      // delay steps half-way through a core cycle, four cycles apart
++      read_register(PHASE, locked);
++      write_register(STICKY, 32'h0000_0FFF);
++      lane_quiet[k] = 1'b1;
++      delay = lane_delay[k];
++      steps = (int'(locked[2:0]) - int'(locked[4 * k + 4 +: 3]) + FRAME_BEATS) % FRAME_BEATS - 2;
++      for (int step = 0; step < steps; step++) begin
++        wait_until(origin + (cycle + 4.5) * period);
++        lane_delay[k] += period;
++      end
++      wait_cycles(8);
++
++      aligned_restart(name, k, 2, first);
++      frame = first + FRAME_BEATS - 2;
++      edge_sample = 4 * (frame - 1);
++      check(beat_time(k, (edge_sample - rise) / 4) > $realtime,
++            $sformatf("%s: the pulse starts at beat %0d, already driven", name, (edge_sample - rise) / 4));
++      put_pulse(k, real'(edge_sample - rise), 1);
++      check(models[k].next_sample <= 4 * frame, $sformatf("%s: the model has passed sample %0d", name, 4 * frame));
++      models[k].restart(4 * frame);
++      $display("%s: delayed %0d cycles, beats %0d to %0d dropped, edge at sample %0d, the stream starts at beat %0d",
++               name, steps, first, frame - 1, edge_sample, frame);
++
++      // up at the locked phase with the frame beat two cycles early, no event and no count
++      poll_register(name, STATUS, 32'hF, 32'hF, value);
++      wait_cycles(40);
++      read_register(STICKY, value);
++      check((value & 32'h0000_0FFF) === 32'h0, $sformatf("%s: STICKY %h, expected none", name, value));
++      read_register(PHASE, value);
++      check(value[3:0] === locked[3:0] && value[20 + k] === 1'b1 && value[4 * k + 4 +: 3] === locked[2:0] - 3'd2,
++            $sformatf("%s: PHASE %h, %h before the restart", name, value, locked));
++      histogram_read(k, row, 1'b0, contents, accept, answer);
++      counted = int'(contents[16 * lane_of_count +: 16]) - count_base[k][row][lane_of_count];
++      check(counted == 0, $sformatf("%s: %0d counts of the pulse with its edge at sample %0d", name, counted,
++                                    edge_sample));
++      for (int i = 0; i < counted; i++)
++        add_count(k, row, lane_of_count, accept - 1, 1'b1);
++      histogram_account(k, row, 1'b0, contents, accept, answer);
++
++      // the delay back a quarter period a cycle with the lane running
++      for (int quarter = 0; quarter < 4 * steps; quarter++) begin
++        lane_delay[k] -= 0.25 * period;
++        @(posedge core_clk);
++      end
++      lane_delay[k] = delay;
++      wait_cycles(16);
++      read_register(STATUS, value);
++      check(value[3:0] === 4'hF, $sformatf("%s: STATUS %h once the delay is back", name, value));
++      read_register(STICKY, value);
++      check((value & 32'h0000_0FFF) === 32'h0, $sformatf("%s: STICKY %h once the delay is back", name, value));
++      lane_quiet[k] = 1'b0;
++    endtask
++
      // stopped and resumed lane clock, the write pointer at 0 or 15
      task test_fclk_resume();
        // fclk edges kept clear of core edges, where the simulator's order would decide the synchronizers
-@@ -3054,6 +3198,17 @@
+@@ -3054,6 +3292,21 @@
        resume_before_lock(1, 1'b0, 0, 0, 6);
        resume_before_lock(2, 1'b1, 0, 0, 6);
        resume_before_lock(0, 1'b0, 15, 2, 4);
@@ -161,6 +255,10 @@
 +      stop_at_frame_beat(0, 4, 1, 4);
 +      stop_at_frame_beat(3, 0, 2, 0);
 +      stop_at_frame_beat(1, 2, 2, 6);
++
++      // a pulse in the beats that a search drops, on every lane
++      for (int k = 0; k < 4; k++)
++        pulse_before_frame(k);
 +
 +      // trim steps from the arm to the release, on every lane
 +      for (int offset = 19; offset < 30; offset += 4)
