@@ -1805,7 +1805,7 @@ net takes a pin's track inside the strip. On the routed layout a trim step
 the buffers between the fclk pin and the capture registers, one at a time,
 where that brings the capture slacks nearer the lane table, and gives a
 lane bit still more than 3 ps off the table another delay cell that fits its
-slot. The derivative's tree builder makes fclk leaves of at most 20 um.
+slot.
 
 Verification
 ------------
@@ -1893,6 +1893,14 @@ model. The partitions are tested where they stand, in the top's testbench.
        lane runs
      - every lane comes up, STICKY stays clear, and RELEASE_PHASE and LOCKED
        stay as they were
+   * - test=fclk_resume, pulse before the frame beat
+     - on each lane, a LANE_RESTART timed so that the search reads and drops
+       the six beats before the new stream's first frame beat, with a
+       1-photon pulse whose edge lies in the last of them; a lane whose
+       frame beat would wait more than two cycles for the release phase
+       is first delayed by whole core periods
+     - the pulse gives no count, STICKY stays clear and the lane comes up
+       at its arrival
    * - test=lanes
      - lane phases swept across a core edge with 1,100 restarts, a lane run
        fast and slow into overflow and underflow, and on every lane a run

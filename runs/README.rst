@@ -660,3 +660,37 @@ something is in this folder.
      - 0 router markers; drc and lvs clean at every level
      - the six tops' final DEFs equal their releases'; partitions 55.6%,
        56.3% and 57.4%; 3.04, 3.57 and 3.00 mW
+   * - the three partitions with the stop mend on release 1.8's flows
+       (runs/release_1.9.rst)
+     - afa2d92
+     - routed to final, make chan-interface
+     - as released
+     - 0
+     - as released
+     - none
+     - chan-edges 4, 18 and 2 faults (1.125 GHz, grade, derivative)
+     - chan-lanes-check passes, 4 and 23 faults; core_clk against the models
+       +2.4, -10.4 and -9.4 ps
+   * - the partitions with the routed trim, the grade's root cell and the
+       derivative's 20 um fclk leaves (runs/release_1.9.rst)
+     - 19d5c09
+     - final, make chan-interface, then sign-off's slack and routing
+     - partitions pass slack
+     - 0
+     - pnrc_chan-1250 setup -0.17 at SS on core_rst_n to switch_q
+     - none
+     - chan-edges passes; sign-off routing 4 M4 and 1 M5 spacing faults to
+       the strip blockages at the derivative
+     - chan-lanes-check passes, 11 and 1 faults; core_clk +2.4, -8.4 and
+       -5.7 ps
+   * - the partitions with narrow strip blockages and hold repair that keeps
+       the setup margin (runs/release_1.9.rst)
+     - 6250420
+     - final, make chan-interface, sign-off's slack and routing, top-flat and
+       top-lanes at the three grades
+     - all pass slack
+     - 0
+     - flat hold +9.8, +10.1 and +9.1 at FF
+     - none
+     - sign-off routing passes at all three
+     - chan-lanes-check passes, 11 and 2 faults
