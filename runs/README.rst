@@ -694,3 +694,17 @@ something is in this folder.
      - none
      - sign-off routing passes at all three
      - chan-lanes-check passes, 11 and 2 faults
+   * - make signoff from a clean checkout for release 1.9, stopped after the
+       partitions on the stale TT model, then resumed in the same folder
+       (runs/release_1.9.rst)
+     - 4a91acd, resumed at d9fca4a
+     - all nine levels to GDS, full sign-off with --record, own checks,
+       hand-off (54 files)
+     - pnrc_chan +39.1; pnrc_top-exclude +87.3; flat +42.6
+     - 0
+     - pnrc_chan +9.4, pnrc_top-exclude +10.5; pnrc_top-compact +2.3; flat
+       +9.8 at FF
+     - none
+     - 0 router markers; drc and lvs clean at every level
+     - SIGNOFF PASS on all nine; partitions 55.8%, 55.9% and 58.4%; 3.08,
+       3.57 and 3.12 mW

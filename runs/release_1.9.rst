@@ -152,6 +152,57 @@ slower roots moved the models' entries at the largest input slew by 13 and
 the grade then missed setup at SS by 0.17 ps; hold repair there now keeps
 the setup margin.
 
+Clean run
+---------
+
+At commit 4a91acd one make signoff from a clean checkout with an empty
+HOME rebuilt all nine levels to GDS and ran the partitions' sign-off. The
+grade's and the derivative's passed (28 and 27 checks); pnrc_chan failed
+only its rebuilt check, on the committed TT model::
+
+  views/pnrc_chan_tt.lib: 1 entries differ from build/pnrc_chan/views/pnrc_chan_tt.lib: (its groups)
+
+The model had been copied from a working build in which only the SS and FF
+models and the abstract had been built again after the last layout change.
+With the clean run's model committed (d9fca4a) the same folder ran the
+remaining steps. The release 1.1 top's first sign-off ran beside pnrc_chan's
+and found no partition report (``macro.report: there is no file
+build/signoff-chan-full/report.json``) for power, IR, levels and goals, and
+the spare and exclusion tops' runs were killed when four top runs and the
+own checks ran at once; each passed when run again.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Checks passed
+     - Setup SS
+     - Hold
+     - Power
+   * - pnrc_chan, -1250, -compact
+     - 29, 28, 27
+     - +39.1, +18.0, +39.2 ps
+     - +9.4, +8.8, +8.3 ps
+     - 3.08, 3.57, 3.12 mW
+   * - pnrc_top, -mask, -spare, -exclude
+     - 29, 30, 30, 31
+     - +72.7, +87.3, +87.3, +87.3 ps
+     - +10.5 ps
+     - 61.54 to 61.56 mW
+   * - pnrc_top-1250, -compact
+     - 30, 29
+     - +39.0, +22.1 ps
+     - +7.5, +2.3 ps
+     - 69.74, 62.09 mW
+
+Release 1.8 gave 35.2, 31.0 and 21.8 ps of setup at the three partitions;
+the grade's fell to 18.0 ps, on core_rst_n into the still count, a port
+budget path. The derivative top's hold fell from +8.5 to +2.3 ps. Own
+checks failed on the grade's and the derivative's lane tables, on the three
+partitions' spare lists, which were still release 1.8's (renewed from this
+run afterwards), and on the carried spare spread rows. signoff run
+--release was not run. CI at 4a91acd passed in 2,044 s on four cores.
+
 Open
 ----
 
