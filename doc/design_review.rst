@@ -69,7 +69,7 @@ it passes, as run at commit f365a6c.
        the pointer advances. An armed lane whose first entry comes only
        after 14 cycles restarts without a STICKY bit, and a searching lane
        whose pointer stays still for four cycles restarts as an underflow,
-       so an fclk that stops in the hold, armed, searching or released
+       so an fclk that stays stopped in the hold, armed, searching or released
        leaves the lane in the hold, reporting down and never seen in reset,
        until its clock runs; the lane then arms on the zero that the reset
        wrote, and no beat captured before the stop enters the stream. The

@@ -699,9 +699,14 @@ stopped, and no beat captured before the stop reaches the stream. Once the
 clock runs, the write side is reset, the reset is seen and the lane arms on
 the zero that the reset wrote, so its next report is the arrival that a
 restart with a running clock gives. A lock that had formed stays, and the
-lane is released at its phase. FRAME_ERRORk is never set by a stop. A stop
-that ends before the count of its state runs out is not recognized, and the
-beats after it reach the read side late by the length of the stop.
+lane is released at its phase. A stop that the count of its state
+recognizes never sets FRAME_ERRORk. A shorter stop is not recognized. The ADC
+keeps its frame grid, so the entries after the stop lack the stopped beats
+and reach the read side late by the length of the stop. A released lane then
+restarts with UNDERFLOWk if one of them misses the cycle in which it is due,
+and otherwise with FRAME_ERRORk at its next frame beat, which reaches the
+head off the release phase. The lane comes up again by itself, and the lock
+stays.
 
 Elastic buffer
 --------------

@@ -109,8 +109,8 @@ last two beats in the capture registers, the read side also counts the
 cycles since the synchronized write pointer last moved. An armed lane whose
 first entry comes only after 14 cycles restarts without a STICKY bit, and a
 searching lane whose pointer stays still for four cycles restarts as an
-underflow. A lane whose fclk stops in any state therefore reports down and
-waits in the hold, never seen in reset, until its clock runs. Its write side
+underflow. A lane whose fclk stops and stays stopped, in any state, therefore
+reports down and waits in the hold, never seen in reset, until its clock runs. Its write side
 is then reset and the lane arms on the zero that the reset wrote, so no beat
 captured before the stop enters the stream and the lane reports the arrival
 that a restart with a running clock gives (Emmerich-PNRC interface, section
